@@ -1,0 +1,206 @@
+Interface
+=========
+
+This chapter gives what is seen at the combiner's ports and registers. The
+formats of the link and the output buses are in the specification chapter.
+
+Ports
+-----
+
+.. list-table:: Top-level ports
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Standard
+     - Function
+   * - ``link0_d`` to ``link3_d``
+     - in
+     - 8 pairs each
+     - LVDS
+     - link data, 594 Mb/s per pair
+   * - ``link0_clk`` to ``link3_clk``
+     - in
+     - 1 pair each
+     - LVDS
+     - forwarded 297 MHz link clock
+   * - ``genlock_clk``
+     - in
+     - 1
+     - LVCMOS25
+     - 148.5 or 148.5/1.001 MHz from the genlock synthesizer
+   * - ``ref_h``, ``ref_v``, ``ref_f``
+     - in
+     - 1 each
+     - LVCMOS25
+     - reference timing from the sync separator
+   * - ``osc_25m``
+     - in
+     - 1
+     - LVCMOS25
+     - 25 MHz local oscillator
+   * - ``reset_n``
+     - in
+     - 1
+     - LVCMOS25
+     - board reset, active low
+   * - ``spi_sck``, ``spi_mosi``, ``spi_cs_n``
+     - in
+     - 1 each
+     - LVCMOS25
+     - host port
+   * - ``spi_miso``
+     - out
+     - 1
+     - LVCMOS33
+     - host port read data
+   * - ``status``
+     - out
+     - 3
+     - LVCMOS33
+     - [0] running, [1] reference present, [2] link alarm
+   * - ``fill_d``, ``fill_clk``
+     - out
+     - 20, 1
+     - LVCMOS33
+     - fill bus and its forwarded clock
+   * - ``key_d``, ``key_clk``
+     - out
+     - 20, 1
+     - LVCMOS33
+     - key bus and its forwarded clock
+
+An LVDS port is one top-level port placed on the true pin of its pair.
+
+Reference timing
+~~~~~~~~~~~~~~~~
+
+``ref_h`` rises at the first EAV sample (sample 1920) of every reference
+line and stays high for at least 16 samples. ``ref_v`` is high on lines
+``V_LAST + 1`` to ``V_FIRST - 1`` and changes with ``ref_h``. ``ref_f`` is
+low for the progressive formats and is monitored only. Reference line
+``V_LAST + 1`` is identified by the rising edge of ``ref_v``.
+
+Host port
+---------
+
+The host port is an SPI slave in mode 0 (``spi_sck`` idle low, data sampled
+on the rising edge) with ``spi_sck`` at most 6.25 MHz. A transfer is 32 bits
+with ``spi_cs_n`` low: a read bit (1 reads), a 15-bit register address, and
+16 data bits, most significant bit first. On a write the data bits are
+written at the end of the transfer. On a read, ``spi_miso`` carries the
+register's value in the data phase. A transfer that does not have exactly
+32 rising edges of ``spi_sck`` is discarded.
+
+``spi_miso`` is driven from the control clock. Each bit is launched when the
+rising edge of ``spi_sck`` that samples the previous bit is detected, which
+is 80 to 120 ns after that edge, so it is stable for the host's next rising
+edge at 6.25 MHz. The first data bit is launched at the rising edge that
+samples the last address bit. ``spi_miso`` is low outside the data phase of
+a read.
+
+Registers
+---------
+
+Registers are 16 bits. Settings are written into a pending copy and take
+effect together when ``COMMIT`` is written; status registers are read
+directly. Unused bits read as zero and addresses not listed read as zero and
+ignore writes.
+
+.. list-table:: Global registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+   * - 0x0000
+     - ``ID``
+     - R
+     - 0xD7E1
+   * - 0x0001
+     - ``CONTROL``
+     - RW, pending
+     - [0] format (0 1080p50, 1 1080p59.94)
+   * - 0x0002
+     - ``COMMIT``
+     - RW
+     - write 1 to [0] applies all pending settings at the next
+       ``SETUP_LINE``; [0] reads 1 until they are applied
+   * - 0x0003
+     - ``RESETS``
+     - RW
+     - [3:0] hold link 0 to 3 in reset, [4] pulse a core and output reset
+       (self-clearing)
+   * - 0x0004
+     - ``STATUS``
+     - R
+     - [3:0] link in lock, [4] reference present, [5] PLL lock, [6] output
+       raster aligned
+   * - 0x0008 to 0x000A
+     - ``BG_Y``, ``BG_CB``, ``BG_CR``
+     - RW, pending
+     - [9:0] background colour, reset 0x040, 0x200, 0x200
+
+.. list-table:: Layer registers, base 0x0010 + 0x0010 * layer
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Bits and reset value
+   * - 0x0
+     - ``LAYER_CTRL``
+     - [0] layer enable (1), [1] border enable (0), [2] shadow enable (0)
+   * - 0x1
+     - ``KEY_CLIP``
+     - [9:0] clip (0)
+   * - 0x2
+     - ``KEY_GAIN``
+     - [11:0] gain, 256 is unity (256)
+   * - 0x3
+     - ``BORDER_WIDTH``
+     - [2:0] width ``r``, 0 to 4 (larger values act as 4) (0)
+   * - 0x4 to 0x6
+     - ``BORDER_Y``, ``BORDER_CB``, ``BORDER_CR``
+     - [9:0] border colour (0x3AC, 0x200, 0x200)
+   * - 0x7
+     - ``SHADOW_SOFT``
+     - [2:0] softness ``s``, 0 to 4 (larger values act as 4) (0)
+   * - 0x8
+     - ``SHADOW_DX``
+     - [7:0] two's complement offset, clamped to -64 to +64 (0)
+   * - 0x9
+     - ``SHADOW_DY``
+     - [4:0] offset down, clamped to 0 to 16 (0)
+   * - 0xA
+     - ``SHADOW_DENSITY``
+     - [9:0] density (512)
+   * - 0xB to 0xD
+     - ``SHADOW_Y``, ``SHADOW_CB``, ``SHADOW_CR``
+     - [9:0] shadow colour (0x040, 0x200, 0x200)
+   * - 0xE
+     - ``SHADOW_BIAS``
+     - [15:0] depth bias in ``w`` units (256)
+
+.. list-table:: Status counters, base 0x0100 + 0x0010 * link
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Meaning
+   * - 0x0
+     - ``LINE_ERRORS``
+     - lines ended bad (CRC, parity or line number)
+   * - 0x1
+     - ``HEADER_ERRORS``
+     - headers that were not good
+   * - 0x2
+     - ``LOCK_LOSSES``
+     - transitions out of lock
+   * - 0x3
+     - ``LINK_STATE``
+     - [2:0] start-up state, [3] in lock, [11:4] training eye width in taps
+
+Counters are 16 bits, saturate at 0xFFFF, and clear when written with any
+value.

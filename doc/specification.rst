@@ -1,0 +1,583 @@
+DVE Depth Combiner Specification
+================================
+
+The combiner takes four keyed layers from the transform boards over
+source-synchronous LVDS links, orders the layers and their shadows by
+reciprocal depth at every pixel, antialiases the lines where two layers
+intersect, and composites the result front to back into a fill and key pair
+for the 3G-SDI serializers. It is built for the LFE5U-85F-8 in the CABGA381
+package. Every sample of 1080p50 and 1080p59.94 is processed with all layers,
+borders and shadows on. Input line n leaves as output line n, at the same
+sample position, exactly five lines after reference line n, in every setting.
+
+This chapter fixes the formats, the arithmetic and the unit interfaces. The
+arithmetic is bit-exact: the C++ reference model and the RTL compute the same
+integers, and every rounding is given here. The clock, reset, pin and budget
+plans are in their own chapters.
+
+Raster
+------
+
+Both formats use the SMPTE ST 274 raster. Lines are numbered 1 to 1125 and
+samples 0 to ``H_TOTAL - 1``, where samples 0 to 1919 are active and the
+timing reference codes sit at the usual places (EAV at 1920 to 1923, line
+number at 1924 and 1925, line CRC at 1926 and 1927, SAV at the last four
+samples of the line).
+
+.. list-table:: Raster parameters
+   :header-rows: 1
+
+   * - Parameter
+     - 1080p50
+     - 1080p59.94
+     - Short frame (test)
+   * - ``H_TOTAL`` (samples)
+     - 2640
+     - 2200
+     - 2640 or 2200
+   * - ``H_ACTIVE`` (samples)
+     - 1920
+     - 1920
+     - 1920
+   * - ``V_TOTAL`` (lines)
+     - 1125
+     - 1125
+     - 40
+   * - ``V_FIRST`` (first active line)
+     - 42
+     - 42
+     - 16
+   * - ``V_LAST`` (last active line)
+     - 1121
+     - 1121
+     - 37
+   * - ``HEADER_LINE``
+     - 10
+     - 10
+     - 2
+   * - ``SETUP_LINE``
+     - 14
+     - 14
+     - 6
+   * - Sample clock
+     - 148.5 MHz
+     - 148.5/1.001 MHz
+     - as the format
+
+The short frame keeps the full line, so every horizontal figure below holds
+for it, and shortens only the vertical raster. It is selected by top-level
+parameters for simulation and is never built into a bitstream.
+
+The core processes one pixel pair per cycle at half the sample rate. Pair
+column ``p`` holds samples ``2p`` (even) and ``2p + 1`` (odd). A line is 1320
+or 1100 core cycles, of which 960 carry active pairs, and the core never
+stalls.
+
+Screen coordinates are ``x``, the sample index 0 to 1919, and ``y = LN -
+V_FIRST``, 0 to 1079 on active lines.
+
+Link
+----
+
+Word and lanes
+~~~~~~~~~~~~~~
+
+A link carries one 32-bit word per 148.5 MHz link cycle over eight data pairs
+at 594 Mb/s, with a forwarded 297 MHz clock whose edges are centred in the
+data eye at the transmitter. Pair ``p`` (0 to 7) carries word bits ``4p`` to
+``4p + 3``, least significant bit first. One word is one sample.
+
+.. list-table:: Link word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 9:0
+     - ``Y``, luma code
+   * - 19:10
+     - ``C``, chroma code, Cb on even samples and Cr on odd samples
+   * - 29:20
+     - ``K``, key code, 0 transparent to 1023 opaque
+   * - 30
+     - ``P``, odd parity over bits 31 and 29:0
+   * - 31
+     - ``M``, marker, set on the eight TRS words, the line number and CRC
+       words, and every word of the header packet
+
+A word whose parity fails is a parity error. Parity is checked on every word
+once the link is in lock, and a parity error makes the line bad.
+
+Line layout
+~~~~~~~~~~~
+
+The link line has the output raster's length and layout, in the manner of
+SDI. Every field of a word carries the same TRS code.
+
+.. list-table:: Link line
+   :header-rows: 1
+
+   * - Samples
+     - Content
+   * - 0 to 1919
+     - active samples on lines ``V_FIRST`` to ``V_LAST``, the header packet
+       and blanking on ``HEADER_LINE``, blanking elsewhere (Y 0x040, C 0x200,
+       K 0x000)
+   * - 1920 to 1923
+     - EAV: 0x3FF, 0x000, 0x000, XYZ in every field, M set
+   * - 1924, 1925
+     - LN0, LN1 in every field, M set, coded as in SMPTE ST 292
+       (LN0 = {~L6, L6:L0, 0, 0}, LN1 = {1, 0, 0, 0, L10:L7, 0, 0})
+   * - 1926, 1927
+     - CR0, CR1: the line CRC of that field, M set
+   * - 1928 to 1943
+     - training burst, 16 words of 0x33333333 (M clear, parity not checked)
+   * - 1944 to ``H_TOTAL - 5``
+     - blanking
+   * - ``H_TOTAL - 4`` to ``H_TOTAL - 1``
+     - SAV: 0x3FF, 0x000, 0x000, XYZ, M set
+
+XYZ is the ST 274 word {1, F, V, H, P3, P2, P1, P0, 0, 0} with F = 0, V = 1 on
+lines outside ``V_FIRST`` to ``V_LAST``, H = 1 in EAV and 0 in SAV, and the
+usual protection bits.
+
+The line CRC is the 18-bit SDI CRC (x^18 + x^5 + x^4 + 1, initial value 0)
+computed separately on the Y, C and K fields over samples 0 to 1925 of the
+line, fed least significant bit first. CR0 = {~C8, C8:C0} and CR1 = {~C17,
+C17:C9}.
+
+The training burst gives every pair the nibble 0011 sixteen times. Its four
+rotations are distinct, so the rotation seen by a pair gives that pair's bit
+slip, and its edges every two bits give the DELAYF eye scan a steady
+transition density.
+
+Header packet
+~~~~~~~~~~~~~
+
+``HEADER_LINE`` carries the frame header in samples 0 to 8. Each word holds
+16 payload bits, the low byte in ``Y[7:0]`` and the high byte in ``C[7:0]``.
+Bit 8 of both fields is the even parity of their bits 7:0 and bit 9 is the
+inverse of bit 8, as in SMPTE ST 291, so no header word imitates a TRS. ``K``
+is 0x200 and M is set.
+
+.. list-table:: Header packet
+   :header-rows: 1
+
+   * - Word
+     - Payload
+   * - 0
+     - 0xD5E1, header identifier
+   * - 1
+     - bit 0: buffer bit, bits 15:1: frame count (informative)
+   * - 2, 3
+     - coefficient ``A`` in W32 units per sample, 24-bit two's complement,
+       low 16 bits then sign-extended high byte
+   * - 4, 5
+     - coefficient ``B`` in W32 units per line, same format
+   * - 6, 7
+     - coefficient ``C`` in W32 units, 32-bit two's complement, low half first
+   * - 8
+     - CRC-16/CCITT (poly 0x1021, initial 0xFFFF, no reflection, no final
+       XOR) over the payload of words 0 to 7, each word fed high byte first
+
+A header is good when the identifier, the CRC, the field parity and the
+high bytes of words 3 and 5 (the sign extension of bit 23) are all correct.
+
+Reciprocal depth and coefficients
+---------------------------------
+
+The plane of a layer is ``W32(x, y) = A*x + B*y + C`` computed modulo 2^32 in
+two's complement. ``A`` and ``B`` are 24-bit signed and ``C`` is 32-bit
+signed. Reciprocal depth is ``w = W32 >>> 8`` (arithmetic shift, a signed
+24-bit value), so ``A`` and ``B`` carry eight bits of slope below the least
+significant bit of ``w``. A larger ``w`` is nearer the viewer. Eight
+fractional bits keep the slope error of an exact integer accumulation within
+one ``w`` unit across a line of 1920 samples when the transform board rounds
+its slope, and 24 bits give about 1 part in 8 million over the depth range.
+
+The interpolator accumulates ``A`` per sample and ``B`` per line and needs no
+multiplier. Its sum is exact modulo 2^32, so the model uses the direct
+product.
+
+The shadow of layer ``i`` lies on a plane parallel to its layer in the
+shipping image: ``W32s = W32 + DELTA_i``, with ``DELTA_i`` set once a frame
+(see the frame setup).
+
+Keys
+----
+
+A key code ``k`` (10 bits) has the expanded value ``e(k) = k + (k >> 9)``,
+which runs from 0 to 1024, so 1023 is exactly opaque. A 9-bit ring key
+``q`` expands to the 10-bit code ``(q << 1) | (q >> 8)``.
+
+Key processor
+~~~~~~~~~~~~~
+
+The layer key from the link passes the key processor at the BSG input:
+``kg = clamp(((k - clip) * gain + 128) >> 8, 0, 1023)``, with ``clip`` a
+10-bit code, ``gain`` a 12-bit unsigned value with eight fractional bits
+(256 is unity) and signed intermediate arithmetic. Borders, shadows and the
+layer itself all follow the processed key ``kg``.
+
+Key line ring
+~~~~~~~~~~~~~
+
+Each BSG holds 26 line memories of 1024 x 18 bits. Pair column ``p`` of a
+line is written at address ``p`` as {q_odd, q_even}, with ``q = kg >> 1``.
+Addresses 960 to 1023 are never written and read as zero. Line ``LN`` goes
+into ring slot ``LN mod 26``. The two dropped key bits (one per pixel) travel
+in the video store, so the layer's own 10-bit key is rebuilt exactly.
+
+Border
+~~~~~~
+
+With the border enabled and width ``r`` (0 to 4), the border key at ``(x,
+y)`` is the expanded maximum of the ring key over the square ``x - r`` to
+``x + r``, ``y - r`` to ``y + r``: ``kb = (m << 1) | (m >> 8)`` with ``m`` the
+9-bit maximum. Samples outside the active picture, and ring lines that are
+not valid, count as zero. With the border disabled, ``kb = 0``.
+
+The layer item's key is ``KL = max(e(kg), e(kb))``.
+
+Shadow
+~~~~~~
+
+With the shadow enabled, softness ``s`` (0 to 4, box height and width ``h =
+2s + 1``), offset ``dx`` (-64 to +64 samples, positive to the right) and
+``dy`` (0 to 16 lines, down), the shadow key at ``(x, y)`` is formed from the
+ring keys ``q`` of the source box centred at ``(x - dx, y - dy)``:
+
+1. column sum ``S(u) = sum of q(u, v)`` over ``v = y - dy - s`` to
+   ``y - dy + s`` (13 bits);
+2. normalized column ``N(u) = S(u) * R(h)`` with ``R = 315, 105, 63, 45,
+   35`` for ``h = 1, 3, 5, 7, 9`` (exact, at most 160,965, 18 bits);
+3. box sum ``Bx = sum of N(u)`` over ``u = x - dx - s`` to ``x - dx + s``,
+   then ``Bt = Bx >> 3`` (18 bits);
+4. shadow key ``ks = min(1023, (Bt * Mi + 2^20) >> 21)``.
+
+Samples outside the active picture and ring lines that are not valid count
+as zero. ``Mi`` is the per-frame scale of layer ``i``,
+``Mi = (density_i * Q(h) + 2^15) >> 16`` with the constants ``Q(h) =
+6830920, 2276973, 1366184, 975846, 758991`` for ``h = 1, 3, 5, 7, 9``
+(``Q(h) = round(2^40 / (160965 * h))``). A solid 9-bit key of 511 then gives
+a shadow key within one code of ``density``. With the shadow disabled,
+``ks = 0``.
+
+Every column is normalized by its own height before the horizontal sum, so
+the later image can vary the height per column without light or dark bands,
+and both images give the same integers wherever their settings agree.
+
+Video
+-----
+
+Video codes are taken relative to black: ``Y' = Y - 64`` and ``C' = C -
+512``. Lane 0 composites Y0, Cb and Cr with the even pixel's keys, order and
+coverage, because both chroma samples of a pair are co-sited with the even
+pixel. Lane 1 composites Y1 with the odd pixel's.
+
+Items
+-----
+
+Each pixel has eight items: layers 0 to 3 (items 0 to 3) and their shadows
+(items 4 to 7). A layer that is absent on the line (see the line validity
+rules) has ``KL = 0`` and its shadow ``KS = 0``.
+
+.. list-table:: Item key and premultiplied fill, per channel ``ch``
+   :header-rows: 1
+
+   * - Item
+     - Key ``K`` (0 to 1024)
+     - Fill ``F`` (before scaling)
+   * - Layer ``i``
+     - ``KL = max(e(kg), e(kb))``
+     - ``e(kg) * V'_ch + (KL - e(kg)) * Bc'_ch``
+   * - Shadow ``i``
+     - ``KS = e(ks)``
+     - ``KS * Sc'_ch``
+
+``Bc`` and ``Sc`` are the border and shadow colours of the layer. The fill
+carried into the blend is ``F18 = (F + 8) >>> 4``, which lies in -32,768 to
+61,376 and fits the 18-bit signed multiplier operand.
+
+Depth of an item: ``d = 0`` if ``K = 0``, otherwise ``d = clamp(W32 >>> 8,
+1, 2^23 - 1)`` with ``W32`` the layer plane for a layer and the shadow plane
+for a shadow (23 bits unsigned).
+
+Sort
+----
+
+The eight items are sorted by ``d``, largest (nearest) first, ties broken by
+the lower item index first. Slot 0 is the front. The network is the Batcher
+odd-even merge sort of 19 compare-exchange elements in six levels on the
+key ``{d, 7 - index}``, which is unique, so the order is exactly defined.
+The resulting permutation drives the payload crossbar. An item with ``K =
+0`` has ``d = 0`` and sorts behind every visible item, so it never splits an
+intersecting pair.
+
+Intersection antialiasing
+-------------------------
+
+For adjacent slots ``j`` and ``j + 1`` (``j = 0`` to 6) holding items ``p``
+and ``q``:
+
+1. ``dd = min(d_p - d_q, 2^17 - 1)``;
+2. look up the pair's entry ``{never, Gm, Ge}`` in the frame's gradient
+   table;
+3. if ``never`` is set or either key is zero, ``e_j = 0``; otherwise
+   ``t = (dd * Gm) >> Ge`` and ``e_j = 16 - min(16, t)``.
+
+``t`` is the distance of the pixel from the pair's intersection line in
+1/32 sample, and ``e_j`` (0 to 16) is the share of the pixel, in 1/32, that
+the back item covers. The front item's coverage is ``1 - e_j/32``, from 1/2
+on the line to 1 at half a sample away.
+
+Gradient table
+~~~~~~~~~~~~~~
+
+For each unordered pair of items with plane slopes ``(Ap, Bp)`` and ``(Aq,
+Bq)`` (a shadow uses its layer's slopes in the shipping image):
+``g2 = (Ap - Aq)^2 + (Bp - Bq)^2`` (at most 51 bits), ``g = floor(sqrt(g2))``.
+If ``g = 0`` the planes are parallel and ``never`` is set. Otherwise ``Ge``
+is the smallest integer of 0 to 63 with ``floor(2^(13 + Ge) / g) >=
+2^16``, and ``Gm = floor(2^(13 + Ge) / g)``, so ``Gm`` lies in 2^16 to
+2^17 - 1. The distance in 1/32 sample is ``dd * 32 * 256 / g``, which is
+``dd * Gm / 2^Ge`` to within the truncation of ``Gm``. A layer and its own
+shadow are parallel in the shipping image and are always marked ``never``.
+
+Blend
+-----
+
+The blend works on the sorted slots. ``Kj`` and ``F18j`` are the key and
+fill of slot ``j``.
+
+1. Transmittance: ``T0 = 65536`` and ``T(j+1) = (Tj * (1024 - Kj) + 512) >>
+   10`` for ``j = 0`` to 7.
+2. Antialiasing terms, for ``j = 0`` to 6: ``u_j = e_j * K(j+1)`` (at most
+   16,384), ``v_j = (Tj * u_j + 2^14) >> 15`` and ``z_j = (e_j * (Tj -
+   T(j+1)) + 16) >> 5``; ``v_7 = 0`` and ``z_-1 = 0``.
+3. Weight: ``Wj = clamp(Tj - v_j + z_(j-1), 0, 65536)``.
+4. Sum per channel: ``S = sum of Wj * F18j + T8 * BG18``, with ``BG18 = BG' *
+   64`` for the background colour ``BG``.
+5. Fill out: ``clamp(off + ((S + 2^21) >>> 22), 4, 1019)``, with ``off`` 64
+   for Y and 512 for C.
+6. Key out: ``KO = 65536 - T8`` and key code ``64 + ((876 * KO + 32768) >>
+   16)``.
+
+``Tj * u_j`` is the back item's cover of the front item, which in the exact
+two-order mix is ``Tj * e_j * K(j+1)``, and ``z_j`` is the front item's
+share given back to the back item, ``Tj * e_j * Kj``, which the chain gives
+without a multiplier as ``Tj - T(j+1)``. With every ``e_j = 0`` the blend is
+the plain front-to-back composite. The output key is the plain product of
+all transmittances, which the two orders of a pair share.
+
+Output
+------
+
+Fill and key leave as 20-bit parallel video at the sample rate, luma on bits
+19:10 and chroma on bits 9:0, chroma alternating Cb and Cr starting with Cb
+at sample 0. The key bus carries the key code as luma and 0x200 as chroma.
+EAV, SAV, LN and CRC follow SMPTE ST 292 on both buses, with the CRC
+computed per channel over samples 0 to 1925 as on the link. Blanking is
+0x040 and 0x200 on both buses.
+
+Frame handover
+--------------
+
+A header is written into the coefficient set named by its buffer bit only
+when it is good. Each active line carries the frame tag that the link
+receiver assigns: valid when a good header arrived on ``HEADER_LINE`` of the
+same frame, and the buffer bit of that header. The core takes a layer's
+coefficients for output frame ``f`` from the set named by the tag of that
+frame's first active line, at ``SETUP_LINE``, and holds them for the frame.
+A frame whose tag is not valid has the layer, its shadow and their
+antialiasing pairs absent. The exact rules and their proof are in the
+handover chapter.
+
+Frame setup
+-----------
+
+At ``SETUP_LINE`` of each output frame the core computes, for every layer
+present in the frame:
+
+1. ``SH_i = (A_i * dx_i + B_i * dy_i)``, exact;
+2. ``steep_i = ceil(max over the other layers j of g(i, j) / 256)`` (0 if no
+   other layer is present), the depth change per sample of the steepest pair
+   that includes layer ``i``;
+3. ``bias_eff_i = max(bias_i, steep_i)``;
+4. ``DELTA_i = -(bias_eff_i << 8) - max(0, SH_i)``, saturated to 32-bit
+   signed;
+5. ``M_i`` as in the shadow section, and the gradient table.
+
+``bias`` is in ``w`` units. The screen offset is applied as set and only the
+constant depth difference is limited, so a shadow on a tilted layer keeps
+its full displacement and stays at least ``bias_eff`` behind its layer.
+``steep_i`` keeps a layer's own shadow out of the antialiasing ramp of any
+intersection of that layer, because within half a sample of the line the
+two layers differ by less than half of ``g(i, j) / 256``.
+
+Settings that span registers take effect at ``SETUP_LINE`` after a commit
+(see the register map), so one frame never mixes two settings.
+
+Line validity
+-------------
+
+The BSG keeps, for each ring slot and video store slot, the line number
+written into it and a valid bit. Line ``m`` is valid for reading when its
+slot holds line number ``m`` and the valid bit is set. The valid bit is set
+when the line's start arrives with the link in lock, and cleared when the
+line ends with a CRC, parity or line-number error, or when the link drops
+before the line ends. Invalid and absent lines read as key zero in the
+border and shadow windows.
+
+A layer is present on output line ``k`` when the layer is enabled, its frame
+coefficients are valid, and line ``k`` is valid in its video store. Its
+shadow follows the same rule. The layer then drops out from the first line
+that is bad or missing and returns on the first valid line of a frame with a
+valid header.
+
+Delay
+-----
+
+The output raster runs exactly ``5 * H_TOTAL`` samples behind the reference.
+Pair column ``p`` of output line ``k`` is read from the key line ring at pair
+column ``p + 34`` (68 samples ahead, for the shadow offset of 64 and the box
+half-width of 4) and leaves the pins exactly ``P_RING = 300`` samples later
+than that read. The video store is read at the output column. These figures
+are fixed parameters of the design and do not depend on any setting.
+
+Unit interfaces
+---------------
+
+All core units run on ``clk_core`` with the synchronous active-high reset
+``rst_core``. Pixel buses carry pair column ``p`` of line ``k`` in one
+cycle. The core raster (``ras_*``) is generated once in the core and
+distributed. Each unit has a fixed latency, given as a localparam ``LATENCY``
+in its module, and the core top level aligns the units with delay lines. The
+signal names below are those of the RTL.
+
+Link FIFO read side
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: ``link_rx`` core-side port
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``lk_valid``
+     - 1
+     - entry present, consumed in the same cycle (the core always pops)
+   * - ``lk_kind``
+     - 2
+     - 0 pixel pair, 1 line start, 2 header word, 3 line end
+   * - ``lk_data``
+     - 64
+     - entry payload
+   * - ``lk_up``
+     - 1
+     - link in lock and not in reset, synchronized to the core
+
+.. list-table:: FIFO entry payloads
+   :header-rows: 1
+
+   * - Kind
+     - Payload
+   * - pixel pair
+     - [9:0] Y0, [19:10] Cb, [29:20] K0, [39:30] Y1, [49:40] Cr,
+       [59:50] K1
+   * - line start
+     - [10:0] line number, [11] tag valid, [12] tag buffer bit,
+       [13] header line
+   * - header word
+     - [3:0] word index 0 to 7, [19:4] payload
+   * - line end
+     - [0] line good (CRC, parity and line number), [1] header good,
+       [2] header line
+
+Line starts are sent for active lines and the header line only. Pixel pairs
+are sent for active lines only, 960 per line, and header words for the
+header line only.
+
+Core raster
+~~~~~~~~~~~
+
+.. list-table:: ``core_raster`` outputs
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``ras_line``
+     - 11
+     - output line number ``k`` of the pair being started
+   * - ``ras_pair``
+     - 11
+     - pair column, 0 to ``H_TOTAL/2 - 1``
+   * - ``ras_active``
+     - 1
+     - ``ras_pair < 960`` and ``k`` in ``V_FIRST`` to ``V_LAST``
+   * - ``ras_line_start``
+     - 1
+     - first cycle of a line (``ras_pair = 0``)
+   * - ``ras_setup``
+     - 1
+     - one cycle at the start of ``SETUP_LINE``
+   * - ``ras_fmt``
+     - 1
+     - format, 0 for 1080p50 and 1 for 1080p59.94
+
+The raster counts the position at which the BSG reads the key line ring for
+pair column ``ras_pair`` (its read address is ``ras_pair + 34``).
+
+BSG outputs
+~~~~~~~~~~~
+
+.. list-table:: ``bsg`` output, per pair
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``bsg_video``
+     - 40
+     - {Cr, Y1, Cb, Y0}
+   * - ``bsg_kv``
+     - 2 x 10
+     - processed layer key ``kg``, even and odd
+   * - ``bsg_kb``
+     - 2 x 10
+     - border key ``kb``
+   * - ``bsg_ks``
+     - 2 x 10
+     - shadow key ``ks``
+   * - ``bsg_present``
+     - 1
+     - layer present on this line
+   * - ``bsg_tag``
+     - 2
+     - frame tag of the line being output {valid, buffer bit}
+
+Interpolator outputs
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: ``interp`` output, per pair
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``w_layer``
+     - 2 x 32
+     - W32 of the layer at the even and odd sample
+   * - ``w_shadow``
+     - 2 x 32
+     - W32 of the shadow plane at the even and odd sample
+
+Lane interfaces
+~~~~~~~~~~~~~~~
+
+Each lane (``lane`` parameter 0 or 1, ``NCH`` = 3 or 1 channels) takes the
+eight items of its pixel: ``item_k`` (8 x 11), ``item_d`` (8 x 23),
+``item_f`` (8 x NCH x 18 signed), and produces ``fill`` (NCH x 10 codes) and
+``key`` (10-bit code). The sort, antialiasing and blend are separate
+modules, ``depth_sort``, ``aa_lane`` and ``blend_lane``, and ``item_form``
+computes the items from the BSG, interpolator and settings.
