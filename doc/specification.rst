@@ -189,10 +189,13 @@ The plane of a layer is ``W32(x, y) = A*x + B*y + C`` computed modulo 2^32 in
 two's complement. ``A`` and ``B`` are 24-bit signed and ``C`` is 32-bit
 signed. Reciprocal depth is ``w = W32 >>> 8`` (arithmetic shift, a signed
 24-bit value), so ``A`` and ``B`` carry eight bits of slope below the least
-significant bit of ``w``. A larger ``w`` is nearer the viewer. Eight
-fractional bits keep the slope error of an exact integer accumulation within
-one ``w`` unit across a line of 1920 samples when the transform board rounds
-its slope, and 24 bits give about 1 part in 8 million over the depth range.
+significant bit of ``w``. A larger ``w`` is nearer the viewer. The
+accumulation is exact, so the only error is the transform board's rounding
+of its slopes to 1/256 of a ``w`` unit, which moves the plane by at most
+3.75 ``w`` units at the far end of a line (1920 / 512). That is below the
+antialiasing resolution for any pair whose depth difference changes by more
+than 8 units per sample, and 24 bits of ``w`` give about 1 part in 8 million
+over the depth range.
 
 The interpolator accumulates ``A`` per sample and ``B`` per line and needs no
 multiplier. Its sum is exact modulo 2^32, so the model uses the direct
@@ -257,7 +260,7 @@ ring keys ``q`` of the source box centred at ``(x - dx, y - dy)``:
 Samples outside the active picture and ring lines that are not valid count
 as zero. ``Mi`` is the per-frame scale of layer ``i``,
 ``Mi = (density_i * Q(h) + 2^15) >> 16`` with the constants ``Q(h) =
-6830920, 2276973, 1366184, 975846, 758991`` for ``h = 1, 3, 5, 7, 9``
+6830750, 2276917, 1366150, 975821, 758972`` for ``h = 1, 3, 5, 7, 9``
 (``Q(h) = round(2^40 / (160965 * h))``). A solid 9-bit key of 511 then gives
 a shadow key within one code of ``density``. With the shadow disabled,
 ``ks = 0``.
@@ -335,7 +338,7 @@ Gradient table
 
 For each unordered pair of items with plane slopes ``(Ap, Bp)`` and ``(Aq,
 Bq)`` (a shadow uses its layer's slopes in the shipping image):
-``g2 = (Ap - Aq)^2 + (Bp - Bq)^2`` (at most 51 bits), ``g = floor(sqrt(g2))``.
+``g2 = (Ap - Aq)^2 + (Bp - Bq)^2`` (below 2^49), ``g = floor(sqrt(g2))``.
 If ``g = 0`` the planes are parallel and ``never`` is set. Otherwise ``Ge``
 is the smallest integer of 0 to 63 with ``floor(2^(13 + Ge) / g) >=
 2^16``, and ``Gm = floor(2^(13 + Ge) / g)``, so ``Gm`` lies in 2^16 to
@@ -382,15 +385,35 @@ computed per channel over samples 0 to 1925 as on the link. Blanking is
 Frame handover
 --------------
 
-A header is written into the coefficient set named by its buffer bit only
-when it is good. Each active line carries the frame tag that the link
-receiver assigns: valid when a good header arrived on ``HEADER_LINE`` of the
-same frame, and the buffer bit of that header. The core takes a layer's
-coefficients for output frame ``f`` from the set named by the tag of that
-frame's first active line, at ``SETUP_LINE``, and holds them for the frame.
-A frame whose tag is not valid has the layer, its shadow and their
-antialiasing pairs absent. The exact rules and their proof are in the
-handover chapter.
+The handover follows the frame-transfer protocol of *Lightning-2: A
+High-Performance Display Subsystem for PC Clusters*, section 3.3.2, with one
+writer per layer (the link's header) and one reader (the core's frame
+setup).
+
+1. The link receiver tags every active line with the frame tag {valid,
+   buffer bit}. The tag is cleared on every line numbered below
+   ``HEADER_LINE`` and whenever the link leaves lock, and is set to {1,
+   buffer bit} when the header line ends good. A link that relocks after
+   its header line therefore sends untagged lines until the next frame.
+2. The core's header decode writes a good header's coefficients into set
+   [buffer bit] of its layer and records the pending tag {1, buffer bit}. A
+   header line that ends bad records the pending tag {0, 0}.
+3. At ``SETUP_LINE`` of output frame ``f`` the frame setup takes the pending
+   tag as the frame tag of the layer and clears the pending tag, so every
+   frame needs its own header. With a valid frame tag it reads set [buffer
+   bit] and latches the coefficients and the derived values for the whole
+   frame.
+4. A line of the frame is used only when its stored tag equals the frame
+   tag. A frame whose tag is not valid has the layer, its shadow and their
+   antialiasing pairs absent.
+
+The header of frame ``f`` arrives at reference line ``HEADER_LINE`` within
+the alignment window. The frame setup reads the set at core line
+``SETUP_LINE``, which the core reaches at reference line ``SETUP_LINE + 5``
+less the 300-sample lead, about nine lines after the header, so the set being
+written is never the set being read. The alternating
+buffer bit keeps this true for a header that arrives early or late within
+the window. The handover chapter gives the model check of these rules.
 
 Frame setup
 -----------
@@ -407,6 +430,12 @@ present in the frame:
    signed;
 5. ``M_i`` as in the shadow section, and the gradient table.
 
+A layer takes part in the frame when it is enabled and its frame tag is
+valid. For a layer that does not, ``SH``, ``steep``, ``DELTA`` and ``M`` are
+zero and every gradient entry of the layer or its shadow is ``never``. The
+shadow plane wraps modulo 2^32 like the interpolator's accumulators, which
+matters only for a plane that is already behind the viewer.
+
 ``bias`` is in ``w`` units. The screen offset is applied as set and only the
 constant depth difference is limited, so a shadow on a tilted layer keeps
 its full displacement and stays at least ``bias_eff`` behind its layer.
@@ -420,13 +449,18 @@ Settings that span registers take effect at ``SETUP_LINE`` after a commit
 Line validity
 -------------
 
+Only active lines enter the key line ring and the video store. The header
+line's entries go to the header decode alone and never change a slot.
+
 The BSG keeps, for each ring slot and video store slot, the line number
 written into it and a valid bit. Line ``m`` is valid for reading when its
 slot holds line number ``m`` and the valid bit is set. The valid bit is set
 when the line's start arrives with the link in lock, and cleared when the
 line ends with a CRC, parity or line-number error, or when the link drops
-before the line ends. Invalid and absent lines read as key zero in the
-border and shadow windows.
+before the line ends. Invalid and absent lines, and rows of a window
+that lie above or below the active picture, read as key zero in the border
+and shadow windows. A window row number is never wrapped modulo
+``V_TOTAL``.
 
 A layer is present on output line ``k`` when the layer is enabled, its frame
 coefficients are valid, and line ``k`` is valid in its video store. Its
@@ -526,7 +560,25 @@ Core raster
      - format, 0 for 1080p50 and 1 for 1080p59.94
 
 The raster counts the position at which the BSG reads the key line ring for
-pair column ``ras_pair`` (its read address is ``ras_pair + 34``).
+pair column ``ras_pair`` (its read address is ``ras_pair + 34``). It runs
+``P_RING`` (300) samples ahead of the output raster at the pins. The core
+delivers the composited pair for raster position (``k``, ``p``) to the output
+formatter exactly ``CORE_LATENCY`` (120) core cycles after the raster shows
+it, and the formatter puts sample ``2p`` on the pins ``FMT_LATENCY`` (60)
+samples after that, so the sum is exactly ``P_RING``.
+
+.. list-table:: Core to output formatter, per pair
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``pix_fill``
+     - 40
+     - {Cr, Y1, Cb, Y0} fill codes
+   * - ``pix_key``
+     - 20
+     - {key1, key0} key codes
 
 BSG outputs
 ~~~~~~~~~~~

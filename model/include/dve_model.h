@@ -1,0 +1,166 @@
+#pragma once
+
+#include <array>
+#include <cstdint>
+#include <vector>
+
+namespace dve {
+
+struct Raster {
+  int h_total;
+  int v_total;
+  int v_first;
+  int v_last;
+  int header_line;
+  int setup_line;
+  int active_lines() const { return v_last - v_first + 1; }
+  static Raster full(bool fmt5994);
+  static Raster short_frame(bool fmt5994);
+};
+
+constexpr int kActive = 1920;
+constexpr int kPairs = 960;
+constexpr int kLayers = 4;
+constexpr int kItems = 8;
+
+struct LayerCfg {
+  bool enable = true;
+  bool border_en = false;
+  bool shadow_en = false;
+  int clip = 0;
+  int gain = 256;
+  int border_width = 0;
+  int border_y = 0x3AC, border_cb = 0x200, border_cr = 0x200;
+  int softness = 0;
+  int dx = 0;
+  int dy = 0;
+  int density = 512;
+  int shadow_y = 0x040, shadow_cb = 0x200, shadow_cr = 0x200;
+  int bias = 256;
+};
+
+struct Config {
+  bool fmt5994 = false;
+  int bg_y = 0x040, bg_cb = 0x200, bg_cr = 0x200;
+  std::array<LayerCfg, kLayers> layer;
+};
+
+struct Plane {
+  int32_t a = 0;  // 24-bit signed, W32 units per sample
+  int32_t b = 0;  // 24-bit signed, W32 units per line
+  int32_t c = 0;
+};
+
+// one active line of one layer as it leaves the link: y, c (Cb even, Cr odd), k
+struct LayerLine {
+  bool valid = true;
+  std::array<uint16_t, kActive> y{}, c{}, k{};
+};
+
+// one frame of one layer: coefficients and the active lines, index y = LN - v_first
+struct LayerFrame {
+  bool coeff_valid = true;
+  Plane plane;
+  std::vector<LayerLine> lines;
+};
+
+// one composited active line: fill Y, fill C (Cb even, Cr odd), key code
+struct OutputLine {
+  std::array<uint16_t, kActive> y{}, c{}, k{};
+};
+
+struct OutputFrame {
+  std::vector<OutputLine> lines;  // index y = LN - v_first
+};
+
+// per-frame derived values of the frame setup
+struct GradEntry {
+  bool never = true;
+  uint32_t gm = 0;
+  int ge = 0;
+};
+
+struct FrameSetup {
+  std::array<bool, kLayers> present{};
+  std::array<int64_t, kLayers> delta{};   // W32 units, added to the layer plane
+  std::array<uint32_t, kLayers> m{};      // shadow scale
+  std::array<uint32_t, kLayers> steep{};
+  std::array<std::array<GradEntry, kItems>, kItems> grad{};  // symmetric
+};
+
+// stage functions, each exactly as the specification gives it
+int key_expand(int k);
+int ring_expand(int q);
+int key_gain(int k, int clip, int gain);
+uint32_t isqrt64(uint64_t v);
+GradEntry grad_entry(int32_t ap, int32_t bp, int32_t aq, int32_t bq);
+FrameSetup frame_setup(const Config& cfg, const std::array<LayerFrame, kLayers>& layers);
+uint32_t shadow_scale(int density, int softness);
+// sort: returns item indices front to back
+std::array<int, kItems> depth_sort(const std::array<uint32_t, kItems>& d);
+int aa_share(uint32_t d_front, uint32_t d_back, int k_front, int k_back, const GradEntry& g);
+
+struct LaneResult {
+  std::array<int, 3> fill{};  // codes; lane 1 uses [0] only
+  int key = 0;                // key code
+};
+// one pixel's blend: keys (0..1024), fills F18 per channel, depths, gradient table, background codes
+LaneResult blend_pixel(int nch, const std::array<int, kItems>& key,
+                       const std::array<std::array<int32_t, 3>, kItems>& f18,
+                       const std::array<uint32_t, kItems>& d, const FrameSetup& setup,
+                       const std::array<int, 3>& bg);
+
+// the whole composite of one frame
+OutputFrame composite_frame(const Raster& r, const Config& cfg,
+                            const std::array<LayerFrame, kLayers>& layers);
+
+// line formatting: 20-bit words {luma, chroma} for samples 0..h_total-1 of line ln
+// active samples come from the line (nullptr on blanking lines)
+std::vector<uint32_t> format_line(const Raster& r, int ln, const OutputLine* line, bool key_bus);
+
+// link encoding: 32-bit words for samples 0..h_total-1 of link line ln
+// line is the layer line on active lines, header words on the header line
+struct Header {
+  bool buffer_bit = false;
+  int frame_count = 0;
+  Plane plane;
+};
+std::vector<uint32_t> link_line(const Raster& r, int ln, const LayerLine* line, const Header* header);
+
+uint32_t crc18_step(uint32_t crc, int word10);
+uint16_t crc16_ccitt(const uint16_t* words, int count);
+
+// settings as the registers hold them
+LayerCfg applied_settings(const LayerCfg& cfg);
+
+// plane and item depth
+int32_t sign_extend24(int32_t v);
+uint32_t plane_w32(const Plane& p, int x, int y);
+uint32_t item_depth(int key, uint32_t w32);
+
+// border and shadow keys from their window results
+int border_key(int max9);
+int shadow_key(uint64_t box_sum, uint32_t m);
+
+// item formation; colour codes in channel order Y, Cb, Cr (lane 1 uses [0] only)
+struct Item {
+  int key = 0;
+  uint32_t d = 0;
+  std::array<int32_t, 3> f18{};
+};
+Item layer_item(int nch, int kg, int kb, const std::array<int, 3>& video,
+                const std::array<int, 3>& border, uint32_t w32);
+Item shadow_item(int nch, int ks, const std::array<int, 3>& colour, uint32_t w32);
+
+// timing reference and ancillary words (10 bits)
+int trs_xyz(bool f, bool v, bool h);
+std::array<int, 2> line_number_words(int ln);
+std::array<int, 2> crc_words(uint32_t crc);
+
+// link words
+uint32_t link_word(int y, int c, int k, bool marker);
+std::array<uint16_t, 9> header_payload(const Header& header);
+uint32_t header_word(uint16_t payload);
+constexpr uint32_t kTrainingWord = 0x33333333u;
+
+}  // namespace dve
