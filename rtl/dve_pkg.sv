@@ -22,6 +22,9 @@ package dve_pkg;
   localparam int STORE_LINES   = 6;
   localparam int RING_LEAD_PAIRS = 34;
   localparam int P_RING        = 300;
+  localparam int CORE_LATENCY  = 120;
+  localparam int FMT_LATENCY   = P_RING - 2 * CORE_LATENCY;
+  localparam int ALIGN_WINDOW  = 512;
 
   // fifo entry kinds
   localparam logic [1:0] LK_PIXEL  = 2'd0;
