@@ -393,27 +393,43 @@ setup).
 1. The link receiver tags every active line with the frame tag {valid,
    buffer bit}. The tag is cleared on every line numbered below
    ``HEADER_LINE`` and whenever the link leaves lock, and is set to {1,
-   buffer bit} when the header line ends good. A link that relocks after
-   its header line therefore sends untagged lines until the next frame.
-2. The core's header decode writes a good header's coefficients into set
-   [buffer bit] of its layer and records the pending tag {1, buffer bit}. A
-   header line that ends bad records the pending tag {0, 0}.
-3. At ``SETUP_LINE`` of output frame ``f`` the frame setup takes the pending
-   tag as the frame tag of the layer and clears the pending tag, so every
-   frame needs its own header. With a valid frame tag it reads set [buffer
-   bit] and latches the coefficients and the derived values for the whole
-   frame.
-4. A line of the frame is used only when its stored tag equals the frame
-   tag. A frame whose tag is not valid has the layer, its shadow and their
-   antialiasing pairs absent.
+   buffer bit} when the header line ends with its header good bit set (bit
+   1 of the line end entry). The line good bit plays no part. A link that
+   relocks after its header line therefore sends untagged lines until the
+   next frame.
+2. The core's header decode holds the header words in a staging register.
+   In the cycle of the header line's line end entry it writes set [buffer
+   bit] of its layer and records the pending tag {1, buffer bit} when the
+   header good bit is set, and records {0, 0} without writing a set when it
+   is clear. A header line cut off by a loss of lock has no line end entry
+   and changes nothing.
+3. In the ``ras_setup`` cycle of output frame ``f`` the frame setup takes
+   the pending tag as the frame tag of the layer, clears the pending tag,
+   so every frame needs its own header, and copies every set it needs. The
+   gradient table, ``steep``, ``DELTA`` and ``M`` are computed from that
+   copy alone. In the same cycle every BSG clears the valid bit of each of
+   its key line ring and video store slots.
+4. A header line end entry that falls in the ``ras_setup`` cycle is taken
+   first by the setup's view of the old pending tag, and its result stays
+   pending for the next frame.
+5. A line of the frame is used only when it is valid and its stored tag
+   equals the frame tag. A frame whose tag is not valid has the layer, its
+   shadow and their antialiasing pairs absent.
+6. The frame setup finishes before core line ``V_FIRST``, and nothing reads
+   the frame state while it runs.
 
-The header of frame ``f`` arrives at reference line ``HEADER_LINE`` within
-the alignment window. The frame setup reads the set at core line
-``SETUP_LINE``, which the core reaches at reference line ``SETUP_LINE + 5``
-less the 300-sample lead, about nine lines after the header, so the set being
-written is never the set being read. The alternating
-buffer bit keeps this true for a header that arrives early or late within
-the window. The handover chapter gives the model check of these rules.
+The slot clear in rule 3 is needed because the one-bit tag cannot tell
+frame ``f`` from frame ``f - 2``, nor from ``f - 1`` when a transmitter
+repeats its bit, so a line left in a slot with the right line number would
+otherwise be shown. No line of frame ``f`` has arrived at ``ras_setup`` and
+no line of frame ``f - 1`` is still needed.
+
+Within the alignment window the header of frame ``f`` ends at least
+``9 * H_TOTAL - 2740 - L`` samples before the setup reads the sets (``L`` is
+the link latency), whatever the buffer bits, so the set being written is
+never the set being read. The buffer bit matters only for a link outside
+its window, which the BSG's window check drops. The handover chapter gives
+the model check of these rules and the cases it found.
 
 Frame setup
 -----------
@@ -453,7 +469,7 @@ Only active lines enter the key line ring and the video store. The header
 line's entries go to the header decode alone and never change a slot.
 
 The BSG keeps, for each ring slot and video store slot, the line number
-written into it and a valid bit. Line ``m`` is valid for reading when its
+written into it, the frame tag of the line and a valid bit. Line ``m`` is valid for reading when its
 slot holds line number ``m`` and the valid bit is set. The valid bit is set
 when the line's start arrives with the link in lock, and cleared when the
 line ends with a CRC, parity or line-number error, or when the link drops
