@@ -19,13 +19,13 @@ LayerCfg applied_settings(const LayerCfg& cfg) {
   LayerCfg out = cfg;
   out.clip = cfg.clip & 0x3FF;
   out.gain = cfg.gain & 0xFFF;
-  out.border_width = std::clamp(cfg.border_width, 0, 4);
+  out.border_width = std::min(cfg.border_width & 0x7, 4);
   out.border_y = cfg.border_y & 0x3FF;
   out.border_cb = cfg.border_cb & 0x3FF;
   out.border_cr = cfg.border_cr & 0x3FF;
-  out.softness = std::clamp(cfg.softness, 0, 4);
-  out.dx = std::clamp(cfg.dx, -64, 64);
-  out.dy = std::clamp(cfg.dy, 0, 16);
+  out.softness = std::min(cfg.softness & 0x7, 4);
+  out.dx = std::clamp(static_cast<int>(static_cast<int8_t>(cfg.dx & 0xFF)), -64, 64);
+  out.dy = std::min(cfg.dy & 0x1F, 16);
   out.density = cfg.density & 0x3FF;
   out.shadow_y = cfg.shadow_y & 0x3FF;
   out.shadow_cb = cfg.shadow_cb & 0x3FF;

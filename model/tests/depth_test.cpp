@@ -1,0 +1,616 @@
+#include <algorithm>
+#include <array>
+#include <cstdint>
+#include <numeric>
+#include <string>
+#include <vector>
+
+#include "dve_model.h"
+
+namespace runner {
+bool add(const char* name, void (*body)());
+bool expect(bool ok, const std::string& what);
+bool expect_equal(int64_t got, int64_t want, const std::string& what);
+int64_t uniform(uint64_t& state, int64_t low, int64_t high);
+}  // namespace runner
+
+using runner::expect;
+using runner::expect_equal;
+
+// independent frame setup, shared with the composite tests
+namespace reference {
+
+int64_t signed24(int64_t v) {
+  v &= 0xFFFFFF;
+  return v >= 0x800000 ? v - 0x1000000 : v;
+}
+
+uint64_t floor_sqrt(uint64_t v) {
+  uint64_t low = 0;
+  uint64_t high = 1ull << 32;
+  while (high - low > 1) {
+    uint64_t middle = (low + high) / 2;
+    if (middle * middle <= v)
+      low = middle;
+    else
+      high = middle;
+  }
+  return low;
+}
+
+uint64_t gradient(int64_t da, int64_t db) {
+  return floor_sqrt(static_cast<uint64_t>(da * da) + static_cast<uint64_t>(db * db));
+}
+
+dve::GradEntry grad_entry(int64_t da, int64_t db) {
+  dve::GradEntry entry;
+  uint64_t g = gradient(da, db);
+  if (g == 0) return entry;
+  for (int ge = 0; ge <= 63; ++ge) {
+    unsigned __int128 gm = (static_cast<unsigned __int128>(1) << (13 + ge)) / g;
+    if (gm >= 65536) {
+      entry.never = false;
+      entry.gm = static_cast<uint32_t>(gm);
+      entry.ge = ge;
+      return entry;
+    }
+  }
+  return entry;
+}
+
+// register contents: masked to the field, then limited as the interface gives
+dve::LayerCfg settings(const dve::LayerCfg& cfg) {
+  dve::LayerCfg out = cfg;
+  out.clip = cfg.clip & 0x3FF;
+  out.gain = cfg.gain & 0xFFF;
+  out.border_width = std::min(cfg.border_width & 7, 4);
+  out.border_y = cfg.border_y & 0x3FF;
+  out.border_cb = cfg.border_cb & 0x3FF;
+  out.border_cr = cfg.border_cr & 0x3FF;
+  out.softness = std::min(cfg.softness & 7, 4);
+  int dx = cfg.dx & 0xFF;
+  dx = dx >= 128 ? dx - 256 : dx;
+  out.dx = std::clamp(dx, -64, 64);
+  out.dy = std::min(cfg.dy & 0x1F, 16);
+  out.density = cfg.density & 0x3FF;
+  out.shadow_y = cfg.shadow_y & 0x3FF;
+  out.shadow_cb = cfg.shadow_cb & 0x3FF;
+  out.shadow_cr = cfg.shadow_cr & 0x3FF;
+  out.bias = cfg.bias & 0xFFFF;
+  return out;
+}
+
+dve::FrameSetup frame_setup(const dve::Config& cfg, const std::array<dve::LayerFrame, dve::kLayers>& layers) {
+  static constexpr int64_t kQ[5] = {6830750, 2276917, 1366150, 975821, 758972};
+  dve::FrameSetup setup;
+  std::array<int64_t, dve::kLayers> a{}, b{};
+  for (int i = 0; i < dve::kLayers; ++i) {
+    setup.present[i] = cfg.layer[i].enable && layers[i].coeff_valid;
+    a[i] = signed24(layers[i].plane.a);
+    b[i] = signed24(layers[i].plane.b);
+  }
+
+  for (int i = 0; i < dve::kLayers; ++i) {
+    if (!setup.present[i]) continue;
+    dve::LayerCfg layer = settings(cfg.layer[i]);
+
+    uint64_t steepest = 0;
+    for (int j = 0; j < dve::kLayers; ++j)
+      if (j != i && setup.present[j]) steepest = std::max(steepest, gradient(a[i] - a[j], b[i] - b[j]));
+    setup.steep[i] = static_cast<uint32_t>((steepest + 255) / 256);
+
+    int64_t bias = std::max<int64_t>(layer.bias, setup.steep[i]);
+    int64_t shift = a[i] * layer.dx + b[i] * layer.dy;
+    int64_t delta = -bias * 256 - std::max<int64_t>(0, shift);
+    setup.delta[i] = std::clamp<int64_t>(delta, INT32_MIN, INT32_MAX);
+    setup.m[i] = static_cast<uint32_t>((layer.density * kQ[layer.softness] + 32768) >> 16);
+  }
+
+  for (int p = 0; p < dve::kItems; ++p)
+    for (int q = 0; q < dve::kItems; ++q) {
+      int i = p % dve::kLayers;
+      int j = q % dve::kLayers;
+      if (i == j || !setup.present[i] || !setup.present[j]) continue;
+      setup.grad[p][q] = grad_entry(a[i] - a[j], b[i] - b[j]);
+    }
+  return setup;
+}
+
+}  // namespace reference
+
+namespace {
+
+std::string at(const char* what, int64_t a) { return std::string(what) + " " + std::to_string(a); }
+
+std::string at(const char* what, int64_t a, int64_t b) {
+  return std::string(what) + " " + std::to_string(a) + "/" + std::to_string(b);
+}
+
+uint32_t expected_w32(int64_t a, int64_t b, int64_t c, int x, int y) {
+  int64_t exact = reference::signed24(a) * x + reference::signed24(b) * y + c;
+  return static_cast<uint32_t>(exact);
+}
+
+uint32_t expected_depth(int key, uint32_t w32) {
+  if (key == 0) return 0;
+  int64_t signed_w32 = static_cast<int32_t>(w32);
+  int64_t w = signed_w32 >= 0 ? signed_w32 / 256 : -((-signed_w32 + 255) / 256);
+  return static_cast<uint32_t>(std::clamp<int64_t>(w, 1, (1 << 23) - 1));
+}
+
+std::array<int, dve::kItems> expected_order(const std::array<uint32_t, dve::kItems>& d) {
+  std::array<int, dve::kItems> order;
+  std::iota(order.begin(), order.end(), 0);
+  std::stable_sort(order.begin(), order.end(), [&](int p, int q) { return d[p] > d[q]; });
+  return order;
+}
+
+int expected_share(uint32_t front, uint32_t back, int key_front, int key_back, const dve::GradEntry& g) {
+  if (g.never || key_front == 0 || key_back == 0) return 0;
+  uint64_t dd = std::min<uint64_t>(front - back, (1u << 17) - 1);
+  uint64_t t = (dd * g.gm) >> g.ge;
+  return 16 - static_cast<int>(std::min<uint64_t>(16, t));
+}
+
+bool same_entry(const dve::GradEntry& got, const dve::GradEntry& want, const std::string& what) {
+  bool ok = expect_equal(got.never, want.never, what + " never");
+  if (!want.never) {
+    ok &= expect_equal(got.gm, want.gm, what + " Gm");
+    ok &= expect_equal(got.ge, want.ge, what + " Ge");
+  }
+  return ok;
+}
+
+void same_setup(const dve::FrameSetup& got, const dve::FrameSetup& want, const std::string& what) {
+  for (int i = 0; i < dve::kLayers; ++i) {
+    expect_equal(got.present[i], want.present[i], what + at(", present", i));
+    expect_equal(got.delta[i], want.delta[i], what + at(", DELTA", i));
+    expect_equal(got.m[i], want.m[i], what + at(", M", i));
+    expect_equal(got.steep[i], want.steep[i], what + at(", steep", i));
+  }
+  for (int p = 0; p < dve::kItems; ++p)
+    for (int q = 0; q < dve::kItems; ++q)
+      if (p != q) same_entry(got.grad[p][q], want.grad[p][q], what + at(", entry", p, q));
+}
+
+dve::Config single_layer_config() {
+  dve::Config cfg;
+  for (int i = 1; i < dve::kLayers; ++i) cfg.layer[i].enable = false;
+  return cfg;
+}
+
+// planes and depth
+
+void plane_and_depth() {
+  expect_equal(dve::sign_extend24(0xFFFFFF), -1, "sign extend 0xFFFFFF");
+  expect_equal(dve::sign_extend24(0x800000), -0x800000, "sign extend 0x800000");
+  expect_equal(dve::sign_extend24(0x7FFFFF), 0x7FFFFF, "sign extend 0x7FFFFF");
+  expect_equal(dve::sign_extend24(-5), -5, "sign extend -5");
+
+  dve::Plane plane;
+  plane.a = -256;
+  plane.b = 512;
+  plane.c = 1 << 24;
+  expect_equal(dve::plane_w32(plane, 1919, 1079), 16838400, "tilted plane at the last pixel");
+  plane.a = 1;
+  plane.b = 0;
+  plane.c = INT32_MAX;
+  expect_equal(dve::plane_w32(plane, 1, 0), 0x80000000u, "plane wraps modulo 2^32");
+
+  expect_equal(dve::item_depth(0, 0x40000000), 0, "zero key has depth 0");
+  expect_equal(dve::item_depth(1, 0x80000000u), 1, "negative w clamps to 1");
+  expect_equal(dve::item_depth(1024, 255), 1, "w of 0 clamps to 1");
+  expect_equal(dve::item_depth(1024, 256), 1, "w of 1");
+  expect_equal(dve::item_depth(1024, 767), 2, "w truncates");
+  expect_equal(dve::item_depth(1024, 0x7FFFFFFF), 0x7FFFFF, "largest w");
+  expect_equal(dve::item_depth(1024, 0xFFFFFF00u), 1, "w of -1 clamps to 1");
+
+  uint64_t seed = 31;
+  for (int n = 0; n < 100000; ++n) {
+    int64_t a = runner::uniform(seed, -0x800000, 0x7FFFFF);
+    int64_t b = runner::uniform(seed, -0x800000, 0x7FFFFF);
+    int64_t c = runner::uniform(seed, INT32_MIN, INT32_MAX);
+    int x = static_cast<int>(runner::uniform(seed, 0, 1919));
+    int y = static_cast<int>(runner::uniform(seed, 0, 1079));
+    plane.a = static_cast<int32_t>(a);
+    plane.b = static_cast<int32_t>(b);
+    plane.c = static_cast<int32_t>(c);
+    uint32_t w32 = dve::plane_w32(plane, x, y);
+    expect_equal(w32, expected_w32(a, b, c, x, y), at("W32, draw", n));
+    int key = static_cast<int>(runner::uniform(seed, 0, 3)) == 0 ? 0 : static_cast<int>(runner::uniform(seed, 1, 1024));
+    expect_equal(dve::item_depth(key, w32), expected_depth(key, w32), at("d, draw", n));
+  }
+}
+
+// gradient table
+
+void floor_square_root() {
+  const uint64_t values[] = {0, 1, 2, 3, 4, 8, 9, 65535, 65536, (1ull << 48), (1ull << 49) - 1,
+                             (16777217ull * 16777217ull) - 1, 16777217ull * 16777217ull};
+  for (uint64_t v : values) expect_equal(dve::isqrt64(v), reference::floor_sqrt(v), at("isqrt", static_cast<int64_t>(v)));
+  expect_equal(dve::isqrt64(65536), 256, "isqrt 65536");
+  expect_equal(dve::isqrt64((1ull << 49) - 1), 23726566, "isqrt 2^49 - 1");
+
+  uint64_t seed = 32;
+  for (int n = 0; n < 200000; ++n) {
+    int bits = static_cast<int>(runner::uniform(seed, 1, 49));
+    uint64_t v = static_cast<uint64_t>(runner::uniform(seed, 0, (1ll << bits) - 1));
+    expect_equal(dve::isqrt64(v), reference::floor_sqrt(v), at("isqrt", static_cast<int64_t>(v)));
+  }
+}
+
+void gradient_entries() {
+  dve::GradEntry entry = dve::grad_entry(1000, -70, 1000, -70);
+  expect(entry.never, "parallel planes are never");
+  entry = dve::grad_entry(0, 0, 0, 0);
+  expect(entry.never, "flat planes are never");
+
+  // slopes differing by (256, 0): g 256, Ge 11, Gm 2^16, so t = 32 dd
+  entry = dve::grad_entry(300, 40, 44, 40);
+  expect(!entry.never, "(256, 0) intersects");
+  expect_equal(entry.gm, 65536, "(256, 0) Gm");
+  expect_equal(entry.ge, 11, "(256, 0) Ge");
+
+  // 64 w per sample: g 16384, Ge 17, Gm 2^16
+  entry = dve::grad_entry(8192, 0, -8192, 0);
+  expect_equal(entry.gm, 65536, "(16384, 0) Gm");
+  expect_equal(entry.ge, 17, "(16384, 0) Ge");
+
+  // (768, 1024): g 1280, 2^27 / 1280 = 104857.6
+  entry = dve::grad_entry(768, -1024, 0, 0);
+  expect_equal(entry.gm, 104857, "(768, 1024) Gm");
+  expect_equal(entry.ge, 14, "(768, 1024) Ge");
+
+  // g 1 and g 3
+  entry = dve::grad_entry(0, 1, 0, 0);
+  expect_equal(entry.gm, 65536, "g 1 Gm");
+  expect_equal(entry.ge, 3, "g 1 Ge");
+  entry = dve::grad_entry(3, 0, 0, 0);
+  expect_equal(entry.gm, 87381, "g 3 Gm");
+  expect_equal(entry.ge, 5, "g 3 Ge");
+
+  // (1, 1): g2 2, g 1
+  entry = dve::grad_entry(1, 1, 0, 0);
+  expect_equal(entry.gm, 65536, "(1, 1) Gm");
+  expect_equal(entry.ge, 3, "(1, 1) Ge");
+
+  // opposite extremes: g = floor(sqrt(2 (2^24 - 1)^2)) = 23726564, 2^41 / g = 92681.9
+  entry = dve::grad_entry(0x7FFFFF, 0x7FFFFF, -0x800000, -0x800000);
+  expect_equal(entry.gm, 92681, "extreme slopes Gm");
+  expect_equal(entry.ge, 28, "extreme slopes Ge");
+
+  uint64_t seed = 33;
+  for (int n = 0; n < 200000; ++n) {
+    int range = static_cast<int>(runner::uniform(seed, 0, 3));
+    int64_t limit = range == 0 ? 4 : range == 1 ? 4096 : range == 2 ? 0x10000 : 0x7FFFFF;
+    int64_t ap = runner::uniform(seed, -limit, limit);
+    int64_t bp = runner::uniform(seed, -limit, limit);
+    int64_t aq = runner::uniform(seed, -limit, limit);
+    int64_t bq = runner::uniform(seed, -limit, limit);
+    dve::GradEntry got = dve::grad_entry(static_cast<int32_t>(ap), static_cast<int32_t>(bp), static_cast<int32_t>(aq),
+                                         static_cast<int32_t>(bq));
+    dve::GradEntry want = reference::grad_entry(ap - aq, bp - bq);
+    if (!same_entry(got, want, at("entry, draw", n))) continue;
+    if (!want.never) expect(got.gm >= 65536 && got.gm < 131072, at("Gm in 2^16 to 2^17 - 1, draw", n));
+  }
+}
+
+// sort
+
+void sort_ties_and_zero_keys() {
+  std::array<uint32_t, dve::kItems> d = {7, 7, 7, 7, 7, 7, 7, 7};
+  std::array<int, dve::kItems> want = {0, 1, 2, 3, 4, 5, 6, 7};
+  expect(dve::depth_sort(d) == want, "equal depths keep item order");
+
+  d = {5, 5, 0, 7, 0, 5, 7, 1};
+  want = {3, 6, 0, 1, 5, 7, 2, 4};
+  expect(dve::depth_sort(d) == want, "ties by index, zero keys at the back");
+
+  d = {0, 0, 0, 0, 1, 1, 1, 1};
+  want = {4, 5, 6, 7, 0, 1, 2, 3};
+  expect(dve::depth_sort(d) == want, "shadows at depth 1 ahead of absent layers");
+
+  d = {0, 300, 0, 200, 0, 100, 0, 0};
+  want = {1, 3, 5, 0, 2, 4, 6, 7};
+  expect(dve::depth_sort(d) == want, "zero-key items go behind every visible item, in index order");
+
+  // every 0-1 input, so the network sorts
+  for (int bits = 0; bits < 256; ++bits) {
+    for (int i = 0; i < dve::kItems; ++i) d[i] = (bits >> i) & 1;
+    expect(dve::depth_sort(d) == expected_order(d), at("0-1 input", bits));
+  }
+
+  // every permutation of distinct depths
+  std::array<uint32_t, dve::kItems> values = {1, 2, 3, 4, 5, 6, 7, 8};
+  do {
+    std::array<int, dve::kItems> order = dve::depth_sort(values);
+    expect(order == expected_order(values), "permutation");
+  } while (std::next_permutation(values.begin(), values.end()));
+
+  uint64_t seed = 34;
+  for (int n = 0; n < 100000; ++n) {
+    int spread = static_cast<int>(runner::uniform(seed, 0, 1)) ? 3 : (1 << 23) - 1;
+    for (uint32_t& depth : d) depth = static_cast<uint32_t>(runner::uniform(seed, 0, spread));
+    expect(dve::depth_sort(d) == expected_order(d), at("random depths, draw", n));
+  }
+}
+
+// antialiasing share
+
+void aa_share_near_the_line() {
+  // 64 w per sample, so a quarter sample is 16 w and half a sample 32 w
+  dve::GradEntry steep = dve::grad_entry(8192, 0, -8192, 0);
+  expect_equal(dve::aa_share(5000, 5000, 1024, 1024, steep), 16, "on the line, half");
+  expect_equal(dve::aa_share(5016, 5000, 1024, 1024, steep), 8, "a quarter sample away");
+  expect_equal(dve::aa_share(5032, 5000, 1024, 1024, steep), 0, "half a sample away");
+  expect_equal(dve::aa_share(5008, 5000, 1024, 1024, steep), 12, "an eighth of a sample away");
+  expect_equal(dve::aa_share(5031, 5000, 1024, 1024, steep), 1, "just inside half a sample");
+  expect_equal(dve::aa_share(5000, 5000, 0, 1024, steep), 0, "front key zero");
+  expect_equal(dve::aa_share(5000, 5000, 1024, 0, steep), 0, "back key zero");
+  expect_equal(dve::aa_share(5000, 5000, 1024, 1024, dve::GradEntry{}), 0, "never");
+
+  // 1 w per sample: each w unit is a whole sample
+  dve::GradEntry shallow = dve::grad_entry(256, 0, 0, 0);
+  expect_equal(dve::aa_share(77, 77, 512, 512, shallow), 16, "shallow pair on the line");
+  expect_equal(dve::aa_share(78, 77, 512, 512, shallow), 0, "shallow pair one w away");
+
+  // the depth difference is limited to 2^17 - 1 before the multiply
+  dve::GradEntry flat = dve::grad_entry(1, 0, 0, 0);
+  expect_equal(dve::aa_share((1 << 23) - 1, 1, 1024, 1024, flat), 0, "largest difference");
+
+  uint64_t seed = 35;
+  for (int n = 0; n < 200000; ++n) {
+    int64_t da = runner::uniform(seed, -0x7FFFFF, 0x7FFFFF) >> runner::uniform(seed, 0, 22);
+    int64_t db = runner::uniform(seed, -0x7FFFFF, 0x7FFFFF) >> runner::uniform(seed, 0, 22);
+    dve::GradEntry entry = reference::grad_entry(da, db);
+    uint32_t back = static_cast<uint32_t>(runner::uniform(seed, 1, (1 << 23) - 1));
+    uint32_t front = back + static_cast<uint32_t>(runner::uniform(seed, 0, std::min<int64_t>((1 << 23) - 1 - back, 300)));
+    if (runner::uniform(seed, 0, 9) == 0) front = static_cast<uint32_t>(runner::uniform(seed, back, (1 << 23) - 1));
+    int key_front = static_cast<int>(runner::uniform(seed, 0, 8)) == 0 ? 0 : 1024;
+    int key_back = static_cast<int>(runner::uniform(seed, 0, 8)) == 0 ? 0 : 513;
+    expect_equal(dve::aa_share(front, back, key_front, key_back, entry),
+                 expected_share(front, back, key_front, key_back, entry), at("share, draw", n));
+  }
+}
+
+// frame setup
+
+void delta_of_a_tilted_layer() {
+  // a = -1 w per sample, bias 8, dx +64: SH = -16384 is not applied
+  dve::Config cfg = single_layer_config();
+  cfg.layer[0].shadow_en = true;
+  cfg.layer[0].bias = 8;
+  cfg.layer[0].dx = 64;
+  std::array<dve::LayerFrame, dve::kLayers> layers;
+  layers[0].plane = {-256, 0, 1 << 24};
+
+  dve::FrameSetup setup = dve::frame_setup(cfg, layers);
+  expect_equal(setup.present[0], true, "layer present");
+  expect_equal(setup.steep[0], 0, "steep with no other layer");
+  expect_equal(setup.delta[0], -2048, "DELTA keeps only the bias");
+  expect_equal(setup.m[0], 53365, "M of density 512, h 1");
+  for (int i = 1; i < dve::kLayers; ++i) {
+    expect_equal(setup.present[i], false, at("disabled layer absent", i));
+    expect_equal(setup.delta[i], 0, at("DELTA of a disabled layer", i));
+    expect_equal(setup.m[i], 0, at("M of a disabled layer", i));
+  }
+
+  // the opposite tilt pushes the shadow back by SH
+  layers[0].plane.a = 256;
+  expect_equal(dve::frame_setup(cfg, layers).delta[0], -2048 - 16384, "DELTA with SH = +16384");
+
+  // dy adds B * dy
+  layers[0].plane = {-256, 512, 1 << 24};
+  cfg.layer[0].dy = 16;
+  expect_equal(dve::frame_setup(cfg, layers).delta[0], -2048, "DELTA with SH = -8192");
+  layers[0].plane.b = 2048;
+  expect_equal(dve::frame_setup(cfg, layers).delta[0], -2048 - 16384, "DELTA with SH = +16384 from dy");
+
+  // largest bias and offset stay inside 32 bits
+  layers[0].plane = {0x7FFFFF, 0x7FFFFF, 0};
+  cfg.layer[0].bias = 0xFFFF;
+  cfg.layer[0].dx = 64;
+  expect_equal(dve::frame_setup(cfg, layers).delta[0], -(0xFFFFLL << 8) - 0x7FFFFFLL * 80, "largest DELTA");
+}
+
+void steep_keeps_shadows_out_of_the_ramp() {
+  // two layers crossing at 64 w per sample, shadows dx 0 dy 8, bias 8
+  dve::Config cfg;
+  for (int i = 0; i < 2; ++i) {
+    cfg.layer[i].shadow_en = true;
+    cfg.layer[i].bias = 8;
+    cfg.layer[i].dy = 8;
+  }
+  cfg.layer[2].enable = false;
+  cfg.layer[3].enable = false;
+  std::array<dve::LayerFrame, dve::kLayers> layers;
+  layers[0].plane = {8192, 0, 1 << 22};
+  layers[1].plane = {-8192, 0, (1 << 22) + 1634304};
+
+  dve::FrameSetup setup = dve::frame_setup(cfg, layers);
+  expect_equal(setup.steep[0], 64, "steep of layer 0");
+  expect_equal(setup.steep[1], 64, "steep of layer 1");
+  expect_equal(setup.delta[0], -(64 << 8), "DELTA of layer 0");
+  expect_equal(setup.delta[1], -(64 << 8), "DELTA of layer 1");
+  same_entry(setup.grad[0][1], reference::grad_entry(16384, 0), "layer pair entry");
+  expect(setup.grad[0][4].never && setup.grad[1][5].never, "layer and own shadow never");
+  same_entry(setup.grad[0][5], setup.grad[0][1], "layer 0 with shadow 1");
+  same_entry(setup.grad[4][5], setup.grad[0][1], "shadow 0 with shadow 1");
+
+  // a quarter sample right of the line at x = 99.75: w 19584 and 19568
+  const int x = 100;
+  const int y = 10;
+  std::array<uint32_t, dve::kItems> d{};
+  for (int i = 0; i < 2; ++i) {
+    uint32_t w32 = expected_w32(layers[i].plane.a, layers[i].plane.b, layers[i].plane.c, x, y);
+    d[i] = expected_depth(1024, w32);
+    d[4 + i] = expected_depth(513, w32 + static_cast<uint32_t>(setup.delta[i]));
+  }
+  expect_equal(d[0], 19584, "layer 0 depth");
+  expect_equal(d[1], 19568, "layer 1 depth");
+  std::array<int, dve::kItems> order = dve::depth_sort(d);
+  expect(order[0] == 0 && order[1] == 1, "the two layers are adjacent in front");
+  expect_equal(dve::aa_share(d[0], d[1], 1024, 1024, setup.grad[0][1]), 8, "share a quarter sample away");
+
+  // bias above steep wins
+  cfg.layer[0].bias = 100;
+  expect_equal(dve::frame_setup(cfg, layers).delta[0], -(100 << 8), "bias above steep");
+
+  // steep rounds up
+  cfg.layer[0].bias = 0;
+  layers[0].plane.a = 8193;
+  setup = dve::frame_setup(cfg, layers);
+  expect_equal(setup.steep[0], 65, "steep of g 16385");
+  expect_equal(setup.delta[0], -(65 << 8), "DELTA of g 16385");
+  layers[0].plane.a = -8191;
+  expect_equal(dve::frame_setup(cfg, layers).steep[0], 1, "steep of g 1");
+  layers[0].plane.a = -8192;
+  setup = dve::frame_setup(cfg, layers);
+  expect_equal(setup.steep[0], 0, "parallel layers");
+  expect_equal(setup.delta[0], 0, "zero bias, parallel layers");
+}
+
+void absent_layers_in_the_setup() {
+  dve::Config cfg;
+  std::array<dve::LayerFrame, dve::kLayers> layers;
+  layers[0].plane = {4096, 0, 1 << 24};
+  layers[1].plane = {-4096, 0, 1 << 24};
+  layers[2].plane = {0, 100000, 1 << 24};
+  layers[3].plane = {0, -100000, 1 << 24};
+  layers[2].coeff_valid = false;
+  cfg.layer[3].enable = false;
+
+  dve::FrameSetup setup = dve::frame_setup(cfg, layers);
+  expect(setup.present[0] && setup.present[1] && !setup.present[2] && !setup.present[3], "presence");
+  expect_equal(setup.steep[0], 32, "steep over present layers only");
+  for (int p = 0; p < dve::kItems; ++p) {
+    for (int layer = 2; layer < 4; ++layer) {
+      expect(setup.grad[p][layer].never && setup.grad[layer][p].never, at("absent layer entries never", p, layer));
+      expect(setup.grad[p][layer + 4].never && setup.grad[layer + 4][p].never,
+             at("absent shadow entries never", p, layer));
+    }
+  }
+  same_setup(setup, reference::frame_setup(cfg, layers), "absent layers");
+}
+
+void random_frame_setups() {
+  uint64_t seed = 36;
+  for (int n = 0; n < 5000; ++n) {
+    dve::Config cfg;
+    std::array<dve::LayerFrame, dve::kLayers> layers;
+    for (int i = 0; i < dve::kLayers; ++i) {
+      dve::LayerCfg& layer = cfg.layer[i];
+      layer.enable = runner::uniform(seed, 0, 5) != 0;
+      layer.shadow_en = runner::uniform(seed, 0, 1);
+      layer.bias = static_cast<int>(runner::uniform(seed, 0, 3) == 0 ? runner::uniform(seed, 0, 0xFFFF)
+                                                                     : runner::uniform(seed, 0, 300));
+      layer.dx = static_cast<int>(runner::uniform(seed, -64, 64));
+      layer.dy = static_cast<int>(runner::uniform(seed, 0, 16));
+      layer.softness = static_cast<int>(runner::uniform(seed, 0, 4));
+      layer.density = static_cast<int>(runner::uniform(seed, 0, 1023));
+      layers[i].coeff_valid = runner::uniform(seed, 0, 5) != 0;
+      int64_t limit = runner::uniform(seed, 0, 1) ? 0x7FFFFF : 40000;
+      layers[i].plane.a = static_cast<int32_t>(runner::uniform(seed, -limit, limit));
+      layers[i].plane.b = static_cast<int32_t>(runner::uniform(seed, -limit, limit));
+      layers[i].plane.c = static_cast<int32_t>(runner::uniform(seed, INT32_MIN, INT32_MAX));
+      if (runner::uniform(seed, 0, 4) == 0 && i > 0) {
+        layers[i].plane.a = layers[0].plane.a;
+        layers[i].plane.b = layers[0].plane.b;
+      }
+    }
+    same_setup(dve::frame_setup(cfg, layers), reference::frame_setup(cfg, layers), at("setup, draw", n));
+  }
+}
+
+void applied_register_settings() {
+  // values inside the register ranges pass unchanged
+  dve::LayerCfg cfg;
+  cfg.clip = 1023;
+  cfg.gain = 4095;
+  cfg.border_width = 4;
+  cfg.softness = 4;
+  cfg.dx = -64;
+  cfg.dy = 16;
+  cfg.density = 1023;
+  cfg.bias = 0xFFFF;
+  dve::LayerCfg out = dve::applied_settings(cfg);
+  expect_equal(out.clip, 1023, "clip");
+  expect_equal(out.gain, 4095, "gain");
+  expect_equal(out.border_width, 4, "border width");
+  expect_equal(out.softness, 4, "softness");
+  expect_equal(out.dx, -64, "dx");
+  expect_equal(out.dy, 16, "dy");
+  expect_equal(out.density, 1023, "density");
+  expect_equal(out.bias, 0xFFFF, "bias");
+
+  // larger values of a field act as the limit
+  cfg.border_width = 7;
+  cfg.softness = 5;
+  cfg.dx = 100;
+  cfg.dy = 31;
+  out = dve::applied_settings(cfg);
+  expect_equal(out.border_width, 4, "border width 7 acts as 4");
+  expect_equal(out.softness, 4, "softness 5 acts as 4");
+  expect_equal(out.dx, 64, "dx 100 clamps to 64");
+  expect_equal(out.dy, 16, "dy 31 clamps to 16");
+
+  // the register keeps only its own bits: BORDER_WIDTH [2:0], SHADOW_DX [7:0], SHADOW_DY [4:0]
+  cfg.border_width = 9;
+  cfg.softness = 10;
+  cfg.dx = 200;
+  cfg.dy = 40;
+  cfg.clip = 0x4FF;
+  cfg.gain = 0x1100;
+  out = dve::applied_settings(cfg);
+  expect_equal(out.border_width, 1, "border width 9 holds [2:0] = 1");
+  expect_equal(out.softness, 2, "softness 10 holds [2:0] = 2");
+  expect_equal(out.dx, -56, "dx 200 holds [7:0] = 0xC8, -56");
+  expect_equal(out.dy, 8, "dy 40 holds [4:0] = 8");
+  expect_equal(out.clip, 0xFF, "clip 0x4FF holds [9:0]");
+  expect_equal(out.gain, 0x100, "gain 0x1100 holds [11:0]");
+}
+
+void register_reset_values() {
+  dve::Config cfg;
+  expect_equal(cfg.fmt5994, false, "format");
+  expect_equal(cfg.bg_y, 0x040, "BG_Y");
+  expect_equal(cfg.bg_cb, 0x200, "BG_CB");
+  expect_equal(cfg.bg_cr, 0x200, "BG_CR");
+  for (int i = 0; i < dve::kLayers; ++i) {
+    const dve::LayerCfg& layer = cfg.layer[i];
+    std::string name = "layer " + std::to_string(i);
+    expect_equal(layer.enable, true, name + " enable");
+    expect_equal(layer.border_en, false, name + " border enable");
+    expect_equal(layer.shadow_en, false, name + " shadow enable");
+    expect_equal(layer.clip, 0, name + " KEY_CLIP");
+    expect_equal(layer.gain, 256, name + " KEY_GAIN");
+    expect_equal(layer.border_width, 0, name + " BORDER_WIDTH");
+    expect_equal(layer.border_y, 0x3AC, name + " BORDER_Y");
+    expect_equal(layer.border_cb, 0x200, name + " BORDER_CB");
+    expect_equal(layer.border_cr, 0x200, name + " BORDER_CR");
+    expect_equal(layer.softness, 0, name + " SHADOW_SOFT");
+    expect_equal(layer.dx, 0, name + " SHADOW_DX");
+    expect_equal(layer.dy, 0, name + " SHADOW_DY");
+    expect_equal(layer.density, 512, name + " SHADOW_DENSITY");
+    expect_equal(layer.shadow_y, 0x040, name + " SHADOW_Y");
+    expect_equal(layer.shadow_cb, 0x200, name + " SHADOW_CB");
+    expect_equal(layer.shadow_cr, 0x200, name + " SHADOW_CR");
+    expect_equal(layer.bias, 256, name + " SHADOW_BIAS");
+  }
+}
+
+[[maybe_unused]] const bool registered[] = {
+    runner::add("plane W32 and item depth", plane_and_depth),
+    runner::add("floor square root", floor_square_root),
+    runner::add("gradient entries", gradient_entries),
+    runner::add("sort ties by index and zero keys to the back", sort_ties_and_zero_keys),
+    runner::add("aa share at 0, 1/4 and 1/2 sample from the line", aa_share_near_the_line),
+    runner::add("frame setup DELTA of a tilted layer", delta_of_a_tilted_layer),
+    runner::add("frame setup steep keeps own shadow out of the ramp", steep_keeps_shadows_out_of_the_ramp),
+    runner::add("frame setup of absent layers", absent_layers_in_the_setup),
+    runner::add("frame setup against an independent setup", random_frame_setups),
+    runner::add("applied settings keep the register bits", applied_register_settings),
+    runner::add("settings default to the register reset values", register_reset_values),
+};
+
+}  // namespace
