@@ -138,6 +138,22 @@ ignore writes.
      - R
      - [3:0] link in lock, [4] reference present, [5] PLL lock, [6] output
        raster aligned
+   * - 0x0005
+     - ``REF_PHASE``
+     - RW
+     - [3:0] rounding threshold of the reference position in sixteenths of
+       a sample (12), used at the next load of the output raster
+   * - 0x0006
+     - ``REF_STATUS``
+     - R
+     - [3:0] fraction of the measured H position, [4] measurement valid,
+       [5] reference present, [6] raster aligned, [7] ``ref_f`` high,
+       [15:8] raster loads since the output reset
+   * - 0x0007
+     - ``CORE_STATUS``
+     - R
+     - [3:0] frame coefficients valid for layers 0 to 3, [4] settings
+       loaded in the core, [5] format in force
    * - 0x0008 to 0x000A
      - ``BG_Y``, ``BG_CB``, ``BG_CR``
      - RW, pending

@@ -1,0 +1,473 @@
+Output Formatter and Timing
+===========================
+
+The output domain turns the composited pairs of the core into the fill and
+key buses and times them from the reference. It runs on the output clock
+(``clk_out``, CLKOP of the genlock PLL at 148.5 or 148.5/1.001 MHz) and holds
+four parts: the reference sampler (``ref_detect``), the timing generator
+with its rasters (``out_timing``), the formatter (``out_format``) and the
+output registers (``out_pins``). The wrapper ``out_formatter`` contains all
+four and the two handshakes to the control domain. The core raster
+(``core_raster``) runs in the core domain on ``clk_core`` (CLKOS of the same
+PLL at half the rate, phase aligned) and follows the master raster of the
+output domain.
+
+Rasters
+-------
+
+Three counters describe the same frame at different points of the pipeline.
+The master and pin rasters run in the output domain, and both step one
+sample per output clock and wrap at the same line lengths.
+
+.. list-table:: Rasters
+   :header-rows: 1
+
+   * - Raster
+     - Position
+     - Use
+   * - pin raster (``pin_line``, ``pin_sample``)
+     - 4 samples ahead of the output registers
+     - formatter, reference measurement
+   * - master raster
+     - ``LEAD + odd`` samples ahead of the pin raster, ``LEAD`` = 306
+     - source of the core raster and of the line format
+   * - core raster (``ras_*``)
+     - ``P_RING + odd`` samples ahead of the output registers
+     - every core unit
+
+``odd`` is 0 or 1. The master raster must sit on an even sample after every
+core clock edge, because the core raster shows pairs. When the reference
+places the output so that even samples leave on core clock edges, ``odd`` is
+0 and the core raster leads the pins by exactly ``P_RING`` (300) samples.
+Otherwise ``odd`` is 1, the core raster leads by 301 samples, and the
+formatter holds every pair one sample longer. Sample ``2p`` of output line
+``k`` therefore leaves ``FMT_LATENCY + odd`` samples after the core delivers
+pair ``p``. Both values are fixed from one load of the raster to the next
+and do not change the delay from the reference to the pins.
+
+The line format (``H_TOTAL``) of each line is taken by the master raster
+when it starts the line, from the format applied in the core, and the pin
+raster takes the same line's format when it reaches that line.
+
+Reference Alignment
+-------------------
+
+The output is timed from ``ref_h``, ``ref_v`` and ``ref_f`` (see the
+interface chapter, Reference timing). Output line ``n`` shows reference line
+``n`` five lines later. The word that ``ref_h`` marks (sample 1920, the
+first EAV word) of output line ``n`` is launched by the output clock edge
+exactly ``5 * H_TOTAL`` clocks after the reference instant ``R`` of that
+line.
+
+Sampling
+~~~~~~~~
+
+``ref_h`` is sampled on both edges of ``clk_out`` through two-stage
+synchronizers, so the first sample that sees it high is known to half a
+sample. ``ref_v`` and ``ref_f`` pass two-stage synchronizers and are read
+eight clocks after each detected H edge, because ``ref_v`` changes together
+with ``ref_h``. A rising ``ref_v`` marks reference line ``V_LAST + 1``.
+
+Measurement and rounding
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each detected H gives ``D``, the position of the first sample that saw it,
+in half samples of the pin raster. Lines are taken in blocks of
+``2^MEASURE_LOG2`` (32) lines. Every ``D`` must lie within three half
+samples of the first ``D`` measured since the reference last moved,
+otherwise the block restarts with that line and the last block result is
+discarded. A complete block gives the mean position ``M`` in samples
+with four fraction bits, and ``R`` is rounded from it with ``REF_PHASE``
+(register 0x0005):
+
+``R = floor(M + 1 - REF_PHASE / 16)``
+
+``R`` steps when the fraction of ``M`` passes ``REF_PHASE / 16``. An H edge
+that lies on a sampling instant is seen half a sample early or late at
+random, and the mean over a block then lies between the two, so ``R`` is the
+same from one load to the next as long as ``REF_PHASE`` is set well away
+from the measured fraction. ``REF_STATUS`` reports that fraction, and the
+rule for a board is ``REF_PHASE = (fraction + 8) mod 16``.
+
+With the reset value of 12, ``R`` is the rising clock edge nearest the H
+edge. The measured fraction then lies between 0 and 8 for every H edge that
+is more than about a quarter sample away from a falling clock edge, which
+leaves at least a quarter sample of margin. A board whose H edge sits near a
+falling clock edge reads a fraction near 12 and needs ``REF_PHASE`` near 4.
+A changed ``REF_PHASE`` takes effect at the next load.
+
+Agreement and realignment
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Once the raster is loaded, each line's ``D`` is rounded with ``REF_PHASE``
+as a block would be, and the line agrees when the result lies within one
+sample of the expected position (pin sample 1924). An H edge on a sampling
+boundary is seen a sample early or late at random, and this window keeps it
+in agreement, as it does a reference that has moved by one sample.
+
+.. list-table:: Alignment rules
+   :header-rows: 1
+
+   * - Event
+     - Condition
+     - Action
+   * - raster misaligned
+     - 4 consecutive lines that do not agree, or 2 consecutive reference
+       frame starts on a pin line other than ``V_LAST - 4``
+     - realignment at a later reference frame start
+   * - load or realignment
+     - reference frame start, raster not loaded or misaligned, complete block
+       measured since the last change of the reference
+     - new raster from the next output frame start
+   * - sample kept
+     - raster loaded and ``R`` within one sample of its present position
+     - only the line count is corrected, never a one-sample step
+   * - reference lost
+     - no H for 4 x 2640 clocks
+     - raster freewheels, block discarded, ``REF_STATUS`` [5] low
+
+At the reference frame start that triggers a load, the position that the
+new raster has at ``R`` is pin line ``V_LAST - 4``, sample 1924. The
+counters do not jump there. They keep running until the new raster reaches
+the start of output line 1, and both the master and the pin rasters load
+there. The step of a realignment therefore falls in vertical blanking, and
+the frame before it is shortened or lengthened. After a reset the rasters
+start at line 1 of an arbitrary position and load at the first output frame
+start that follows a reference frame start with a complete block, which is
+within two reference frames.
+
+Freewheeling
+~~~~~~~~~~~~
+
+Without a reference the rasters keep counting at the applied format. When H
+returns at the same position it agrees and nothing changes. When it returns
+elsewhere the raster is misaligned after four lines and realigns as above.
+
+Core Raster
+-----------
+
+``core_raster`` takes the master position across the synchronous 2:1
+crossing and shows it as pairs. The output domain derives a phase signal
+(``ph``, high in the output clock before each core clock edge) from
+``ras_toggle``, a core-domain flip-flop that toggles every core clock. While
+the core is held in reset the phase signal keeps running from its last
+alignment.
+
+.. list-table:: ``core_raster`` outputs, all registered
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``ras_line``
+     - 11
+     - output line ``k`` of the pair being started, 0 in reset
+   * - ``ras_pair``
+     - 11
+     - pair column, 0 to ``H_TOTAL/2 - 1``
+   * - ``ras_active``
+     - 1
+     - ``ras_pair < 960`` and ``k`` in ``V_FIRST`` to ``V_LAST``
+   * - ``ras_line_start``
+     - 1
+     - ``ras_pair = 0``
+   * - ``ras_setup``
+     - 1
+     - ``ras_pair = 0`` on ``SETUP_LINE``
+   * - ``ras_fmt``
+     - 1
+     - format of the line
+   * - ``ras_apply``
+     - 1
+     - two cycles before ``ras_setup``, drives ``cfg_sync``
+   * - ``ras_toggle``
+     - 1
+     - to the output domain, phase signal
+
+Settings loaded on the edge that ends the ``ras_apply`` cycle are in place
+in the cycle before ``ras_setup`` and in ``ras_setup`` itself.
+
+Formatter
+---------
+
+Pairs from the core are captured on the output clock edges that coincide
+with core clock edges and written into a ring of 32 pairs (60 bits, LUT
+RAM). Each pair is read 26 pair periods later, held for two samples, and
+delayed one more sample when ``odd`` is 1. Four pipeline stages then form
+the words.
+
+.. list-table:: Formatter stages
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - pin raster
+     - line, sample and format
+   * - 1
+     - decode of the position, pair from the ring
+   * - 2
+     - word of each channel: picture, blanking, TRS or line number
+   * - 3
+     - line CRC of each channel, CRC words inserted
+   * - output register
+     - ODDRX1F in the I/O cell
+
+.. list-table:: Output words, per channel
+   :header-rows: 1
+
+   * - Samples
+     - Fill luma and chroma
+     - Key luma and chroma
+   * - 0 to 1919, ``V_FIRST`` to ``V_LAST``
+     - Y0/Y1 and Cb/Cr of the pair
+     - key0/key1 and 0x200
+   * - 0 to 1919, other lines
+     - 0x040 and 0x200
+     - 0x040 and 0x200
+   * - 1920 to 1923
+     - EAV (0x3FF, 0x000, 0x000, XYZ with H = 1)
+     - EAV
+   * - 1924, 1925
+     - LN0, LN1 of the line
+     - LN0, LN1
+   * - 1926, 1927
+     - CR0, CR1 of the channel
+     - CR0, CR1 of the channel
+   * - ``H_TOTAL - 4`` to ``H_TOTAL - 1``
+     - SAV (XYZ with H = 0)
+     - SAV
+   * - other samples
+     - 0x040 and 0x200
+     - 0x040 and 0x200
+
+The four channels keep separate CRCs, cleared at sample 0 and fed with
+samples 0 to 1925 as the specification gives them. The formatter does not
+limit the picture codes, and the core must deliver codes in 4 to 1019.
+
+Output Pins
+-----------
+
+``out_pins`` drives each of the 40 data bits from an ODDRX1F with both data
+inputs tied together, so every output register sits in its I/O cell. Each
+bus has its forwarded clock from an ODDRX1F with ``D0 = 0`` and ``D1 = 1``,
+so the clock rises in the middle of each word. The top level connects the
+outputs of ``out_pins`` straight to the ports ``fill_d``, ``fill_clk``,
+``key_d`` and ``key_clk``.
+
+Format Change
+-------------
+
+``CONTROL`` [0] is a pending setting and reaches the core with the other
+settings at ``SETUP_LINE`` after a commit (see the Register Bus chapter).
+From there it goes three ways.
+
+.. list-table:: Path of a format change
+   :header-rows: 1
+
+   * - Destination
+     - Method
+     - First affected
+   * - core units
+     - ``global_cfg.fmt`` from ``cfg_sync``
+     - the cycle before ``ras_setup`` of the frame
+   * - output rasters
+     - synchronous capture on core clock edges
+     - line ``SETUP_LINE + 1`` of the same frame, ``ras_fmt`` with it
+   * - link receivers
+     - ``global_cfg.fmt``, quasi-static, two-stage synchronizer in each
+       link domain
+     - the link's next line start after the synchronizer
+
+During a change the output keeps a valid raster. Lines 1 to ``SETUP_LINE``
+of the changing frame have the old length and the rest the new one. A
+reference in the other format never completes a measurement block, so the
+raster freewheels until the format matches, then realigns at a frame start
+within about two frames. The links see line errors while the transform
+boards and the link format differ, and each layer returns on the first good
+frame after both agree. The genlock clock changes frequency with the
+reference, and a loss of PLL lock resets the core and output domains.
+
+Ports
+-----
+
+.. list-table:: ``out_formatter`` parameters
+   :header-rows: 1
+
+   * - Parameter
+     - Default
+     - Meaning
+   * - ``V_TOTAL``, ``V_FIRST``, ``V_LAST``
+     - full frame
+     - vertical raster, short frame values for simulation
+   * - ``MEASURE_LOG2``
+     - 5
+     - log2 of the lines in a measurement block, at least 3
+
+.. list-table:: ``out_formatter`` ports
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Domain
+     - Function
+   * - ``clk``, ``rst``
+     - in
+     - 1, 1
+     - output
+     - output clock and reset
+   * - ``ref_h``, ``ref_v``, ``ref_f``
+     - in
+     - 1 each
+     - pins
+     - reference timing
+   * - ``ras_toggle``
+     - in
+     - 1
+     - core
+     - phase signal from ``core_raster``
+   * - ``ras_hold``
+     - out
+     - 23
+     - output
+     - master position {line, pair, format} for ``core_raster``
+   * - ``core_fmt``
+     - in
+     - 1
+     - core
+     - ``global_cfg.fmt``
+   * - ``pix_fill``, ``pix_key``
+     - in
+     - 40, 20
+     - core
+     - composited pair
+   * - ``status_hold``, ``status_req``, ``status_ack``
+     - out, out, in
+     - 16, 1, 1
+     - handshake
+     - ``REF_STATUS`` to ``reg_bus``
+   * - ``phase_hold``, ``phase_req``, ``phase_ack``
+     - in, in, out
+     - 4, 1, 1
+     - handshake
+     - ``REF_PHASE`` from ``reg_bus``
+   * - ``fill_d``, ``fill_clk``, ``key_d``, ``key_clk``
+     - out
+     - 20, 1, 20, 1
+     - pins
+     - output buses
+
+``out_fabric`` has the same parameters and ports except that
+``fill_word`` and ``key_word`` (20 bits each, output domain, registered)
+replace the bus outputs. ``out_pins`` takes ``clk``, ``fill_word`` and
+``key_word`` and drives the four bus outputs. ``core_raster`` has the ports
+``clk``, ``rst`` (core domain), ``ras_hold`` in and the outputs listed
+above, with the parameters ``V_FIRST``, ``V_LAST`` and ``SETUP_LINE``.
+
+Crossings
+---------
+
+.. list-table:: Crossings of the output domain
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Method
+   * - core
+     - output
+     - ``pix_fill``, ``pix_key``, ``core_fmt``
+     - captured on output edges that are core edges, one core period
+   * - core
+     - output
+     - ``ras_toggle``
+     - sampled every output clock, one output period
+   * - output
+     - core
+     - ``ras_hold``
+     - updated on core edges only, captured one core period later
+   * - pins
+     - output
+     - ``ref_h``
+     - two-stage synchronizers on both edges, the falling-edge result
+       moved to the rising edge over half a period
+   * - pins
+     - output
+     - ``ref_v``, ``ref_f``
+     - two-stage synchronizers
+   * - output
+     - control
+     - ``REF_STATUS``
+     - four-phase handshake, data held while requested
+   * - control
+     - output
+     - ``REF_PHASE``
+     - four-phase handshake, data held while requested
+
+The core and output paths are synchronous and are timed as such, with
+``clk_out`` and ``clk_core`` from one PLL. The handshakes send their words
+again as soon as each transfer ends, so the receiving side holds a value at
+most a few microseconds old.
+
+Resets
+------
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - Reset
+     - Effect on the output units
+   * - output (``rst`` of ``out_formatter``)
+     - outputs show blanking words with the forwarded clocks running,
+       rasters restart at line 1 and load again from the reference,
+       ``REF_PHASE`` returns to 12 until the control domain sends it again,
+       the pair ring ignores the core
+   * - core
+     - ``core_raster`` shows line 0 and takes the master position again after
+       the reset, the output domain keeps its phase signal and rasters
+   * - control
+     - no effect on the output domain, which keeps its ``REF_PHASE`` copy
+
+The top level asserts the core and output resets together on power-up, on
+loss of PLL lock and on ``RESETS`` [4]. Neither handshake accepts a
+transfer while its own side is in reset. A sending side that leaves reset
+waits 32 of its clocks (4 in the control domain) before it raises a
+request, so the far side can no longer be capturing an earlier one.
+
+Implementation
+--------------
+
+``out_fabric`` is ``out_formatter`` without ``out_pins``. Out-of-context
+placement cannot take I/O cells, so it is the unit that is timed alone. The
+figures below come from the project's synthesis script (``synth_ecp5
+-nowidelut``) and its out-of-context run of nextpnr-ecp5 (``--85k --package
+CABGA381 --speed 8 --placer static``) at 200 MHz. A separate placement of the
+whole ``out_formatter`` with its bus pins on banks 0 and 1 put all 42 ODDRX1F
+in I/O cells.
+
+.. list-table:: Output domain, out of context
+   :header-rows: 1
+
+   * - Item
+     - ``out_fabric``
+     - ``core_raster``
+   * - LUT4 and carry cells (synthesis)
+     - 801 LUT4, 199 CCU2C
+     - 15 LUT4, 12 CCU2C
+   * - Logic cells after placement
+     - 1529, with 30 DPR16X4 of LUT RAM
+     - 53
+   * - Flip-flops
+     - 972
+     - 102
+   * - Block RAM
+     - none
+     - none
+   * - Fmax, seed 1
+     - 217.6 MHz at 200 MHz target
+     - 305.4 MHz at 100 MHz target
+   * - Fmax, seeds 2 to 4
+     - 225.4, 233.4, 212.8 MHz
+     - not run
+
+No block RAM is needed, because the pairs wait only 26 pair periods.

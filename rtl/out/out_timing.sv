@@ -1,0 +1,426 @@
+module out_timing
+  import dve_pkg::*;
+#(
+  parameter int V_TOTAL      = V_TOTAL_FULL,
+  parameter int V_LAST       = V_LAST_FULL,
+  parameter int MEASURE_LOG2 = 5,
+  parameter int FMT_PIPE     = 4
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  // reference, from ref_detect
+  input  logic        h_edge,
+  input  logic        h_half,
+  input  logic        v_level,
+  input  logic        f_level,
+  input  logic [3:0]  ref_phase,
+
+  // core domain, same PLL
+  input  logic        core_toggle,
+  input  logic        core_fmt,
+  output logic [22:0] ras_hold,
+
+  output logic        ph,
+  output logic        odd,
+  output logic [10:0] pin_line,
+  output logic [11:0] pin_sample,
+  output logic        pin_fmt,
+
+  output logic [15:0] status
+);
+
+  // positions are those of the pin raster, which leads the output register
+  // by FMT_PIPE clocks. The H of reference line n should be found at line
+  // n - 5, sample REF_SAMPLE
+  localparam int REF_SAMPLE  = H_ACTIVE + FMT_PIPE;
+  localparam int REF_LINE    = V_LAST - 4;
+  localparam int LOAD_AHEAD  = 32;
+  localparam int LOST_CYCLES = 4 * H_TOTAL_50;
+  localparam int BAD_LINES   = 4;
+  localparam int BAD_FRAMES  = 2;
+  localparam int BLOCK_LINES = 1 << MEASURE_LOG2;
+
+  // the master raster leads the pin raster by LEAD + odd samples, and the
+  // core raster shows its position as a pair ten clocks later, so the core
+  // raster leads the output register by P_RING + odd
+  localparam int LEAD = P_RING + 10 - FMT_PIPE;
+
+  // clocks from the frame-start match to the next output frame start
+  localparam int WAIT_50   = (V_TOTAL - REF_LINE + 1) * H_TOTAL_50 - REF_SAMPLE - LOAD_AHEAD;
+  localparam int WAIT_5994 = (V_TOTAL - REF_LINE + 1) * H_TOTAL_5994 - REF_SAMPLE - LOAD_AHEAD;
+
+  function automatic logic [11:0] h_total(input logic fmt);
+    return fmt ? 12'(H_TOTAL_5994) : 12'(H_TOTAL_50);
+  endfunction
+
+  // phase of the core clock
+  logic toggle_sample, toggle_last;
+  logic out_fmt;
+
+  always_ff @(posedge clk) begin
+    toggle_sample <= core_toggle;
+    toggle_last   <= toggle_sample;
+  end
+
+  // ph is high in the clock before each core clock edge and keeps running
+  // while the core is held in reset
+  always_ff @(posedge clk)
+    if (rst)
+      ph <= 1'b0;
+    else
+      ph <= (toggle_sample ^ toggle_last) ? 1'b0 : !ph;
+
+  // master raster
+  logic [10:0] mst_line;
+  logic [11:0] mst_sample;
+  logic        mst_fmt;
+  logic        slip;
+  logic        mst_wrap;
+  logic [11:0] mst_next;
+
+  logic        load_now;
+  logic        load_full;
+  logic        load_odd;
+
+  assign slip     = ph && !mst_sample[0];
+  assign mst_wrap = mst_sample == h_total(mst_fmt) - 12'd1
+                 || (slip && mst_sample == h_total(mst_fmt) - 12'd2);
+  assign mst_next = mst_wrap ? 12'd0 : mst_sample + (slip ? 12'd2 : 12'd1);
+  assign load_odd = LEAD % 2 == 0 ? !ph : ph;
+
+  // the master must sit on an even sample after every core clock edge. If it
+  // does not, it steps by two or holds for one clock and odd follows, so
+  // the pin raster is not disturbed
+  always_ff @(posedge clk)
+    if (rst) begin
+      mst_line   <= 11'd1;
+      mst_sample <= 12'd0;
+      mst_fmt    <= 1'b0;
+      odd        <= 1'b0;
+    end else if (load_now && load_full) begin
+      mst_line   <= 11'd1;
+      mst_sample <= 12'(LEAD) + 12'(load_odd);
+      odd        <= load_odd;
+    end else if (slip && odd) begin
+      odd <= 1'b0;
+    end else begin
+      if (slip)
+        odd <= 1'b1;
+      mst_sample <= mst_next;
+      if (load_now)
+        mst_line <= 11'd1;
+      else if (mst_wrap)
+        mst_line <= mst_line == 11'(V_TOTAL) ? 11'd1 : mst_line + 11'd1;
+      if (mst_wrap)
+        mst_fmt <= out_fmt;
+    end
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      out_fmt  <= 1'b0;
+      ras_hold <= '0;
+    end else if (ph) begin
+      out_fmt  <= core_fmt;
+      ras_hold <= {mst_line, mst_sample[11:1], mst_fmt};
+    end
+
+  // pin raster
+  always_ff @(posedge clk)
+    if (rst) begin
+      pin_line   <= 11'(V_TOTAL);
+      pin_sample <= 12'(H_TOTAL_50 - LEAD);
+      pin_fmt    <= 1'b0;
+    end else if (load_now) begin
+      pin_line   <= 11'd1;
+      pin_sample <= load_full ? 12'd0 : pin_sample + 12'd1;
+    end else if (pin_sample >= h_total(pin_fmt) - 12'd1) begin
+      pin_line   <= pin_line == 11'(V_TOTAL) ? 11'd1 : pin_line + 11'd1;
+      pin_sample <= 12'd0;
+      pin_fmt    <= mst_fmt;
+    end else begin
+      pin_sample <= pin_sample + 12'd1;
+    end
+
+  // position of the rising-edge sample that saw H
+  logic [11:0] hist_sample [2];
+  logic [10:0] hist_line [2];
+
+  always_ff @(posedge clk) begin
+    hist_sample[0] <= pin_sample;
+    hist_sample[1] <= hist_sample[0];
+    hist_line[0]   <= pin_line;
+    hist_line[1]   <= hist_line[0];
+  end
+
+  // per-line steps after h_edge
+  logic [11:0] step;
+  logic [11:0] h_sample;
+  logic [10:0] h_line;
+  logic        h_first_half;
+  logic [11:0] h_length;
+  logic [12:0] d_pos;
+  logic [11:0] line_pos;
+  logic        agree;
+
+  always_ff @(posedge clk)
+    if (rst)
+      step <= '0;
+    else
+      step <= {step[10:0], h_edge};
+
+  always_ff @(posedge clk) begin
+    if (h_edge) begin
+      h_sample     <= hist_sample[1];
+      h_line       <= hist_line[1];
+      h_first_half <= h_half;
+      h_length     <= h_total(pin_fmt);
+    end
+
+    // half-sample position, rounded like a whole block
+    if (h_first_half)
+      d_pos <= h_sample == 12'd0 ? {h_length, 1'b0} - 13'd1 : {h_sample, 1'b0} - 13'd1;
+    else
+      d_pos <= {h_sample, 1'b0};
+    line_pos <= 12'(({1'b0, d_pos, 3'd0} + 17'd16 - {13'd0, ref_phase}) >> 4);
+    agree    <= line_pos >= 12'(REF_SAMPLE - 1) && line_pos <= 12'(REF_SAMPLE + 1);
+  end
+
+  // measurement in blocks of lines, half samples against the first H
+  logic [12:0] d_zero;
+  logic signed [14:0] zero_low, zero_high;
+  logic        d_zero_valid;
+  logic signed [14:0] diff_mid, diff_low, diff_high;
+  logic signed [5:0]  diff;
+  logic        diff_far;
+  logic signed [MEASURE_LOG2+2:0] block_sum;
+  logic [MEASURE_LOG2-1:0]        block_count;
+  logic [12:0] meas_zero;
+  logic signed [MEASURE_LOG2+2:0] meas_sum;
+  logic        meas_valid;
+  logic        present;
+  logic        lost;
+  logic [$clog2(LOST_CYCLES+1)-1:0] lost_timer;
+
+  logic signed [14:0] pos_low, pos_high;
+
+  // sign-extension tests instead of magnitude compares
+  function automatic logic within_15(input logic [10:0] upper);
+    return upper == '0 || upper == '1;
+  endfunction
+
+  function automatic logic within_3(input logic signed [14:0] value);
+    return (value[14:2] == '0 || value[14:2] == '1) && value != -15'sd4;
+  endfunction
+
+  // the three candidates cover a first H near either end of the line
+  always_ff @(posedge clk) begin
+    diff_mid  <= $signed({2'b0, d_pos}) - $signed({2'b0, d_zero});
+    diff_low  <= $signed({2'b0, d_pos}) - zero_low;
+    diff_high <= $signed({2'b0, d_pos}) - zero_high;
+
+    pos_low   <= $signed({2'b0, d_pos}) - $signed({2'b0, h_length, 1'b0});
+    pos_high  <= $signed({2'b0, d_pos}) + $signed({2'b0, h_length, 1'b0});
+
+    if (within_15(diff_mid[14:4]))
+      diff <= 6'(diff_mid);
+    else if (within_15(diff_low[14:4]))
+      diff <= 6'(diff_low);
+    else
+      diff <= 6'(diff_high);
+    diff_far <= !within_3(diff_mid) && !within_3(diff_low) && !within_3(diff_high);
+  end
+
+  // no H for four line periods
+  always_ff @(posedge clk)
+    if (rst) begin
+      lost_timer <= '0;
+      lost       <= 1'b1;
+      present    <= 1'b0;
+    end else if (h_edge) begin
+      lost_timer <= '0;
+      lost       <= 1'b0;
+      present    <= 1'b1;
+    end else if (lost_timer == ($bits(lost_timer))'(LOST_CYCLES)) begin
+      lost    <= 1'b1;
+      present <= 1'b0;
+    end else begin
+      lost_timer <= lost_timer + 1'b1;
+    end
+
+  always_ff @(posedge clk)
+    if (rst || lost) begin
+      d_zero_valid <= 1'b0;
+      meas_valid   <= 1'b0;
+      block_count  <= '0;
+      block_sum    <= '0;
+    end else if (step[3]) begin
+      if (!d_zero_valid || diff_far) begin
+        d_zero       <= d_pos;
+        zero_low     <= pos_low;
+        zero_high    <= pos_high;
+        d_zero_valid <= 1'b1;
+        meas_valid   <= 1'b0;
+        block_count  <= ($bits(block_count))'(1);
+        block_sum    <= '0;
+      end else if (block_count == ($bits(block_count))'(BLOCK_LINES - 1)) begin
+        meas_zero   <= d_zero;
+        meas_sum    <= block_sum + ($bits(block_sum))'(diff);
+        meas_valid  <= 1'b1;
+        block_count <= '0;
+        block_sum   <= '0;
+      end else begin
+        block_count <= block_count + 1'b1;
+        block_sum   <= block_sum + ($bits(block_sum))'(diff);
+      end
+    end
+
+  // position of the reference instant, rounded with ref_phase
+  logic signed [17:0] meas_fine;
+  logic signed [17:0] zero_fine, sum_fine;
+  logic signed [13:0] ref_base, ref_rounded, ref_raw, ref_down;
+  logic [11:0] ref_up;
+  logic [11:0] ref_pos;
+  logic [11:0] match_raw, match_down;
+  logic [11:0] match_sample;
+  logic signed [13:0] ref_dist;
+  logic        sample_off;
+  logic [11:0] pin_total;
+  logic signed [13:0] pin_total_s;
+
+  assign pin_total   = h_total(pin_fmt);
+  assign pin_total_s = $signed({2'b0, pin_total});
+  assign zero_fine   = $signed({2'd0, meas_zero, 3'd0});
+  assign sum_fine    = 18'(meas_sum) <<< 3 >>> MEASURE_LOG2;
+  assign ref_base    = 14'((meas_fine + 18'sd16 - $signed({14'd0, ref_phase})) >>> 4);
+
+  // a chain of registers that settles seven clocks after a new block result
+  always_ff @(posedge clk) begin
+    meas_fine <= zero_fine + sum_fine;
+    ref_rounded <= ref_base;
+    ref_raw     <= ref_rounded;
+    ref_up      <= 12'(ref_rounded + pin_total_s);
+    ref_down    <= ref_rounded - pin_total_s;
+
+    if (ref_raw < 0)
+      ref_pos <= ref_up;
+    else if (ref_down >= 0)
+      ref_pos <= 12'(ref_down);
+    else
+      ref_pos <= 12'(ref_raw);
+
+    match_raw  <= ref_pos + 12'(LOAD_AHEAD - 1);
+    match_down <= ref_pos + 12'(LOAD_AHEAD - 1) - pin_total;
+    match_sample <= match_raw >= pin_total ? match_down : match_raw;
+
+    ref_dist   <= $signed({2'b0, ref_pos}) - 14'(REF_SAMPLE);
+    sample_off <= ref_dist != 14'sd0 && ref_dist != 14'sd1 && ref_dist != -14'sd1;
+  end
+
+  // alignment state
+  logic       loaded;
+  logic       misaligned;
+  logic [2:0] bad_lines;
+  logic [1:0] bad_frames;
+  logic       v_line, frame_start, f_line;
+  logic       line_ok;
+  logic       armed, waiting;
+  logic [15:0] wait_count;
+  logic [15:0] wait_length;
+  logic        at_match;
+  logic [7:0] realign_count;
+
+  assign line_ok    = h_line == 11'(REF_LINE);
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      v_line      <= 1'b0;
+      f_line      <= 1'b0;
+      frame_start <= 1'b0;
+    end else if (step[7]) begin
+      v_line      <= v_level;
+      f_line      <= f_level;
+      frame_start <= v_level && !v_line;
+    end
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      loaded        <= 1'b0;
+      misaligned    <= 1'b0;
+      bad_lines     <= '0;
+      bad_frames    <= '0;
+      armed         <= 1'b0;
+      waiting       <= 1'b0;
+      load_now      <= 1'b0;
+      load_full     <= 1'b0;
+      wait_count    <= '0;
+      realign_count <= '0;
+    end else begin
+      // lines whose H is more than a sample away
+      if (step[3] && loaded && present) begin
+        if (agree)
+          bad_lines <= '0;
+        else if (bad_lines != 3'(BAD_LINES))
+          bad_lines <= bad_lines + 1'b1;
+        if (!agree && bad_lines == 3'(BAD_LINES - 1))
+          misaligned <= 1'b1;
+      end
+
+      // frame starts on the wrong line
+      if (step[8] && frame_start && loaded) begin
+        if (line_ok)
+          bad_frames <= '0;
+        else if (bad_frames != 2'(BAD_FRAMES))
+          bad_frames <= bad_frames + 1'b1;
+        if (!line_ok && bad_frames == 2'(BAD_FRAMES - 1))
+          misaligned <= 1'b1;
+      end
+
+      // decide at the reference frame start
+      if (step[11] && frame_start && !armed && !waiting
+          && (!loaded || misaligned) && meas_valid && present) begin
+        if (!loaded || sample_off) begin
+          armed     <= 1'b1;
+          load_full <= 1'b1;
+        end else if (!line_ok) begin
+          armed     <= 1'b1;
+          load_full <= 1'b0;
+        end else begin
+          misaligned <= 1'b0;
+          bad_lines  <= '0;
+          bad_frames <= '0;
+        end
+      end
+
+      // on the reference frame start line, wait for the next output frame;
+      // the match is registered, so the wait is one clock shorter
+      wait_length <= 16'(pin_fmt ? WAIT_5994 - 1 : WAIT_50 - 1)
+                   + (load_full ? 16'd0 : 16'(pin_total >> 1));
+      at_match    <= pin_sample == match_sample;
+      if (armed && at_match) begin
+        armed      <= 1'b0;
+        waiting    <= 1'b1;
+        wait_count <= wait_length;
+      end else if (armed && h_edge) begin
+        armed <= 1'b0;
+      end
+
+      if (waiting)
+        wait_count <= wait_count - 1'b1;
+      load_now <= waiting && wait_count == 16'd2;
+
+      if (load_now) begin
+        waiting       <= 1'b0;
+        loaded        <= 1'b1;
+        misaligned    <= 1'b0;
+        bad_lines     <= '0;
+        bad_frames    <= '0;
+        realign_count <= realign_count + 1'b1;
+      end
+    end
+
+
+  assign status = {realign_count, f_line, loaded && present && !misaligned, present, meas_valid,
+                   meas_fine[3:0]};
+
+endmodule
