@@ -1,0 +1,302 @@
+Behaviour at Faults and Changes
+===============================
+
+The output is timed from the reference alone and the core never stalls, so
+no event on a link changes the output timing. Each layer has its own link,
+FIFO, BSG and interpolator, and a layer that is lost leaves the composite as
+a layer with zero key, its shadow and its antialiasing pairs with it. The
+other layers are composited exactly as before. This chapter gives what is
+seen at the pins and in the registers for each event. The rules behind it
+are those of the specification, sections Frame handover and Line validity,
+and of the clock and reset chapter.
+
+Normal operation
+----------------
+
+With the PLL locked, the reference present and every enabled link in lock,
+``status`` [0] (running) and [1] (reference present) are high and [2] (link
+alarm) is low. ``STATUS`` [3:0] show the links in lock, and the counters
+``LINE_ERRORS``, ``HEADER_ERRORS`` and ``LOCK_LOSSES`` hold their values.
+Every output line carries the input lines of the same number, five lines
+after the reference.
+
+Summary
+-------
+
+.. list-table:: Events and what is seen
+   :header-rows: 1
+
+   * - Event
+     - Output picture
+     - Output timing
+     - Registers and status
+     - Return
+   * - bad line (parity, CRC, line number)
+     - layer and its shadow absent on that output line, and the line reads
+       as zero in the border and shadow windows of other lines
+     - unchanged
+     - ``LINE_ERRORS`` + 1
+     - next good line
+   * - header error
+     - layer, its shadow and their antialiasing pairs absent for the frame
+     - unchanged
+     - ``HEADER_ERRORS`` + 1, ``CORE_STATUS`` bit of the layer low
+     - next frame with a good header
+   * - lost link (forwarded clock stops)
+     - layer absent from the line in progress
+     - unchanged
+     - ``LOCK_LOSSES`` + 1, ``STATUS`` lock bit low, ``status`` [2] high if
+       the layer is enabled
+     - first frame with a good header after the link is in lock again
+   * - link in lock but outside its window
+     - layer absent on every line outside the window
+     - unchanged
+     - none
+     - first line back inside the window
+   * - reference lost
+     - unchanged
+     - freewheels
+     - ``REF_STATUS`` [5] and ``status`` [1] low
+     - no step if H returns in place, otherwise one realignment in vertical
+       blanking
+   * - PLL loss of lock
+     - blanking while the core and output are in reset, then every layer
+       absent until its first good header
+     - raster restarts and loads from the reference
+     - ``STATUS`` [5] and ``status`` [0] low
+     - within about two reference frames of lock
+   * - format change
+     - layers absent while the links and the transform boards differ
+     - one frame of mixed line lengths, then a realignment
+     - ``CORE_STATUS`` [5] follows the committed format
+     - first good frame after the links and boards agree
+
+Corrupt link
+------------
+
+The link receiver checks the parity of every word, the three line CRCs and
+the line number. A line that fails any check ends with its line good bit
+clear, and the BSG clears the valid bit of the line's ring slot, which
+also governs its video store slot. The
+layer and its shadow are then absent on that output line, and every border
+and shadow window that includes the line reads it as key zero. A shadow
+thus shows a lighter row where its box covers the bad line. The link stays
+in lock, because lock is judged on the EAV and the line number alone.
+
+The validity of a line is known only at its end. When the end arrives
+after the lead line that uses the line as the lowest row of its windows has
+sampled its slots, the bad line still takes part in the border and shadow
+windows of output line ``n - 4``. At 1080p59.94 this holds for every
+alignment above ``-102 - 2 * LINK_LATENCY`` samples, and at 1080p50 above
+``338 - 2 * LINK_LATENCY``. It affects only a border of width 4 and a shadow
+with ``dy = 0`` and softness 4. The BSG chapter, section Read while write,
+gives the timing.
+
+Header error
+~~~~~~~~~~~~
+
+A header is good when its identifier, CRC, field parity and sign extension
+are correct. A header that is not good writes no coefficient set and leaves
+the pending tag at {0, 0}, and the link receiver sends the frame's lines
+untagged. At ``SETUP_LINE`` the frame tag of the layer is not valid, so the
+layer, its shadow and their antialiasing pairs are absent for the whole
+frame, and ``steep`` of the other layers is taken without it. The previous
+frame's coefficients are never reused.
+
+Lost link
+---------
+
+The control domain watches a toggle divided from each link clock. When it
+stops for 16 control clocks (640 ns) the start-up sequencer holds the link
+in reset, and the link FIFO is reset as one unit. ``lk_up`` falls in the
+core, the BSG clears the line in progress and discards the rest of it, and
+the layer is absent from that output line on. The link's frame tag is
+cleared whenever the link is out of lock, so lines that arrive after the
+link is back carry no valid tag until the next good header.
+
+When the clock returns it must be present for 4,096 control clocks
+(164 µs) before the sequencer stops the edge clock, resets the divider and
+the gearing, restarts the edge clock, finds the training burst, scans and
+centres the eye of every pair, corrects the bit slip and waits for four
+lines with a good EAV and line number. With the receiver's defaults this
+takes about 3 ms. The layer returns on the first active line of the first
+frame whose good header arrives after the link is in lock. The testbench
+allows six frames for this.
+
+A link that loses its alignment while its clock runs (four lines without a
+good EAV and line number) leaves lock and is restarted in the same way.
+
+Link outside its window
+-----------------------
+
+A line whose start lies more than 512 samples from its expected position is
+ignored by the BSG. Its slots keep the previous line, so the output line
+reads it as not valid and the layer and its shadow are absent on it. The
+link stays in lock and keeps its frame tag, so the layer returns on the
+first line that arrives inside the window, within the same frame. A header
+that arrives after the frame setup of its own frame, as from a link about
+nine lines late, is left pending for the next frame and the layer is absent
+for that frame. The window is derived in the delay and memory chapter.
+
+Reference loss and return
+-------------------------
+
+The reference is lost when no H is seen for 4 x 2640 output clocks. The
+output rasters then freewheel at the format in force, and the output timing
+and picture continue without change. The links keep arriving in place,
+because the transform boards take their clock and timing from the genlock
+synthesizer, which holds over. ``REF_STATUS`` [5] and ``status`` [1] go low
+and the measurement block is discarded.
+
+When H returns at the same position it agrees with the raster and nothing
+changes. When it returns elsewhere, four lines that do not agree, or two
+reference frame starts on the wrong line, mark the raster misaligned. The
+raster then realigns at a reference frame start once a complete measurement
+block has been taken, and the step falls in vertical blanking, shortening
+or lengthening one frame. A step of one sample is never made.
+
+PLL loss of lock
+----------------
+
+Loss of lock asserts the core and output resets at once, whether or not the
+PLL's clocks run, and holds them until lock returns. While the output domain
+is in reset the buses carry blanking words, and the forwarded clocks follow
+``clk_out`` for as long as it runs. The links and the control domain have
+their own clocks and continue. ``STATUS`` [5] and ``status`` [0] go low.
+
+The resets are released three clocks after lock returns. The rasters start
+at line 1 of an arbitrary position and load at the first output frame start
+that follows a reference frame start with a complete measurement block,
+which is within two reference frames. The core loads the last committed
+settings at its first ``SETUP_LINE``, and ``COMMIT`` [0] reads 1 until then.
+The pending tags and coefficient sets are cleared by the reset, so every
+layer is absent until the first frame whose header arrives after the reset.
+
+Format change
+-------------
+
+The format is ``CONTROL`` [0]. It is applied with the other settings at
+``SETUP_LINE`` after a commit, and reaches the output rasters from line
+``SETUP_LINE + 1`` of the same frame and the link receivers at their next
+line start. Lines 1 to ``SETUP_LINE`` of that frame keep the old length. The
+genlock clock changes frequency with the reference, and if the PLL loses
+lock on the way the events of the previous section follow.
+
+A reference in the other format never completes a measurement block, so the
+raster freewheels until the formats match and then realigns at a frame start
+within about two frames. While the transform boards and the link format
+differ, the links see line errors and leave lock, and each layer returns on
+the first good frame after both agree. The five-line delay is the same in
+both formats, counted in lines of the format in force.
+
+Resets
+------
+
+Every clock domain has its own reset. The sources are those of the clock
+and reset chapter, section Resets.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - Domain
+     - Sources
+     - What is seen
+     - After the reset
+   * - control
+     - ``reset_n``
+     - registers, pending settings, ``REF_PHASE`` and counters return to
+       their reset values, a host transfer in progress is lost,
+       ``spi_miso`` and ``status`` are low, the links, their start-up
+       sequencers, the core settings in force and the output continue
+     - a transfer counts only if ``spi_cs_n`` was seen high after the reset
+       ended
+   * - one link
+     - ``RESETS`` [3:0], loss of the forwarded clock, persistent alignment
+       loss
+     - its FIFO is reset from the link side, its layer is absent from the
+       line in progress, the other links, the core and the output continue
+     - start-up, then the layer returns with the first good header
+   * - core
+     - only together with the output (power-up, PLL loss of lock,
+       ``RESETS`` [4])
+     - ``core_raster`` shows line 0, every FIFO is reset from the core side,
+       ``cfg_sync`` holds the register reset values
+     - the core takes the master position again, FIFO entries up to the
+       next line start are discarded, the last committed settings load at
+       the first ``SETUP_LINE``
+   * - output
+     - only together with the core
+     - blanking words with the forwarded clocks running, ``REF_PHASE``
+       returns to 12 until the control domain sends it again
+     - rasters restart at line 1 and load from the reference
+
+The core and output domains share every reset source, so neither can be
+reset alone at the pins. The output chapter defines each of them alone, and
+the effects above are those that a reset of the pair combines.
+
+No port accepts a transfer while the logic behind it is in reset:
+
+.. list-table:: Ports in reset
+   :header-rows: 1
+
+   * - Port or crossing
+     - Logic behind it
+     - While that logic is in reset
+   * - link FIFO write side
+     - link receiver and FIFO
+     - the FIFO is reset from either side, its write side reads full and
+       writes nothing, and the write side is released after the read side
+   * - link FIFO read side (``lk_*``)
+     - core
+     - no entry is presented and ``lk_up`` is low, and after the reset the
+       entries up to the next line start are discarded
+   * - host port
+     - control domain
+     - no transfer is counted
+   * - settings handshake
+     - ``reg_bus`` and ``cfg_sync``
+     - a side in reset neither requests nor acknowledges
+   * - status and ``REF_PHASE`` handshakes
+     - sending and receiving side
+     - neither side accepts a transfer while it is in reset, and a sending
+       side waits 32 of its clocks (4 in the control domain) after its reset
+       before it requests
+   * - core to output formatter (``pix_*``)
+     - output formatter
+     - the pair ring ignores the core
+   * - output to core raster (``ras_hold``)
+     - ``core_raster``
+     - the core raster holds line 0 until its reset ends
+
+Verification
+------------
+
+.. list-table:: Tests of this chapter
+   :header-rows: 1
+
+   * - Event
+     - Test
+   * - bad line, header error
+     - ``link_errors``, ``status_counters``
+   * - lost link
+     - ``link_clock_stop``, ``all_links_stop``
+   * - link outside its window
+     - planned: a link moved beyond +512 and back within a frame
+   * - reference loss and return in place
+     - ``reference_loss``
+   * - reference returning elsewhere
+     - planned: a reference moved by more than a sample, realigned in
+       vertical blanking
+   * - PLL loss of lock
+     - planned: the genlock clock stopped for a line
+   * - format change
+     - planned: a commit of ``CONTROL`` [0] with the reference and links
+       following
+   * - link reset, core and output reset, control reset, each in
+       mid-traffic with an access right after
+     - ``reset_link``, ``reset_core``, ``reset_board``
+   * - access in the first cycle after each reset ends
+     - planned: one case per domain, at the FIFO, the host port and the
+       handshakes
+
+The known issues chapter lists which of these tests pass.

@@ -1,0 +1,293 @@
+Design Review
+=============
+
+Each row is a failing case found by working a concrete case through the
+plan, with its severity, the fix or the reason for none, and the test or run
+that covers it. Tests are those of the verification chapter, scene files in
+``tests/cases``, and model tests run by ``make -C model/tests run``. A known
+miss is a test that runs and is expected to fail because its part is not
+built yet. A test marked planned does not exist yet, and the case it must
+contain is named. The known issues chapter gives the present state of every
+test named here.
+
+Review of the architecture
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - 1080p59.94, links at +512, ``dy = 0``, softness 4, border width 4:
+       the lowest window line is still being written for 600 + ``L``
+       samples after the output line starts reading it, and one ring memory
+       would need a write and two reads in a cycle.
+     - serious
+     - Each ring memory is read once per cycle on port A at the lead column,
+       68 samples ahead, and written on port B. Box sum, dilation maximum
+       and own key come from that read, and the border is delayed to the
+       output column in LUT RAM. No block RAM is added. Derived in the delay
+       and memory chapter.
+     - ``ring_read_shadow_5994``, ``ring_read_5994`` (known miss, border
+       not built)
+   * - The output raster followed H with no offset while carrying input
+       line ``k - 5``: output lines 42 to 46 showed input blanking, the
+       header line among them, and input lines 1117 to 1121 fell into
+       vertical blanking.
+     - serious
+     - The output raster runs exactly five lines behind the reference, and
+       input line ``n`` leaves as output line ``n`` with its own line
+       number, V flag, TRS and CRCs.
+     - ``line_mapping``
+   * - Lane 1 keyed Cr with the odd pixel: a 75% red layer over a 75% cyan
+       one, with the edge between samples ``2i`` and ``2i + 1``, gives Cb of
+       red and Cr of cyan, a green in neither layer.
+     - serious
+     - Lane 0 composites Y0, Cb and Cr with the even pixel's keys, order and
+       coverage, and lane 1 composites Y1 alone.
+     - ``pair_edge``
+   * - H on a sampling edge is seen at ``n`` or ``n + 1`` at random, so a
+       realignment after four disagreeing lines fires about every 30 lines
+       and steps the output by one sample.
+     - serious
+     - A line within one sample of the expected position agrees. The raster
+       realigns only to a larger error on four lines, at a frame start, and
+       never by one sample.
+     - ``h_boundary_rise``, ``h_boundary_fall``
+   * - A core reset alone held the FIFO read side while the link wrote, a
+       link reset alone zeroed the write pointer against a stale read
+       pointer (layer returned shifted), and a Gray pointer reset on one
+       side could be captured as a value that never existed.
+     - serious
+     - The FIFO is reset as one unit from either side through reset
+       synchronizers, the read side is released first, and the core
+       discards entries up to the next line start. ``lk_up`` marks the layer
+       absent.
+     - ``reset_link``, ``reset_core`` (known misses, reset cases not built)
+   * - Reference lost with transform boards on their own genlocks: at 1 ppm
+       a link moves 148.5 samples a second and leaves the ±512 window in
+       3.4 s, so every layer drops while the output freewheels.
+     - serious
+     - The transform boards take clock and timing from this board's genlock
+       synthesizer, which holds over, as an assumption of the link budget.
+       A link outside its window is dropped and returns when back inside.
+     - ``reference_loss`` (known miss); the assumption is outside the board
+       and no test covers it; planned: a link beyond +512 and back
+   * - The blend counted 40 multipliers a lane but needs more, and the
+       multipliers lie in three full-width rows of 52 (tile rows 10, 34
+       and 58), so a core in the centre of the device does not exist.
+     - serious
+     - The count is derived in the pixel lanes chapter: 83 in lane 0, 41 in
+       lane 1, 140 with the BSGs. Lane 0 needs two rows (see second review
+       case 5). The floorplan is not written yet.
+     - ``make synth`` (140 MULT18X18D); placement not run
+   * - The upgrade's per-pixel offset and softness accumulators and a
+       separate shadow plane cost about 200 LUTs an interpolator, against a
+       tenth of 700.
+     - serious
+     - The shipping interpolator already evaluates the shadow plane with its
+       own accumulators. The upgrade's accumulators go in the BSG's tenth.
+     - ``make units`` (``interp`` 356 LUTs); the upgrade is not built yet
+   * - A zero-key item kept its plane depth, so a shadow sat between two
+       intersecting layers once their depth difference exceeded its bias.
+     - minor
+     - An item with zero key has depth 0 and sorts behind every visible
+       item.
+     - model test ``sort ties by index and zero keys to the back``;
+       ``intersections`` (known miss, antialiasing not built)
+   * - With ``B`` negative and ``dy = 16`` the shadow plane moves forward by
+       ``B * dy``, so a small bias puts the shadow in front of its layer.
+     - minor
+     - Superseded by second review case 1: only the constant depth
+       difference is limited, so the shadow stays ``bias_eff`` behind its
+       layer.
+     - model test ``frame setup DELTA of a tilted layer``
+   * - At -512 alignment an incoming line replaces the oldest ring line
+       only after its last read if the ring-to-pins pipeline is long
+       enough.
+     - minor
+     - The slot is freed at lead column 960 and the margin is ``P_RING + L
+       - 164`` samples at 1080p59.94, 136 + ``L`` with ``P_RING`` = 300.
+       Derived in the delay and memory chapter.
+     - ``align_extremes_5994``, ``align_extremes_50``
+   * - PLL loss of lock reset the output domain but not the core on the same
+       PLL.
+     - minor
+     - The core and output are reset together, and the raster loads from
+       the next reference frame start.
+     - planned: genlock clock stopped for a line
+   * - A header failing its CRC left the layer on stale coefficients.
+     - minor
+     - The layer, its shadow and their antialiasing pairs are absent for
+       that frame.
+     - ``link_errors``
+   * - A control reset alone restarted every link start-up sequencer and
+       dropped every layer.
+     - minor
+     - The sequencers run on the power-up reset only, so a control reset
+       leaves the links running.
+     - ``reset_board`` (known miss)
+   * - ``dx`` and ``dy`` written on either side of a frame boundary applied
+       in two halves.
+     - minor
+     - Settings apply together at ``SETUP_LINE`` after a write of
+       ``COMMIT``.
+     - ``commit_one_frame``
+   * - The four CLKDIVF take only edge clock 0 or only edge clock 1 of their
+       side.
+     - minor
+     - The two links of a side use different edge-clock indices, applied by
+       ``flow/eclk_plan.py`` before packing.
+     - ``make pnr`` (packing of all four links), ``make pins``
+   * - With two-flop synchronizers at 25 MHz, MISO launched on the falling
+       edge of ``spi_sck`` changes 80 to 120 ns later, after the host's next
+       rising edge at 6.25 MHz.
+     - minor
+     - MISO is launched when the rising edge that samples the previous bit
+       is detected, and the interface chapter states the timing.
+     - every test with a register read (``basic_50``), ``make tb-selftest``
+       (a slave launching late is caught)
+   * - In the upgrade a column took its vertical window from the pixel being
+       read, up to 132 columns away, and the shadow plane is no longer
+       parallel to its layer.
+     - minor
+     - The column takes its window from the pixel whose box it serves, and
+       the intersection marks and the bias are set per frame.
+     - the upgrade is not built yet
+
+Second review
+-------------
+
+These cases were found by reading the plan and the requirements, with
+nothing run. Each was worked through the specification as it now stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Case
+     - Severity
+     - Outcome
+     - Covering test or run
+   * - 1. Clamping the shadow offset on a tilted layer. ``A`` = -256 W32
+       per sample (-1 ``w``), ``B`` = 0, bias 8, ``dx`` = +64: the shadow
+       plane at its source point is ``w + 64 - 8``, 56 in front of its
+       layer, and a clamped offset would keep ``dx`` below 8.
+     - serious
+     - Fixed in the specification, section Frame setup. ``SH`` = -256 x 64
+       = -16,384 W32 and ``DELTA = -(bias_eff << 8) - max(0, SH)`` =
+       -2,048, so the shadow lies exactly 8 ``w`` behind its layer and the
+       BSG applies the full offset of 64 samples.
+     - model tests ``frame setup DELTA of a tilted layer`` and ``composite:
+       tilted layer keeps its shadow offset``; ``border_shadow_50`` (known
+       miss)
+   * - 2. Own shadow between two intersecting layers. A and B opaque, their
+       difference changing by 64 ``w`` a sample, shadows on with ``dx`` 0,
+       ``dy`` 8, ``B`` = 0 and 8 behind: a quarter sample from the line the
+       order is A, shadow A, B.
+     - serious
+     - Fixed in the specification, section Frame setup, steps 2 and 3.
+       ``g`` = 64 x 256 = 16,384, so ``steep`` = 64 and ``bias_eff`` = 64.
+       A quarter sample from the line B is 16 behind A and shadow A 64, so
+       A and B stay adjacent. Within half a sample they differ by under 32.
+       A third layer's shadow can still fall between them (see the known
+       issues).
+     - model test ``frame setup steep keeps own shadow out of the ramp``;
+       ``composite: intersecting layers stay adjacent in their ramp``;
+       ``intersections`` (known miss); planned: the case itself in a scene
+       with shadows on
+   * - 3. Per-pixel softness bands. Softness stepping from 7 x 7 at pixel 99
+       to 9 x 9 at pixel 100: unnormalized columns give 55/49 (112%) and
+       73/81 (90%).
+     - serious
+     - Fixed in the specification, section Shadow, and the BSG chapter.
+       Each column is scaled by ``R(h)`` = 315/``h`` (shift and add) before
+       the prefix sum, so a solid key of 511 gives ``N`` = 160,965 in
+       every column whatever its height. At density 512 pixel 99 gives
+       ``Bx`` = 1,126,755 and ``ks`` = 512, pixel 100 ``Bx`` = 1,448,685
+       and ``ks`` = 512. The per-pixel scale ``M`` of the upgrade is not
+       built yet.
+     - model tests ``composite: shadow softness normalizes each column``
+       and ``solid key of 511 gives density``; upgrade planned
+   * - 4. Delay differing by one sample after each reset: the raster loads
+       from one H, and an edge between samples ``p`` and ``p + 1`` loads
+       ``p`` on one start and ``p + 1`` on the next.
+     - serious
+     - Fixed in the output chapter, Reference Alignment. H is sampled on
+       both clock edges, averaged over blocks of 32 lines with four fraction
+       bits and rounded with ``REF_PHASE`` (reset 12). ``REF_STATUS`` gives
+       the fraction, and the per-board setting is ``(fraction + 8) mod
+       16``. ``REF_PHASE`` returns to 12 on a control reset, so the control
+       processor must write it again.
+     - ``h_boundary_rise``, ``h_boundary_fall`` (within one run); planned:
+       repeated core and output resets with H on a sampling edge, the same
+       offset after every load
+   * - 5. Lane 0 needs more multipliers than its row: counted per lane
+       about 67 and 27, a row holds 52, and the total approaches 152 of
+       156.
+     - serious
+     - Still open for the floorplan. The pixel lanes chapter counts 83 for
+       lane 0 (36 premultiplication, 7 antialiasing, 40 blend) and 41 for
+       lane 1, so 140 of 156 with the BSGs' 16, not 152. The lanes are
+       budgeted apart, and each slot's weight is formed once and shared by
+       its channels. Lane 0 exceeds a row by 31 and must span two rows with
+       registered crossings, which no floorplan states yet.
+     - ``make synth`` (140 MULT18X18D); planned: a placement run with the
+       lanes on their rows
+
+Handover model check
+--------------------
+
+The cases below are the counterexamples of the Murphi models of the frame
+handover chapter. Each case file is an event sequence for the top-level
+testbench, which does not read them yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - The link misses frame ``f - 1``. A slot written in frame ``f - 2``
+       carries the tag of frame ``f`` with alternating buffer bits and is
+       shown in frame ``f``, and with a repeated bit a slot of frame ``f -
+       1`` does the same.
+     - serious
+     - Every ring and store slot is cleared at ``ras_setup``
+       (specification, Frame handover, rule 3).
+     - ``make -C formal model`` (``msg_stale``, ``msg_stale_repeat``);
+       ``handover_stale_two_frames.txt``, ``handover_stale_repeat.txt``
+       (not yet run by the testbench)
+   * - A link about nine lines late with a repeated buffer bit writes its
+       header into the set under setup, and its frame is drawn with the
+       previous frame's coefficients.
+     - serious
+     - The BSG's window check drops a link outside ±512, which keeps every
+       header at least ``9 * H_TOTAL - 2740 - L`` samples before the setup.
+     - ``msg_late_repeat``; ``handover_late_repeat.txt`` (not yet run)
+   * - Header words written into the set as they arrive: a late header with
+       a corrupted buffer bit lands in the set under setup.
+     - serious
+     - Words are staged and written in one cycle at the line end, only when
+       the header is good.
+     - ``msg_direct_late``; ``handover_bad_header_late.txt`` (not yet run)
+   * - A set read over several cycles tears when a transmitter repeats its
+       buffer bit.
+     - serious
+     - Every set is read in the ``ras_setup`` cycle.
+     - ``pipe_split_repeat``; ``handover_setup_repeat.txt`` (not yet run)
+   * - Gradient table or shadow offset computed from the set rather than the
+       latched copy comes from another header.
+     - serious
+     - Derived values come from the latched copy only.
+     - ``pipe_grad_from_set``, ``pipe_delta_from_set``
+   * - A header ending in the ``ras_setup`` cycle is lost when the clear of
+       the pending tag wins, and the next frame loses its layer.
+     - minor
+     - The header's result is written over the clear and stays pending.
+     - ``pipe_clear_wins``; ``handover_setup_same_cycle.txt`` (not yet run)
