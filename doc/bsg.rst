@@ -1,0 +1,364 @@
+Border and Shadow Generator
+===========================
+
+Each layer has its own border and shadow generator (``bsg``). It takes the
+layer's link FIFO stream, processes the key, stores the key in the key line
+ring and the video in the video store, and delivers for every pair of the
+core raster the layer's video, its key ``kg``, the border key ``kb`` and the
+shadow key ``ks``. It runs on ``clk_core``, takes one pair per cycle and never
+stalls. The arithmetic is that of the specification, sections Keys, Border
+and Shadow, bit for bit.
+
+The write side follows the link. The read side follows the core raster and
+reads every ring line once per cycle at the lead column, 34 pairs ahead of
+the output column. The vertical sums, the dilation maximum and the layer's
+own key all come from that one read. The video store is read at the output
+column.
+
+Write side
+----------
+
+Entries are taken from ``lk_*`` in the cycle they are presented and pass a
+register, the key processor and a further register before they are written.
+Header words and the entries of the header line are ignored, so the header
+line never changes a slot.
+
+The key processor computes ``kg`` for both pixels of a pair with one
+MULT18X18D each, in signed mode with the difference ``k - clip`` and the gain
+as 18-bit operands. Pair column ``p`` of line ``n`` is written into ring slot
+``n mod 26`` at address ``p`` as {``kg_odd >> 1``, ``kg_even >> 1``} and into
+video store slot ``n mod 6`` as {Cr, Y1, Cb, Y0, ``kg_odd[0]``,
+``kg_even[0]``}. Pairs beyond the 960th of a line are not written.
+
+Alignment window
+~~~~~~~~~~~~~~~~
+
+A line start of line ``n`` is expected when the core raster shows line ``n -
+5`` at pair ``150 + LINK_LATENCY``. Pair 150 is the raster position of sample
+0 of reference line ``n``, because the core raster runs ``5 * H_TOTAL - 300``
+samples behind the reference. ``LINK_LATENCY`` is the link receiver's fixed
+delay in core cycles from sample 0 of a nominally aligned link line to its
+line-start entry at ``lk_*``. The arrival is compared with the raster in the
+cycle the entry is presented, and a line whose start lies more than 256 pairs
+(512 samples) from the expected position is outside the window.
+
+A line outside the window, a line numbered outside ``V_FIRST`` to ``V_LAST``
+and the header line are ignored entirely. Their pixels are not written and
+their slots keep the previous line, so line ``n`` reads as not valid.
+
+Slot table
+~~~~~~~~~~
+
+Each of the 26 ring slots has a valid bit and the frame tag of its line. The
+video store has no table of its own, because every line goes to both memories
+on the same decision and the ring slot of output line ``k`` still holds line
+``k`` while the store is read.
+
+.. list-table:: Valid bit of a ring slot
+   :header-rows: 1
+
+   * - Event
+     - Effect
+   * - line start in the window, ``lk_up`` high
+     - set, tag taken from the entry
+   * - line start in the window, ``lk_up`` low
+     - cleared, tag taken from the entry
+   * - line end with bit 0 clear
+     - cleared
+   * - ``lk_up`` low before the line end
+     - cleared, rest of the line discarded
+   * - line start before the line end
+     - previous line cleared
+   * - lead column 960 of lead line ``L``
+     - slot ``(L' + 5) mod 26`` cleared, where ``L'`` is the next lead line
+       (``L + 1``, or 1 after ``V_TOTAL``)
+   * - start of core line ``V_LAST + 1``
+     - all cleared
+   * - ``rst_core``
+     - all cleared
+
+The clear at lead column 960 frees the slot that the next line to arrive will
+use, after the last lead line that needs its old contents has read its last
+active column. Every line in the window arrives after that clear, so within a
+frame a set valid bit belongs to the line that the slot index and the lead
+line imply, and the line number need not be stored. The clear at ``V_LAST +
+1`` removes the frame's lines once they are no longer needed. Without it, the
+first output lines of the next frame, whose windows reach above ``V_FIRST``,
+would find lines of the previous frame in slots that are freed only later in
+the frame. The short raster, whose vertical blanking is shorter than the ring,
+shows this on every frame.
+
+A slot takes part in a window only when its valid bit is set and its tag is
+valid and equal to ``frame_tag``. The slot vector is sampled once for each
+lead line, at its first column, and held for the whole line.
+
+Memories
+--------
+
+Output line ``k`` reads lines ``k - 20`` (shadow offset 16 and half box 4
+above) to ``k + 4`` (half box below), which is 25 lines. Line ``k + 5`` can
+arrive before output line ``k`` ends, so the ring has 26 slots. A ring line of
+960 pairs of two 9-bit keys is 17,280 bits and takes one DP16KD as 1024 x 18.
+
+The video store holds output line ``k`` and the lines up to ``k + 5`` that
+can arrive while it is read, so it has six slots of 960 words of 42 bits.
+As 2048 x 9 blocks the 42 bits take five blocks side by side, and the six
+slots of 1024 words take three banks of 2048 words, two slots to a bank.
+
+.. list-table:: Memories of one BSG
+   :header-rows: 1
+
+   * - Memory
+     - Organization
+     - Primitives
+   * - key line ring
+     - 26 x 1024 x 18, one read and one write port each
+     - 26 DP16KD
+   * - video store
+     - 6144 x 42 (slot in address bits 12:10)
+     - 15 DP16KD (3 deep, 5 wide, 2048 x 9)
+   * - shadow key window
+     - 64 x 20, two read ports
+     - 40 TRELLIS_DPR16X4
+   * - border delay
+     - 32 x 36
+     - 18 TRELLIS_DPR16X4
+
+A BSG uses 41 DP16KD and four MULT18X18D, two for the key processor and two
+for the shadow scale. The unit budget of 32 block RAMs and two multipliers a
+generator holds neither the four-line video delay with a 16-line shadow reach
+(26 + 15 = 41) nor the key gain (2 + 2 = 4).
+
+Read side
+---------
+
+Lead column
+~~~~~~~~~~~
+
+The lead column is ``ras_pair + 34``. From pair ``H_TOTAL/2 - 34`` on it
+wraps to column 0 of the next line, so columns 0 to 33 of line ``k`` are read
+at the end of core line ``k - 1``. Every ring memory is read at the lead
+column in every cycle. Columns 960 and above read as zero because their masks
+are cleared, so no address beyond 959 needs to hold zero.
+
+Windows
+~~~~~~~
+
+For lead line ``L`` the ring phase is ``(L + 5) mod 26``, and slot ``j`` holds
+line ``L + 5 - a`` where ``a = (phase - j) mod 26`` is its age. Windows are
+written by age and rotated into slot order with the phase:
+
+.. list-table:: Windows by age
+   :header-rows: 1
+
+   * - Window
+     - Ages
+   * - shadow column
+     - ``5 + dy - s`` to ``5 + dy + s``
+   * - border
+     - ``5 - r`` to ``5 + r``
+   * - own key
+     - 5
+
+A window is never wider than nine ages, so slots ``j`` and ``j + 13`` are
+never both selected. Each such pair is merged with an OR after masking, and
+the sum and the maximum are taken over 13 values.
+
+The shadow window is formed for every column from the vertical offset and
+softness of that column, so the column can take them from the pixel whose
+box it serves. It is rotated in two cycles per column. The border window
+changes once a line and is rotated one slot a cycle in the line before it is
+used. The vertical sum is a registered adder tree of four levels. The
+dilation maximum keeps, from the top bit down, the candidates that have the
+bit whenever one of them has it, two bits a cycle. The own key is the OR of
+the masked slots.
+
+Shadow
+~~~~~~
+
+The column sum ``S`` is normalized as ``N = S * R(h)`` with ``R(h) =
+315 / h`` built from the factors 9 or 3, 5 and 7, three adders and no
+multiplier. A running prefix sum of ``N`` modulo 2^21 over the sample stream
+gives the box sum of the box centred on column ``v`` as ``P(v + s) - P(v - s -
+1)``, taken from the last six prefix pairs. ``Bt = Bx >> 3`` is scaled by
+``m_scale`` with one MULT18X18D per sample and rounded to the source key
+``ks(v)``. The source keys of 65 pairs around the output column are held in a
+LUT RAM window, and output pixel ``x`` reads the source key of column ``x -
+dx``. The prefix sum runs through the blanking, where ``N`` is zero, so
+columns outside the active picture add nothing.
+
+The box is formed at its centre, with the softness of the centre column,
+rather than at the output pixel. Wherever the column and the pixel that reads
+it have the same softness, which the shipping image guarantees, the result is
+the specification's box sum. The window needs two 20-bit reads a cycle, where
+the four prefix reads at the box edges of the two output pixels would need
+four 42-bit reads.
+
+Border
+~~~~~~
+
+The dilation maximum and the own key of the lead column are delayed by 33
+cycles in LUT RAM, which brings column ``p + 2`` to the stage where output
+pair ``p`` forms its border. Five pairs, ten samples, feed a maximum over
+samples ``x - r`` to ``x + r`` for each pixel. ``kb`` is the expanded
+maximum when the border is enabled and zero otherwise.
+
+Outputs
+~~~~~~~
+
+``bsg_video`` and ``bsg_kv`` are zero outside the active pairs and on lines
+where the layer is not present. ``kv`` is the ring key with the low bit from
+the video store. ``bsg_present`` and ``bsg_tag`` change with pair 0 of the
+line and hold through the line. ``bsg_tag`` is the stored tag of the output
+line when its slot is valid and {0, 0} otherwise.
+
+Timing
+------
+
+Outputs for the raster position shown at the inputs in cycle ``t`` appear
+in cycle ``t + LATENCY``, with ``LATENCY`` = 20.
+
+.. list-table:: Read pipeline, cycles after the raster
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 1
+     - lead column, shadow window rotation starts, line sample
+   * - 2
+     - ring address
+   * - 3
+     - ring data, masks
+   * - 4
+     - masked slot pairs
+   * - 8
+     - column sums
+   * - 9
+     - dilation maximum and own key
+   * - 10
+     - border window of the output pair (33-cycle delay)
+   * - 11
+     - normalized columns
+   * - 13
+     - prefix pair of the lead column
+   * - 14
+     - box sums of the pair two columns back
+   * - 15
+     - border maximum
+   * - 16
+     - source shadow keys
+   * - 17
+     - video store address, shadow window address
+   * - 19
+     - shadow key, video
+   * - 20
+     - outputs
+
+Read while write
+~~~~~~~~~~~~~~~~
+
+The link line ``k + 4`` is the lowest line of output line ``k``'s windows,
+and at late alignment it is still arriving when lead line ``k`` starts. The
+latest line start in the window is at lead column ``440 + LINK_LATENCY`` of
+lead line ``k - 1``. Pair ``c`` of the line is in the ring about 446 +
+``LINK_LATENCY`` + ``c`` cycles into that lead line if the FIFO presents the
+pairs without gaps, and lead line ``k`` reads it at cycle ``H_TOTAL/2 + c``.
+A ring memory is therefore written on one port and read on the other in the
+same cycle, always at different columns, and the FIFO may fall behind by up
+to ``H_TOTAL/2 - 446 - LINK_LATENCY`` cycles (654 less the latency at
+1080p59.94). The line start precedes the first lead line that samples its
+slot by a similar margin.
+
+At early alignment the earliest line start of line ``n`` is at lead column
+``H_TOTAL/2 - 72 + LINK_LATENCY`` of lead line ``n - 6``, after that line's
+last active column (959) and after the clear of slot ``n mod 26`` at column
+960. The video store slot of line ``n`` last held line ``n - 6``, which is read
+at core line ``n - 6`` up to pair 959 + 17. Its columns are rewritten at
+least ``H_TOTAL/2 - 117 + LINK_LATENCY`` cycles after they were read.
+
+The end of line ``n`` reaches the slot table about 967 cycles after its start,
+at raster pair ``1117 + LINK_LATENCY + a`` of core line ``n - 5`` for an
+alignment of ``a`` pairs. Lead line ``n - 4`` samples the slots at pair
+``H_TOTAL/2 - 34`` of the same core line. When the end comes later, which is
+``a > -51 - LINK_LATENCY`` at 1080p59.94 and ``a > 169 - LINK_LATENCY`` at
+1080p50, a bad line ``n`` stays in the windows of output line ``n - 4`` as
+their lowest line and leaves them from output line ``n - 3`` on.
+
+Ports
+-----
+
+.. list-table:: Parameters
+   :header-rows: 1
+
+   * - Parameter
+     - Default
+     - Meaning
+   * - ``V_TOTAL``
+     - 1125
+     - lines per frame
+   * - ``V_FIRST``
+     - 42
+     - first active line
+   * - ``V_LAST``
+     - 1121
+     - last active line
+   * - ``LINK_LATENCY``
+     - 0
+     - link receiver delay in core cycles, see the alignment window
+   * - ``LATENCY`` (localparam)
+     - 20
+     - raster to outputs
+
+.. list-table:: Inputs
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``clk_core``, ``rst_core``
+     - 1, 1
+     - core clock and synchronous reset
+   * - ``lk_valid``, ``lk_kind``, ``lk_data``, ``lk_up``
+     - 1, 2, 64, 1
+     - link FIFO read side, as in the specification
+   * - ``ras_line``, ``ras_pair``, ``ras_active``, ``ras_line_start``,
+       ``ras_fmt``
+     - 11, 11, 1, 1, 1
+     - core raster
+   * - ``cfg``
+     - ``layer_cfg_t``
+     - layer settings, changed only between frames
+   * - ``m_scale``
+     - 17
+     - shadow scale ``Mi`` of the frame
+   * - ``frame_tag``
+     - 2
+     - {valid, buffer bit} of the frame
+
+.. list-table:: Outputs, per pair
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``bsg_video``
+     - 40
+     - {Cr, Y1, Cb, Y0}
+   * - ``bsg_kv``
+     - 2 x 10
+     - ``kg``, [0] even and [1] odd
+   * - ``bsg_kb``
+     - 2 x 10
+     - ``kb``
+   * - ``bsg_ks``
+     - 2 x 10
+     - ``ks``
+   * - ``bsg_present``
+     - 1
+     - layer enabled, frame tag valid and the output line valid with that tag
+   * - ``bsg_tag``
+     - 2
+     - stored frame tag of the output line
+
+Settings are clamped as the register map states: ``r`` and ``s`` to 4,
+``dx`` to -64 to +64 and ``dy`` to 16.
