@@ -1,0 +1,151 @@
+module aa_lane (
+  input  logic                       clk_core,
+  input  logic                       rst_core,
+
+  input  dve_pkg::grad_t [27:0]      grad,
+
+  input  logic [7:0][22:0]           slot_d,
+  input  logic [7:0][2:0]            slot_item,
+
+  output logic [6:0][4:0]            aa_e
+);
+
+  /* verilator lint_off UNUSEDPARAM */
+  localparam int LATENCY = 5;
+  /* verilator lint_on UNUSEDPARAM */
+
+  // pair index of items a < b: (0,1) is 0, (0,7) is 6, (1,2) is 7, (6,7) is 27
+  function automatic logic [4:0] pair_index(input logic [2:0] p, input logic [2:0] q);
+    logic [2:0] a;
+    logic [2:0] b;
+    logic [4:0] row;
+    a = (p < q) ? p : q;
+    b = (p < q) ? q : p;
+    case (a)
+      3'd0:    row = 5'd0;
+      3'd1:    row = 5'd7;
+      3'd2:    row = 5'd13;
+      3'd3:    row = 5'd18;
+      3'd4:    row = 5'd22;
+      3'd5:    row = 5'd25;
+      default: row = 5'd27;
+    endcase
+    return row + 5'(b) - 5'(a) - 5'd1;
+  endfunction
+
+  // gradient table copies in distributed ram, one per pair
+  // every entry is rewritten from grad once in 28 cycles, so grad must hold
+  // for 29 cycles before an active pixel uses it
+  logic [4:0]  refresh;
+  logic [27:0] refresh_select;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core || refresh == 5'd27) refresh <= 5'd0;
+    else                              refresh <= refresh + 5'd1;
+
+    if (rst_core) refresh_select <= 28'd1;
+    else          refresh_select <= {refresh_select[26:0], refresh_select[27]};
+  end
+
+  // a one-hot and-or selection maps to fewer luts than a binary multiplexer
+  logic [23:0] refresh_entry;
+
+  always_comb begin
+    refresh_entry = '0;
+    for (int n = 0; n < 28; n++) refresh_entry = refresh_entry | (grad[n] & {24{refresh_select[n]}});
+  end
+
+  for (genvar j = 0; j < 7; j++) begin : g_pair
+
+    // distance, pair and visibility
+    logic [22:0] difference;
+    logic [16:0] distance_1;
+    logic [4:0]  pair_1;
+    logic        visible_1;
+
+    assign difference = slot_d[j] - slot_d[j + 1];
+
+    always_ff @(posedge clk_core) begin
+      distance_1 <= (difference[22:17] != 6'd0) ? 17'h1ffff : difference[16:0];
+      pair_1     <= pair_index(slot_item[j], slot_item[j + 1]);
+      visible_1  <= slot_d[j + 1] != 23'd0;
+    end
+
+    // table lookup
+    logic [23:0]    table_ram [32];
+    dve_pkg::grad_t entry;
+    logic [16:0]    distance_2;
+    logic [16:0]    gm_2;
+    logic [5:0]     ge_2;
+    logic           live_2;
+
+    always_ff @(posedge clk_core) table_ram[refresh] <= refresh_entry;
+
+    assign entry = table_ram[pair_1];
+
+    always_ff @(posedge clk_core) begin
+      distance_2 <= distance_1;
+      gm_2       <= entry.gm;
+      ge_2       <= entry.ge;
+      live_2     <= visible_1 && !entry.never;
+    end
+
+    // distance times gradient
+    logic [33:0] product_3;
+    logic [5:0]  ge_3;
+    logic        live_3;
+
+    always_ff @(posedge clk_core) begin
+      product_3 <= distance_2 * gm_2;
+      ge_3      <= ge_2;
+      live_3    <= live_2;
+    end
+
+    // coarse shift by ge[5:3], keeping a 16-bit window and the bits above it
+    logic [15:0] window_4;
+    logic        above_4;
+    logic [2:0]  fine_4;
+    logic        live_4;
+
+    always_ff @(posedge clk_core) begin
+      case (ge_3[5:3])
+        3'd0: begin
+          window_4 <= product_3[15:0];
+          above_4  <= product_3[33:16] != 18'd0;
+        end
+        3'd1: begin
+          window_4 <= product_3[23:8];
+          above_4  <= product_3[33:24] != 10'd0;
+        end
+        3'd2: begin
+          window_4 <= product_3[31:16];
+          above_4  <= product_3[33:32] != 2'd0;
+        end
+        3'd3: begin
+          window_4 <= {6'd0, product_3[33:24]};
+          above_4  <= 1'b0;
+        end
+        3'd4: begin
+          window_4 <= {14'd0, product_3[33:32]};
+          above_4  <= 1'b0;
+        end
+        default: begin
+          window_4 <= 16'd0;
+          above_4  <= 1'b0;
+        end
+      endcase
+      fine_4 <= ge_3[2:0];
+      live_4 <= live_3;
+    end
+
+    // fine shift and coverage share of the back item
+    logic [3:0] t;
+    logic       saturated;
+
+    assign t         = 4'(window_4 >> fine_4);
+    assign saturated = above_4 || (window_4 & (16'hfff0 << fine_4)) != 16'd0;
+
+    always_ff @(posedge clk_core) aa_e[j] <= (!live_4 || saturated) ? 5'd0 : 5'd16 - {1'b0, t};
+  end
+
+endmodule

@@ -1,0 +1,105 @@
+module depth_sort #(
+  parameter int NCH = 3
+) (
+  input  logic                        clk_core,
+
+  input  logic [7:0][10:0]            item_k,
+  input  logic [7:0][22:0]            item_d,
+  input  logic [7:0][NCH-1:0][17:0]   item_f,
+
+  output logic [7:0][10:0]            slot_k,
+  output logic [7:0][22:0]            slot_d,
+  output logic [7:0][2:0]             slot_item,
+  output logic [7:0][NCH-1:0][17:0]   slot_f
+);
+
+  localparam int LEVELS  = 6;
+  /* verilator lint_off UNUSEDPARAM */
+  localparam int LATENCY = LEVELS;
+  /* verilator lint_on UNUSEDPARAM */
+
+  localparam int PAYLOAD = 11 + NCH * 18;
+
+  // batcher odd-even merge network, element c compares slots upper < lower
+  localparam int CE_COUNT = 19;
+
+  function automatic int ce_level(input int c);
+    if (c < 4)  return 0;
+    if (c < 8)  return 1;
+    if (c < 10) return 2;
+    if (c < 14) return 3;
+    if (c < 16) return 4;
+    return 5;
+  endfunction
+
+  function automatic int ce_upper(input int c);
+    case (c)
+      0: return 0;   1: return 2;   2: return 4;   3: return 6;
+      4: return 0;   5: return 1;   6: return 4;   7: return 5;
+      8: return 1;   9: return 5;
+      10: return 0;  11: return 1;  12: return 2;  13: return 3;
+      14: return 2;  15: return 3;
+      16: return 1;  17: return 3;
+      default: return 5;
+    endcase
+  endfunction
+
+  function automatic int ce_lower(input int c);
+    case (c)
+      0: return 1;   1: return 3;   2: return 5;   3: return 7;
+      4: return 2;   5: return 3;   6: return 6;   7: return 7;
+      8: return 2;   9: return 6;
+      10: return 4;  11: return 5;  12: return 6;  13: return 7;
+      14: return 4;  15: return 5;
+      16: return 2;  17: return 4;
+      default: return 6;
+    endcase
+  endfunction
+
+  // each item rides the network with its key {d, 7 - index}, which is unique
+  // with wide luts enabled, synthesis folds part of every comparison into
+  // each payload multiplexer and the network more than doubles, so it relies
+  // on the flow's -nowidelut
+  logic [LEVELS:0][7:0][25:0]        key;
+  logic [LEVELS:0][7:0][PAYLOAD-1:0] payload;
+
+  for (genvar i = 0; i < 8; i++) begin : g_item
+    assign key[0][i]     = {item_d[i], 3'(7 - i)};
+    assign payload[0][i] = {item_f[i], item_k[i]};
+  end
+
+  for (genvar level = 0; level < LEVELS; level++) begin : g_level
+    logic [7:0][25:0]        key_in;
+    logic [7:0][PAYLOAD-1:0] payload_in;
+    logic [7:0][25:0]        key_out;
+    logic [7:0][PAYLOAD-1:0] payload_out;
+
+    assign key_in     = key[level];
+    assign payload_in = payload[level];
+
+    always_comb begin
+      key_out     = key_in;
+      payload_out = payload_in;
+      for (int c = 0; c < CE_COUNT; c++) begin
+        if (ce_level(c) == level && key_in[ce_lower(c)] > key_in[ce_upper(c)]) begin
+          key_out[ce_upper(c)]     = key_in[ce_lower(c)];
+          key_out[ce_lower(c)]     = key_in[ce_upper(c)];
+          payload_out[ce_upper(c)] = payload_in[ce_lower(c)];
+          payload_out[ce_lower(c)] = payload_in[ce_upper(c)];
+        end
+      end
+    end
+
+    always_ff @(posedge clk_core) begin
+      key[level + 1]     <= key_out;
+      payload[level + 1] <= payload_out;
+    end
+  end
+
+  for (genvar j = 0; j < 8; j++) begin : g_slot
+    assign slot_d[j]              = key[LEVELS][j][25:3];
+    assign slot_item[j]           = 3'd7 - key[LEVELS][j][2:0];
+    assign {slot_f[j], slot_k[j]} = payload[LEVELS][j];
+  end
+
+endmodule

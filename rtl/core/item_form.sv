@@ -1,0 +1,133 @@
+module item_form #(
+  parameter  int LANE = 0,
+  localparam int NCH  = (LANE == 0) ? 3 : 1
+) (
+  input  logic                        clk_core,
+
+  input  logic [3:0][1:0][9:0]        bsg_kv,
+  input  logic [3:0][1:0][9:0]        bsg_kb,
+  input  logic [3:0][1:0][9:0]        bsg_ks,
+  input  logic [3:0][39:0]            bsg_video,
+  input  logic [3:0]                  bsg_present,
+  input  logic [3:0][1:0][31:0]       w_layer,
+  input  logic [3:0][1:0][31:0]       w_shadow,
+  input  dve_pkg::layer_cfg_t [3:0]   cfg_layer,
+
+  output logic [7:0][10:0]            item_k,
+  output logic [7:0][22:0]            item_d,
+  output logic [7:0][NCH-1:0][17:0]   item_f
+);
+
+  /* verilator lint_off UNUSEDPARAM */
+  localparam int LATENCY = 3;
+  /* verilator lint_on UNUSEDPARAM */
+
+  // even pixel for lane 0, odd pixel for lane 1
+  localparam int PIXEL = LANE;
+
+  // w = W32 >>> 8 clamped to 1 and above
+  function automatic logic [22:0] item_depth(input logic [23:0] w);
+    if (w[23] || w == 24'd0) return 23'd1;
+    return w[22:0];
+  endfunction
+
+  // code relative to black, 64 for luma and 512 for chroma
+  function automatic logic [10:0] relative(input logic [9:0] code, input int ch);
+    if (ch == 0) return {1'b0, code} - 11'd64;
+    return {~code[9], ~code[9], code[8:0]};
+  endfunction
+
+  // lane 0 takes Y0, Cb and Cr, lane 1 takes Y1
+  function automatic logic [9:0] video_code(input logic [39:0] video, input int ch);
+    if (LANE == 1) return video[29:20];
+    if (ch == 0)   return video[9:0];
+    if (ch == 1)   return video[19:10];
+    return video[39:30];
+  endfunction
+
+  function automatic logic [9:0] channel_code(input logic [9:0] y, input logic [9:0] cb,
+                                              input logic [9:0] cr, input int ch);
+    if (ch == 0) return y;
+    if (ch == 1) return cb;
+    return cr;
+  endfunction
+
+  logic [7:0][10:0] key_2;
+  logic [7:0][22:0] depth_2;
+
+  for (genvar i = 0; i < 4; i++) begin : g_layer
+    logic [9:0] kv;
+    logic [9:0] kb;
+    logic [9:0] ks;
+    logic [9:0] kl;
+
+    // the key expansion is monotonic, so the maximum is taken on codes
+    assign kv = bsg_present[i] ? bsg_kv[i][PIXEL] : 10'd0;
+    assign kb = (bsg_present[i] && cfg_layer[i].border_en) ? bsg_kb[i][PIXEL] : 10'd0;
+    assign ks = (bsg_present[i] && cfg_layer[i].shadow_en) ? bsg_ks[i][PIXEL] : 10'd0;
+    assign kl = (kb > kv) ? kb : kv;
+
+    // keys, depths and multiplier operands
+    logic [10:0]              video_key;
+    logic [10:0]              border_key;
+    logic [10:0]              layer_key;
+    logic [10:0]              shadow_key;
+    logic [22:0]              layer_depth;
+    logic [22:0]              shadow_depth;
+    logic [NCH-1:0][10:0]     video;
+    logic [NCH-1:0][10:0]     border;
+    logic [NCH-1:0][10:0]     shadow;
+
+    always_ff @(posedge clk_core) begin
+      video_key    <= dve_pkg::key_expand(kv);
+      border_key   <= dve_pkg::key_expand(kl) - dve_pkg::key_expand(kv);
+      layer_key    <= dve_pkg::key_expand(kl);
+      shadow_key   <= dve_pkg::key_expand(ks);
+      layer_depth  <= (kl == 10'd0) ? 23'd0 : item_depth(w_layer[i][PIXEL][31:8]);
+      shadow_depth <= (ks == 10'd0) ? 23'd0 : item_depth(w_shadow[i][PIXEL][31:8]);
+
+      for (int ch = 0; ch < NCH; ch++) begin
+        video[ch]  <= relative(video_code(bsg_video[i], ch), ch);
+        border[ch] <= relative(channel_code(cfg_layer[i].border_y, cfg_layer[i].border_cb,
+                                            cfg_layer[i].border_cr, ch), ch);
+        shadow[ch] <= relative(channel_code(cfg_layer[i].shadow_y, cfg_layer[i].shadow_cb,
+                                            cfg_layer[i].shadow_cr, ch), ch);
+      end
+    end
+
+    // premultiplication products
+    logic [NCH-1:0][21:0] video_product;
+    logic [NCH-1:0][21:0] border_product;
+    logic [NCH-1:0][21:0] shadow_product;
+
+    always_ff @(posedge clk_core) begin
+      for (int ch = 0; ch < NCH; ch++) begin
+        video_product[ch]  <= 22'($signed({1'b0, video_key})  * $signed(video[ch]));
+        border_product[ch] <= 22'($signed({1'b0, border_key}) * $signed(border[ch]));
+        shadow_product[ch] <= 22'($signed({1'b0, shadow_key}) * $signed(shadow[ch]));
+      end
+      key_2[i]       <= layer_key;
+      key_2[i + 4]   <= shadow_key;
+      depth_2[i]     <= layer_depth;
+      depth_2[i + 4] <= shadow_depth;
+    end
+
+    // fill sums, rounded as (F >>> 4) + F[3], which equals (F + 8) >>> 4
+    always_ff @(posedge clk_core) begin
+      for (int ch = 0; ch < NCH; ch++) begin
+        logic signed [21:0] layer_sum;
+        logic signed [21:0] shadow_sum;
+
+        layer_sum  = $signed(video_product[ch]) + $signed(border_product[ch]);
+        shadow_sum = $signed(shadow_product[ch]);
+        item_f[i][ch]     <= 18'(layer_sum >>> 4) + 18'(layer_sum[3]);
+        item_f[i + 4][ch] <= 18'(shadow_sum >>> 4) + 18'(shadow_sum[3]);
+      end
+      item_k[i]     <= key_2[i];
+      item_k[i + 4] <= key_2[i + 4];
+      item_d[i]     <= depth_2[i];
+      item_d[i + 4] <= depth_2[i + 4];
+    end
+  end
+
+endmodule
