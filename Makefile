@@ -1,0 +1,118 @@
+SHELL  := /bin/bash
+PYTHON ?= python3
+TOP    := dve_top
+BUILD  ?= build/top
+UNIT   ?= interp
+
+RTL_FILES := rtl/dve_pkg.sv $(sort $(filter-out rtl/dve_pkg.sv,$(wildcard rtl/*.sv rtl/*/*.sv)))
+MODELS    := $(sort $(wildcard tb/ecp5/*.v))
+ECP5_CELLS := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
+TOOLS_VERSION = $(shell yosys -V; nextpnr-ecp5 --version 2>&1; ecppack --help 2>&1 | head -1)
+
+SEED  := $(shell cat flow/seed)
+SEEDS := $(SEED) $(shell cat flow/seeds)
+
+export TOP ECP5_CELLS RTL_FILES
+
+.PHONY: all ci lint pins pins-test tools-test synth units pnr pack report full ooc pnr-seeds clean FORCE
+all: lint pins synth
+
+-include $(wildcard tb/*.mk model/*.mk)
+
+ci: lint pins-test pins tools-test $(CI_EXTRA) synth pnr pack report
+
+# lint
+lint:
+	verilator --lint-only -Wall --timing --timescale 1ps/1ps --top-module $(TOP) $(RTL_FILES) $(MODELS)
+	yosys -q -p "read_slang -D SYNTHESIS -v $(ECP5_CELLS) $(RTL_FILES) --top $(TOP); hierarchy -check -top $(TOP)"
+
+# pins
+$(BUILD)/ports/inputs.sha: FORCE
+	@$(PYTHON) tools/stamp.py $@ $(RTL_FILES) -- "$(TOOLS_VERSION)"
+
+$(BUILD)/ports/$(TOP).json: $(BUILD)/ports/inputs.sha
+	yosys -q -p "read_slang -D SYNTHESIS -v $(ECP5_CELLS) $(RTL_FILES) --top $(TOP); hierarchy -top $(TOP); select $(TOP); write_json -selected $@"
+
+pins: $(BUILD)/ports/$(TOP).json
+	$(PYTHON) tools/check_pins.py constraints/dve.lpf --ports $< --doc doc/pins.rst
+
+pins-test: $(BUILD)/ports/$(TOP).json
+	PORTS_JSON=$< $(PYTHON) -m unittest discover -s tests -p test_check_pins.py -v
+
+tools-test:
+	$(PYTHON) -m unittest discover -s tests -p test_flow_tools.py -v
+
+# synthesis of the whole design
+$(BUILD)/synth/inputs.sha: FORCE
+	@$(PYTHON) tools/stamp.py $@ $(RTL_FILES) flow/synth.tcl -- "$(TOOLS_VERSION)"
+
+$(BUILD)/synth/$(TOP).json: $(BUILD)/synth/inputs.sha
+	OUTPUT=$(BUILD)/synth SLANG_OPTIONS="" yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
+	$(PYTHON) tools/report_synth.py $(BUILD)/synth/stat.txt --budget flow/budget.csv | tee $(BUILD)/synth/utilization.txt; \
+	  exit $${PIPESTATUS[0]}
+
+synth: $(BUILD)/synth/$(TOP).json
+
+# every unit alone, for the budget table; a variant is named module@PARAMETER.VALUE
+UNIT_VARIANTS := $(sort $(foreach entry,$(shell awk -F, 'NR > 1 { print $$6 }' flow/budget.csv),$(firstword $(subst *, ,$(entry)))))
+UNIT_BUILT = $(foreach unit,$(UNIT_VARIANTS),$(if $(shell grep -lE "^module $(firstword $(subst @, ,$(unit)))\b" $(RTL_FILES)),$(unit)))
+unit_module = $(firstword $(subst @, ,$(1)))
+unit_options = $(foreach setting,$(wordlist 2,9,$(subst @, ,$(1))),-G $(subst .,=,$(setting)))
+
+$(BUILD)/units/%/inputs.sha: FORCE
+	@$(PYTHON) tools/stamp.py $@ $(RTL_FILES) flow/synth.tcl -- "$(TOOLS_VERSION)" "$*"
+
+$(BUILD)/units/%/stat.txt: $(BUILD)/units/%/inputs.sha
+	TOP=$(call unit_module,$*) OUTPUT=$(BUILD)/units/$* SLANG_OPTIONS="$(call unit_options,$*)" \
+	  yosys -q -l $(BUILD)/units/$*/yosys.log -c flow/synth.tcl
+
+units: $(foreach unit,$(UNIT_BUILT),$(BUILD)/units/$(unit)/stat.txt)
+	$(PYTHON) tools/report_synth.py --units $(BUILD)/units --budget flow/budget.csv | tee $(BUILD)/units/utilization.txt; \
+	  exit $${PIPESTATUS[0]}
+
+# place and route on the committed seed
+$(BUILD)/pnr/inputs.sha: $(BUILD)/synth/$(TOP).json FORCE
+	@$(PYTHON) tools/stamp.py $@ $< constraints/dve.lpf flow/pnr.sh flow/placement.py flow/eclk_plan.py flow/seed -- "$(TOOLS_VERSION)"
+
+$(BUILD)/pnr/dve_top.config: $(BUILD)/pnr/inputs.sha
+	flow/pnr.sh $(BUILD)/synth/$(TOP).json $(BUILD)/pnr $(SEED)
+
+pnr: $(BUILD)/pnr/dve_top.config
+
+# bitstream
+$(BUILD)/pack/$(TOP).bit: $(BUILD)/pnr/dve_top.config
+	@mkdir -p $(@D)
+	ecppack --compress --input $< --bit $@
+
+pack: $(BUILD)/pack/$(TOP).bit
+
+# report extraction, also after a run that failed timing
+report:
+	$(PYTHON) tools/draw_placement.py $(BUILD)/pnr/placement.csv $(BUILD)/pnr/placement.png
+	$(PYTHON) tools/report_pnr.py $(BUILD)/pnr --budget flow/budget.csv | tee $(BUILD)/pnr/summary.txt; \
+	  exit $${PIPESTATUS[0]}
+
+full: synth pnr pack report
+
+# seeds side by side
+# a failing seed is recorded and judged with the others
+$(BUILD)/seeds/%/done: $(BUILD)/pnr/inputs.sha
+	flow/pnr.sh $(BUILD)/synth/$(TOP).json $(BUILD)/seeds/$* $* || true
+	touch $@
+
+pnr-seeds: $(foreach seed,$(SEEDS),$(BUILD)/seeds/$(seed)/done)
+	$(PYTHON) tools/report_pnr.py $(foreach seed,$(SEEDS),$(BUILD)/seeds/$(seed)) --need 1 \
+	  --budget flow/budget.csv | tee $(BUILD)/seeds/summary.txt; exit $${PIPESTATUS[0]}
+
+# one unit out of context
+ooc: $(BUILD)/units/$(UNIT)/stat.txt
+	flow/ooc.sh $(BUILD)/units/$(UNIT)/$(call unit_module,$(UNIT)).json $(BUILD)/ooc/$(UNIT) \
+	  "$$(awk -F, '$$1 == "$(call unit_module,$(UNIT))" { print $$2 }' flow/ooc_targets.csv)" $(SEED)
+	$(PYTHON) tools/report_pnr.py $(BUILD)/ooc/$(UNIT)
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
+
+.SECONDARY:

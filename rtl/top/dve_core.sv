@@ -1,0 +1,214 @@
+module dve_core
+  import dve_pkg::*;
+#(
+  parameter bit SHORT_RASTER = 1'b0
+) (
+  input  logic             clk_core,
+  input  logic             rst_core,
+
+  // link fifo read sides
+  input  logic [3:0]       lk_valid,
+  input  logic [3:0][1:0]  lk_kind,
+  input  logic [3:0][63:0] lk_data,
+  input  logic [3:0]       lk_up,
+
+  // raster position from the output domain
+  input  logic [22:0]      ras_hold,
+  output logic             ras_toggle,
+
+  // settings and status, far side in the register bus
+  input  layer_cfg_t       hold_layer [4],
+  input  global_cfg_t      hold_global,
+  input  logic             cfg_req,
+  output logic             cfg_ack,
+  output logic             cfg_loaded,
+  output logic [15:0]      status_hold,
+  output logic             status_req,
+  input  logic             status_ack,
+
+  // composited pair to the output formatter
+  output logic             core_fmt,
+  output logic [39:0]      pix_fill,
+  output logic [19:0]      pix_key
+);
+
+  localparam int V_TOTAL     = SHORT_RASTER ? V_TOTAL_SHORT : V_TOTAL_FULL;
+  localparam int V_FIRST     = SHORT_RASTER ? V_FIRST_SHORT : V_FIRST_FULL;
+  localparam int V_LAST      = SHORT_RASTER ? V_LAST_SHORT : V_LAST_FULL;
+  localparam int SETUP_LINE  = SHORT_RASTER ? SETUP_LINE_SHORT : SETUP_LINE_FULL;
+
+  // unit latencies, checked against the units in simulation
+  localparam int BSG_LATENCY    = 20;
+  localparam int INTERP_LATENCY = 3;
+  localparam int ITEM_LATENCY   = 3;
+  localparam int SORT_LATENCY   = 6;
+  localparam int BLEND_LATENCY  = 25;
+  localparam int LANE_LATENCY   = ITEM_LATENCY + SORT_LATENCY + BLEND_LATENCY;
+
+  // the last stage registers the pair for the formatter
+  localparam int PAD = CORE_LATENCY - BSG_LATENCY - LANE_LATENCY - 1;
+
+  // core raster
+  logic [10:0] ras_line;
+  logic [10:0] ras_pair;
+  logic        ras_active;
+  logic        ras_line_start;
+  logic        ras_setup;
+  logic        ras_fmt;
+  logic        ras_apply;
+
+  core_raster #(
+    .V_FIRST(V_FIRST), .V_LAST(V_LAST), .SETUP_LINE(SETUP_LINE)
+  ) u_raster (
+    .clk(clk_core), .rst(rst_core),
+    .ras_hold, .ras_toggle,
+    .ras_line, .ras_pair, .ras_active, .ras_line_start, .ras_setup, .ras_fmt, .ras_apply
+  );
+
+  // settings, applied a cycle ahead of the frame setup
+  layer_cfg_t  cfg_layer [4];
+  global_cfg_t cfg_global;
+  logic [3:0]  frame_valid;
+
+  cfg_sync u_cfg (
+    .clk(clk_core), .rst(rst_core),
+    .hold_layer, .hold_global, .req(cfg_req), .ack(cfg_ack), .loaded(cfg_loaded),
+    .ras_apply,
+    .layer_cfg(cfg_layer), .global_cfg(cfg_global),
+    .frame_valid, .status_ack, .status_req, .status_hold
+  );
+
+  assign core_fmt = cfg_global.fmt;
+
+  // header decodes
+  logic [3:0][1:0]  pend_tag;
+  logic [3:0][23:0] set_a;
+  logic [3:0][23:0] set_b;
+  logic [3:0][31:0] set_c;
+  logic             pend_take;
+
+  for (genvar i = 0; i < 4; i++) begin : g_header
+    header_decode u_header (
+      .clk_core, .rst_core,
+      .lk_valid(lk_valid[i]), .lk_kind(lk_kind[i]), .lk_data(lk_data[i]),
+      .pend_take,
+      .pend_tag(pend_tag[i]), .set_a(set_a[i]), .set_b(set_b[i]), .set_c(set_c[i])
+    );
+  end
+
+  // frame setup
+  layer_cfg_t [3:0] cfg_packed;
+  logic [3:0][1:0]  frame_tag;
+  logic [3:0][23:0] coef_a;
+  logic [3:0][23:0] coef_b;
+  logic [3:0][31:0] coef_c;
+  logic [3:0][31:0] delta;
+  logic [3:0][16:0] shadow_scale;
+  grad_t [27:0]     grad;
+
+  for (genvar i = 0; i < 4; i++) begin : g_cfg
+    assign cfg_packed[i] = cfg_layer[i];
+  end
+
+  frame_setup u_setup (
+    .clk_core, .rst_core,
+    .ras_setup, .cfg(cfg_packed),
+    .pend_tag, .set_a, .set_b, .set_c, .pend_take,
+    /* verilator lint_off PINCONNECTEMPTY */
+    .setup_busy(),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .present(frame_valid), .frame_tag,
+    .coef_a, .coef_b, .coef_c, .delta, .shadow_scale,
+    .grad
+  );
+
+  // border and shadow generators
+  logic [3:0][39:0]      bsg_video;
+  logic [3:0][1:0][9:0]  bsg_kv;
+  logic [3:0][1:0][9:0]  bsg_kb;
+  logic [3:0][1:0][9:0]  bsg_ks;
+  logic [3:0]            bsg_present;
+
+  for (genvar i = 0; i < 4; i++) begin : g_bsg
+    bsg #(
+      .V_TOTAL(V_TOTAL), .V_FIRST(V_FIRST), .V_LAST(V_LAST)
+    ) u_bsg (
+      .clk_core, .rst_core,
+      .lk_valid(lk_valid[i]), .lk_kind(lk_kind[i]), .lk_data(lk_data[i]), .lk_up(lk_up[i]),
+      .ras_line, .ras_pair, .ras_active, .ras_line_start, .ras_fmt,
+      .cfg(cfg_layer[i]), .m_scale(shadow_scale[i]), .frame_tag(frame_tag[i]),
+      .bsg_video(bsg_video[i]), .bsg_kv(bsg_kv[i]), .bsg_kb(bsg_kb[i]), .bsg_ks(bsg_ks[i]),
+      .bsg_present(bsg_present[i]),
+      /* verilator lint_off PINCONNECTEMPTY */
+      .bsg_tag()
+      /* verilator lint_on PINCONNECTEMPTY */
+    );
+  end
+
+  // interpolators run on the raster delayed to meet the bsg output
+  localparam int RASTER_DELAY = BSG_LATENCY - INTERP_LATENCY;
+
+  logic [12:0] raster_now;
+  logic [12:0] raster_late;
+
+  assign raster_now = {ras_line, ras_active, ras_line_start};
+
+  core_delay #(.WIDTH(13), .DEPTH(RASTER_DELAY)) u_raster_delay (
+    .clk(clk_core), .in_data(raster_now), .out_data(raster_late)
+  );
+
+  logic [3:0][1:0][31:0] w_layer;
+  logic [3:0][1:0][31:0] w_shadow;
+
+  for (genvar i = 0; i < 4; i++) begin : g_interp
+    interp #(
+      .V_FIRST(V_FIRST)
+    ) u_interp (
+      .clk_core, .rst_core,
+      .ras_line(raster_late[12:2]), .ras_active(raster_late[1]), .ras_line_start(raster_late[0]),
+      .coef_a(coef_a[i]), .coef_b(coef_b[i]), .coef_c(coef_c[i]), .delta(delta[i]),
+      .w_layer(w_layer[i]), .w_shadow(w_shadow[i])
+    );
+  end
+
+  // lanes, lane 0 for Y0, Cb and Cr, lane 1 for Y1
+  logic [2:0][9:0] fill_even;
+  logic [0:0][9:0] fill_odd;
+  logic [9:0]      key_even;
+  logic [9:0]      key_odd;
+
+  core_lane #(.LANE(0)) u_lane_even (
+    .clk_core, .rst_core,
+    .bsg_kv, .bsg_kb, .bsg_ks, .bsg_video, .bsg_present, .w_layer, .w_shadow,
+    .cfg_layer(cfg_packed), .cfg_global, .grad,
+    .fill(fill_even), .key(key_even)
+  );
+
+  core_lane #(.LANE(1)) u_lane_odd (
+    .clk_core, .rst_core,
+    .bsg_kv, .bsg_kb, .bsg_ks, .bsg_video, .bsg_present, .w_layer, .w_shadow,
+    .cfg_layer(cfg_packed), .cfg_global, .grad,
+    .fill(fill_odd), .key(key_odd)
+  );
+
+  // pad to the core latency
+  logic [59:0] pair_now;
+  logic [59:0] pair_late;
+
+  assign pair_now = {key_odd, key_even, fill_even[2], fill_odd[0], fill_even[1], fill_even[0]};
+
+  core_delay #(.WIDTH(60), .DEPTH(PAD)) u_pad (
+    .clk(clk_core), .in_data(pair_now), .out_data(pair_late)
+  );
+
+  always_ff @(posedge clk_core) {pix_key, pix_fill} <= pair_late;
+
+`ifndef SYNTHESIS
+  initial begin
+    if (g_bsg[0].u_bsg.LATENCY != BSG_LATENCY) $fatal(1, "bsg latency %0d", g_bsg[0].u_bsg.LATENCY);
+    if (g_interp[0].u_interp.LATENCY != INTERP_LATENCY) $fatal(1, "interp latency %0d", g_interp[0].u_interp.LATENCY);
+    if (u_lane_even.LATENCY != LANE_LATENCY) $fatal(1, "lane latency %0d", u_lane_even.LATENCY);
+  end
+`endif
+
+endmodule

@@ -1,0 +1,165 @@
+import io
+import json
+import os
+import shutil
+import sys
+import tempfile
+import time
+import unittest
+from contextlib import redirect_stdout
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "tools"))
+
+import draw_placement  # noqa: E402
+import report_pnr  # noqa: E402
+import report_synth  # noqa: E402
+import stamp  # noqa: E402
+
+STAT = """
+4. Printing statistics.
+
+=== unit ===
+
+      502 cells
+      112   CCU2C
+      132   LUT4
+        3   DP16KD
+        2   MULT18X18D
+      258   TRELLIS_FF
+"""
+
+LOG = """Info: Max frequency for clock 'clk_core': 90.00 MHz (PASS at 74.25 MHz)
+Info: Routing globals...
+Info: Max frequency for clock 'clk_core': 80.10 MHz (PASS at 74.25 MHz)
+Info: Max frequency for clock 'clk_out': 151.00 MHz (PASS at 148.50 MHz)
+"""
+
+
+def step(cell, kind, delay):
+    return {"from": {"cell": cell}, "to": {"cell": cell + "_next"}, "type": kind, "delay": delay}
+
+
+REPORT = {
+    "utilization": {cell: {"used": 10, "available": 100} for cell in report_pnr.DEVICE_CELLS},
+    "fmax": {"clk_core": {"achieved": 80.1, "constraint": 74.25},
+             "clk_out": {"achieved": 151.0, "constraint": 148.5}},
+    "critical_paths": [
+        {"from": "posedge clk_core", "to": "posedge clk_core",
+         "path": [step("a", "clk-to-q", 0.5), step("a", "routing", 2.0)]},
+        {"from": "posedge clk_core", "to": "posedge clk_out",
+         "path": [step("b", "clk-to-q", 0.5), step("b", "routing", 1.5)]},
+    ],
+    "detailed_net_timings": [
+        {"net": "hold", "driver": "b", "event": "posedge clk_core",
+         "endpoints": [{"cell": "c", "event": "posedge clk_out", "delay": [0.4, 1.9], "port": "DI"}]},
+    ],
+}
+
+
+def quiet(function, *args):
+    output = io.StringIO()
+    with redirect_stdout(output):
+        status = function(*args)
+    return status, output.getvalue()
+
+
+class FlowToolsTest(unittest.TestCase):
+
+    def setUp(self):
+        self.folder = tempfile.mkdtemp()
+
+    def tearDown(self):
+        shutil.rmtree(self.folder)
+
+    def write(self, name, text):
+        path = os.path.join(self.folder, name)
+        with open(path, "w") as handle:
+            handle.write(text)
+        return path
+
+    def test_stamp_changes_only_with_content(self):
+        source = self.write("source.sv", "module a; endmodule\n")
+        output = os.path.join(self.folder, "inputs.sha")
+        self.assertEqual(stamp.main([output, source, "--", "tool 1"]), 0)
+        first = os.stat(output).st_mtime_ns
+        time.sleep(0.01)
+        os.utime(source)
+        self.assertEqual(stamp.main([output, source, "--", "tool 1"]), 0)
+        self.assertEqual(os.stat(output).st_mtime_ns, first)
+        self.write("source.sv", "module b; endmodule\n")
+        self.assertEqual(stamp.main([output, source, "--", "tool 1"]), 0)
+        self.assertNotEqual(os.stat(output).st_mtime_ns, first)
+
+    def test_stamp_fails_on_missing_input(self):
+        status, _ = quiet(stamp.main, [os.path.join(self.folder, "x.sha"), "/nonexistent.sv", "--"])
+        self.assertEqual(status, 1)
+
+    def test_synth_counts(self):
+        path = self.write("stat.txt", STAT)
+        used = report_synth.resources(report_synth.parse_stat(path))
+        self.assertEqual(used, {"lut": 356, "bram": 3, "mult": 2, "ff": 258})
+
+    def test_synth_report_without_cells_fails(self):
+        path = self.write("stat.txt", "=== unit ===\n\n   12 wires\n")
+        status, output = quiet(report_synth.main, [path, "--budget", os.path.join(ROOT, "flow/budget.csv")])
+        self.assertEqual(status, 1)
+        self.assertIn("no cell count", output)
+
+    def pnr_run(self, report, log):
+        run = os.path.join(self.folder, "run")
+        os.makedirs(run, exist_ok=True)
+        self.write("run/report.json", json.dumps(report))
+        self.write("run/nextpnr.log", log)
+        return run
+
+    def test_pnr_report_of_a_met_run(self):
+        run = self.pnr_run(REPORT, LOG)
+        status, output = quiet(report_pnr.main, [run])
+        self.assertEqual(status, 0, output)
+        self.assertIn("80.10", output)
+        self.assertIn("clk_core -> clk_out: 1 nets, longest 1.90 ns", output)
+
+    def test_pnr_report_fails_on_slow_synchronous_crossing(self):
+        slow = json.loads(json.dumps(REPORT))
+        slow["critical_paths"][1]["path"].append(step("b", "routing", 5.0))
+        status, output = quiet(report_pnr.main, [self.pnr_run(slow, LOG)])
+        self.assertEqual(status, 1)
+        self.assertIn("bound 6.73 ns FAIL", output)
+
+    def test_pnr_report_fails_on_hold_violation(self):
+        run = self.pnr_run(REPORT, LOG + "Hold/min time violation for clock 'clk_out'\n")
+        status, output = quiet(report_pnr.main, [run])
+        self.assertEqual(status, 1)
+        self.assertIn("1 viol", output)
+
+    def test_pnr_report_fails_on_missing_section(self):
+        broken = dict(REPORT)
+        del broken["critical_paths"]
+        status, output = quiet(report_pnr.main, [self.pnr_run(broken, LOG)])
+        self.assertEqual(status, 1)
+        self.assertIn("no 'critical_paths' section", output)
+
+    def test_pnr_report_fails_on_unparsable_line(self):
+        run = self.pnr_run(REPORT, LOG + "Info: Max frequency for clock 'clk_out': fast\n")
+        status, output = quiet(report_pnr.main, [run])
+        self.assertEqual(status, 1)
+        self.assertIn("cannot parse", output)
+
+    def test_placement_picture(self):
+        placement = self.write("placement.csv", "cell,type,x,y\nu_core.g_bsg[2].x,TRELLIS_COMB,60,40\n")
+        picture = os.path.join(self.folder, "placement.png")
+        status, output = quiet(draw_placement.main, [placement, picture])
+        self.assertEqual(status, 0, output)
+        with open(picture, "rb") as handle:
+            self.assertEqual(handle.read(8), b"\x89PNG\r\n\x1a\n")
+
+    def test_placement_outside_the_device_fails(self):
+        placement = self.write("placement.csv", "cell,type,x,y\na,TRELLIS_FF,400,2\n")
+        status, output = quiet(draw_placement.main, [placement, os.path.join(self.folder, "p.png")])
+        self.assertEqual(status, 1)
+        self.assertIn("outside the device", output)
+
+
+if __name__ == "__main__":
+    unittest.main()
