@@ -68,31 +68,42 @@ module depth_sort #(
     assign payload[0][i] = {item_f[i], item_k[i]};
   end
 
+  // slot s meets its partner at a level, or passes straight through
+  function automatic int ce_partner(input int level, input int s);
+    for (int c = 0; c < CE_COUNT; c++) begin
+      if (ce_level(c) == level && ce_upper(c) == s) return ce_lower(c);
+      if (ce_level(c) == level && ce_lower(c) == s) return ce_upper(c);
+    end
+    return -1;
+  endfunction
+
+  // the elements are generated one per slot rather than looped in one
+  // always_comb, because verilator's line coverage miscompiles the looped
+  // form when the payload is wider than 64 bits
   for (genvar level = 0; level < LEVELS; level++) begin : g_level
-    logic [7:0][25:0]        key_in;
-    logic [7:0][PAYLOAD-1:0] payload_in;
-    logic [7:0][25:0]        key_out;
-    logic [7:0][PAYLOAD-1:0] payload_out;
+    for (genvar s = 0; s < 8; s++) begin : g_slot
+      localparam int PARTNER = ce_partner(level, s);
 
-    assign key_in     = key[level];
-    assign payload_in = payload[level];
+      if (PARTNER < 0) begin : g_pass
+        always_ff @(posedge clk_core) begin
+          key[level + 1][s]     <= key[level][s];
+          payload[level + 1][s] <= payload[level][s];
+        end
+      end else begin : g_exchange
+        logic swap;
 
-    always_comb begin
-      key_out     = key_in;
-      payload_out = payload_in;
-      for (int c = 0; c < CE_COUNT; c++) begin
-        if (ce_level(c) == level && key_in[ce_lower(c)] > key_in[ce_upper(c)]) begin
-          key_out[ce_upper(c)]     = key_in[ce_lower(c)];
-          key_out[ce_lower(c)]     = key_in[ce_upper(c)];
-          payload_out[ce_upper(c)] = payload_in[ce_lower(c)];
-          payload_out[ce_lower(c)] = payload_in[ce_upper(c)];
+        // the upper slot of an element keeps the larger key
+        if (s < PARTNER) begin : g_upper
+          assign swap = key[level][PARTNER] > key[level][s];
+        end else begin : g_lower
+          assign swap = key[level][s] > key[level][PARTNER];
+        end
+
+        always_ff @(posedge clk_core) begin
+          key[level + 1][s]     <= swap ? key[level][PARTNER] : key[level][s];
+          payload[level + 1][s] <= swap ? payload[level][PARTNER] : payload[level][s];
         end
       end
-    end
-
-    always_ff @(posedge clk_core) begin
-      key[level + 1]     <= key_out;
-      payload[level + 1] <= payload_out;
     end
   end
 
