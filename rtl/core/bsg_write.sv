@@ -38,8 +38,10 @@ module bsg_write #(
   import dve_pkg::*;
 
   // a line start is expected 150 pairs into core line n - 5, plus the link latency
+  // the window is widened by four pairs because the link latency itself
+  // varies by up to two pairs with the bit offset chosen in training
   localparam int NOMINAL = 150 + LINK_LATENCY;
-  localparam int WINDOW  = ALIGN_WINDOW / 2;
+  localparam int WINDOW  = ALIGN_WINDOW / 2 + 4;
 
   // n mod 26 from n mod 13 and the parity, with 64 = -1 (mod 13)
   function automatic logic [7:0] fold13(input logic [10:0] value);

@@ -39,6 +39,9 @@ module dve_core
 
   // unit latencies, checked against the units in simulation
   localparam int BSG_LATENCY    = 20;
+
+  // line start to lk_data in pairs, from the link receiver's 10 to 14 link cycles
+  localparam int LINK_LATENCY   = 6;
   localparam int INTERP_LATENCY = 3;
   localparam int ITEM_LATENCY   = 3;
   localparam int SORT_LATENCY   = 6;
@@ -131,7 +134,7 @@ module dve_core
 
   for (genvar i = 0; i < 4; i++) begin : g_bsg
     bsg #(
-      .V_TOTAL(V_TOTAL), .V_FIRST(V_FIRST), .V_LAST(V_LAST)
+      .V_TOTAL(V_TOTAL), .V_FIRST(V_FIRST), .V_LAST(V_LAST), .LINK_LATENCY(LINK_LATENCY)
     ) u_bsg (
       .clk_core, .rst_core,
       .lk_valid(lk_valid[i]), .lk_kind(lk_kind[i]), .lk_data(lk_data[i]), .lk_up(lk_up[i]),
