@@ -18,8 +18,6 @@ package dve_pkg;
   localparam int SETUP_LINE_SHORT  = 6;
 
   // delay
-  localparam int RING_LINES    = 26;
-  localparam int STORE_LINES   = 6;
   localparam int RING_LEAD_PAIRS = 34;
   localparam int P_RING        = 300;
   localparam int CORE_LATENCY  = 120;
