@@ -193,6 +193,8 @@ def main(argv=None):
     parser.add_argument("--budget", help="unit budget in CSV")
     parser.add_argument("--need", type=int, default=0,
                         help="runs besides the first that must meet timing (0 means all)")
+    parser.add_argument("--extract-only", action="store_true",
+                        help="fail only when a figure cannot be extracted, not on a timing miss")
     args = parser.parse_args(argv)
 
     try:
@@ -209,7 +211,8 @@ def main(argv=None):
             lines, failed = [f"run {folder}", f"report_pnr: cannot extract: {error}"], True
         print("\n".join(lines))
         print()
-        verdicts.append(failed)
+        extract_failed = any("cannot extract" in line for line in lines)
+        verdicts.append(extract_failed if args.extract_only else failed)
 
     if args.need and len(verdicts) > 1:
         ok = not verdicts[0] and verdicts[1:].count(False) >= args.need
