@@ -14,12 +14,33 @@ SEEDS := $(SEED) $(shell cat flow/seeds)
 
 export TOP ECP5_CELLS RTL_FILES
 
-.PHONY: all ci lint pins pins-test tools-test synth units pnr pack report full ooc pnr-seeds clean FORCE
+.PHONY: all ci ci-pack model-test model mutants lint pins pins-test tools-test synth units pnr pack report full ooc pnr-seeds clean FORCE
 all: lint pins synth
 
 -include $(wildcard tb/*.mk model/*.mk)
 
-ci: lint pins-test pins tools-test $(CI_EXTRA) synth pnr pack report
+# continuous integration packs the whole design onto the device with nextpnr
+# (I/O, clocking and resource fit); place, route, timing and the bitstream
+# are the full-size targets, which take over an hour
+ci: lint pins-test pins tools-test model-test $(CI_EXTRA) mutants ci-pack
+
+model-test:
+	$(MAKE) -C model/tests run
+
+model:
+	$(MAKE) -C formal model
+
+# planted faults, each in its own copy of the tree
+mutants:
+	$(PYTHON) tools/mutate.py run --work $(abspath $(BUILD))/mutants \
+	  --rtl-checks "make -s lint && make -s TB_JOBS=5 tb-test" --constraint-checks "make -s pins"
+
+ci-pack: synth
+	@mkdir -p $(BUILD)/pack-only
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $(BUILD)/synth/$(TOP).json \
+	  --lpf constraints/dve.lpf --pre-pack flow/eclk_plan.py --pack-only \
+	  --log $(BUILD)/pack-only/nextpnr.log --quiet
+	$(PYTHON) tools/check_pack.py $(BUILD)/pack-only/nextpnr.log
 
 # lint
 lint:
@@ -40,7 +61,7 @@ pins-test: $(BUILD)/ports/$(TOP).json
 	PORTS_JSON=$< $(PYTHON) -m unittest discover -s tests -p test_check_pins.py -v
 
 tools-test:
-	$(PYTHON) -m unittest discover -s tests -p test_flow_tools.py -v
+	$(PYTHON) -m unittest -v tests/test_flow_tools.py tests/test_check_pack.py
 
 # synthesis of the whole design
 $(BUILD)/synth/inputs.sha: FORCE

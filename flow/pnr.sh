@@ -20,4 +20,4 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --pre-route flow/placement.py \
   --textcfg "$output/dve_top.config" \
   --log "$output/nextpnr.log" \
-  --quiet
+  --quiet ${PNR_OPTIONS:-}

@@ -1,0 +1,12 @@
+# Run records
+
+Each record keeps the figures of one run that decided something, failed runs
+included, with the cause and the fix that followed. A record names the commit
+it ran on. Logs, netlists and bitstreams are not kept; every run rebuilds from
+the committed files with the make target named in the record.
+
+| Record | Run | Outcome |
+|---|---|---|
+| `001-units-out-of-context.md` | every unit alone, nextpnr `--out-of-context` | all units above their out-of-context targets |
+| `002-first-place-and-route.md` | whole design, three placer and router settings | heap placer with parallel refinement chosen; timing not met |
+| `003-top-level-tests.md` | short-frame top-level testbench | lane 0 sort fault and link latency fixed |
