@@ -1,0 +1,80 @@
+# top-level testbench, included by the Makefile at the root
+
+TB_BUILD   ?= build/tb
+TB_JOBS    ?= 15
+TB_CXX     := g++ -std=c++17 -O2 -Wall -Wextra -Werror
+TB_LIBRARY := $(TB_BUILD)/model/libdvemodel.a
+TB_SOURCES := $(addprefix tb/top/,scene.cpp link_tx.cpp reference.cpp spi_host.cpp checker.cpp bench.cpp)
+TB_HARNESS := $(TB_SOURCES) tb/top/main.cpp tb/top/dut_verilated.cpp
+TB_CASES   := $(sort $(wildcard tests/cases/*.scene))
+TB_SHORT_CASES = $(shell grep -l '^raster short' $(TB_CASES))
+TB_FULL_CASES = $(shell grep -l '^raster full' $(TB_CASES))
+
+# the short raster is a top-level parameter; the full build takes the defaults
+TB_SHORT_PARAMS := -GSHORT_RASTER=1
+
+TB_VERILATOR := verilator --cc --exe --build --timing --timescale 1ps/1ps -O3 --x-assign unique --x-initial unique \
+  -Wno-fatal -Wno-lint -Wno-style --top-module $(TOP) -j $(TB_JOBS) \
+  -CFLAGS "-std=c++17 -O2 -I$(abspath model/include) -I$(abspath tb/top)" -LDFLAGS "$(abspath $(TB_LIBRARY))"
+
+.PHONY: tb-model tb-selftest tb-short tb-full tb-test tb-full-test tb-coverage tb-coverage-release tb-xcheck \
+  tb-netlist tb-ci
+
+CI_EXTRA += tb-ci
+
+tb-model:
+	$(MAKE) -s -C model O=$(abspath $(TB_BUILD)/model)
+
+$(TB_LIBRARY): tb-model
+
+# harness checks that need no design
+$(TB_BUILD)/selftest: tb/top/selftest.cpp $(TB_SOURCES) tb/top/bench.h $(TB_LIBRARY)
+	@mkdir -p $(@D)
+	$(TB_CXX) -Imodel/include -o $@ tb/top/selftest.cpp $(TB_SOURCES) $(TB_LIBRARY)
+
+tb-selftest: $(TB_BUILD)/selftest
+	$< $(TB_CASES)
+
+# verilated top, short raster with line coverage, full raster without
+$(TB_BUILD)/short/Vdve_top: $(RTL_FILES) $(MODELS) $(TB_HARNESS) tb/top/bench.h $(TB_LIBRARY)
+	$(TB_VERILATOR) --coverage-line -Mdir $(TB_BUILD)/short $(TB_SHORT_PARAMS) $(RTL_FILES) $(MODELS) $(abspath $(TB_HARNESS))
+
+$(TB_BUILD)/full/Vdve_top: $(RTL_FILES) $(MODELS) $(TB_HARNESS) tb/top/bench.h $(TB_LIBRARY)
+	$(TB_VERILATOR) -Mdir $(TB_BUILD)/full $(RTL_FILES) $(MODELS) $(abspath $(TB_HARNESS))
+
+tb-short: $(TB_BUILD)/short/Vdve_top
+tb-full: $(TB_BUILD)/full/Vdve_top
+
+tb-test: $(TB_BUILD)/short/Vdve_top
+	rm -rf $(TB_BUILD)/runs $(TB_BUILD)/coverage
+	$(PYTHON) tb/top/run_tests.py --binary $< --jobs $(TB_JOBS) --logs $(TB_BUILD)/runs \
+	  --coverage $(TB_BUILD)/coverage $(TB_SHORT_CASES)
+
+# the release needs 90% of the rtl lines; continuous integration reports the figure
+tb-coverage:
+	verilator_coverage --write-info $(TB_BUILD)/coverage/merged.info $(TB_BUILD)/coverage/*.dat
+	$(PYTHON) tb/top/coverage.py $(TB_BUILD)/coverage/merged.info --root rtl
+
+tb-coverage-release:
+	verilator_coverage --write-info $(TB_BUILD)/coverage/merged.info $(TB_BUILD)/coverage/*.dat
+	$(PYTHON) tb/top/coverage.py $(TB_BUILD)/coverage/merged.info --root rtl --minimum 90
+
+tb-full-test: $(TB_BUILD)/full/Vdve_top
+	$(PYTHON) tb/top/run_tests.py --binary $< --jobs $(TB_JOBS) --logs $(TB_BUILD)/full-runs $(TB_FULL_CASES)
+
+# four-state run of the short raster in Icarus, smoke run of the synthesized netlist
+tb-xcheck:
+	tb/top/xcheck.sh $(TB_BUILD)/xcheck
+
+tb-netlist: $(BUILD)/synth/$(TOP).json
+	tb/top/netlist.sh $(BUILD)/synth/$(TOP).json $(TB_BUILD)/netlist
+
+# the four-state run takes one core for about as long as the whole test list, so it runs
+# beside it
+tb-ci: tb-selftest $(TB_BUILD)/short/Vdve_top
+	@mkdir -p $(TB_BUILD)
+	tb/top/xcheck.sh $(TB_BUILD)/xcheck > $(TB_BUILD)/xcheck.log 2>&1 & xcheck=$$!; \
+	$(MAKE) tb-test; tests=$$?; \
+	$(MAKE) tb-coverage; coverage=$$?; \
+	wait $$xcheck; four_state=$$?; cat $(TB_BUILD)/xcheck.log; \
+	test $$tests -eq 0 -a $$coverage -eq 0 -a $$four_state -eq 0

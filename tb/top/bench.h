@@ -1,0 +1,420 @@
+#pragma once
+
+#include <array>
+#include <cstdint>
+#include <deque>
+#include <functional>
+#include <limits>
+#include <map>
+#include <memory>
+#include <optional>
+#include <random>
+#include <set>
+#include <string>
+#include <vector>
+
+#include "dve_model.h"
+
+namespace tb {
+
+constexpr int kLinks = 4;
+constexpr int kPairs = 8;
+constexpr double kTapPs = 25.0;
+constexpr int kDelayLines = 5;
+constexpr int kPRing = 300;
+// the output word for reference sample k + 5 * H_TOTAL is launched by genlock edge k and is
+// on the pins when edge k + 1 samples them
+constexpr int kLaunch = 1;
+
+int64_t floor_div(int64_t a, int64_t b);
+
+// raster position of a global sample index (frame 0, line 1, sample 0 is index 0)
+struct Position {
+  int64_t frame = 0;
+  int line = 1;
+  int sample = 0;
+};
+
+struct Timing {
+  dve::Raster raster{};
+  bool fmt5994 = false;
+  double sample_ps = 0;
+
+  Timing(bool fmt5994, bool full);
+  int64_t frame_samples() const { return int64_t(raster.h_total) * raster.v_total; }
+  int64_t index(int64_t frame, int line, int sample) const;
+  Position position(int64_t index) const;
+  // genlock rising edge k samples reference sample k
+  double edge_time(int64_t k) const { return (double(k) + 0.5) * sample_ps; }
+  double index_time(double index) const { return (index + 0.5) * sample_ps; }
+  double time_index(double t) const { return t / sample_ps - 0.5; }
+  // core frame setup of output frame f, in reference samples
+  int64_t setup_index(int64_t frame) const;
+};
+
+// scene description
+
+struct KeyShape {
+  enum Kind { Fill, Rect, Ellipse, Noise } kind = Fill;
+  double x0 = 0, y0 = 0, x1 = 0, y1 = 0;
+  int value = 0;
+  double soft = 0;
+  double vx = 0, vy = 0;
+  uint32_t seed = 0;
+  int low = 0, high = 0;
+};
+
+struct VideoSpec {
+  enum Kind { Flat, Ramp, Noise } kind = Ramp;
+  int y = 0x200, cb = 0x200, cr = 0x200;
+  uint32_t seed = 1;
+};
+
+struct LayerSpec {
+  VideoSpec video;
+  std::vector<KeyShape> keys;
+  dve::Plane plane{};
+  int64_t step_a = 0, step_b = 0, step_c = 0;
+  std::map<int64_t, dve::Plane> plane_at;
+};
+
+struct LinkSpec {
+  int align = 0;
+  std::optional<double> phase_ps;
+  double drift_ps = 0;
+  double drift_period_us = 1000;
+  int clock_polarity = -1;
+  std::optional<std::array<double, kPairs>> skew_ps;
+};
+
+struct SpiOp {
+  int64_t frame = 0;
+  int line = 1;
+  int sample = 0;
+  bool read = false;
+  int address = 0;
+  int data = 0;
+  int expect = 0;
+  int mask = 0xFFFF;
+  bool check = false;
+  bool print = false;
+};
+
+struct LinkError {
+  int link = 0;
+  int64_t frame = 0;
+  int line = 0;
+  int sample = 0;
+  std::string kind;
+};
+
+struct ClockStop {
+  int link = 0;
+  int64_t frame = 0;
+  int line = 0;
+  int sample = 0;
+  double duration_us = 0;
+};
+
+struct RefLoss {
+  int64_t frame = 0;
+  int line = 0;
+  int lines = 0;
+};
+
+struct BoardReset {
+  int64_t frame = 0;
+  int line = 0;
+  int sample = 0;
+  double duration_us = 1;
+};
+
+struct StatusCheck {
+  int64_t frame = 0;
+  int line = 0;
+  int bit = 0;
+  int value = 0;
+};
+
+struct Scene {
+  std::string name;
+  bool fmt5994 = false;
+  bool full = false;
+  int64_t frames = 4;
+  int64_t check_first = 2;
+  int64_t check_last = 3;
+  uint32_t seed = 1;
+  bool expect_fail = false;
+  std::string reason;
+  std::array<LinkSpec, kLinks> links;
+  std::array<LayerSpec, kLinks> layers;
+  std::vector<SpiOp> spi;
+  std::vector<LinkError> errors;
+  std::vector<ClockStop> stops;
+  std::vector<RefLoss> ref_losses;
+  std::vector<BoardReset> resets;
+  std::vector<StatusCheck> status_checks;
+  std::vector<std::pair<int64_t, int64_t>> nocheck;
+  double ref_h_offset_ps = 0;
+  int ref_h_width = 44;
+  double window_ps = 300;
+  double relock_frames = 2;
+  std::set<int> offsets{0};
+  double osc_ppm = 37;
+
+  static Scene load(const std::string& path);
+};
+
+// layer content, rendered per frame
+
+class Content {
+ public:
+  Content(const Scene& scene, const Timing& timing);
+  const dve::LayerFrame& frame(int64_t frame, int layer);
+  dve::Header header(int64_t frame, int layer) const;
+  dve::Plane plane(int64_t frame, int layer) const;
+
+ private:
+  void render(int64_t frame, int layer, dve::LayerFrame& out) const;
+  const Scene& scene_;
+  const Timing& timing_;
+  std::map<std::pair<int64_t, int>, dve::LayerFrame> cache_;
+};
+
+// pins of the top level, as the harness sees them
+
+struct Pins {
+  std::array<uint8_t, kLinks> link_d{};
+  std::array<uint8_t, kLinks> link_clk{};
+  uint8_t genlock_clk = 0;
+  uint8_t ref_h = 0, ref_v = 0, ref_f = 0;
+  uint8_t osc_25m = 0;
+  uint8_t reset_n = 0;
+  uint8_t spi_sck = 0, spi_mosi = 0, spi_cs_n = 1;
+  uint8_t spi_miso = 0;
+  uint8_t status = 0;
+  uint32_t fill_d = 0, key_d = 0;
+  uint8_t fill_clk = 0, key_clk = 0;
+};
+
+class Dut {
+ public:
+  virtual ~Dut() = default;
+  virtual void eval(Pins& pins, double time_ps) = 0;
+  virtual int tap(int link, int pair) const = 0;
+  // time of the model's next delayed event (simulation models with # delays), in ps
+  virtual double next_timed_event() const { return std::numeric_limits<double>::infinity(); }
+  virtual void finish() {}
+};
+
+std::unique_ptr<Dut> make_verilated_dut(int argc, char** argv);
+
+// link transmitter
+
+class LinkTx {
+ public:
+  LinkTx(int index, const Scene& scene, const Timing& timing, Content& content, std::mt19937_64& rng);
+  double next_edge() const { return next_time_; }
+  // toggles the forwarded clock at next_edge(); prepare() then works out the data that the
+  // following edge samples, with the tap counts left by this edge
+  void edge(Pins& pins);
+  void prepare(const Dut& dut);
+  // the data pins move between edges, clear of the IDDRX2F setup and hold window, on
+  // whichever evaluation falls there first; data_deadline() forces one when none does
+  bool carry_data(Pins& pins, double t);
+  double data_deadline() const;
+  uint32_t word(int64_t sample);
+  std::vector<uint32_t> line_words(int64_t frame, int line);
+  double sample_time(double sample) const;
+  double time_sample(double t) const;
+  int bit_at(int pair, double pad_time);
+  void add_stop(double from, double to) { stops_.push_back({from, to}); }
+  int64_t random_samples() const { return random_samples_; }
+
+ private:
+  double drift(double t) const;
+  double edge_time(int64_t j) const;
+  bool stopped(double t) const;
+  uint32_t bit(int64_t b, int pair);
+
+  int index_;
+  const Scene& scene_;
+  const Timing& timing_;
+  Content& content_;
+  std::mt19937_64& rng_;
+  double base_ = 0;
+  double bit_ps_ = 0;
+  int polarity_ = 0;
+  std::array<double, kPairs> skew_{};
+  std::vector<std::pair<double, double>> stops_;
+  int64_t edge_ = 0;
+  double next_time_ = 0;
+  double last_time_ = -1e9;
+  bool pending_ = false;
+  uint8_t pending_data_ = 0;
+  int64_t random_samples_ = 0;
+  std::map<int64_t, std::vector<uint32_t>> lines_;
+};
+
+void corrupt_word(std::vector<uint32_t>& words, int sample, const std::string& kind);
+void refresh_line_crc(std::vector<uint32_t>& words);
+
+// reference generator
+
+class Reference {
+ public:
+  Reference(const Scene& scene, const Timing& timing, std::mt19937_64& rng);
+  // levels of the reference pins at time t, set before every genlock clock edge
+  void drive(double t, Pins& pins);
+  bool lost(int64_t k) const;
+
+ private:
+  int seen(double t, int64_t at);
+  const Scene& scene_;
+  const Timing& timing_;
+  std::mt19937_64& rng_;
+  std::vector<std::pair<int64_t, int64_t>> losses_;
+};
+
+// spi host
+
+struct SpiTransfer {
+  double start = 0;
+  bool read = false;
+  int address = 0;
+  int data = 0;
+  bool check = false;
+  int expect = 0;
+  int mask = 0xFFFF;
+  bool print = false;
+  std::string where;
+};
+
+class SpiHost {
+ public:
+  static constexpr double kHalfPs = 80000;
+  static constexpr double kGapPs = 320000;
+  static constexpr double kTransferPs = kHalfPs * 66;
+
+  void queue(const SpiTransfer& t) { pending_.push_back(t); }
+  double next_event() const;
+  void event(Pins& pins, double now);
+  int errors() const { return errors_; }
+  int reads() const { return reads_; }
+  std::vector<int> values;
+
+ private:
+  std::deque<SpiTransfer> pending_;
+  bool busy_ = false;
+  SpiTransfer current_;
+  int step_ = 0;
+  double step_time_ = 0;
+  double idle_until_ = 0;
+  uint32_t shift_ = 0;
+  uint32_t got_ = 0;
+  int errors_ = 0;
+  int reads_ = 0;
+  int miso_edge_ = 0;
+};
+
+// output checker
+
+struct ExpectedFrame {
+  std::vector<std::string> names;
+  std::vector<std::shared_ptr<dve::OutputFrame>> variants;
+};
+
+class Checker {
+ public:
+  Checker(const Timing& timing, std::set<int> offsets);
+  // one sample of both buses as seen at genlock rising edge k
+  void sample(int64_t k, uint32_t fill, uint32_t key);
+  void want(int64_t frame, bool check) { wanted_[frame] = check; }
+  bool wanted(int64_t frame) const {
+    auto it = wanted_.find(frame);
+    return it != wanted_.end() && it->second;
+  }
+  void expect(int64_t frame, ExpectedFrame e) { frames_[frame] = std::move(e); }
+  bool has(int64_t frame) const { return frames_.count(frame) != 0; }
+  // variant chosen for a finished frame, -1 while open
+  int chosen(int64_t frame) const;
+  int64_t mismatches() const { return mismatches_; }
+  int64_t lines_checked() const { return lines_; }
+  int64_t lines_failed() const { return lines_failed_; }
+  std::optional<int> offset() const { return offset_; }
+  int steps() const { return steps_; }
+  void finish_line(int64_t frame, int line);
+  std::function<ExpectedFrame(int64_t)> provider;
+  std::function<void(int64_t)> on_frame;
+
+ private:
+  const std::vector<uint32_t>& words(int64_t frame, int variant, int line, bool key);
+  int64_t count(int64_t frame, int variant, int line, int offset, bool print);
+  std::string hint(int64_t frame, int variant, int line, int offset);
+  const Timing& timing_;
+  std::set<int> offsets_;
+  std::optional<int> offset_;
+  std::map<int64_t, bool> wanted_;
+  std::map<int64_t, ExpectedFrame> frames_;
+  std::map<int64_t, std::set<int>> live_;
+  std::map<int64_t, int> chosen_;
+  std::map<std::tuple<int64_t, int, int, bool>, std::vector<uint32_t>> formatted_;
+  std::vector<uint32_t> fill_ring_, key_ring_;
+  int64_t mismatches_ = 0;
+  int64_t lines_ = 0;
+  int64_t lines_failed_ = 0;
+  int printed_ = 0;
+  int steps_ = 0;
+};
+
+// the whole bench
+
+struct Result {
+  int64_t mismatches = 0;
+  int64_t lines = 0;
+  int64_t lines_expected = 0;
+  int spi_errors = 0;
+  int status_errors = 0;
+  int clock_errors = 0;
+  int setup_errors = 0;
+  std::array<int64_t, kLinks> window_samples{};
+  bool pass() const;
+};
+
+class Bench {
+ public:
+  Bench(const Scene& scene, Dut& dut);
+  Result run();
+  int setup_errors() const { return setup_errors_; }
+
+ private:
+  struct Down {
+    double from, to;
+  };
+  void plan();
+  void plan_spi();
+  ExpectedFrame expected(int64_t frame);
+  void apply_write(std::array<int, 0x200>& regs, int address, int data);
+  dve::Config config_from(const std::array<int, 0x200>& regs) const;
+  bool checked(int64_t frame) const;
+  int64_t sample_at(double t) const { return int64_t(std::ceil(timing_.time_index(t))); }
+
+  const Scene& scene_;
+  Dut& dut_;
+  Timing timing_;
+  std::mt19937_64 rng_;
+  Content content_;
+  std::vector<std::unique_ptr<LinkTx>> links_;
+  Reference reference_;
+  SpiHost spi_;
+  Checker checker_;
+  Pins pins_;
+  std::map<int64_t, dve::Config> configs_;
+  std::array<std::vector<Down>, kLinks> downs_;
+  std::vector<std::pair<double, double>> board_resets_;
+  std::array<size_t, kLinks> returned_{};
+  std::map<int64_t, std::vector<std::pair<int, size_t>>> uncertain_;
+  int setup_errors_ = 0;
+};
+
+}  // namespace tb

@@ -1,0 +1,50 @@
+#include <cmath>
+
+#include "bench.h"
+
+namespace tb {
+
+Reference::Reference(const Scene& scene, const Timing& timing, std::mt19937_64& rng)
+    : scene_(scene), timing_(timing), rng_(rng) {
+  for (const RefLoss& loss : scene.ref_losses) {
+    int64_t from = timing.index(loss.frame, loss.line, 0);
+    losses_.push_back({from, from + int64_t(loss.lines) * timing.raster.h_total});
+  }
+}
+
+bool Reference::lost(int64_t k) const {
+  for (auto& l : losses_)
+    if (k >= l.first && k < l.second) return true;
+  return false;
+}
+
+// A transition sits a quarter sample before the rising edge of its sample, clear of both
+// clock edges, and the scene's offset moves it. Within the window around a clock edge
+// the level seen is random.
+int Reference::seen(double t, int64_t at) {
+  double edge = timing_.edge_time(at) - timing_.sample_ps / 4 + scene_.ref_h_offset_ps;
+  if (std::fabs(t - edge) < scene_.window_ps / 2) return int(rng_() & 1);
+  return t > edge ? 1 : 0;
+}
+
+void Reference::drive(double t, Pins& pins) {
+  pins.ref_f = 0;
+  int64_t now = int64_t(std::floor(timing_.time_index(t) + 0.5));
+  if (lost(now)) {
+    pins.ref_h = 0;
+    pins.ref_v = 0;
+    return;
+  }
+  const dve::Raster& r = timing_.raster;
+  Position p = timing_.position(now);
+  int64_t rise = timing_.index(p.frame, p.line, dve::kActive);
+
+  int rise_seen = seen(t, rise);
+  pins.ref_h = uint8_t(rise_seen && !seen(t, rise + scene_.ref_h_width));
+
+  int line = p.line;
+  if (!rise_seen) line = line == 1 ? r.v_total : line - 1;
+  pins.ref_v = uint8_t(line > r.v_last || line < r.v_first);
+}
+
+}  // namespace tb

@@ -1,0 +1,458 @@
+#include <cmath>
+#include <cstdio>
+#include <deque>
+#include <functional>
+#include <string>
+
+#include "bench.h"
+
+namespace tb {
+
+namespace {
+
+const uint32_t kEav0 = dve::link_word(0x3FF, 0x3FF, 0x3FF, true);
+
+bool odd_parity(uint32_t w) {
+  uint32_t covered = w & ~(1u << 30);
+  return ((__builtin_popcount(covered) + ((w >> 30) & 1)) & 1) == 1;
+}
+
+// a stand-in for the top level: a plain link receiver sampling at the forwarded clock edges,
+// the model as its core, and an output raster taken from the reference pins
+class FakeDut : public Dut {
+ public:
+  explicit FakeDut(const Timing& timing) : timing_(timing) {
+    for (Rx& rx : rx_) rx.line.assign(size_t(timing.raster.h_total), 0);
+  }
+
+  std::array<std::array<int, kPairs>, kLinks> taps{};
+  int64_t corrupt_index = -1;
+  int extra_delay = 0;
+  double miso_launch_ps = 100000;
+
+  struct Rx {
+    uint8_t clk = 0;
+    std::array<uint32_t, kPairs> shift{};
+    int64_t edges = 0;
+    int phase = -1;
+    int sample = -1;
+    bool whole = false;
+    int line_number = 0;
+    std::vector<uint32_t> line;
+    int64_t frame = -1;
+    std::map<int64_t, dve::LayerFrame> frames;
+    std::map<std::pair<int64_t, int>, std::vector<uint32_t>> captured;
+    int parity_errors = 0, crc_errors = 0, header_errors = 0, resyncs = 0;
+  };
+  std::array<Rx, kLinks> rx_;
+
+  int tap(int link, int pair) const override { return taps[size_t(link)][size_t(pair)]; }
+
+  void eval(Pins& p, double t) override {
+    for (int l = 0; l < kLinks; ++l)
+      if (p.link_clk[size_t(l)] != rx_[size_t(l)].clk) link_edge(l, p);
+    spi(p, t);
+    if (p.genlock_clk && !genlock_) output(p);
+    genlock_ = p.genlock_clk;
+    p.fill_clk = p.key_clk = p.genlock_clk;
+  }
+
+ private:
+  void link_edge(int l, const Pins& p) {
+    Rx& rx = rx_[size_t(l)];
+    rx.clk = p.link_clk[size_t(l)];
+    ++rx.edges;
+    uint32_t word = 0;
+    for (int pair = 0; pair < kPairs; ++pair) {
+      uint32_t bit = (p.link_d[size_t(l)] >> pair) & 1;
+      rx.shift[size_t(pair)] = (rx.shift[size_t(pair)] >> 1) | bit << 3;
+      word |= rx.shift[size_t(pair)] << (4 * pair);
+    }
+    if (rx.phase < 0) {
+      if (word != kEav0) return;
+      rx.phase = int(rx.edges % 4);
+      rx.sample = 1919;
+    }
+    if (rx.edges % 4 != rx.phase) return;
+
+    const int h = timing_.raster.h_total;
+    rx.sample = (rx.sample + 1) % h;
+    if (word == kEav0 && rx.sample != 1920 && rx.sample != h - 4) {
+      ++rx.resyncs;
+      rx.sample = 1920;
+      rx.whole = false;
+    }
+    rx.line[size_t(rx.sample)] = word;
+    if (rx.sample == 1927 && rx.whole) finish_line(l);
+    if (rx.sample == h - 1) {
+      if (rx.whole && rx.captured.size() < 400) rx.captured[{rx.frame, rx.line_number}] = rx.line;
+      rx.whole = true;
+    }
+  }
+
+  void finish_line(int l) {
+    Rx& rx = rx_[size_t(l)];
+    const dve::Raster& r = timing_.raster;
+    auto field = [&](int x, int f) { return int(rx.line[size_t(x)] >> (10 * f)) & 0x3FF; };
+    rx.line_number = ((field(1924, 0) >> 2) & 0x7F) | ((field(1925, 0) >> 2) & 0xF) << 7;
+
+    bool parity = true;
+    for (int x = 0; x < 1928; ++x) parity &= odd_parity(rx.line[size_t(x)]);
+    bool crc = true;
+    for (int f = 0; f < 3; ++f) {
+      uint32_t c = 0;
+      for (int x = 0; x < 1926; ++x) c = dve::crc18_step(c, field(x, f));
+      std::array<int, 2> words = dve::crc_words(c);
+      crc &= field(1926, f) == words[0] && field(1927, f) == words[1];
+    }
+    rx.parity_errors += !parity;
+    rx.crc_errors += parity && !crc;
+    bool good = parity && crc;
+
+    int ln = rx.line_number;
+    if (ln == r.header_line) {
+      uint16_t payload[9];
+      bool ok = true;
+      for (int i = 0; i < 9; ++i) {
+        int y = field(i, 0), c = field(i, 1);
+        for (int v : {y, c}) {
+          int par = __builtin_popcount(v & 0xFF) & 1;
+          ok &= ((v >> 8) & 1) == par && ((v >> 9) & 1) == (par ^ 1);
+        }
+        payload[i] = uint16_t((y & 0xFF) | (c & 0xFF) << 8);
+      }
+      ok &= payload[0] == 0xD5E1 && dve::crc16_ccitt(payload, 8) == payload[8];
+      rx.header_errors += !ok;
+      rx.frame = payload[1] >> 1;
+      dve::LayerFrame& frame = rx.frames[rx.frame];
+      frame.coeff_valid = ok && good;
+      frame.plane.a = dve::sign_extend24(int32_t(payload[2] | uint32_t(payload[3]) << 16));
+      frame.plane.b = dve::sign_extend24(int32_t(payload[4] | uint32_t(payload[5]) << 16));
+      frame.plane.c = int32_t(payload[6] | uint32_t(payload[7]) << 16);
+      frame.lines.assign(size_t(r.active_lines()), dve::LayerLine{});
+      for (auto& line : frame.lines) line.valid = false;
+    }
+    if (ln >= r.v_first && ln <= r.v_last && rx.frames.count(rx.frame)) {
+      dve::LayerLine& line = rx.frames[rx.frame].lines[size_t(ln - r.v_first)];
+      for (int x = 0; x < dve::kActive; ++x) {
+        line.y[size_t(x)] = uint16_t(field(x, 0));
+        line.c[size_t(x)] = uint16_t(field(x, 1));
+        line.k[size_t(x)] = uint16_t(field(x, 2));
+      }
+      line.valid = good;
+    }
+  }
+
+  void spi(Pins& p, double t) {
+    while (!launches_.empty() && launches_.front().first <= t) {
+      p.spi_miso = uint8_t(launches_.front().second);
+      launches_.pop_front();
+    }
+    if (p.spi_cs_n) {
+      bits_ = 0;
+      p.spi_miso = 0;
+      launches_.clear();
+    } else if (p.spi_sck && !sck_) {
+      ++bits_;
+      shift_ = shift_ << 1 | p.spi_mosi;
+      bool read = bits_ >= 16 && ((shift_ >> (bits_ - 1)) & 1);
+      int address = int((shift_ >> (bits_ - 16)) & 0x7FFF);
+      if (read && bits_ >= 16 && bits_ < 32) {
+        int value = address == 0 ? 0xD7E1 : 0;
+        launches_.push_back({t + miso_launch_ps, (value >> (31 - bits_)) & 1});
+      }
+      if (bits_ == 32) launches_.push_back({t + miso_launch_ps, 0});
+    }
+    sck_ = p.spi_sck;
+  }
+
+  void output(Pins& p) {
+    const dve::Raster& r = timing_.raster;
+    const int h = r.h_total;
+    bool h_rise = p.ref_h && !ref_h_;
+    bool v_rise = p.ref_v && !ref_v_;
+    ref_h_ = p.ref_h;
+    ref_v_ = p.ref_v;
+    if (h_rise && v_rise && ref_ < 0) {
+      int64_t frame = rx_[0].frame;
+      ref_ = timing_.index(frame, r.v_last + 1, dve::kActive);
+    } else if (ref_ >= 0) {
+      ++ref_;
+    }
+    if (ref_ < 0) return;
+
+    int64_t index = ref_ - int64_t(kDelayLines) * h - extra_delay;
+    Position at = timing_.position(index);
+    if (at.sample == 0 || words_fill_.empty()) prepare(at);
+    p.fill_d = words_fill_[size_t(at.sample)];
+    p.key_d = words_key_[size_t(at.sample)];
+    if (index == corrupt_index) p.fill_d ^= 0x400;
+  }
+
+  void prepare(const Position& at) {
+    const dve::Raster& r = timing_.raster;
+    const dve::OutputLine* line = nullptr;
+    dve::OutputFrame out;
+    if (at.line >= r.v_first && at.line <= r.v_last) {
+      std::array<dve::LayerFrame, kLinks> layers;
+      for (int l = 0; l < kLinks; ++l) {
+        auto it = rx_[size_t(l)].frames.find(at.frame);
+        if (it != rx_[size_t(l)].frames.end())
+          layers[size_t(l)] = it->second;
+        else
+          layers[size_t(l)].coeff_valid = false;
+        layers[size_t(l)].lines.resize(size_t(r.active_lines()));
+      }
+      out = dve::composite_frame(r, dve::Config{}, layers);
+      line = &out.lines[size_t(at.line - r.v_first)];
+    }
+    words_fill_ = dve::format_line(r, at.line, line, false);
+    words_key_ = dve::format_line(r, at.line, line, true);
+  }
+
+  const Timing& timing_;
+  uint8_t genlock_ = 0, ref_h_ = 0, ref_v_ = 0;
+  int64_t ref_ = -1;
+  std::vector<uint32_t> words_fill_, words_key_;
+  uint8_t sck_ = 0;
+  int bits_ = 0;
+  uint64_t shift_ = 0;
+  std::deque<std::pair<double, int>> launches_;
+};
+
+Scene base_scene() {
+  Scene s;
+  s.name = "selftest";
+  s.frames = 3;
+  s.check_first = 1;
+  s.check_last = 1;
+  s.seed = 11;
+  for (int l = 0; l < kLinks; ++l) {
+    LayerSpec& layer = s.layers[size_t(l)];
+    layer.video.kind = l == 1 ? VideoSpec::Noise : VideoSpec::Ramp;
+    layer.video.seed = uint32_t(l + 1);
+    KeyShape rect;
+    rect.kind = KeyShape::Rect;
+    rect.x0 = 100 + 300 * l;
+    rect.y0 = 2 + l;
+    rect.x1 = 900 + 250 * l;
+    rect.y1 = 18;
+    rect.value = 700 + 100 * l;
+    rect.soft = 20;
+    layer.keys.push_back(rect);
+    layer.plane = {int32_t(40 * (l - 2)), int32_t(-3000 + 1000 * l), int32_t(0x1000000 + 0x80000 * l)};
+    s.links[size_t(l)].align = -300 + 200 * l;
+  }
+  return s;
+}
+
+struct Outcome {
+  Result result;
+  std::array<FakeDut::Rx, kLinks> rx;
+  int64_t random_samples = 0;
+};
+
+Outcome run(const Scene& scene, const std::function<void(FakeDut&)>& setup) {
+  Timing timing(scene.fmt5994, scene.full);
+  FakeDut dut(timing);
+  setup(dut);
+  Bench bench(scene, dut);
+  Outcome o;
+  o.result = bench.run();
+  o.rx = dut.rx_;
+  return o;
+}
+
+// every captured link line against the model's own encoding of the same content
+int64_t link_mismatches(const Scene& scene, const Outcome& o, int link, int64_t* lines) {
+  Timing timing(scene.fmt5994, scene.full);
+  Content content(scene, timing);
+  const dve::Raster& r = timing.raster;
+  int64_t bad = 0;
+  for (auto& [id, words] : o.rx[size_t(link)].captured) {
+    auto [frame, ln] = id;
+    if (frame < 1 || ln < 1 || ln > r.v_total) continue;
+    const dve::LayerLine* active = nullptr;
+    dve::Header header = content.header(frame, link);
+    if (ln >= r.v_first && ln <= r.v_last) active = &content.frame(frame, link).lines[size_t(ln - r.v_first)];
+    std::vector<uint32_t> want = dve::link_line(r, ln, active, ln == r.header_line ? &header : nullptr);
+    for (size_t x = 0; x < want.size(); ++x) bad += want[x] != words[x];
+    ++*lines;
+  }
+  return bad;
+}
+
+}  // namespace
+
+}  // namespace tb
+
+int main(int argc, char** argv) {
+  using namespace tb;
+  int passed = 0, failed = 0;
+  auto verdict = [&](const std::string& name, bool ok, const std::string& detail) {
+    std::printf("%s %s: %s\n", ok ? "PASS" : "FAIL", name.c_str(), detail.c_str());
+    (ok ? passed : failed)++;
+  };
+
+  // link words, lanes centred
+  {
+    Scene s = base_scene();
+    for (auto& l : s.links) l.skew_ps = std::array<double, kPairs>{};
+    Outcome o = run(s, [](FakeDut&) {});
+    int64_t lines = 0, bad = 0;
+    for (int l = 0; l < kLinks; ++l) bad += link_mismatches(s, o, l, &lines);
+    verdict("link_words", bad == 0 && lines > 100,
+            std::to_string(lines) + " link lines against link_line, " + std::to_string(bad) + " words differ");
+    verdict("loopback", o.result.pass(),
+            std::to_string(o.result.lines) + " output lines, " + std::to_string(o.result.mismatches) + " mismatches");
+  }
+
+  // skewed lanes, each delayed by its own tap count, and a whole bit of delay on every lane
+  {
+    Scene s = base_scene();
+    const std::array<double, kPairs> skew = {-280, 150, 0, 260, -90, 30, -200, 110};
+    for (auto& l : s.links) l.skew_ps = skew;
+    Outcome o = run(s, [&](FakeDut& d) {
+      for (auto& link : d.taps)
+        for (int p = 0; p < kPairs; ++p) link[size_t(p)] = 20 + int(std::lround(-skew[size_t(p)] / kTapPs));
+    });
+    int64_t lines = 0, bad = 0;
+    for (int l = 0; l < kLinks; ++l) bad += link_mismatches(s, o, l, &lines);
+    verdict("link_skew_tap", bad == 0 && lines > 100,
+            std::to_string(lines) + " lines with skew and per-lane taps, " + std::to_string(bad) + " words differ");
+
+    Scene flat = base_scene();
+    for (auto& l : flat.links) l.skew_ps = std::array<double, kPairs>{};
+    Outcome slipped = run(flat, [](FakeDut& d) {
+      for (auto& link : d.taps) link.fill(40);
+    });
+    lines = 0;
+    bad = 0;
+    for (int l = 0; l < kLinks; ++l) bad += link_mismatches(flat, slipped, l, &lines);
+    verdict("link_bit_slip", bad == 0 && lines > 100,
+            std::to_string(lines) + " lines one bit late after word alignment, " + std::to_string(bad) +
+                " words differ");
+  }
+
+  // sampling on the transition must corrupt data, so the eye scan has something to find
+  {
+    Scene s = base_scene();
+    for (auto& l : s.links) l.skew_ps = std::array<double, kPairs>{};
+    Outcome o = run(s, [](FakeDut& d) { d.taps[0].fill(34); });
+    int64_t lines = 0;
+    int64_t bad = link_mismatches(s, o, 0, &lines);
+    int64_t clean_lines = 0;
+    int64_t clean = link_mismatches(s, o, 1, &clean_lines);
+    int64_t window = o.result.window_samples[0];
+    verdict("link_edge_window",
+            window > 0 && o.result.window_samples[1] == 0 && (bad > 0 || lines == 0) && clean == 0 &&
+                !o.result.pass(),
+            "34 taps on link 0: " + std::to_string(window) + " samples in the window, " + std::to_string(bad) +
+                " words differ over " + std::to_string(lines) + " lines, bench " +
+                (o.result.pass() ? "passed" : "failed"));
+  }
+
+  // error injection reaches the receiver as the intended kind
+  {
+    Scene s = base_scene();
+    s.errors.push_back({2, 1, 20, 700, "parity"});
+    s.errors.push_back({2, 1, 22, 701, "crc"});
+    s.errors.push_back({3, 1, s.full ? 10 : 2, 4, "header"});
+    Outcome o = run(s, [](FakeDut&) {});
+    const FakeDut::Rx& two = o.rx[2];
+    const FakeDut::Rx& three = o.rx[3];
+    bool ok = two.parity_errors == 1 && two.crc_errors == 1 && three.header_errors == 1 && three.crc_errors == 0 &&
+              three.parity_errors == 0 && o.result.pass();
+    verdict("link_errors", ok,
+            "parity " + std::to_string(two.parity_errors) + ", crc " + std::to_string(two.crc_errors) +
+                ", header " + std::to_string(three.header_errors) + ", bench " +
+                (o.result.pass() ? "passed" : "failed"));
+  }
+
+  // the checker must see one bad sample, and a whole-sample shift
+  {
+    Scene s = base_scene();
+    Timing timing(false, false);
+    int64_t target = timing.index(1, 20, 333);
+    Outcome o = run(s, [&](FakeDut& d) { d.corrupt_index = target; });
+    verdict("checker_sample", !o.result.pass() && o.result.mismatches == 1,
+            std::to_string(o.result.mismatches) + " mismatch from one corrupted sample");
+    Outcome shifted = run(s, [](FakeDut& d) { d.extra_delay = 1; });
+    verdict("checker_shift", !shifted.result.pass(),
+            std::to_string(shifted.result.mismatches) + " mismatches with the output one sample late");
+    Scene loose = s;
+    loose.offsets = {0, 1};
+    Outcome allowed = run(loose, [](FakeDut& d) { d.extra_delay = 1; });
+    verdict("checker_offset", allowed.result.pass(), "one sample late passes when the scene allows it");
+  }
+
+  // host port: a read, then a slave that launches too soon
+  {
+    Scene s = base_scene();
+    SpiOp id;
+    id.frame = 0;
+    id.line = 3;
+    id.read = true;
+    id.check = true;
+    id.expect = 0xD7E1;
+    s.spi.push_back(id);
+    Outcome good = run(s, [](FakeDut&) {});
+    verdict("spi_read", good.result.pass(), std::to_string(good.result.spi_errors) + " spi errors");
+    Outcome early = run(s, [](FakeDut& d) { d.miso_launch_ps = 40000; });
+    verdict("spi_launch", early.result.spi_errors > 0,
+            std::to_string(early.result.spi_errors) + " spi errors with a 40 ns launch");
+  }
+
+  // reference timing, and the H edge on a sampling boundary
+  {
+    Scene s = base_scene();
+    Timing timing(false, false);
+    std::mt19937_64 rng(3);
+    Reference ref(s, timing, rng);
+    Pins pins;
+    const dve::Raster& r = timing.raster;
+    int wrong = 0;
+    ref.drive(timing.edge_time(0), pins);
+    uint8_t h = pins.ref_h, v = pins.ref_v;
+    for (int64_t k = 1; k < timing.frame_samples() * 2; ++k) {
+      ref.drive(timing.edge_time(k), pins);
+      Position p = timing.position(k);
+      if (pins.ref_h && !h && p.sample != dve::kActive) ++wrong;
+      if (pins.ref_v && !v && !(p.line == r.v_last + 1 && p.sample == dve::kActive)) ++wrong;
+      if (!pins.ref_v && v && !(p.line == r.v_first && p.sample == dve::kActive)) ++wrong;
+      h = pins.ref_h;
+      v = pins.ref_v;
+    }
+    verdict("reference", wrong == 0, std::to_string(wrong) + " edges out of place");
+
+    s.ref_h_offset_ps = timing.sample_ps / 4;
+    Reference boundary(s, timing, rng);
+    int early = 0, late = 0, other = 0;
+    h = 0;
+    for (int64_t k = 0; k < timing.frame_samples(); ++k) {
+      boundary.drive(timing.edge_time(k), pins);
+      Position p = timing.position(k);
+      if (pins.ref_h && !h) (p.sample == dve::kActive ? early : p.sample == dve::kActive + 1 ? late : other)++;
+      h = pins.ref_h;
+    }
+    verdict("reference_boundary", early > 0 && late > 0 && other == 0,
+            "H seen at 1920 on " + std::to_string(early) + " lines and 1921 on " + std::to_string(late));
+  }
+
+  // every scene file loads and plans without a timing conflict
+  for (int i = 1; i < argc; ++i) {
+    std::string path = argv[i];
+    try {
+      Scene s = Scene::load(path);
+      Timing timing(s.fmt5994, s.full);
+      FakeDut dut(timing);
+      Bench bench(s, dut);
+      verdict("scene " + s.name, bench.setup_errors() == 0, std::to_string(bench.setup_errors()) + " planning errors");
+    } catch (const std::exception& e) {
+      verdict("scene " + path, false, e.what());
+    }
+  }
+
+  std::printf("%d passed, %d failed\n", passed, failed);
+  return failed ? 1 : 0;
+}
