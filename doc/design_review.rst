@@ -31,8 +31,7 @@ Review of the architecture
        and own key come from that read, and the border is delayed to the
        output column in LUT RAM. No block RAM is added. Derived in the delay
        and memory chapter.
-     - ``ring_read_shadow_5994``, ``ring_read_5994`` (known miss, border
-       not built)
+     - ``ring_read_shadow_5994``, ``ring_read_5994``
    * - The output raster followed H with no offset while carrying input
        line ``k - 5``: output lines 42 to 46 showed input blanking, the
        header line among them, and input lines 1117 to 1121 fell into
@@ -66,7 +65,7 @@ Review of the architecture
        synchronizers, the read side is released first, and the core
        discards entries up to the next line start. ``lk_up`` marks the layer
        absent.
-     - ``reset_link``, ``reset_core`` (known misses, reset cases not built)
+     - ``reset_link``, ``reset_core``
    * - Reference lost with transform boards on their own genlocks: at 1 ppm
        a link moves 148.5 samples a second and leaves the ±512 window in
        3.4 s, so every layer drops while the output freewheels.
@@ -74,7 +73,7 @@ Review of the architecture
      - The transform boards take clock and timing from this board's genlock
        synthesizer, which holds over, as an assumption of the link budget.
        A link outside its window is dropped and returns when back inside.
-     - ``reference_loss`` (known miss); the assumption is outside the board
+     - ``reference_loss``; the assumption is outside the board
        and no test covers it; planned: a link beyond +512 and back
    * - The blend counted 40 multipliers a lane but needs more, and the
        multipliers lie in three full-width rows of 52 (tile rows 10, 34
@@ -97,7 +96,7 @@ Review of the architecture
      - An item with zero key has depth 0 and sorts behind every visible
        item.
      - model test ``sort ties by index and zero keys to the back``;
-       ``intersections`` (known miss, antialiasing not built)
+       ``intersections``
    * - With ``B`` negative and ``dy = 16`` the shadow plane moves forward by
        ``B * dy``, so a small bias puts the shadow in front of its layer.
      - minor

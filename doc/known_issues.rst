@@ -6,8 +6,8 @@ the design stands here with its reason. A row leaves the list when the test
 or run named in it shows the issue gone. New rows go in the table of their
 kind, and a row names the test, run or case that shows the issue.
 
-The state below is that of the following runs, made on the present working
-tree with Yosys 0.69, Verilator 5.046 and rumur:
+The state below is that of these runs on commit ``1521e04`` and its
+successors up to the commit that carries this chapter:
 
 .. list-table:: Runs behind this list
    :header-rows: 1
@@ -15,32 +15,58 @@ tree with Yosys 0.69, Verilator 5.046 and rumur:
    * - Run
      - Result
    * - ``make synth``
-     - 50,923 LUTs, 172 DP16KD, 140 MULT18X18D, 59,991 flip-flops
-   * - ``make units``
-     - every unit of the budget synthesized alone, figures in the delay and
-       memory chapter
+     - 50,752 LUT4, 172 DP16KD, 140 MULT18X18D, 53,226 flip-flops
    * - ``make -C model/tests run``
-     - 44 passed, 1 failed
+     - 45 passed, 0 failed
    * - ``make -C formal model``
      - the four passing configurations pass and the ten failing ones trip
-       their checks, ``pipe`` in 113 s
+       their checks
    * - ``make tb-test``
-     - 0 passed, 11 failed, 11 known misses
-
-Place and route, ``pnr-seeds``, ``pack``, ``tb-xcheck``, ``tb-netlist``,
-``tb-coverage`` and the full-raster tests were not run for this list.
+     - 21 passed, 0 failed, 3 known misses
+   * - ``make tb-full-test``
+     - ``full_frame_50`` and ``full_frame_5994`` pass, 1125 lines each
+   * - place and route
+     - four runs, none routed (run record 002)
 
 Missed targets
 --------------
-
-The targets are the customer's figures and are kept as given. The
-arithmetic is in the delay and memory chapter, Resource budget.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 45 25
 
    * - Target
+     - Reason
+     - Best figure
+   * - every clock met, hold included, on the committed seed and one of
+       three others
+     - The router does not converge: its overuse stops falling at 7,000 to
+       15,000 wires and grows again, so no routed timing exists. No
+       floorplan constrains the lanes to their multiplier rows or the BSGs
+       to their block RAM columns. Run record 002.
+     - estimates after placement: core 71.7 MHz of 74.25, output 137.9 of
+       148.5, links 139.6 to 253.9 of 148.5
+   * - a bitstream that packs, for a release
+     - needs a routed design
+     - ``make ci`` packs the netlist onto the device with nextpnr (fit
+       only)
+   * - CI within about twenty minutes
+     - synthesis of the whole design alone takes about eight minutes, the
+       top-level tests about seven, and the planted-fault check about eight
+     - see the README for the last measured CI time
+
+Figures above the customer's estimates
+--------------------------------------
+
+The customer's unit table is an estimate, so these are not targets and the
+design is neither padded nor cut to match. The arithmetic is in the delay
+and memory chapter, Resource budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Estimate
      - Reason
      - Figure
    * - 142 block RAMs
@@ -49,19 +75,15 @@ arithmetic is in the delay and memory chapter, Resource budget.
        DP16KD a BSG against 32.
      - 172 (82.7% of 208)
    * - 102 multipliers
-     - Lane 0 composites three channels and lane 1 one, so the blend needs
-       76 and 34 with item formation against 40 each, and each BSG needs two
-       more for the key processor.
+     - Lane 0 composites three channels and lane 1 one, so the lanes need
+       83 and 41 against 47 each, and each BSG needs two more for the key
+       processor.
      - 140 (89.7% of 156)
    * - 48,700 LUTs
      - The antialiasing row carries the frame setup engine, which the
        estimate did not hold, and seven gradient table copies per lane. The
-       BSGs take 5,002 each against 4,500.
-     - 50,923 whole design, 51,478 as the sum of the units
-   * - every clock met, hold included, on the committed seed and one of
-       three others
-     - Not run. No routed result of the whole design exists yet.
-     - none
+       BSGs take about 4,700 each against 4,500.
+     - 50,752
 
 Failing tests
 -------------
@@ -73,22 +95,11 @@ Failing tests
    * - Test
      - Reason
      - Result
-   * - ``basic_50``, ``basic_5994``, ``line_mapping``, ``pair_edge``,
-       ``h_boundary_rise``, ``h_boundary_fall``, ``align_extremes_50``,
-       ``align_extremes_5994``, ``commit_one_frame``, ``link_errors``,
-       ``ring_read_shadow_5994``
-     - The output timing is right (delay exactly five lines, no step,
-       blanking and timing reference codes in place), but almost every
-       active sample of the picture differs from the model. The cause has
-       not been investigated.
-     - 84,516 mismatching samples in ``basic_50``, 12,684 in
-       ``pair_edge``
-   * - model test ``applied settings keep the register bits``
-     - The model limits border width, softness, ``dx`` and ``dy`` without
-       first keeping only their register bits, so ``BORDER_WIDTH`` written
-       as 9 acts as 4 in the model and as 1 in the register. The model
-       chapter says the field is masked first.
-     - 4 checks fail
+   * - ``border_shadow_50``, ``border_shadow_5994``, ``reset_board``
+     - With shadows on, a few samples a line are one luma code off the
+       model. The cause is being traced between the shadow key, the border
+       key and the blend rounding.
+     - 71 mismatching samples over 80 lines in ``border_shadow_50``
 
 Parts not built
 ---------------
@@ -100,25 +111,6 @@ Parts not built
    * - Part
      - Reason
      - Tests that wait for it
-   * - border dilation in the top-level picture
-     - marked as not built in the scene files
-     - ``border_shadow_50``, ``border_shadow_5994``, ``ring_read_5994``,
-       ``full_frame_50``, ``full_frame_5994``
-   * - antialiasing in the top-level picture
-     - marked as not built in the scene file
-     - ``intersections``
-   * - link loss and relock
-     - marked as not built in the scene files
-     - ``link_clock_stop``, ``all_links_stop``
-   * - reference loss
-     - marked as not built in the scene file
-     - ``reference_loss``
-   * - reset cases
-     - marked as not built in the scene files
-     - ``reset_link``, ``reset_core``, ``reset_board``
-   * - status counters
-     - marked as not built in the scene file
-     - ``status_counters``
    * - testbench reading of the handover case files
      - the harness reads scene files only
      - the six ``handover_*.txt`` cases
@@ -132,7 +124,10 @@ Parts not built
    * - floorplan
      - not written, and lane 0 (83 multipliers) must span two multiplier
        rows of 52
-     - placement run
+     - place and route
+   * - routed timing, hold, crossing delays, placement picture, seeds
+     - need a routed design
+     - ``make full``, ``make pnr-seeds``
    * - depth-driven shadow image
      - not started
      - none
@@ -156,22 +151,6 @@ Weaknesses and open points
        invalid lines read as zero in every window, and the model follows
        it, so a scene with this case will mismatch.
      - a CRC error on line ``n`` at 1080p59.94, alignment 0, border width 4
-   * - ``LINK_LATENCY`` of the BSGs is left at 0.
-     - The link receiver chapter measures 10 to 14 samples (5 to 7 pairs)
-       from the pins to the line-start entry, and the BSG centres its
-       window on the expected position plus ``LINK_LATENCY``. A link at
-       +512 then arrives 5 to 7 pairs beyond the window and is dropped,
-       while one at -512 has that much to spare.
-     - ``align_extremes_50``, ``align_extremes_5994``, ``line_mapping``
-       (links at +512)
-   * - The link receiver needs the line good bit as well as the header good
-       bit to set the frame tag.
-     - The specification, section Frame handover, rule 1, says the line
-       good bit plays no part, and the link receiver chapter says that the
-       header line must end good on both. The header decode writes the set
-       on the header good bit alone, so the layer's lines arrive untagged
-       and the layer is absent for a frame whose header was good.
-     - a parity error in the blanking of ``HEADER_LINE`` with a good header
    * - A third layer's shadow can split an intersecting pair.
      - ``steep`` keeps only a layer's own shadow out of its intersections.
        Shadow C lies ``bias_eff`` of C behind layer C, which can fall
@@ -210,3 +189,30 @@ Weaknesses and open points
      - At 1080p59.94 a line at -512 starts 136 + ``L`` samples after its
        ring slot is freed.
      - ``align_extremes_5994``
+   * - The V flag of the SAV before the first active line is 1.
+     - The link and output lines put the active samples before the EAV and
+       line number of the same line, as the specification's line layout
+       gives. Whether SMPTE ST 292 expects the SAV that precedes line
+       ``V_FIRST`` to carry V = 0 has not been checked against the standard,
+       which is not available here.
+     - ``format_line`` in the model, ``out_format`` in the RTL
+   * - Several limits are not bounded in the specification.
+     - Relock time after a link returns (the testbench allows six frames),
+       lost-clock detection time, the time from a ``COMMIT`` write to the
+       setup line, reference-loss detection time and the host port's
+       readiness after ``reset_n`` (about 41 us in the RTL) have no stated
+       bound, so tests cannot hold the design to one.
+     - verification chapter
+   * - No pin or register causes a control reset alone.
+     - ``reset_n`` resets the control domain only, so a control reset alone
+       is applied at the pins, but the core and output domains share every
+       reset source.
+     - ``reset_board``
+   * - The output of the frame after a format change is undefined.
+     - The format is a pending setting, and the output between its commit
+       and the realignment of the raster is not specified.
+     - full 1080p59.94 wrong in frame 1 and right in frame 2
+   * - The unit latencies are localparams inside the units.
+     - The core top level repeats them and checks them only in simulation,
+       so a change in a unit reaches synthesis unchecked.
+     - ``dve_core`` latency checks

@@ -1,0 +1,66 @@
+# First place and route of the whole design
+
+The whole full-size design was placed and routed on the real device
+(`--85k --package CABGA381 --speed 8`, `constraints/dve.lpf`, seed 1) with
+three placer and router settings on two netlists. None of the runs finished routing, so
+there is no routed timing report, no bitstream and no placement picture
+yet. The runs were diagnostic and used `--timing-allow-fail` so that a
+timing miss would not stop them; the sign-off targets never use it.
+
+## Netlists
+
+| Netlist | Commit | LUT4 | FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|
+| A | working tree before `4c465c7` (lanes with flip-flop delay lines) | 59,389 | 63,810 | 172 | 140 |
+| B | `909747c` (`make synth`) | 50,752 | 53,226 | 172 | 140 |
+
+nextpnr packs netlist B into 54,930 TRELLIS_COMB (65.7%), 53,226 TRELLIS_FF
+(63.6%) and 677 TRELLIS_RAMW, with 172 of 208 DP16KD and 140 of 156
+MULT18X18D.
+
+## Runs
+
+| Run | Netlist | Placer | Router | Placement | Routing |
+|---|---|---|---|---|---|
+| 1 | A | static, serial refinement | router1 | about 50 min | stopped after 35 min with about 68,000 overused wires |
+| 2 | A | static, serial refinement | router2 | about 45 min | overuse fell to 11,857 at iteration 10, then rose to 17,293 at iteration 17; stopped |
+| 3 | B | static, serial refinement | router2 | about 45 min | overuse fell to 7,437 at iteration 13, then rose to 11,907 at iteration 21; stopped |
+| 4 | B | heap, `--parallel-refine --threads 8` | router2 | 825 s analytic, 500 s refinement | overuse fell to 14,355 at iteration 10, then rose to 15,871 at iteration 13; stopped |
+
+Netlist A packs into 63,691 TRELLIS_COMB and 63,810 TRELLIS_FF (76% each).
+
+Estimates after placement, before routing (MHz):
+
+| Clock | Target | Runs 1 and 2 (A) | Run 3 (B, static) | Run 4 (B, heap) |
+|---|---|---|---|---|
+| output (`clk_out`) | 148.5 | 72.7 | 137.9 | 104.7 |
+| core (`clk_core`) | 74.25 | 46.5 | 66.0 | 71.7 |
+| link 0 | 148.5 | 68.2 | 241.1 | 139.6 |
+| link 1 | 148.5 | 69.2 | 179.2 | 181.3 |
+| link 2 | 148.5 | 92.0 | 168.2 | 221.2 |
+| link 3 | 148.5 | 75.9 | 226.9 | 253.9 |
+| control (`osc_25m`) | 25 | 72.5 | 72.3 | 73.0 |
+
+## Cause and what follows
+
+The router's overuse stops falling at 7,000 to 15,000 wires and then grows
+again, which is the pattern of a design whose routing demand exceeds the
+fabric locally rather than one short of iterations. The likely hot spots
+are the three multiplier rows, which hold 140 of 156 multipliers with two
+18-bit operands and a product each, and the four BSGs, each of which
+gathers 26 block RAM outputs of 18 bits into its reductions every cycle.
+Nothing constrains where the lanes and the BSGs sit, so the placer spreads
+the wide buses between them across the device. Netlist A also showed
+that flip-flop delay lines cost placement quality: with the long lane delays
+moved into distributed RAM (netlist B) every estimate rose.
+
+The heap placer with parallel refinement placed netlist B in 22 minutes
+against about 45 for the static placer, and gave the best core estimate,
+so it is the placer of the next runs. The next step is a floorplan: the
+lanes on their multiplier rows (lane 0 across two rows, since it needs 83
+multipliers), the BSGs beside their block RAM columns, and region
+constraints from a pre-place script, followed by a router2 congestion
+heat map (`--router2-heatmap`) of the first run with it.
+
+Not run: `make pnr-seeds`, hold analysis, the crossing report and the
+placement picture, all of which need a routed design.
