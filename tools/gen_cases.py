@@ -17,9 +17,6 @@ CONTROL, COMMIT, RESETS, STATUS, ID = 0x0001, 0x0002, 0x0003, 0x0004, 0x0000
 # the links finish their eye scan during frame 4 of the short raster, so checks start at F0
 F0 = 5
 
-# failures seen on the RTL, each kept as a known miss until it is fixed
-SHADOW = "with shadows on, a few samples a line are one luma code off the model"
-
 
 def layer_base(layer):
     return 0x10 + 0x10 * layer
@@ -137,7 +134,6 @@ def cases():
                        dy=[0, 3, 16, 7][layer], density=[700, 512, 1023, 300][layer], shadow_y=0x060 + 40 * layer,
                        border_y=0x3AC - 50 * layer, border_cb=0x180 + 30 * layer, bias=[256, 0, 4000, 65535][layer])
         s.write(0, 20, COMMIT, 1)
-        s.known_miss(SHADOW)
         out.append(s)
 
     # the incoming ring line is read while it is written
@@ -319,7 +315,6 @@ def cases():
     s.read(F0 + 1, 25, layer_base(1), 0x0001)
     s.add(f"nocheck {F0 + 1} {F0 + 9}")
     s.add("relock 6")
-    s.known_miss(SHADOW)
     out.append(s)
 
     # one whole frame of each format, outside continuous integration; after the format

@@ -102,11 +102,11 @@ module frame_setup (
     dy_lim = layer_cfg.dy > 5'd16 ? 5'd16 : layer_cfg.dy;
 
     case (layer_cfg.softness)
-      3'd0:    q_scale = 23'd6830920;
-      3'd1:    q_scale = 23'd2276973;
-      3'd2:    q_scale = 23'd1366184;
-      3'd3:    q_scale = 23'd975846;
-      default: q_scale = 23'd758991;
+      3'd0:    q_scale = 23'd6830750;
+      3'd1:    q_scale = 23'd2276917;
+      3'd2:    q_scale = 23'd1366150;
+      3'd3:    q_scale = 23'd975821;
+      default: q_scale = 23'd758972;
     endcase
   end
 

@@ -158,11 +158,11 @@ void Bench::plan_spi() {
   double free_at = 0;
   const double line_ps = timing_.raster.h_total * timing_.sample_ps;
 
-  // a board reset returns every register to its reset value
+  // a board reset returns every register to its reset value; the core keeps the settings
+  // last applied until the next commit
   auto board_reset = [&](double until) {
     while (next_reset < board_resets_.size() && board_resets_[next_reset].first < until) {
       regs = default_registers();
-      configs_[timing_.position(sample_at(board_resets_[next_reset].first)).frame + 1] = config_from(regs);
       ++next_reset;
     }
   };
