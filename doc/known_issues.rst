@@ -22,7 +22,7 @@ successors up to the commit that carries this chapter:
      - the four passing configurations pass and the ten failing ones trip
        their checks
    * - ``make tb-test``
-     - 21 passed, 0 failed, 3 known misses
+     - 24 passed, 0 failed, no known misses
    * - ``make tb-full-test``
      - ``full_frame_50`` and ``full_frame_5994`` pass, 1125 lines each
    * - place and route
@@ -88,18 +88,7 @@ and memory chapter, Resource budget.
 Failing tests
 -------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 45 25
-
-   * - Test
-     - Reason
-     - Result
-   * - ``border_shadow_50``, ``border_shadow_5994``, ``reset_board``
-     - With shadows on, a few samples a line are one luma code off the
-       model. The cause is being traced between the shadow key, the border
-       key and the blend rounding.
-     - 71 mismatching samples over 80 lines in ``border_shadow_50``
+None. Every scene of the top-level testbench and every model test passes.
 
 Parts not built
 ---------------

@@ -62,9 +62,29 @@ mismatches, in 534 s and 553 s. The output delay was exactly
 | four-state run in Icarus (19 lines) | no unknown control output or bus value after reset |
 | smoke run of the synthesized netlist | EAV and SAV on both buses a line apart; two-state Verilator, because Icarus was still compiling the 72 MB netlist after 20 minutes |
 
+## Shadow scale and board reset
+
+`border_shadow_50`, `border_shadow_5994` and `reset_board` then failed with
+a few samples a line one luma code off the model (71 samples over 80 lines
+in `border_shadow_50`). Printing the shadow path of one such pixel from the
+RTL and the model showed everything equal except the per-frame shadow
+scale `M` (72962 against 72960 for layer 0), and through it a shadow key of
+257 against 256. The frame setup still held the first draft's `Q(h)`
+constants, which the specification had corrected to
+`round(2^40 / (160965 h))`. With the corrected constants both border and
+shadow scenes pass.
+
+`reset_board` still failed from frame 15 on, with about 1,400 samples a line
+wrong, because the testbench expected a board reset to return the core's
+applied settings to their reset values. A board reset resets the control
+domain alone and the core keeps the settings last applied until the next
+commit, as the clock and reset chapter states, so the testbench was
+changed, and the scene passes.
+
+| Stage | Passed | Failed | Known misses |
+|---|---|---|---|
+| shadow scale constants and board reset | 24 | 0 | 0 |
+
 ## Open
 
-`border_shadow_50`, `border_shadow_5994` and `reset_board` remain known
-misses: with shadows on, a few samples a line are one luma code off the
-model (71 samples over 80 lines in `border_shadow_50`). The handover case
-files are not yet replayed by the testbench.
+The handover case files are not yet replayed by the testbench.
