@@ -128,7 +128,7 @@ Review of the architecture
      - minor
      - The sequencers run on the power-up reset only, so a control reset
        leaves the links running.
-     - ``reset_board`` (known miss)
+     - ``reset_board``
    * - ``dx`` and ``dy`` written on either side of a frame boundary applied
        in two halves.
      - minor
@@ -181,8 +181,7 @@ nothing run. Each was worked through the specification as it now stands.
        -2,048, so the shadow lies exactly 8 ``w`` behind its layer and the
        BSG applies the full offset of 64 samples.
      - model tests ``frame setup DELTA of a tilted layer`` and ``composite:
-       tilted layer keeps its shadow offset``; ``border_shadow_50`` (known
-       miss)
+       tilted layer keeps its shadow offset``; ``border_shadow_50``
    * - 2. Own shadow between two intersecting layers. A and B opaque, their
        difference changing by 64 ``w`` a sample, shadows on with ``dx`` 0,
        ``dy`` 8, ``B`` = 0 and 8 behind: a quarter sample from the line the
@@ -196,7 +195,7 @@ nothing run. Each was worked through the specification as it now stands.
        issues).
      - model test ``frame setup steep keeps own shadow out of the ramp``;
        ``composite: intersecting layers stay adjacent in their ramp``;
-       ``intersections`` (known miss); planned: the case itself in a scene
+       ``intersections``; planned: the case itself in a scene
        with shadows on
    * - 3. Per-pixel softness bands. Softness stepping from 7 x 7 at pixel 99
        to 9 x 9 at pixel 100: unnormalized columns give 55/49 (112%) and
