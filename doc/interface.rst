@@ -220,3 +220,47 @@ ignore writes.
 
 Counters are 16 bits, saturate at 0xFFFF, and clear when written with any
 value.
+
+Requests that meet
+------------------
+
+Where two requests can meet on one register, resource or frame, the outcome
+is fixed as below, or the order is stated to be free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - a setting written after ``COMMIT``, before the core loads the snapshot
+     - The snapshot was copied when ``COMMIT`` was written (or when the
+       previous transfer finished), so the setting waits in the pending copy
+       for the next ``COMMIT``.
+   * - two writes of ``COMMIT`` before one ``SETUP_LINE``
+     - merged into one snapshot, and the last one written applies, never in
+       two halves
+   * - ``COMMIT`` written within one line of ``SETUP_LINE``
+     - The order is free: the snapshot applies at this frame's
+       ``SETUP_LINE`` or the next one's, whole in either case. ``COMMIT``
+       [0] reads 1 until it has applied. A ``COMMIT`` written more than one
+       line before ``SETUP_LINE`` applies at that ``SETUP_LINE``.
+   * - a header line end in the ``ras_setup`` cycle
+     - The frame setup takes the old pending tag, and the header's result
+       stays pending for the next frame.
+   * - a counter clear and a counter event in the same control clock
+     - The clear happens first and the event is counted, so the counter
+       reads 1.
+   * - a register read and a counter event
+     - The order is free: the read returns the count before or after the
+       event.
+   * - a control reset and an SPI transfer in progress
+     - The transfer is lost. The first transfer that starts after the
+       reset ends is accepted. A pending ``COMMIT`` is lost, and the core
+       keeps the settings last applied.
+   * - a link reset, or a core reset, and entries in the link FIFO
+     - The FIFO is reset as one unit. The core discards entries up to the
+       next line start, so no line returns shifted, and the layer is absent
+       while ``lk_up`` is low.
+   * - a core reset and a committed snapshot
+     - The core loads the last committed snapshot again at its first
+       ``SETUP_LINE``, ahead of the first active line.
