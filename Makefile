@@ -14,7 +14,7 @@ SEEDS := $(SEED) $(shell cat flow/seeds)
 
 export TOP ECP5_CELLS RTL_FILES
 
-.PHONY: all ci ci-pack model-test model mutants lint pins pins-test tools-test synth units pnr pack report full ooc pnr-seeds clean FORCE
+.PHONY: all ci ci-checks ci-pack model-test model mutants lint pins pins-test tools-test synth units pnr pack report full ooc pnr-seeds clean FORCE
 all: lint pins synth
 
 -include $(wildcard tb/*.mk model/*.mk)
@@ -22,7 +22,13 @@ all: lint pins synth
 # continuous integration packs the whole design onto the device with nextpnr
 # (I/O, clocking and resource fit); place, route, timing and the bitstream
 # are the full-size targets, which take over an hour
-ci: lint pins-test pins tools-test model-test $(CI_EXTRA) mutants ci-pack
+ci:
+	$(MAKE) -j2 ci-checks ci-pack
+
+# the checks run one after another, because the testbench targets depend on
+# each other's results
+ci-checks:
+	$(MAKE) -j1 lint pins-test pins tools-test model-test $(CI_EXTRA) mutants
 
 model-test:
 	$(MAKE) -C model/tests run
