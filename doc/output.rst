@@ -426,7 +426,10 @@ Resets
      - ``core_raster`` shows line 0 and takes the master position again after
        the reset, the output domain keeps its phase signal and rasters
    * - control
-     - no effect on the output domain, which keeps its ``REF_PHASE`` copy
+     - no direct effect on the output domain. The control domain sends the
+       reset value of ``REF_PHASE`` (12) within a few microseconds, and the
+       output domain uses it from then on, for line agreement at once and for
+       the next load
 
 The top level asserts the core and output resets together on power-up, on
 loss of PLL lock and on ``RESETS`` [4]. Neither handshake accepts a

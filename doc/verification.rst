@@ -154,12 +154,15 @@ calls ``composite_frame()``, then formats each line with ``format_line()``.
 * Settings are the register contents at the frame's setup line. A write to
   ``COMMIT`` applies the pending registers to the first frame whose core setup
   (reference line ``SETUP_LINE + 5`` less 300 samples) comes after the end of
-  the transfer. A commit within one line of a setup line is a scene error.
+  the transfer. A commit within one line of a setup line is a scene error. A
+  board reset returns the registers to their reset values, but the frames
+  keep the settings last applied until the next commit.
 * A line with an injected line error is invalid. A header error clears the
   frame's coefficients, and so does any error on the header line, which is
   taken as the header line not ending good.
-* A link that is down (clock stopped, held in reset by ``RESETS`` or by the
-  board reset) invalidates the line in progress and the rest of the frame. A
+* A link that is down (clock stopped or held in reset by ``RESETS``)
+  invalidates the line in progress and the rest of the frame. A board reset
+  releases the links that ``RESETS`` holds and does not take a link down. A
   drop within 100 samples of a line boundary is a scene error, because the
   line it hits is then not defined. A frame whose header line falls in a down
   time has no coefficients.
@@ -306,7 +309,8 @@ what each adds.
        and the output back two frames later
    * - ``reset_board``
      - ``reset_n`` for 2 us mid-frame, the registers back to their reset
-       values and a host access right after
+       values and a host access right after, while every frame keeps the
+       layers and the settings last committed
    * - ``full_frame_50``, ``full_frame_5994``
      - one full 1080-line frame with shadows on every layer, links from -300 to
        +512 with drift (outside continuous integration); at 1080p59.94 the

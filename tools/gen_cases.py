@@ -313,8 +313,6 @@ def cases():
     s.add(f"reset {F0 + 1} 20 600 2")
     s.read(F0 + 1, 25, ID, 0xD7E1)
     s.read(F0 + 1, 25, layer_base(1), 0x0001)
-    s.add(f"nocheck {F0 + 1} {F0 + 9}")
-    s.add("relock 6")
     out.append(s)
 
     # one whole frame of each format, outside continuous integration; after the format

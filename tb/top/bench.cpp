@@ -110,8 +110,8 @@ void Bench::plan() {
   for (const BoardReset& r : scene_.resets) {
     double from = timing_.index_time(double(timing_.index(r.frame, r.line, r.sample)));
     double to = from + r.duration_us * 1e6;
+    // the links run on through a board reset
     board_resets_.push_back({from, to});
-    for (int l = 0; l < kLinks; ++l) downs_[size_t(l)].push_back({from, to});
   }
   plan_spi();
 
@@ -158,11 +158,16 @@ void Bench::plan_spi() {
   double free_at = 0;
   const double line_ps = timing_.raster.h_total * timing_.sample_ps;
 
-  // a board reset returns every register to its reset value; the core keeps the settings
-  // last applied until the next commit
+  // a board reset returns every register to its reset value and releases the links held by
+  // RESETS; the core keeps the settings last applied until the next commit
   auto board_reset = [&](double until) {
     while (next_reset < board_resets_.size() && board_resets_[next_reset].first < until) {
       regs = default_registers();
+      for (int l = 0; l < kLinks; ++l) {
+        if (held[size_t(l)] < 0) continue;
+        downs_[size_t(l)].push_back({held[size_t(l)], board_resets_[next_reset].first});
+        held[size_t(l)] = -1;
+      }
       ++next_reset;
     }
   };
