@@ -11,7 +11,8 @@ in the CABGA381 package and built with the open flow (Yosys with
 The reference manual is in `doc/` (start at `doc/index.rst`). The
 specification chapter fixes every format and the bit-exact arithmetic, the
 interface chapter gives the ports and registers, and the known-issues
-chapter lists every miss, failing test and part not yet built.
+chapter lists every miss, failing test and part not yet built. Run records
+are in `runs/`.
 
 ## Test command
 
@@ -20,16 +21,20 @@ make ci
 ```
 
 `.ci/run` installs the Debian packages it uses, checks that the open flow is
-on the path, and runs `make ci`. It lints the RTL with Verilator and Yosys,
-checks the pin plan against the Trellis package database, runs the unit
-tests of the flow tools and of the C++ reference model, runs the
-self-checking top-level testbench on short frames with line coverage, runs
-the four-state Icarus check, synthesizes the whole design, places and routes
-it and packs the bitstream, and runs the planted-fault check.
+on the path, and runs `make ci`. That target runs, one after another, the
+Verilator and Yosys lint of all RTL, the pin check against the Trellis
+package database and its tests, the tests of the flow tools, the 45 unit
+tests of the C++ reference model, the top-level testbench on short frames
+with line coverage and its harness self-checks, the four-state Icarus run,
+and the planted-fault check (`tests/cases/mutants.csv`). Beside them it
+synthesizes the whole design and packs it onto the device with nextpnr
+(`--pack-only`: I/O placement, clocking and resource fit, checked by
+`tools/check_pack.py`).
 
-Place and route in `make ci` uses `--timing-allow-fail`, because its purpose
-there is to show that the design packs for the device. Timing sign-off is
-the `make full` and `make pnr-seeds` targets, which never use that option.
+CI does not place and route. On this design place and route takes over an
+hour and does not yet converge (run record 002), so it is the `make full`
+target, run outside CI. A clean-clone run of `.ci/run` on commit `60c3d11` took 22 min 55 s
+with the checks and the synthesis in sequence; they now run side by side.
 
 ## Other targets
 
@@ -41,27 +46,43 @@ the `make full` and `make pnr-seeds` targets, which never use that option.
 | `make units` | every unit synthesized alone against the resource budget |
 | `make model` | the Murphi models of the coefficient handover (needs rumur) |
 | `make tb-full-test` | one full 1080p frame of each format in Verilator |
+| `make tb-netlist` | smoke run of the synthesized netlist |
 
 ## Status
 
-Figures are from commit named in each run record under `runs/`.
+Figures below come from the commits and runs named with them.
 
 Met:
 
-- Every unit of the main path is built at full size: four link receivers,
-  four interpolators with the frame setup and header decode, four border
-  and shadow generators, two lanes of sort, antialiasing and blend, the
-  output formatter with genlocked timing, and the register bus.
-- The handover rules are model-checked (two Murphi models, `make model`).
-- The reference model passes its 45 unit tests.
+- Every unit of the main path is built at full size and runs in the
+  top-level testbench against the reference model: four link receivers
+  with DELAYF eye centring, four interpolators with the frame setup and
+  header decode, four border and shadow generators, two lanes of sort,
+  antialiasing and blend, the output formatter with genlocked timing, and
+  the register bus.
+- Top-level tests: 24 passed, 0 failed (commit `5b7618f` and later; run
+  record 003). Line coverage of the RTL 93.8% in the clean-clone CI run of
+  commit `60c3d11`.
+- One full 1080p frame of each format matches the model sample for sample,
+  with the output exactly five lines behind the reference (run record 003).
+- The coefficient handover is model-checked with two Murphi models
+  (`make model`); their counterexamples changed the handover rules.
 - All 127 pins are placed and checked against the package database.
+- Every unit meets its out-of-context target, about a third above its clock
+  (run record 001).
 
-Open (details and reasons in `doc/known_issues.rst`):
+Open (reasons in `doc/known_issues.rst`):
 
-- Timing is not met on any clock. See `runs/` for the figures of the first
-  full place and route.
-- The resource use is above the customer's estimates (about 50,750 LUTs,
-  172 block RAMs and 140 multipliers against 48,700, 142 and 102). The
-  arithmetic is in the delay and memory chapter.
-- No floorplan yet. Lane 0 needs 83 multipliers, more than one row of 52.
+- Timing is not met and the whole design does not yet route: the router's
+  overuse stops falling at 7,000 to 15,000 wires. Best estimates after
+  placement are 72.7 MHz for the core (74.25 needed), 137.9 MHz for the
+  output (148.5) and 139.6 MHz for the slowest link (148.5) (run record
+  002). No floorplan exists yet, and lane 0 needs 83 multipliers, more than
+  one row of 52.
+- No bitstream, routed timing, hold, crossing delays or seed runs, since
+  nothing has routed.
+- Resource use is above the customer's estimates: 50,752 LUTs, 172 block
+  RAMs and 140 multipliers against 48,700, 142 and 102 (`make synth` on
+  commit `909747c`). The arithmetic is in the delay and memory chapter.
 - The depth-driven shadow upgrade is not started.
+- CI takes longer than the twenty minutes it aims at.

@@ -26,20 +26,27 @@ MULT18X18D.
 | 2 | A | static, serial refinement | router2 | about 45 min | overuse fell to 11,857 at iteration 10, then rose to 17,293 at iteration 17; stopped |
 | 3 | B | static, serial refinement | router2 | about 45 min | overuse fell to 7,437 at iteration 13, then rose to 11,907 at iteration 21; stopped |
 | 4 | B | heap, `--parallel-refine --threads 8` | router2 | 825 s analytic, 500 s refinement | overuse fell to 14,355 at iteration 10, then rose to 15,871 at iteration 13; stopped |
+| 5 | B | heap, `--parallel-refine --threads 8` | `--no-route` | about 20 min | not routed; placement estimates only |
 
 Netlist A packs into 63,691 TRELLIS_COMB and 63,810 TRELLIS_FF (76% each).
 
 Estimates after placement, before routing (MHz):
 
-| Clock | Target | Runs 1 and 2 (A) | Run 3 (B, static) | Run 4 (B, heap) |
-|---|---|---|---|---|
-| output (`clk_out`) | 148.5 | 72.7 | 137.9 | 104.7 |
-| core (`clk_core`) | 74.25 | 46.5 | 66.0 | 71.7 |
-| link 0 | 148.5 | 68.2 | 241.1 | 139.6 |
-| link 1 | 148.5 | 69.2 | 179.2 | 181.3 |
-| link 2 | 148.5 | 92.0 | 168.2 | 221.2 |
-| link 3 | 148.5 | 75.9 | 226.9 | 253.9 |
-| control (`osc_25m`) | 25 | 72.5 | 72.3 | 73.0 |
+| Clock | Target | Runs 1 and 2 (A) | Run 3 (B, static) | Run 4 (B, heap) | Run 5 (B, heap) |
+|---|---|---|---|---|---|
+| output (`clk_out`) | 148.5 | 72.7 | 137.9 | 104.7 | 111.9 |
+| core (`clk_core`) | 74.25 | 46.5 | 66.0 | 71.7 | 72.7 |
+| link 0 | 148.5 | 68.2 | 241.1 | 139.6 | 139.6 |
+| link 1 | 148.5 | 69.2 | 179.2 | 181.3 | 164.6 |
+| link 2 | 148.5 | 92.0 | 168.2 | 221.2 | 230.7 |
+| link 3 | 148.5 | 75.9 | 226.9 | 253.9 | 237.3 |
+| control (`osc_25m`) | 25 | 72.5 | 72.3 | 73.0 | 72.7 |
+
+Run 5 wrote no critical paths, because nextpnr reports them only after
+routing, and its post-route hook for the placement picture never ran. Link 0
+estimated at exactly 139.61 MHz in both heap runs, which points to one fixed
+path, possibly through the edge-clock bridge of `flow/eclk_plan.py`; it has
+not been traced.
 
 ## Cause and what follows
 
