@@ -44,8 +44,8 @@ Estimates after placement, before routing (MHz):
 
 Run 5 wrote no critical paths, because nextpnr reports them only after
 routing, and its post-route hook for the placement picture never ran. Link 0
-estimated at exactly 139.61 MHz in both heap runs, which points to one fixed
-path, possibly through the edge-clock bridge of `flow/eclk_plan.py`; it has
+estimated at exactly 139.61 MHz in both heap runs, which points to one path
+that placement does not change, such as one between fixed I/O cells; it has
 not been traced.
 
 ## Cause and what follows
