@@ -289,3 +289,68 @@ testbench, which does not read them yet.
      - minor
      - The header's result is written over the clear and stays pending.
      - ``pipe_clear_wins``; ``handover_setup_same_cycle.txt`` (not yet run)
+
+Review of later changes
+-----------------------
+
+The changes made after the plan's review (the handover rules, the widened
+alignment window, per-column shadow normalization, the shadow depth with
+``steep``, the lane multiplier counts, the averaged reference alignment
+with ``REF_PHASE``, and packing with nextpnr in CI) were worked through
+against the requirements alone. The cases that held were: the header
+margin of ``9 * H_TOTAL - 2740 - L`` samples before the setup, frame order
+across the setup, bad, lost and repeated headers, relock mid-frame, a link
+one frame late, a header end in the setup cycle and a core reset between
+header and setup; the window of -508 to +532 samples with the ring and
+store margins at both ends and the wrap from line 1121 to 42; a solid key
+giving a shadow key equal to density for every softness and density, and
+every width of the shadow path; the lane multiplier counts and the weights
+of the two-order mix; and the pack-only check against capacity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - A picture-in-picture layer 2,000 ``w`` in front of a parallel
+       background, shadow on with bias 256: a third layer turned by about
+       50 degrees elsewhere on screen gives ``steep`` of about 3,000, so
+       ``bias_eff`` puts the shadow 1,000 behind the background and it
+       vanishes while the unrelated layer turns, and returns when that
+       layer's link drops.
+     - serious
+     - Still open. The fix is to apply ``steep`` per pixel, only where a
+       present layer lies within ``steep`` of the layer's depth at that
+       pixel, and ``bias`` elsewhere; three compares a layer a pixel and no
+       multiplier. Listed in the known issues.
+     - planned: the case in a scene
+   * - After a slip of exactly one sample between the loaded raster and H
+       (a change of house timing, or a reference dropout with the
+       synthesizer holding over), every line measures an error of one
+       sample, which counts as agreement, so the delay stays one sample off
+       for good.
+     - serious
+     - Still open. The fix is to decide realignment on the 32-line average
+       rounded by ``REF_PHASE``, at a frame boundary after two blocks in a
+       row, and keep the one-sample rule on single lines for loss and move
+       detection only. Listed in the known issues.
+     - planned: a reference moved by one sample
+   * - ``REF_PHASE`` returns to 12 on power-up and on a control reset, and
+       the raster loads about 32 lines after the reference appears, before
+       the host can write the per-board value, so the first delay after
+       power-up is ``n`` or ``n + 1`` samples on a board calibrated away
+       from 12.
+     - minor
+     - Still open. The fix is to hold the first raster load until the host
+       has written ``REF_PHASE``, or to reload at the next frame boundary
+       when a write changes the rounding. Listed in the known issues.
+     - planned: power-up with H near a rounding threshold
+   * - The block RAM and multiplier use exceed the customer's unit table
+       (172 against 142, 140 against 102).
+     - minor
+     - The table is an estimate. The arithmetic is in the delay and memory
+       chapter and the known issues.
+     - ``make synth``

@@ -205,3 +205,19 @@ Weaknesses and open points
      - The core top level repeats them and checks them only in simulation,
        so a change in a unit reaches synthesis unchecked.
      - ``dve_core`` latency checks
+   * - A steep layer elsewhere on screen hides another layer's shadow.
+     - ``steep`` is taken over every present layer for the whole frame, so a
+       layer turned far from an intersection pushes the shadow of an
+       unrelated layer behind the background. The fix (``steep`` per pixel,
+       only near an intersection) is not built.
+     - design review, later changes, first case
+   * - A slip of exactly one sample between the raster and H is never
+       corrected.
+     - Every line then measures one sample of error, which counts as
+       agreement. The fix (realign on the rounded 32-line average) is not
+       built.
+     - design review, later changes, second case
+   * - The delay after power-up can differ by one sample on a board
+       calibrated away from the reset value of ``REF_PHASE``.
+     - The raster loads before the host can write ``REF_PHASE``.
+     - design review, later changes, third case
