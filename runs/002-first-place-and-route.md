@@ -27,6 +27,8 @@ MULT18X18D.
 | 3 | B | static, serial refinement | router2 | about 45 min | overuse fell to 7,437 at iteration 13, then rose to 11,907 at iteration 21; stopped |
 | 4 | B | heap, `--parallel-refine --threads 8` | router2 | 825 s analytic, 500 s refinement | overuse fell to 14,355 at iteration 10, then rose to 15,871 at iteration 13; stopped |
 | 5 | B | heap, `--parallel-refine --threads 8` | `--no-route` | about 20 min | not routed; placement estimates only |
+| 6 | B | as run 4, placement dumped before routing | router2 | 793 s analytic, about 10 min refinement | overuse 16,587 at iteration 7; stopped |
+| 7 | B | heap with the regions of `flow/floorplan.py` | router2 | failed: no legal place for a carry cell after 10,001 attempts | none |
 
 Netlist A packs into 63,691 TRELLIS_COMB and 63,810 TRELLIS_FF (76% each).
 
@@ -43,12 +45,22 @@ Estimates after placement, before routing (MHz):
 | control (`osc_25m`) | 25 | 72.5 | 72.3 | 73.0 | 72.7 |
 
 Run 5 wrote no critical paths, because nextpnr reports them only after
-routing, and its post-route hook for the placement picture never ran. Link 0
+routing, and its post-route hook for the placement picture never ran. Run 6
+dumped the placement before routing, and `runs/002-placement.png` is drawn
+from it by `tools/draw_placement.py` (a generated file, one colour per
+unit: lane 0 magenta, lane 1 pink, BSGs green, cyan, blue and purple, links
+red, orange, yellow and lime in the corners). Link 0
 estimated at exactly 139.61 MHz in both heap runs, which points to one path
 that placement does not change, such as one between fixed I/O cells; it has
 not been traced.
 
 ## Cause and what follows
+
+The placement picture of run 6 shows the placer's own choice: each BSG sits
+in the quadrant of its link, but both lanes, about 47,000 cells with 124
+multipliers, share the upper half of the device, where the multiplier rows
+at tile rows 10 and 34 lie. Lane 1 has no reason to use row 58, so the upper
+half carries both lanes' wide item buses and sort networks.
 
 The router's overuse stops falling at 7,000 to 15,000 wires and then grows
 again, which is the pattern of a design whose routing demand exceeds the
@@ -63,11 +75,18 @@ moved into distributed RAM (netlist B) every estimate rose.
 
 The heap placer with parallel refinement placed netlist B in 22 minutes
 against about 45 for the static placer, and gave the best core estimate,
-so it is the placer of the next runs. The next step is a floorplan: the
-lanes on their multiplier rows (lane 0 across two rows, since it needs 83
-multipliers), the BSGs beside their block RAM columns, and region
-constraints from a pre-place script, followed by a router2 congestion
-heat map (`--router2-heatmap`) of the first run with it.
+so it is the placer of the next runs. The next step is a floorplan
+that gives lane 1 row 58 and lane 0 rows 10 and 34. Run 7 tried this with
+the regions of `flow/floorplan.py` (applied with `PNR_OPTIONS="--pre-place
+flow/floorplan.py"`): BSGs in their quadrants over two block RAM rows each,
+lane 0 in tile rows 2 to 42, lane 1 in rows 50 to 66. The heap placer found
+no legal place for a carry cell that the packer had created
+(`$nextpnr_CCU2C_30`), although the script gives such cells the region of
+their drivers. An earlier form of the script, which constrained only the
+named cells, failed in the same way. The carry chains that cross a region
+edge, or that meet a region too small for their length, are the next thing
+to trace, followed by a router2 congestion heat map (`--router2-heatmap`)
+of the first floorplanned run that places.
 
 Not run: `make pnr-seeds`, hold analysis, the crossing report and the
 placement picture, all of which need a routed design.
