@@ -26,7 +26,7 @@ successors up to the commit that carries this chapter:
    * - ``make tb-full-test``
      - ``full_frame_50`` and ``full_frame_5994`` pass, 1125 lines each
    * - place and route
-     - four runs, none routed (run record 002)
+     - seven runs, none routed (run record 002)
 
 Missed targets
 --------------
@@ -111,8 +111,9 @@ Parts not built
        sampling edge, the second review's case 2 in a scene
      - none
    * - floorplan
-     - not written, and lane 0 (83 multipliers) must span two multiplier
-       rows of 52
+     - lane 0 (83 multipliers) must span two multiplier rows of 52 and lane
+       1 should take the third; the first attempt (``flow/floorplan.py``)
+       fails in the placer on a packer-made carry cell (run record 002)
      - place and route
    * - routed timing, hold, crossing delays, placement picture, seeds
      - need a routed design
