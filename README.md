@@ -33,8 +33,8 @@ synthesizes the whole design and packs it onto the device with nextpnr
 
 CI does not place and route. On this design place and route takes over an
 hour and does not yet converge (run record 002), so it is the `make full`
-target, run outside CI. A clean-clone run of `.ci/run` on commit `60c3d11` took 22 min 55 s
-with the checks and the synthesis in sequence; they now run side by side.
+target, run outside CI. A clean-clone run of `.ci/run` with an empty `HOME`
+took 13 min 58 s on commit `3c9fc70`, with the synthesis beside the checks.
 
 ## Other targets
 
@@ -60,9 +60,8 @@ Met:
   header decode, four border and shadow generators, two lanes of sort,
   antialiasing and blend, the output formatter with genlocked timing, and
   the register bus.
-- Top-level tests: 24 passed, 0 failed (commit `5b7618f` and later; run
-  record 003). Line coverage of the RTL 93.8% in the clean-clone CI run of
-  commit `60c3d11`.
+- Top-level tests: 24 passed, 0 failed, with 93.8% line coverage of the
+  RTL, in the clean-clone CI run of commit `3c9fc70` (run record 003).
 - One full 1080p frame of each format matches the model sample for sample,
   with the output exactly five lines behind the reference (run record 003).
 - The coefficient handover is model-checked with two Murphi models
@@ -77,12 +76,11 @@ Open (reasons in `doc/known_issues.rst`):
   overuse stops falling at 7,000 to 15,000 wires. Best estimates after
   placement are 72.7 MHz for the core (74.25 needed), 137.9 MHz for the
   output (148.5) and 139.6 MHz for the slowest link (148.5) (run record
-  002). No floorplan exists yet, and lane 0 needs 83 multipliers, more than
-  one row of 52.
+  002). The placer puts both lanes in the upper half of the device; the
+  first floorplan, giving lane 1 the third multiplier row, fails to place.
 - No bitstream, routed timing, hold, crossing delays or seed runs, since
   nothing has routed.
 - Resource use is above the customer's estimates: 50,752 LUTs, 172 block
   RAMs and 140 multipliers against 48,700, 142 and 102 (`make synth` on
   commit `909747c`). The arithmetic is in the delay and memory chapter.
 - The depth-driven shadow upgrade is not started.
-- CI takes longer than the twenty minutes it aims at.
