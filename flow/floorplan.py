@@ -26,19 +26,26 @@ for cell_name, cell in ctx.cells:
             break
 
 # the packer's own carry cells carry no hierarchy in their names, so they
-# follow the region of a neighbour on their nets to keep each chain whole
+# follow the region of a cell on their nets to keep each chain whole; a chain
+# start made by the packer has only a user, so users count as well as drivers
+def neighbours(net):
+    cells = [net.driver.cell] if net.driver.cell is not None else []
+    users = net.users
+    cells += [users[i].cell for i in range(len(users)) if users[i].cell is not None]
+    return cells
+
+
 for sweep in range(64):
     changed = False
     for cell_name, cell in ctx.cells:
         if cell_name in placed or not cell_name.startswith("$nextpnr_CCU2C"):
             continue
         for port_name, port in cell.ports:
-            net = port.net
-            if net is None or net.driver.cell is None:
+            if port.net is None or port.net.name.startswith("$PACKER"):
                 continue
-            region = placed.get(net.driver.cell.name)
-            if region is not None:
-                placed[cell_name] = region
+            found = [placed[c.name] for c in neighbours(port.net) if c.name in placed]
+            if found:
+                placed[cell_name] = found[0]
                 changed = True
                 break
     if not changed:
