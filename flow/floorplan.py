@@ -25,31 +25,45 @@ for cell_name, cell in ctx.cells:
             placed[cell_name] = name
             break
 
-# the packer's own carry cells carry no hierarchy in their names, so they
-# follow the region of a cell on their nets to keep each chain whole; a chain
-# start made by the packer has only a user, so users count as well as drivers
-def neighbours(net):
-    cells = [net.driver.cell] if net.driver.cell is not None else []
-    users = net.users
-    cells += [users[i].cell for i in range(len(users)) if users[i].cell is not None]
-    return cells
+# a carry chain must lie in one region, but the packer's own carry cells
+# carry no hierarchy in their names and a chain can touch two units, so every
+# chain linked through its carry nets takes the region most of its named
+# cells have, and a chain with no named cell stays free
+parent = {}
 
 
-for sweep in range(64):
-    changed = False
-    for cell_name, cell in ctx.cells:
-        if cell_name in placed or not cell_name.startswith("$nextpnr_CCU2C"):
-            continue
-        for port_name, port in cell.ports:
-            if port.net is None or port.net.name.startswith("$PACKER"):
-                continue
-            found = [placed[c.name] for c in neighbours(port.net) if c.name in placed]
-            if found:
-                placed[cell_name] = found[0]
-                changed = True
-                break
-    if not changed:
-        break
+def root(name):
+    while parent.get(name, name) != name:
+        name = parent[name]
+    return name
+
+
+for cell_name, cell in ctx.cells:
+    for port_name, port in cell.ports:
+        if port_name == "FCI" and port.net is not None and port.net.driver.cell is not None:
+            a, b = root(cell_name), root(port.net.driver.cell.name)
+            if a != b:
+                parent[a] = b
+
+chains = {}
+for cell_name in parent:
+    chains.setdefault(root(cell_name), []).append(cell_name)
+for top in list(chains):
+    if top not in chains[top]:
+        chains[top].append(top)
+
+for members in chains.values():
+    votes = {}
+    for name in members:
+        if name in placed:
+            votes[placed[name]] = votes.get(placed[name], 0) + 1
+    if votes:
+        region = max(votes, key=votes.get)
+        for name in members:
+            placed[name] = region
+    else:
+        for name in members:
+            placed.pop(name, None)
 
 counts = {}
 for cell_name, region in placed.items():
