@@ -28,7 +28,9 @@ MULT18X18D.
 | 4 | B | heap, `--parallel-refine --threads 8` | router2 | 825 s analytic, 500 s refinement | overuse fell to 14,355 at iteration 10, then rose to 15,871 at iteration 13; stopped |
 | 5 | B | heap, `--parallel-refine --threads 8` | `--no-route` | about 20 min | not routed; placement estimates only |
 | 6 | B | as run 4, placement dumped before routing | router2 | 793 s analytic, about 10 min refinement | overuse 16,587 at iteration 7; stopped |
-| 7 | B | heap with the regions of `flow/floorplan.py` | router2 | failed: no legal place for a carry cell after 10,001 attempts | none |
+| 7 | B | heap with the regions of `flow/floorplan.py`, packer carry cells following their drivers | router2 | failed: no legal place for the packer's chain start `$nextpnr_CCU2C_30` after 10,001 attempts | none |
+| 8 | B | as run 7, packer carry cells also following their users | router2 | failed on `$nextpnr_CCU2C_534` after 10,001 attempts | none |
+| 9 | B | as run 8, one region per carry chain by majority | router2 | failed on `$nextpnr_CCU2C_534` after 10,001 attempts | none |
 
 Netlist A packs into 63,691 TRELLIS_COMB and 63,810 TRELLIS_FF (76% each).
 
@@ -76,17 +78,21 @@ moved into distributed RAM (netlist B) every estimate rose.
 The heap placer with parallel refinement placed netlist B in 22 minutes
 against about 45 for the static placer, and gave the best core estimate,
 so it is the placer of the next runs. The next step is a floorplan
-that gives lane 1 row 58 and lane 0 rows 10 and 34. Run 7 tried this with
-the regions of `flow/floorplan.py` (applied with `PNR_OPTIONS="--pre-place
+that gives lane 1 row 58 and lane 0 rows 10 and 34. Runs 7 to 9 tried this
+with the regions of `flow/floorplan.py` (applied with `PNR_OPTIONS="--pre-place
 flow/floorplan.py"`): BSGs in their quadrants over two block RAM rows each,
-lane 0 in tile rows 2 to 42, lane 1 in rows 50 to 66. The heap placer found
-no legal place for a carry cell that the packer had created
-(`$nextpnr_CCU2C_30`), although the script gives such cells the region of
-their drivers. An earlier form of the script, which constrained only the
-named cells, failed in the same way. The carry chains that cross a region
-edge, or that meet a region too small for their length, are the next thing
-to trace, followed by a router2 congestion heat map (`--router2-heatmap`)
-of the first floorplanned run that places.
+lane 0 in tile rows 2 to 42, lane 1 in rows 50 to 66. Run 7 failed on a
+carry chain start that the packer inserts, whose only net besides the
+constant is its output, so it had taken no region; run 8 gave such cells the
+region of any cell on their nets. Runs 8 and 9 then failed on an 18-cell
+chain of the window check in BSG 2 (`start_line_diff`), which lies wholly in
+that BSG's region, so the limit is the heap legaliser's search inside a
+crowded region rather than a chain split across two regions. The lane 0
+region overlaps the upper BSG regions in tile rows 12 to 42, which is the
+likely crowding. The next attempts are a larger legaliser budget
+(`--placer-heap-cell-placement-timeout`) and lane regions that do not
+overlap the BSGs, followed by a router2 congestion heat map
+(`--router2-heatmap`) of the first floorplanned run that places.
 
 Not run: `make pnr-seeds`, hold analysis, the crossing report and the
 placement picture, all of which need a routed design.
