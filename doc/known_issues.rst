@@ -26,7 +26,7 @@ successors up to the commit that carries this chapter:
    * - ``make tb-full-test``
      - ``full_frame_50`` and ``full_frame_5994`` pass, 1125 lines each
    * - place and route
-     - nine runs, none routed (run record 002)
+     - ten runs, none routed (run record 002)
 
 Missed targets
 --------------

@@ -31,6 +31,7 @@ MULT18X18D.
 | 7 | B | heap with the regions of `flow/floorplan.py`, packer carry cells following their drivers | router2 | failed: no legal place for the packer's chain start `$nextpnr_CCU2C_30` after 10,001 attempts | none |
 | 8 | B | as run 7, packer carry cells also following their users | router2 | failed on `$nextpnr_CCU2C_534` after 10,001 attempts | none |
 | 9 | B | as run 8, one region per carry chain by majority | router2 | failed on `$nextpnr_CCU2C_534` after 10,001 attempts | none |
+| 10 | B | as run 9 with `--placer-heap-cell-placement-timeout 200000` | router2 | failed the same way; the log still reports 10,000 attempts per cell, so the option did not take effect | none |
 
 Netlist A packs into 63,691 TRELLIS_COMB and 63,810 TRELLIS_FF (76% each).
 
@@ -78,7 +79,7 @@ moved into distributed RAM (netlist B) every estimate rose.
 The heap placer with parallel refinement placed netlist B in 22 minutes
 against about 45 for the static placer, and gave the best core estimate,
 so it is the placer of the next runs. The next step is a floorplan
-that gives lane 1 row 58 and lane 0 rows 10 and 34. Runs 7 to 9 tried this
+that gives lane 1 row 58 and lane 0 rows 10 and 34. Runs 7 to 10 tried this
 with the regions of `flow/floorplan.py` (applied with `PNR_OPTIONS="--pre-place
 flow/floorplan.py"`): BSGs in their quadrants over two block RAM rows each,
 lane 0 in tile rows 2 to 42, lane 1 in rows 50 to 66. Run 7 failed on a
@@ -89,9 +90,9 @@ chain of the window check in BSG 2 (`start_line_diff`), which lies wholly in
 that BSG's region, so the limit is the heap legaliser's search inside a
 crowded region rather than a chain split across two regions. The lane 0
 region overlaps the upper BSG regions in tile rows 12 to 42, which is the
-likely crowding. The next attempts are a larger legaliser budget
-(`--placer-heap-cell-placement-timeout`) and lane regions that do not
-overlap the BSGs, followed by a router2 congestion heat map
+likely crowding. Run 10 asked for a larger legaliser budget, but nextpnr
+still reported 10,000 attempts per cell, so that option did not take effect
+here. The next attempt is lane regions that do not overlap the BSGs, followed by a router2 congestion heat map
 (`--router2-heatmap`) of the first floorplanned run that places.
 
 Not run: `make pnr-seeds`, hold analysis, the crossing report and the
