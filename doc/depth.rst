@@ -335,10 +335,11 @@ as the nearest limit.
      - out
      - 4 x 17
      - ``M``
-   * - ``grad``
+   * - ``grad_addr``, ``grad_data``
      - out
-     - 28 x ``grad_t``
-     - gradient table {never, Gm, Ge}
+     - 5, ``grad_t``
+     - broadcast of the gradient table {never, Gm, Ge}, one entry a cycle
+       in pair index order (Lanes, section Gradient table)
 
 Header decode
 -------------

@@ -127,8 +127,8 @@ every value of ``grad_t``, including ``Ge`` up to 63.
 Gradient table
 ~~~~~~~~~~~~~~
 
-The table input ``grad`` holds the 28 unordered item pairs in this order,
-and the frame setup must produce the same order.
+The gradient table ``grad`` of the frame setup holds the 28 unordered item
+pairs in this order, and the broadcast address ``grad_addr`` counts in it.
 
 .. list-table:: Gradient table index
    :header-rows: 1
@@ -154,12 +154,16 @@ In general the index is ``p * (15 - p) / 2 + q - p - 1``, so (0,1) is 0, (0,7)
 is 6, (1,2) is 7 and (6,7) is 27.
 
 Each pair reads its own copy of the table in distributed RAM, seven copies
-of 32 words of 24 bits. A free-running counter rewrites one entry of every
-copy per cycle from ``grad``, so a change of ``grad`` is in use for every
-pair 29 cycles later. The table must therefore not change within 29 cycles
-of an active pixel, which the frame setup meets because it rewrites the
-table only between ``SETUP_LINE`` and the first active line. After
-``rst_core`` the copies follow ``grad`` 29 cycles after the reset ends.
+of 32 words of 24 bits. The frame setup broadcasts the table to both lanes
+one entry a cycle: a free-running counter in the frame setup selects entry
+``grad_addr`` of ``grad``, registers it as ``grad_data`` and every copy of
+both lanes writes it at that address, so a change of ``grad`` is in use for
+every pair 30 cycles later. The broadcast takes 29 wires to each lane in
+place of the 672 of the whole table. The table must therefore not change
+within 30 cycles of an active pixel, which the frame setup meets because it
+rewrites the table only between ``SETUP_LINE`` and the first active line.
+After ``rst_core`` the copies follow ``grad`` 30 cycles after the reset
+ends.
 
 Blend
 -----
@@ -361,14 +365,14 @@ by item or slot, and per-channel arrays by channel (0 luma, 1 Cb, 2 Cr).
      - Direction
      - Width
      - Meaning
-   * - ``rst_core``
+   * - ``grad_addr``
      - in
-     - 1
-     - synchronous reset of the table rewrite counter
-   * - ``grad``
+     - 5
+     - pair index of the broadcast entry, 0 to 27
+   * - ``grad_data``
      - in
-     - ``grad_t`` [28]
-     - gradient table in pair index order
+     - ``grad_t``
+     - broadcast entry of the gradient table
    * - ``slot_d``, ``slot_item``
      - in
      - as ``depth_sort``

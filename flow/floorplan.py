@@ -1,17 +1,19 @@
-# regions of the floorplan, applied before placement
-# each border and shadow generator sits in the quadrant of its link, over two
-# block ram rows (tile rows 22 and 46, or 70 and 82); lane 0 takes the
-# multiplier rows 10 and 34 and lane 1 the row 58; the generators'
-# multipliers are left free to take what the lanes leave
+# regions of a floorplan, applied before placement
+# The regions come from the CSV file named by FLOORPLAN (flow/floorplan.csv
+# when unset), one row a region: name, x0, y0, x1, y1 in tiles and the
+# hierarchical prefix of the cells it holds. The multipliers of the border
+# and shadow generators are left free to take what the lanes leave.
+import csv
+import os
 
-regions = [
-    ("bsg0", 0, 12, 63, 52, "u_core.g_bsg[0]."),
-    ("bsg1", 0, 60, 63, 94, "u_core.g_bsg[1]."),
-    ("bsg2", 63, 12, 126, 52, "u_core.g_bsg[2]."),
-    ("bsg3", 63, 60, 126, 94, "u_core.g_bsg[3]."),
-    ("lane0", 0, 2, 126, 42, "u_core.u_lane_even."),
-    ("lane1", 0, 50, 126, 66, "u_core.u_lane_odd."),
-]
+table = os.environ.get("FLOORPLAN", "flow/floorplan.csv")
+regions = []
+with open(table) as handle:
+    for row in csv.DictReader(line for line in handle if not line.startswith("#")):
+        regions.append((row["name"], int(row["x0"]), int(row["y0"]), int(row["x1"]), int(row["y1"]), row["prefix"]))
+if not regions:
+    raise RuntimeError(f"{table}: no regions")
+print(f"floorplan: {len(regions)} regions from {table}")
 
 for name, x0, y0, x1, y1, prefix in regions:
     ctx.createRectangularRegion(name, x0, y0, x1, y1)

@@ -1,8 +1,8 @@
 module aa_lane (
   input  logic                       clk_core,
-  input  logic                       rst_core,
 
-  input  dve_pkg::grad_t [27:0]      grad,
+  input  logic [4:0]                 grad_addr,
+  input  dve_pkg::grad_t             grad_data,
 
   input  logic [7:0][22:0]           slot_d,
   input  logic [7:0][2:0]            slot_item,
@@ -33,27 +33,8 @@ module aa_lane (
     return row + 5'(b) - 5'(a) - 5'd1;
   endfunction
 
-  // gradient table copies in distributed ram, one per pair
-  // every entry is rewritten from grad once in 28 cycles, so grad must hold
-  // for 29 cycles before an active pixel uses it
-  logic [4:0]  refresh;
-  logic [27:0] refresh_select;
-
-  always_ff @(posedge clk_core) begin
-    if (rst_core || refresh == 5'd27) refresh <= 5'd0;
-    else                              refresh <= refresh + 5'd1;
-
-    if (rst_core) refresh_select <= 28'd1;
-    else          refresh_select <= {refresh_select[26:0], refresh_select[27]};
-  end
-
-  // a one-hot and-or selection maps to fewer luts than a binary multiplexer
-  logic [23:0] refresh_entry;
-
-  always_comb begin
-    refresh_entry = '0;
-    for (int n = 0; n < 28; n++) refresh_entry = refresh_entry | (grad[n] & {24{refresh_select[n]}});
-  end
+  // gradient table copies in distributed ram, one per pair, written from
+  // the frame setup's broadcast of one entry a cycle
 
   for (genvar j = 0; j < 7; j++) begin : g_pair
 
@@ -79,7 +60,7 @@ module aa_lane (
     logic [5:0]     ge_2;
     logic           live_2;
 
-    always_ff @(posedge clk_core) table_ram[refresh] <= refresh_entry;
+    always_ff @(posedge clk_core) table_ram[grad_addr] <= grad_data;
 
     assign entry = table_ram[pair_1];
 

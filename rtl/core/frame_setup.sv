@@ -19,7 +19,8 @@ module frame_setup (
   output logic [3:0][31:0]          coef_c,
   output logic [3:0][31:0]          delta,
   output logic [3:0][16:0]          shadow_scale,
-  output dve_pkg::grad_t [27:0]     grad
+  output logic [4:0]                grad_addr,
+  output dve_pkg::grad_t            grad_data
 );
 
   // cycles per item pair and per layer
@@ -31,6 +32,8 @@ module frame_setup (
   /* verilator lint_on UNUSEDPARAM */
 
   localparam dve_pkg::grad_t NEVER = {1'b1, 17'd0, 6'd0};
+
+  dve_pkg::grad_t [27:0] grad;
 
   typedef enum logic [3:0] {
     IDLE, DIFF, SQUARE_A, SQUARE_B, ROOT, NORM, DIVIDE, STORE,
@@ -392,6 +395,33 @@ module frame_setup (
         default: phase <= IDLE;
       endcase
     end
+  end
+
+  // gradient table broadcast: a free-running counter sends one entry a
+  // cycle, registered, to the table copies of both lanes, so every entry of
+  // every copy follows grad 30 cycles after it changes
+  logic [4:0]  refresh;
+  logic [27:0] refresh_select;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core || refresh == 5'd27) refresh <= 5'd0;
+    else                              refresh <= refresh + 5'd1;
+
+    if (rst_core) refresh_select <= 28'd1;
+    else          refresh_select <= {refresh_select[26:0], refresh_select[27]};
+  end
+
+  // a one-hot and-or selection maps to fewer luts than a binary multiplexer
+  dve_pkg::grad_t refresh_entry;
+
+  always_comb begin
+    refresh_entry = '0;
+    for (int n = 0; n < 28; n++) refresh_entry = refresh_entry | (grad[n] & {24{refresh_select[n]}});
+  end
+
+  always_ff @(posedge clk_core) begin
+    grad_addr <= refresh;
+    grad_data <= refresh_entry;
   end
 
 endmodule

@@ -5,7 +5,6 @@ module core_lane
   localparam int NCH  = (LANE == 0) ? 3 : 1
 ) (
   input  logic                   clk_core,
-  input  logic                   rst_core,
 
   input  logic [3:0][1:0][9:0]   bsg_kv,
   input  logic [3:0][1:0][9:0]   bsg_kb,
@@ -16,7 +15,8 @@ module core_lane
   input  logic [3:0][1:0][31:0]  w_shadow,
   input  layer_cfg_t [3:0]       cfg_layer,
   input  global_cfg_t            cfg_global,
-  input  grad_t [27:0]           grad,
+  input  logic [4:0]             grad_addr,
+  input  grad_t                  grad_data,
 
   output logic [NCH-1:0][9:0]    fill,
   output logic [9:0]             key
@@ -56,8 +56,8 @@ module core_lane
   logic [6:0][4:0] aa_e;
 
   aa_lane u_aa (
-    .clk_core, .rst_core,
-    .grad, .slot_d, .slot_item,
+    .clk_core,
+    .grad_addr, .grad_data, .slot_d, .slot_item,
     .aa_e
   );
 

@@ -107,7 +107,8 @@ module dve_core
   logic [3:0][31:0] coef_c;
   logic [3:0][31:0] delta;
   logic [3:0][16:0] shadow_scale;
-  grad_t [27:0]     grad;
+  logic [4:0]       grad_addr;
+  grad_t            grad_data;
 
   for (genvar i = 0; i < 4; i++) begin : g_cfg
     assign cfg_packed[i] = cfg_layer[i];
@@ -122,7 +123,7 @@ module dve_core
     /* verilator lint_on PINCONNECTEMPTY */
     .present(frame_valid), .frame_tag,
     .coef_a, .coef_b, .coef_c, .delta, .shadow_scale,
-    .grad
+    .grad_addr, .grad_data
   );
 
   // border and shadow generators
@@ -181,16 +182,16 @@ module dve_core
   logic [9:0]      key_odd;
 
   core_lane #(.LANE(0)) u_lane_even (
-    .clk_core, .rst_core,
+    .clk_core,
     .bsg_kv, .bsg_kb, .bsg_ks, .bsg_video, .bsg_present, .w_layer, .w_shadow,
-    .cfg_layer(cfg_packed), .cfg_global, .grad,
+    .cfg_layer(cfg_packed), .cfg_global, .grad_addr, .grad_data,
     .fill(fill_even), .key(key_even)
   );
 
   core_lane #(.LANE(1)) u_lane_odd (
-    .clk_core, .rst_core,
+    .clk_core,
     .bsg_kv, .bsg_kb, .bsg_ks, .bsg_video, .bsg_present, .w_layer, .w_shadow,
-    .cfg_layer(cfg_packed), .cfg_global, .grad,
+    .cfg_layer(cfg_packed), .cfg_global, .grad_addr, .grad_data,
     .fill(fill_odd), .key(key_odd)
   );
 
