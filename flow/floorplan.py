@@ -1,8 +1,9 @@
 # regions of a floorplan, applied before placement
 # The regions come from the CSV file named by FLOORPLAN (flow/floorplan.csv
-# when unset), one row a region: name, x0, y0, x1, y1 in tiles and the
-# hierarchical prefix of the cells it holds. The multipliers of the border
-# and shadow generators are left free to take what the lanes leave.
+# when unset), one row a region: name, x0, y0, x1, y1 in tiles, the
+# hierarchical prefix of the cells it holds and, when given, the one cell type
+# it holds. The multipliers of the border and shadow generators are left free
+# to take what the lanes leave.
 import csv
 import os
 
@@ -10,20 +11,21 @@ table = os.environ.get("FLOORPLAN", "flow/floorplan.csv")
 regions = []
 with open(table) as handle:
     for row in csv.DictReader(line for line in handle if not line.startswith("#")):
-        regions.append((row["name"], int(row["x0"]), int(row["y0"]), int(row["x1"]), int(row["y1"]), row["prefix"]))
+        regions.append((row["name"], int(row["x0"]), int(row["y0"]), int(row["x1"]), int(row["y1"]),
+                        row["prefix"], row.get("type") or ""))
 if not regions:
     raise RuntimeError(f"{table}: no regions")
 print(f"floorplan: {len(regions)} regions from {table}")
 
-for name, x0, y0, x1, y1, prefix in regions:
+for name, x0, y0, x1, y1, prefix, cell_type in regions:
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
 placed = {}
 for cell_name, cell in ctx.cells:
     if cell.type == "MULT18X18D" and ".g_bsg[" in cell_name:
         continue
-    for name, x0, y0, x1, y1, prefix in regions:
-        if cell_name.startswith(prefix):
+    for name, x0, y0, x1, y1, prefix, cell_type in regions:
+        if cell_name.startswith(prefix) and cell_type in ("", cell.type):
             placed[cell_name] = name
             break
 

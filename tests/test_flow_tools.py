@@ -1,3 +1,4 @@
+import contextlib
 import io
 import json
 import os
@@ -11,6 +12,7 @@ from contextlib import redirect_stdout
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "tools"))
 
+import congestion  # noqa: E402
 import draw_placement  # noqa: E402
 import report_pnr  # noqa: E402
 import report_synth  # noqa: E402
@@ -159,6 +161,36 @@ class FlowToolsTest(unittest.TestCase):
         status, output = quiet(draw_placement.main, [placement, os.path.join(self.folder, "p.png")])
         self.assertEqual(status, 1)
         self.assertIn("outside the device", output)
+
+    def congestion_run(self, map_text):
+        self.write("placement.csv", "cell,type,x,y\nu_core.u_lane_even.u_blend.a,TRELLIS_COMB,1,1\n"
+                   "u_ctrl.b,TRELLIS_FF,2,2\nu_core.g_bsg[1].c,TRELLIS_COMB,0,0\n")
+        self.write("heat_congestion_by_coordinate_3.csv", "0,0,0,\n0,0,0,\n0,0,0,\n")
+        self.write("heat_congestion_by_coordinate_4.csv", map_text)
+        return quiet(congestion.main, [self.folder, "--bin", "2"])
+
+    def test_congestion_by_area_and_unit(self):
+        status, output = self.congestion_run("0,0,0,\n0,6,0,\n0,0,0,\n")
+        self.assertEqual(status, 0, output)
+        self.assertIn("iteration 4, map total 6", output)
+        self.assertIn("y  0     6     0", output)
+        self.assertIn("y  2     0     0", output)
+        self.assertIn("u_core.u_lane_even.u_blend        33.3%", output)
+
+    def test_congestion_fails_on_a_bad_map(self):
+        error = io.StringIO()
+        with contextlib.redirect_stderr(error):
+            status, _ = self.congestion_run("0,0,0,\n0,x,0,\n")
+        self.assertEqual(status, 1)
+        self.assertIn("not a row of counts", error.getvalue())
+
+    def test_congestion_fails_without_maps(self):
+        self.write("placement.csv", "cell,type,x,y\na,TRELLIS_FF,1,1\n")
+        error = io.StringIO()
+        with contextlib.redirect_stderr(error):
+            status, _ = quiet(congestion.main, [self.folder])
+        self.assertEqual(status, 1)
+        self.assertIn("no congestion maps", error.getvalue())
 
 
 if __name__ == "__main__":
