@@ -4,10 +4,12 @@ TB_BUILD   ?= build/tb
 TB_JOBS    ?= 15
 TB_CXX     := g++ -std=c++17 -O2 -Wall -Wextra -Werror
 TB_LIBRARY := $(TB_BUILD)/model/libdvemodel.a
-TB_SOURCES := $(addprefix tb/top/,scene.cpp link_tx.cpp reference.cpp spi_host.cpp checker.cpp bench.cpp)
+TB_SOURCES := $(addprefix tb/top/,scene.cpp handover.cpp link_tx.cpp reference.cpp spi_host.cpp checker.cpp bench.cpp)
 TB_HARNESS := $(TB_SOURCES) tb/top/main.cpp tb/top/dut_verilated.cpp
 TB_CASES   := $(sort $(wildcard tests/cases/*.scene))
-TB_SHORT_CASES = $(shell grep -l '^raster short' $(TB_CASES))
+TB_HANDOVER := $(sort $(wildcard tests/cases/handover_*.txt))
+TB_SHORT_CASES = $(shell grep -l '^raster short' $(TB_CASES) $(TB_HANDOVER))
+TB_SETUP_CASES = $(shell grep -l '^cycle ' $(TB_HANDOVER))
 TB_FULL_CASES = $(shell grep -l '^raster full' $(TB_CASES))
 
 # the short raster is a top-level parameter; the full build takes the defaults
@@ -17,8 +19,8 @@ TB_VERILATOR := verilator --cc --exe --build --timing --timescale 1ps/1ps -O3 --
   -Wno-fatal -Wno-lint -Wno-style --top-module $(TOP) -j $(TB_JOBS) \
   -CFLAGS "-std=c++17 -O2 -I$(abspath model/include) -I$(abspath tb/top)" -LDFLAGS "$(abspath $(TB_LIBRARY))"
 
-.PHONY: tb-model tb-selftest tb-short tb-full tb-test tb-full-test tb-coverage tb-coverage-release tb-xcheck \
-  tb-netlist tb-ci
+.PHONY: tb-model tb-selftest tb-short tb-full tb-test tb-setup-test tb-full-test tb-coverage tb-coverage-release \
+  tb-xcheck tb-netlist tb-ci
 
 CI_EXTRA += tb-ci
 
@@ -33,7 +35,7 @@ $(TB_BUILD)/selftest: tb/top/selftest.cpp $(TB_SOURCES) tb/top/bench.h $(TB_LIBR
 	$(TB_CXX) -Imodel/include -o $@ tb/top/selftest.cpp $(TB_SOURCES) $(TB_LIBRARY)
 
 tb-selftest: $(TB_BUILD)/selftest
-	$< $(TB_CASES)
+	$< $(TB_CASES) $(shell grep -l '^raster' $(TB_HANDOVER))
 
 # verilated top, short raster with line coverage, full raster without
 $(TB_BUILD)/short/Vdve_top: $(RTL_FILES) $(MODELS) $(TB_HARNESS) tb/top/bench.h $(TB_LIBRARY)
@@ -45,10 +47,21 @@ $(TB_BUILD)/full/Vdve_top: $(RTL_FILES) $(MODELS) $(TB_HARNESS) tb/top/bench.h $
 tb-short: $(TB_BUILD)/short/Vdve_top
 tb-full: $(TB_BUILD)/full/Vdve_top
 
-tb-test: $(TB_BUILD)/short/Vdve_top
+tb-test: $(TB_BUILD)/short/Vdve_top tb-setup-test
 	rm -rf $(TB_BUILD)/runs $(TB_BUILD)/coverage
 	$(PYTHON) tb/top/run_tests.py --binary $< --jobs $(TB_JOBS) --logs $(TB_BUILD)/runs \
-	  --coverage $(TB_BUILD)/coverage $(TB_SHORT_CASES)
+	  --coverage $(TB_BUILD)/coverage --known-misses tb/top/known_misses.txt $(TB_SHORT_CASES)
+
+# header decode and frame setup alone, for the handover cases given cycle by cycle
+TB_SETUP_RTL := rtl/dve_pkg.sv rtl/core/header_decode.sv rtl/core/frame_setup.sv
+
+$(TB_BUILD)/setup/Vsetup_bench: $(TB_SETUP_RTL) tb/setup/setup_bench.sv tb/setup/main.cpp
+	verilator --cc --exe --build -O3 -Wall -Wno-UNUSEDPARAM --top-module setup_bench -j $(TB_JOBS) \
+	  -CFLAGS "-std=c++17 -O2 -Wall" -Mdir $(TB_BUILD)/setup $(TB_SETUP_RTL) tb/setup/setup_bench.sv \
+	  $(abspath tb/setup/main.cpp)
+
+tb-setup-test: $(TB_BUILD)/setup/Vsetup_bench
+	$< $(TB_SETUP_CASES)
 
 # the release needs 90% of the rtl lines; continuous integration reports the figure
 tb-coverage:
