@@ -104,6 +104,7 @@ void Bench::plan() {
     LinkTx& link = *links_[size_t(s.link)];
     double from = link.sample_time(double(timing_.index(s.frame, s.line, s.sample)));
     double to = from + s.duration_us * 1e6;
+    if (s.until) to = link.sample_time(double(timing_.index(s.until->frame, s.until->line, s.until->sample)));
     link.add_stop(from, to);
     downs_[size_t(s.link)].push_back({from, to});
   }
@@ -115,7 +116,8 @@ void Bench::plan() {
   }
   plan_spi();
 
-  for (int l = 0; l < kLinks; ++l) {
+  // a handover case drops its link at line starts, and its expectations say what follows
+  for (int l = scene_.handover ? 1 : 0; l < kLinks; ++l) {
     for (const Down& d : downs_[size_t(l)]) {
       double at = links_[size_t(l)]->time_sample(d.from);
       Position p = timing_.position(int64_t(std::floor(at)));
@@ -129,6 +131,7 @@ void Bench::plan() {
     }
   }
 
+  for (const std::string& check : scene_.lock_checks) std::printf("status read: %s\n", check.c_str());
   for (int64_t f = 0; f < scene_.frames; ++f) checker_.want(f, checked(f));
   checker_.provider = [this](int64_t f) { return expected(f); };
   checker_.on_frame = [this](int64_t f) {
@@ -239,6 +242,10 @@ ExpectedFrame Bench::expected(int64_t frame) {
   for (int l = 0; l < kLinks; ++l) {
     LinkTx& link = *links_[size_t(l)];
     dve::LayerFrame& layer = layers[size_t(l)];
+    if (scene_.handover && l == 0) {
+      layer = case_layer(frame);
+      continue;
+    }
     layer = content_.frame(frame, l);
 
     for (const LinkError& e : scene_.errors) {
@@ -281,6 +288,23 @@ ExpectedFrame Bench::expected(int64_t frame) {
   }
   uncertain_[frame] = uncertain;
   return e;
+}
+
+// layer 0 of a handover case as its expectations give it, absent wherever they say so
+dve::LayerFrame Bench::case_layer(int64_t frame) {
+  const dve::Raster& r = timing_.raster;
+  dve::LayerFrame layer;
+  layer.coeff_valid = false;
+  layer.lines.assign(size_t(r.active_lines()), dve::LayerLine{});
+  for (dve::LayerLine& line : layer.lines) line.valid = false;
+  for (const LayerExpect& e : scene_.layer_expects) {
+    if (e.frame != frame || !e.source) continue;
+    const dve::LayerFrame& source = content_.frame(*e.source, 0);
+    layer.coeff_valid = true;
+    layer.plane = source.plane;
+    for (int y = e.first; y <= e.last; ++y) layer.lines[size_t(y - r.v_first)] = source.lines[size_t(y - r.v_first)];
+  }
+  return layer;
 }
 
 Result Bench::run() {

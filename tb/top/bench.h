@@ -25,6 +25,10 @@ constexpr int kPRing = 300;
 // the output word for reference sample k + 5 * H_TOTAL is launched by genlock edge k and is
 // on the pins when edge k + 1 samples them
 constexpr int kLaunch = 1;
+// case frame 0 of a handover case is reference frame 5, the first that the links are sure to
+// be in lock; the lock is read this many samples ahead of the event that needs it
+constexpr int64_t kCaseFrame = 5;
+constexpr int kLockReadLead = 1000;
 
 int64_t floor_div(int64_t a, int64_t b);
 
@@ -114,6 +118,7 @@ struct ClockStop {
   int line = 0;
   int sample = 0;
   double duration_us = 0;
+  std::optional<Position> until = std::nullopt;
 };
 
 struct RefLoss {
@@ -134,6 +139,26 @@ struct StatusCheck {
   int line = 0;
   int bit = 0;
   int value = 0;
+};
+
+// handover case files, on link and layer 0
+struct HeaderPlan {
+  int line = 0;
+  bool good = true;
+  int buffer = 0;
+};
+
+struct AlignStep {
+  int64_t frame = 0;
+  int line = 0;
+  int align = 0;
+};
+
+struct LayerExpect {
+  int64_t frame = 0;
+  int first = 0, last = 0;
+  std::optional<int64_t> source;
+  std::string where;
 };
 
 struct Scene {
@@ -161,8 +186,14 @@ struct Scene {
   double relock_frames = 2;
   std::set<int> offsets{0};
   double osc_ppm = 37;
+  bool handover = false;
+  std::map<int64_t, HeaderPlan> headers;
+  std::vector<AlignStep> align_steps;
+  std::vector<LayerExpect> layer_expects;
+  std::vector<std::string> lock_checks;
 
   static Scene load(const std::string& path);
+  static Scene load_case(const std::string& path);
 };
 
 // layer content, rendered per frame
@@ -234,6 +265,7 @@ class LinkTx {
  private:
   double drift(double t) const;
   double edge_time(int64_t j) const;
+  int64_t shift_at(int64_t u) const;
   bool stopped(double t) const;
   uint32_t bit(int64_t b, int pair);
 
@@ -247,6 +279,9 @@ class LinkTx {
   int polarity_ = 0;
   std::array<double, kPairs> skew_{};
   std::vector<std::pair<double, double>> stops_;
+  // alignment steps as {first link sample, content shift}; a link sample u carries content
+  // sample u - shift
+  std::vector<std::pair<int64_t, int64_t>> shifts_;
   int64_t edge_ = 0;
   double next_time_ = 0;
   double last_time_ = -1e9;
@@ -394,6 +429,7 @@ class Bench {
   void plan();
   void plan_spi();
   ExpectedFrame expected(int64_t frame);
+  dve::LayerFrame case_layer(int64_t frame);
   void apply_write(std::array<int, 0x200>& regs, int address, int data);
   dve::Config config_from(const std::array<int, 0x200>& regs) const;
   bool checked(int64_t frame) const;

@@ -65,6 +65,17 @@ LinkTx::LinkTx(int index, const Scene& scene, const Timing& timing, Content& con
   polarity_ = spec.clock_polarity >= 0 ? (spec.clock_polarity & 1) : int(rng() & 1);
   for (int p = 0; p < kPairs; ++p) skew_[p] = spec.skew_ps ? (*spec.skew_ps)[p] : skew(rng);
 
+  // an alignment step takes effect where its line would start at the old alignment, so the
+  // link repeats or skips the samples in between
+  if (scene.handover && index == 0) {
+    int64_t shift = 0;
+    for (const AlignStep& a : scene.align_steps) {
+      int64_t from = timing.index(a.frame, a.line, 0) + shift;
+      shift = a.align - spec.align;
+      shifts_.push_back({from, shift});
+    }
+  }
+
   edge_ = int64_t(std::floor(-base_ / bit_ps_)) - 4;
   while (edge_time(edge_) < 0) ++edge_;
   next_time_ = edge_time(edge_);
@@ -82,14 +93,31 @@ double LinkTx::edge_time(int64_t j) const {
   return u + drift(u);
 }
 
+int64_t LinkTx::shift_at(int64_t u) const {
+  int64_t shift = 0;
+  for (auto& [from, s] : shifts_)
+    if (u >= from) shift = s;
+  return shift;
+}
+
+// a content sample sent twice is taken at its later time
 double LinkTx::sample_time(double sample) const {
-  double u = base_ + sample * timing_.sample_ps;
+  double shift = 0;
+  for (size_t k = shifts_.size(); k-- > 0;) {
+    double u = sample + double(shifts_[k].second);
+    if (u >= double(shifts_[k].first) && (k + 1 == shifts_.size() || u < double(shifts_[k + 1].first))) {
+      shift = double(shifts_[k].second);
+      break;
+    }
+  }
+  double u = base_ + (sample + shift) * timing_.sample_ps;
   return u + drift(u);
 }
 
 double LinkTx::time_sample(double t) const {
   double u = t - drift(t - drift(t));
-  return (u - base_) / timing_.sample_ps;
+  double link_sample = (u - base_) / timing_.sample_ps;
+  return link_sample - double(shift_at(int64_t(std::floor(link_sample))));
 }
 
 bool LinkTx::stopped(double t) const {
@@ -108,7 +136,16 @@ std::vector<uint32_t> LinkTx::line_words(int64_t frame, int line) {
     header = content_.header(frame, index_);
     header_ptr = &header;
   }
+
+  // a handover case sends a header that is not good in every frame that lists none
+  bool header_bad = false;
+  if (scene_.handover && index_ == 0 && line == r.header_line) {
+    auto plan = scene_.headers.find(frame);
+    header_bad = plan == scene_.headers.end() || !plan->second.good;
+    if (plan != scene_.headers.end()) header.buffer_bit = plan->second.buffer != 0;
+  }
   std::vector<uint32_t> words = dve::link_line(r, line, active, header_ptr);
+  if (header_bad) corrupt_word(words, 4, "header");
   for (const LinkError& e : scene_.errors)
     if (e.link == index_ && e.frame == frame && e.line == line) corrupt_word(words, e.sample, e.kind);
   return words;
@@ -116,6 +153,7 @@ std::vector<uint32_t> LinkTx::line_words(int64_t frame, int line) {
 
 uint32_t LinkTx::word(int64_t sample) {
   const dve::Raster& r = timing_.raster;
+  sample -= shift_at(sample);
   int64_t line_index = floor_div(sample, r.h_total);
   auto it = lines_.find(line_index);
   if (it == lines_.end()) {

@@ -17,7 +17,8 @@ int main(int argc, char** argv) {
 
   auto started = std::chrono::steady_clock::now();
   try {
-    tb::Scene scene = tb::Scene::load(path);
+    bool case_file = path.size() > 4 && path.compare(path.size() - 4, 4, ".txt") == 0;
+    tb::Scene scene = case_file ? tb::Scene::load_case(path) : tb::Scene::load(path);
     auto dut = tb::make_verilated_dut(argc, argv);
     tb::Bench bench(scene, *dut);
     tb::Result r = bench.run();

@@ -9,8 +9,13 @@ import sys
 import time
 
 
-def scene_fields(path):
+def scene_fields(path, known):
     name, expect_fail, reason = path.stem, False, ""
+    # a handover case file is read as it stands, so its known miss is listed apart
+    if path.suffix == ".txt":
+        if name in known:
+            expect_fail, reason = True, known[name]
+        return name, expect_fail, reason
     for line in path.read_text().splitlines():
         words = line.split("#", 1)[0].split()
         if not words:
@@ -23,8 +28,19 @@ def scene_fields(path):
     return name, expect_fail, reason
 
 
-def run_one(binary, scene, logs, coverage, timeout, seed):
-    name, expect_fail, reason = scene_fields(scene)
+def known_misses(path):
+    known = {}
+    if path is None:
+        return known
+    for line in path.read_text().splitlines():
+        words = line.split("#", 1)[0].split(None, 1)
+        if words:
+            known[words[0]] = words[1] if len(words) > 1 else "no reason given"
+    return known
+
+
+def run_one(binary, scene, logs, coverage, timeout, seed, known):
+    name, expect_fail, reason = scene_fields(scene, known)
     command = [str(binary), str(scene), f"+verilator+seed+{seed}", "+verilator+rand+reset+2"]
     if coverage:
         command.append(f"+coverage={coverage / (name + '.dat')}")
@@ -56,6 +72,7 @@ def main():
     parser.add_argument("--coverage", type=pathlib.Path)
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--known-misses", type=pathlib.Path)
     parser.add_argument("scenes", nargs="*", type=pathlib.Path)
     args = parser.parse_args()
 
@@ -67,6 +84,7 @@ def main():
         print(f"run_tests: {args.binary} does not exist")
         print(f"0 passed, {len(args.scenes)} failed")
         return 1
+    known = known_misses(args.known_misses)
     args.logs.mkdir(parents=True, exist_ok=True)
     if args.coverage:
         args.coverage.mkdir(parents=True, exist_ok=True)
@@ -76,8 +94,8 @@ def main():
     passed = failed = 0
     misses = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = [pool.submit(run_one, args.binary.resolve(), s, args.logs, args.coverage, args.timeout, args.seed)
-                   for s in scenes]
+        futures = [pool.submit(run_one, args.binary.resolve(), s, args.logs, args.coverage, args.timeout, args.seed,
+                               known) for s in scenes]
         for future in concurrent.futures.as_completed(futures):
             name, expect_fail, reason, status, detail, summary, seconds = future.result()
             if status == "pass":

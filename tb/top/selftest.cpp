@@ -4,6 +4,8 @@
 #include <functional>
 #include <string>
 
+#include <unistd.h>
+
 #include "bench.h"
 
 namespace tb {
@@ -443,7 +445,8 @@ int main(int argc, char** argv) {
   for (int i = 1; i < argc; ++i) {
     std::string path = argv[i];
     try {
-      Scene s = Scene::load(path);
+      bool case_file = path.size() > 4 && path.compare(path.size() - 4, 4, ".txt") == 0;
+      Scene s = case_file ? Scene::load_case(path) : Scene::load(path);
       Timing timing(s.fmt5994, s.full);
       FakeDut dut(timing);
       Bench bench(s, dut);
@@ -451,6 +454,25 @@ int main(int argc, char** argv) {
     } catch (const std::exception& e) {
       verdict("scene " + path, false, e.what());
     }
+  }
+
+  // a case line that the reader does not know stops the case
+  {
+    char path[] = "/tmp/handover_case_XXXXXX";
+    int fd = mkstemp(path);
+    const std::string text = "raster short\n1 2 header good 0\n1 3 header late 0\nexpect 1 16 37 present 1\n";
+    bool written = fd >= 0 && write(fd, text.data(), text.size()) == ssize_t(text.size());
+    if (fd >= 0) close(fd);
+    std::string message = "no error";
+    bool refused = false;
+    try {
+      Scene::load_case(path);
+    } catch (const std::exception& e) {
+      message = e.what();
+      refused = message.find(":3: not a case line") != std::string::npos;
+    }
+    unlink(path);
+    verdict("case_unknown_line", written && refused, message);
   }
 
   std::printf("%d passed, %d failed\n", passed, failed);
