@@ -315,6 +315,24 @@ def cases():
     s.read(F0 + 1, 25, layer_base(1), 0x0001)
     out.append(s)
 
+    # host transfers whose spi_cs_n falls in the first control cycle out of reset; the second
+    # reset cuts off a write to KEY_CLIP, which must be lost
+    s = Scene("reset_board_first_cycle", frames=F0 + 3, check=(F0, F0 + 2), seed=23)
+    four_layers(s)
+    links(s, (0, 0, 0, 0))
+    s.settings(0, 9, 1, ctrl=ctrl(1, 0, 1), dx=30, dy=4, softness=1)
+    s.write(0, 20, COMMIT, 1)
+    s.add(f"reset {F0 + 1} 10 600 2")
+    s.add(f"write_after_reset 1 0x{layer_base(2):04x} 0x0005")
+    s.read(F0 + 1, 12, layer_base(2), 0x0005)
+    s.write(F0 + 1, 19, layer_base(2) + 0x1, 0x0123, sample=2600)
+    s.add(f"reset {F0 + 1} 20 0 8")
+    s.add(f"read_after_reset 1 0x{layer_base(2) + 0x1:04x} 0x0000 0xffff")
+    s.read(F0 + 1, 22, layer_base(2), 0x0001)
+    s.add(f"reset {F0 + 1} 30 0 2")
+    s.add(f"read_after_reset 1 0x{ID:04x} 0x{0xD7E1:04x} 0xffff")
+    out.append(s)
+
     # one whole frame of each format, outside continuous integration; after the format
     # change the output raster realigns at the end of frame 1
     for fmt in ("50", "5994"):

@@ -53,7 +53,22 @@ Bench::Bench(const Scene& scene, Dut& dut)
       reference_(scene, timing_, rng_),
       checker_(timing_, scene.offsets) {
   for (int l = 0; l < kLinks; ++l) links_.push_back(std::make_unique<LinkTx>(l, scene, timing_, content_, rng_));
+
+  // oscillator phase and power-up release, drawn here so that the plan can count control cycles
+  std::uniform_real_distribution<double> unit(0, 1);
+  osc_half_ = 20000.0 / (1.0 + scene_.osc_ppm * 1e-6);
+  osc_first_ = osc_half_ * unit(rng_);
+  reset_first_ = kResetPs * (1.0 + 0.1 * unit(rng_));
   plan();
+}
+
+// the control domain leaves reset at the third rising edge of osc_25m after reset_n rises;
+// the time returned is the middle of the given cycle after that edge
+double Bench::control_cycle_after(size_t reset, int cycle) const {
+  const double release = board_resets_[reset].second;
+  const double period = 2 * osc_half_;
+  double first = osc_first_ + period * std::max(0.0, std::floor((release - osc_first_) / period + 1));
+  return first + 2 * period + (cycle - 1) * period + osc_half_;
 }
 
 void Bench::apply_write(std::array<int, kRegisters>& regs, int address, int data) {
@@ -148,10 +163,13 @@ void Bench::plan() {
 }
 
 void Bench::plan_spi() {
-  std::vector<SpiOp> ops = scene_.spi;
-  std::stable_sort(ops.begin(), ops.end(), [](const SpiOp& a, const SpiOp& b) {
-    return std::tie(a.frame, a.line, a.sample) < std::tie(b.frame, b.line, b.sample);
-  });
+  std::vector<std::pair<double, SpiOp>> ops;
+  for (const SpiOp& op : scene_.spi) {
+    double at = timing_.index_time(double(timing_.index(op.frame, op.line, op.sample)));
+    if (op.after_reset) at = control_cycle_after(size_t(op.reset_index), *op.after_reset);
+    ops.push_back({at, op});
+  }
+  std::stable_sort(ops.begin(), ops.end(), [](const auto& a, const auto& b) { return a.first < b.first; });
 
   auto regs = default_registers();
   configs_[std::numeric_limits<int64_t>::min()] = config_from(regs);
@@ -175,8 +193,7 @@ void Bench::plan_spi() {
     }
   };
 
-  for (const SpiOp& op : ops) {
-    double at = timing_.index_time(double(timing_.index(op.frame, op.line, op.sample)));
+  for (const auto& [at, op] : ops) {
     double start = std::max(at, free_at);
     double end = start + SpiHost::kHalfPs * 65;
     free_at = end + SpiHost::kGapPs;
@@ -192,8 +209,18 @@ void Bench::plan_spi() {
     t.expect = op.expect;
     t.mask = op.mask;
     t.print = op.print;
-    char where[64];
-    std::snprintf(where, sizeof where, "frame %lld line %d", (long long)op.frame, op.line);
+    char where[96];
+    if (op.after_reset) {
+      std::snprintf(where, sizeof where, "control cycle %d after reset %d", *op.after_reset, op.reset_index);
+      if (start > at) {
+        std::printf("setup: the transfer in %s is held up by the one before\n", where);
+        ++setup_errors_;
+      }
+      std::printf("spi: %s 0x%04x starts %.0f ps after reset_n rises\n", op.read ? "read" : "write", op.address,
+                  start - board_resets_[size_t(op.reset_index)].second);
+    } else {
+      std::snprintf(where, sizeof where, "frame %lld line %d", (long long)op.frame, op.line);
+    }
     t.where = where;
     spi_.queue(t);
     if (op.read) continue;
@@ -315,10 +342,9 @@ Result Bench::run() {
   const double half = timing_.sample_ps / 2;
   const double end = timing_.edge_time(last) + 1;
 
-  std::uniform_real_distribution<double> unit(0, 1);
-  const double osc_half = 20000.0 / (1.0 + scene_.osc_ppm * 1e-6);
-  double osc_next = osc_half * unit(rng_);
-  double reset_next = kResetPs * (1.0 + 0.1 * unit(rng_));
+  const double osc_half = osc_half_;
+  double osc_next = osc_first_;
+  double reset_next = reset_first_;
   size_t reset_index = 0;
   std::vector<double> reset_times = {reset_next};
   for (auto& b : board_resets_) {

@@ -102,6 +102,10 @@ struct SpiOp {
   int mask = 0xFFFF;
   bool check = false;
   bool print = false;
+  // spi_cs_n falls in this control cycle after the release of reset_n number reset_index,
+  // 1 being the first cycle out of reset and 0 the last one in it
+  std::optional<int> after_reset;
+  int reset_index = -1;
 };
 
 struct LinkError {
@@ -434,6 +438,7 @@ class Bench {
   dve::Config config_from(const std::array<int, 0x200>& regs) const;
   bool checked(int64_t frame) const;
   int64_t sample_at(double t) const { return int64_t(std::ceil(timing_.time_index(t))); }
+  double control_cycle_after(size_t reset, int cycle) const;
 
   const Scene& scene_;
   Dut& dut_;
@@ -448,6 +453,9 @@ class Bench {
   std::map<int64_t, dve::Config> configs_;
   std::array<std::vector<Down>, kLinks> downs_;
   std::vector<std::pair<double, double>> board_resets_;
+  double osc_half_ = 0;
+  double osc_first_ = 0;
+  double reset_first_ = 0;
   std::array<size_t, kLinks> returned_{};
   std::map<int64_t, std::vector<std::pair<int, size_t>>> uncertain_;
   int setup_errors_ = 0;

@@ -230,6 +230,22 @@ Scene Scene::load(const std::string& path) {
           op.data = int(number(f[5]));
         }
         s.spi.push_back(op);
+      } else if (key == "write_after_reset" || key == "read_after_reset") {
+        need(4);
+        if (s.resets.empty()) throw std::runtime_error(key + " with no reset above it");
+        SpiOp op;
+        op.after_reset = int(number(f[1]));
+        op.reset_index = int(s.resets.size()) - 1;
+        op.address = int(number(f[2]));
+        op.read = key == "read_after_reset";
+        if (op.read) {
+          op.check = true;
+          op.expect = int(number(f[3]));
+          if (f.size() >= 5) op.mask = int(number(f[4]));
+        } else {
+          op.data = int(number(f[3]));
+        }
+        s.spi.push_back(op);
       } else if (key == "error") {
         need(6);
         s.errors.push_back({layer_index(f[1]), number(f[2]), int(number(f[3])), int(number(f[4])), f[5]});
