@@ -333,6 +333,21 @@ def cases():
     s.add(f"read_after_reset 1 0x{ID:04x} 0x{0xD7E1:04x} 0xffff")
     out.append(s)
 
+    # writes whose spi_cs_n falls in the last two control cycles still in reset must be lost
+    s = Scene("reset_board_last_cycle", frames=F0 + 2, check=(F0, F0 + 1), seed=24)
+    s.known_miss("a transfer that starts in the last control cycle of reset is accepted, because the "
+                 "host port arms on spi_cs_n through a two-flop synchronizer that shows it high for two "
+                 "more cycles")
+    four_layers(s)
+    links(s, (0, 0, 0, 0))
+    s.add(f"reset {F0 + 1} 10 600 2")
+    s.add(f"write_after_reset 0 0x{layer_base(2):04x} 0x0005")
+    s.read(F0 + 1, 12, layer_base(2), 0x0001)
+    s.add(f"reset {F0 + 1} 20 0 2")
+    s.add(f"write_after_reset -1 0x{layer_base(3):04x} 0x0005")
+    s.read(F0 + 1, 22, layer_base(3), 0x0001)
+    out.append(s)
+
     # one whole frame of each format, outside continuous integration; after the format
     # change the output raster realigns at the end of frame 1
     for fmt in ("50", "5994"):
