@@ -311,13 +311,22 @@ Test cases
 ----------
 
 Each counterexample is kept in ``tests/cases/handover_*.txt`` as a
-concrete event sequence for the top-level testbench, on layer 0 with the
-other layers disabled. A line that begins with ``#`` is a comment. ``raster
-short`` selects the short frame, and ``format 5994`` selects 1080p59.94
-where a figure depends on ``H_TOTAL``. Frames count from 0, and frame 0 is
-left for start-up and has no event. Every frame of a case uses its own
-plane and video, so a frame drawn with another frame's video or
-coefficients shows.
+concrete event sequence. The cases with a ``raster`` line run in the
+top-level testbench on link and layer 0, and the two cases of the cycle
+model run in a testbench of the header decode and the frame setup alone,
+because a link outside its window never reaches them. Both readers take
+the files as they stand. A line that begins with ``#`` is a comment, blank
+lines are skipped, and any other line that does not read as below stops
+the case with an error.
+
+Top-level cases
+~~~~~~~~~~~~~~~
+
+``raster short`` selects the short frame, and ``format 5994`` selects
+1080p59.94 where a figure depends on ``H_TOTAL``. Frames count from 0, and
+frame 0 is left for start-up and has no event. Case frame ``F`` is
+reference frame ``F + 5``, the first frame in which the links are sure to
+be in lock. Frames and lines of events are link frames and lines.
 
 .. list-table:: Event lines
    :header-rows: 1
@@ -325,7 +334,8 @@ coefficients shows.
    * - Line
      - Meaning
    * - ``F N header good B``
-     - frame ``F`` sends a good header with buffer bit ``B`` on line ``N``
+     - frame ``F`` sends a good header with buffer bit ``B`` on line ``N``,
+       which must be ``HEADER_LINE``
    * - ``F N header bad B``
      - as above with a header CRC error
    * - ``F N drop``
@@ -342,12 +352,98 @@ coefficients shows.
    * - ``expect F FIRST LAST absent``
      - the layer and its shadow are absent on those lines
 
-Active lines are sent on every frame while the link is in lock. The two
-cases of the cycle model are for a testbench of the header decode and the
-frame setup alone, because a link outside its window never reaches them.
-Their lines are ``cycle C setup`` for ``ras_setup``, ``cycle C header Y
-good B`` for a line end entry of layer ``Y`` with the header good,
-and ``cycle C expect Y tag V B header H`` for the frame tag of layer ``Y``
-and the header whose coefficients it latched, counted from 0 per layer and
-given only for a valid tag. Cycle 0 is the first ``ras_setup``, and an
-expectation is checked once the frame setup is idle at or after its cycle.
+Active lines are sent on every frame while the link is in lock. A frame
+that lists no header sends its header line with a header CRC error, so it
+never carries coefficients. An alignment step takes effect where line
+``N`` would start at the old alignment, and the link repeats or skips the
+samples in between, so its clock runs on without a break.
+
+Every frame named in an expectation is checked in full on both buses, and
+every one of its active lines must be named exactly once. One frame shows
+the layer from one source frame only. Frames without an expectation are
+not checked. The testbench gives layer 0 noise video, two moving keys, a
+shadow and a plane that steps every frame. Layer 1 is a full backdrop on a
+fixed plane that layer 0 cuts near the middle of the line, so the
+coefficients of layer 0 show in the position of the intersection. Layers 2
+and 3 are disabled.
+
+The lock that a case relies on is read through ``STATUS`` 1,000 samples
+before it is needed: links 0 and 1 before frame 1, and link 0 before the
+event that follows each relock (or the end of the last checked frame). A
+lock that is not there fails the case, because an absent layer would
+otherwise pass every ``absent`` expectation.
+
+Cycle cases
+~~~~~~~~~~~
+
+.. list-table:: Cycle lines
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+   * - ``cycle C setup``
+     - ``ras_setup`` in cycle ``C``
+   * - ``cycle C header Y good B``
+     - line end entry of layer ``Y`` with the header good and buffer bit
+       ``B``
+   * - ``cycle C expect Y tag V B header H``
+     - the frame tag of layer ``Y`` is {``V``, ``B``} and its latched
+       coefficients are those of header ``H`` of the layer, counted from 0
+   * - ``cycle C expect Y tag 0 0``
+     - the frame tag of layer ``Y`` is not valid
+
+Cycle 0 is the first ``ras_setup``, and cycles may be negative. Inputs of
+cycle ``C`` are sampled by the rising edge that ends it. An expectation is
+checked at the start of the first cycle at or after ``C`` in which the
+frame setup is idle.
+
+The seven header words of a layer go one a cycle, the last in the cycle
+before the line end entry. A word that would fall on or before the
+layer's previous entry is left out and keeps its staged value from the
+header before, because two header lines of one layer are never that close
+in the design. Every header of a case has its own coefficients, and
+``c[31:16]`` differs between any two, so a header that gets only its last
+word can still be told apart. A header that gets no word, or whose buffer
+bit cannot be staged, is an error in the case.
+
+Besides the tag and the latched coefficients, the testbench compares the
+whole frame state (``present``, tags, latched coefficients, shadow offsets
+and scales, and the 28 gradient entries) with a fresh copy of the units
+that received only the expected headers, one per layer, before a single
+``ras_setup``. A layer without an expectation is given what the design
+latched for it, and latched coefficients of a layer without a valid tag
+are not compared.
+
+.. list-table:: Case results
+   :header-rows: 1
+
+   * - Case
+     - Testbench
+     - Result
+   * - ``handover_setup_repeat``
+     - header decode and frame setup
+     - passes
+   * - ``handover_setup_same_cycle``
+     - header decode and frame setup
+     - passes
+   * - ``handover_late_repeat``
+     - top level
+     - passes
+   * - ``handover_bad_header_late``
+     - top level
+     - passes
+   * - ``handover_stale_repeat``
+     - top level
+     - fails: link 0 is not in lock again one frame after its clock returns
+   * - ``handover_stale_two_frames``
+     - top level
+     - fails: link 0 is not in lock again four lines after its clock returns
+
+The two stale cases fail on their lock check. A relock runs the whole
+link start-up, eye scan included, and takes about four short frames,
+while the cases expect the link back within a frame, as the message model
+lets it relock at the next line start. The stores of layer 0 therefore
+never hold a line under a tag that the next header repeats, and the clear
+of rule 3 is not exercised at the top level. In ``handover_stale_two_frames``
+every expectation holds, but frame 3 is absent only because its header
+never arrives.

@@ -22,7 +22,10 @@ successors up to the commit that carries this chapter:
      - the four passing configurations pass and the ten failing ones trip
        their checks
    * - ``make tb-test``
-     - 24 passed, 0 failed, no known misses
+     - 27 passed, 0 failed, known misses ``handover_stale_repeat`` and
+       ``handover_stale_two_frames``, with ``tb-setup-test`` 2 passed
+       (run before ``reset_board_last_cycle`` was added, which fails alone
+       as a known miss)
    * - ``make tb-full-test``
      - ``full_frame_50`` and ``full_frame_5994`` pass, 1125 lines each
    * - place and route
@@ -88,7 +91,35 @@ and memory chapter, Resource budget.
 Failing tests
 -------------
 
-None. Every scene of the top-level testbench and every model test passes.
+The tests below run in ``make tb-test`` and are reported there as known
+misses, so they do not fail the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Test
+     - Reason
+     - Case
+   * - ``handover_stale_repeat``, ``handover_stale_two_frames``
+     - The cases need link 0 in lock again one frame, and four lines, after
+       its forwarded clock returns, as the message model relocks at the next
+       line start. A relock runs the whole start-up with its eye scan and
+       takes about four short frames, so the lock check through ``STATUS``
+       fails and the stale-store case of rule 3 is never reached at the top
+       level. The design sets no bound on relock time, so this is a limit of
+       the cases at the top level rather than a known fault.
+     - ``STATUS`` reads 0x007E before frame 4 line 2 (and frame 3 line 2);
+       ``handover_stale_repeat`` then also shows layer 0 absent in frame 4
+   * - ``reset_board_last_cycle``
+     - A write whose ``spi_cs_n`` falls in the last control cycle still in
+       reset is accepted. ``spi_slave`` arms on ``spi_cs_n`` seen high out of
+       reset, and its two-flop synchronizer, which has no reset, still shows
+       the level from before the fall for two cycles. This breaks the rule
+       that no port accepts a transfer while the logic behind it is in reset,
+       by one cycle. A write one cycle earlier is lost as it should be.
+     - write of ``LAYER_CTRL`` of layer 2 starting 67 ns after ``reset_n``
+       rises, before the third ``osc_25m`` edge, reads back 0x0005
 
 Parts not built
 ---------------
@@ -100,16 +131,25 @@ Parts not built
    * - Part
      - Reason
      - Tests that wait for it
-   * - testbench reading of the handover case files
-     - the harness reads scene files only
-     - the six ``handover_*.txt`` cases
    * - tests named as planned in the behaviour chapter and the design
        review
      - not written: link beyond its window and back, reference moved by
-       more than a sample, PLL loss of lock, format change, an access in
-       the first cycle after each reset, repeated resets with H on a
-       sampling edge, the second review's case 2 in a scene
+       more than a sample, PLL loss of lock, format change, repeated resets
+       with H on a sampling edge, the second review's case 2 in a scene
      - none
+   * - a link transfer and a host access in the first cycle after a core,
+       output or link reset
+     - Those resets are released by logic inside the design (the length of
+       the ``RESETS`` [4] pulse, the link start-up sequencer), so no pin
+       fixes their last cycle. Only the control reset is tested this way
+       (``reset_board_first_cycle``).
+     - none
+   * - the stale-store handover cases at the top level
+     - A top-level realization needs a link that misses a frame without
+       losing lock for longer than a frame, which a clock drop cannot give
+       (see Failing tests). No test makes the stores hold a line under a
+       repeated tag, which is the case that the clear of rule 3 guards.
+     - ``handover_stale_repeat``, ``handover_stale_two_frames``
    * - floorplan
      - lane 0 (83 multipliers) must span two multiplier rows of 52 and lane
        1 should take the third; the first attempt (``flow/floorplan.py``)
@@ -189,9 +229,10 @@ Weaknesses and open points
    * - Several limits are not bounded in the specification.
      - Relock time after a link returns (the testbench allows six frames),
        lost-clock detection time, the time from a ``COMMIT`` write to the
-       setup line, reference-loss detection time and the host port's
-       readiness after ``reset_n`` (about 41 us in the RTL) have no stated
-       bound, so tests cannot hold the design to one.
+       setup line and reference-loss detection time have no stated bound,
+       so tests cannot hold the design to one. The host port is ready three
+       ``osc_25m`` cycles after ``reset_n`` rises
+       (``reset_board_first_cycle``).
      - verification chapter
    * - No pin or register causes a control reset alone.
      - ``reset_n`` resets the control domain only, so a control reset alone

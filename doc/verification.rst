@@ -8,7 +8,8 @@ one clock edge or pin change of one source, and the model is evaluated once per
 event. The sources are the genlock clock, the four link transmitters, the
 25 MHz oscillator, the SPI host and the board reset, plus the delayed events of
 the behavioural primitive models. Test inputs are scene files in
-``tests/cases``, written by ``tools/gen_cases.py``.
+``tests/cases``, written by ``tools/gen_cases.py``, and the handover case
+files, whose format is given in the frame handover chapter.
 
 .. list-table:: Testbench files
    :header-rows: 1
@@ -27,12 +28,19 @@ the behavioural primitive models. Test inputs are scene files in
      - output checker
    * - ``tb/top/scene.cpp``
      - scene file reader and layer content
+   * - ``tb/top/handover.cpp``
+     - reader of the top-level handover cases
+   * - ``tb/top/known_misses.txt``
+     - handover cases that fail, with their reasons
    * - ``tb/top/dut_verilated.cpp``, ``main.cpp``
      - pins of the verilated top, DELAYF tap discovery, coverage output
    * - ``tb/top/selftest.cpp``
      - checks of the harness against a stand-in top, run without the design
    * - ``tb/top/run_tests.py``, ``coverage.py``
      - parallel test runner and line coverage report
+   * - ``tb/setup/setup_bench.sv``, ``main.cpp``
+     - testbench of the header decode and the frame setup for the cycle
+       handover cases
    * - ``tb/top/xcheck.v``, ``xcheck.sh``
      - four-state run in Icarus
    * - ``tb/top/netlist.sh``, ``DP16KD.v``, ``MULT18X18D.v``
@@ -145,6 +153,13 @@ other rising edges, that it held its value from 30 ns before each sampling
 edge and that it did not change within 60 ns after it (the launch is 80 to
 120 ns after the edge).
 
+A transfer can instead be placed in a control cycle counted from the end of
+a ``reset_n`` pulse. The control reset is released at the third rising
+edge of ``osc_25m`` after ``reset_n`` rises. Cycle 1 begins at that edge,
+cycle 0 is the last cycle still in reset, and ``spi_cs_n`` falls in the
+middle of the cycle. A transfer held up by the one before it is a scene
+error.
+
 Expected output
 ~~~~~~~~~~~~~~~
 
@@ -220,6 +235,9 @@ lines are reference frames and lines.
    * - ``write``, ``read``, ``peek``
      - ``FRAME LINE SAMPLE ADDRESS`` and the data, or the expected value and
        mask, or nothing (the value is printed)
+   * - ``write_after_reset``, ``read_after_reset``
+     - ``CYCLE ADDRESS`` and the data, or the expected value and mask, for a
+       transfer in control cycle ``CYCLE`` after the ``reset`` line above
    * - ``error``
      - ``LINK FRAME LINE SAMPLE KIND`` in link coordinates
    * - ``clockstop``
@@ -311,6 +329,22 @@ what each adds.
      - ``reset_n`` for 2 us mid-frame, the registers back to their reset
        values and a host access right after, while every frame keeps the
        layers and the settings last committed
+   * - ``reset_board_first_cycle``
+     - a write, a read and an ``ID`` read whose ``spi_cs_n`` falls in the
+       first control cycle after ``reset_n`` is released are all accepted,
+       and a write cut off by ``reset_n`` is lost
+   * - ``reset_board_last_cycle``
+     - writes that start in the last two control cycles still in reset are
+       lost (known miss)
+   * - ``handover_late_repeat``, ``handover_bad_header_late``
+     - link 0 nine lines late from frame 1, with a repeated buffer bit or a
+       bad header: layer 0 absent in frames 1 to 3
+   * - ``handover_stale_repeat``, ``handover_stale_two_frames``
+     - link 0 misses a frame and returns under a repeated tag: layer 0
+       absent until a new header, then present (known misses)
+   * - ``handover_setup_repeat``, ``handover_setup_same_cycle``
+     - in ``tb-setup-test``: a repeated buffer bit during the setup and a
+       header line end in the ``ras_setup`` cycle
    * - ``full_frame_50``, ``full_frame_5994``
      - one full 1080-line frame with shadows on every layer, links from -300 to
        +512 with drift (outside continuous integration); at 1080p59.94 the
@@ -318,7 +352,9 @@ what each adds.
        so frame 2 is checked
 
 A test expected to fail because its part is not built yet carries ``expect
-fail`` and the reason in its scene file. It still runs, it is reported as a
+fail`` and the reason in its scene file. A handover case is read as it
+stands, so its known miss and reason are listed in
+``tb/top/known_misses.txt`` instead. It still runs, it is reported as a
 known miss and does not fail the run, and a known miss that passes is reported
 so its mark can be removed.
 
@@ -330,8 +366,9 @@ the sample on a bit edge give random data and a failing run; injected errors
 arrive as their kind; one corrupted output sample gives exactly one mismatch;
 an output one sample late fails unless the scene allows it; an SPI slave that
 launches ``spi_miso`` after 40 ns is caught; the reference edges are in place
-and H on a boundary is seen at both positions; and every scene file plans
-without a timing conflict.
+and H on a boundary is seen at both positions; every scene file and
+handover case plans without a timing conflict; and a handover case with a
+line the reader does not know is refused.
 
 Running
 -------
@@ -343,9 +380,12 @@ Running
      - Runs
    * - ``tb-selftest``
      - harness checks, no design needed
+   * - ``tb-setup-test``
+     - the cycle handover cases in the testbench of the header decode and
+       the frame setup
    * - ``tb-test``
-     - every short-raster scene in parallel (``TB_JOBS``, 15 by default), with
-       line coverage
+     - ``tb-setup-test``, then every short-raster scene and handover case in
+       parallel (``TB_JOBS``, 15 by default), with line coverage
    * - ``tb-coverage``, ``tb-coverage-release``
      - RTL line coverage of the last ``tb-test``; the release target fails
        below 90%
@@ -411,6 +451,10 @@ Not checked
   clock edge for edge.
 * Tap changes from the control domain (``LOADN``) take effect at the next data
   computation, which may be one bit later than in the device.
+* The core, output and link resets are released by logic inside the design
+  (the length of the ``RESETS`` [4] pulse, the link start-up sequencer), so
+  no link transfer or host access is placed in the first cycle after those
+  resets. Only the control reset is released at a time that the pins fix.
 * ``ref_f`` is held low. A reference that moves by more than a sample and the
   realignment at a frame boundary are not driven yet.
 * Settings that are not applied to a frame because no commit follows them are
