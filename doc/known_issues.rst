@@ -22,10 +22,10 @@ successors up to the commit that carries this chapter:
      - the four passing configurations pass and the ten failing ones trip
        their checks
    * - ``make tb-test``
-     - 27 passed, 0 failed, known misses ``handover_stale_repeat`` and
-       ``handover_stale_two_frames``, with ``tb-setup-test`` 2 passed
-       (run before ``reset_board_last_cycle`` was added, which fails alone
-       as a known miss)
+     - 27 passed, 0 failed, known misses ``handover_stale_repeat``,
+       ``handover_stale_two_frames`` and ``reset_board_last_cycle``, with
+       ``tb-setup-test`` 2 passed; 4 min 25 s on 15 cores against 3 min 31 s
+       for the 24 scenes before the handover and first-cycle tests
    * - ``make tb-full-test``
      - ``full_frame_50`` and ``full_frame_5994`` pass, 1125 lines each
    * - place and route
