@@ -22,8 +22,8 @@ successors up to the commit that carries this chapter:
      - the four passing configurations pass and the ten failing ones trip
        their checks
    * - ``make tb-test``
-     - 27 passed, 0 failed, known misses ``handover_stale_repeat``,
-       ``handover_stale_two_frames`` and ``reset_board_last_cycle``, with
+     - 28 passed, 0 failed, known misses ``handover_stale_repeat`` and
+       ``handover_stale_two_frames``, with
        ``tb-setup-test`` 2 passed; 4 min 25 s on 15 cores against 3 min 31 s
        for the 24 scenes before the handover and first-cycle tests
    * - ``make tb-full-test``
@@ -111,15 +111,6 @@ misses, so they do not fail the run.
        the cases at the top level rather than a known fault.
      - ``STATUS`` reads 0x007E before frame 4 line 2 (and frame 3 line 2);
        ``handover_stale_repeat`` then also shows layer 0 absent in frame 4
-   * - ``reset_board_last_cycle``
-     - A write whose ``spi_cs_n`` falls in the last control cycle still in
-       reset is accepted. ``spi_slave`` arms on ``spi_cs_n`` seen high out of
-       reset, and its two-flop synchronizer, which has no reset, still shows
-       the level from before the fall for two cycles. This breaks the rule
-       that no port accepts a transfer while the logic behind it is in reset,
-       by one cycle. A write one cycle earlier is lost as it should be.
-     - write of ``LAYER_CTRL`` of layer 2 starting 67 ns after ``reset_n``
-       rises, before the third ``osc_25m`` edge, reads back 0x0005
 
 Parts not built
 ---------------

@@ -18,7 +18,11 @@ without reset, so they show the pins as soon as a reset ends. A rising edge
 of ``spi_sck`` is detected when the synchronized level changes from low to
 high, and ``spi_mosi`` is taken from the same synchronized sample. The
 synchronizers keep the order of two pin events at least one control clock
-(40 ns) apart.
+(40 ns) apart. The port arms only on a ``spi_cs_n`` high level sampled after
+the control reset ends, and because the synchronizer is a cycle longer than
+the reset path, the reset is delayed by a cycle for that test. A transfer
+whose ``spi_cs_n`` falls before the reset ends is therefore ignored up to
+its end, and one that starts in the first cycle after the reset is accepted.
 
 .. list-table:: Host timing at the pins
    :header-rows: 1

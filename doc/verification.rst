@@ -335,7 +335,7 @@ what each adds.
        and a write cut off by ``reset_n`` is lost
    * - ``reset_board_last_cycle``
      - writes that start in the last two control cycles still in reset are
-       lost (known miss)
+       lost
    * - ``handover_late_repeat``, ``handover_bad_header_late``
      - link 0 nine lines late from frame 1, with a repeated buffer bit or a
        bad header: layer 0 absent in frames 1 to 3

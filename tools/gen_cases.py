@@ -335,9 +335,6 @@ def cases():
 
     # writes whose spi_cs_n falls in the last two control cycles still in reset must be lost
     s = Scene("reset_board_last_cycle", frames=F0 + 2, check=(F0, F0 + 1), seed=24)
-    s.known_miss("a transfer that starts in the last control cycle of reset is accepted, because the "
-                 "host port arms on spi_cs_n through a two-flop synchronizer that shows it high for two "
-                 "more cycles")
     four_layers(s)
     links(s, (0, 0, 0, 0))
     s.add(f"reset {F0 + 1} 10 600 2")

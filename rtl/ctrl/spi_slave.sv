@@ -15,6 +15,7 @@ module spi_slave (
   logic sck_sync, mosi_sync, cs_n_sync;
   logic sck_last, cs_n_last;
   logic sck_rise;
+  logic [1:0] rst_late;
 
   logic        armed;
   logic [5:0]  bit_count;
@@ -32,6 +33,7 @@ module spi_slave (
   always_ff @(posedge clk) begin
     sck_last  <= sck_sync;
     cs_n_last <= cs_n_sync;
+    rst_late  <= {rst_late[0], rst};
   end
 
   assign sck_rise = sck_sync && !sck_last;
@@ -42,7 +44,9 @@ module spi_slave (
   assign wr_addr = shift_in[30:16];
   assign wr_data = shift_in[15:0];
 
-  // a transfer counts only if spi_cs_n was seen high after the reset ended
+  // a transfer counts only if spi_cs_n was seen high after the reset ended;
+  // the pin synchronizer is a cycle longer than the reset path, so the reset
+  // is delayed a cycle to match
   always_ff @(posedge clk)
     if (rst) begin
       armed     <= 1'b0;
@@ -54,7 +58,7 @@ module spi_slave (
       wr_en <= 1'b0;
 
       if (cs_n_sync) begin
-        armed     <= 1'b1;
+        armed     <= !rst_late[0];
         bit_count <= '0;
         reading   <= 1'b0;
         spi_miso  <= 1'b0;
