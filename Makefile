@@ -99,7 +99,8 @@ units: $(foreach unit,$(UNIT_BUILT),$(BUILD)/units/$(unit)/stat.txt)
 
 # place and route on the committed seed
 $(BUILD)/pnr/inputs.sha: $(BUILD)/synth/$(TOP).json FORCE
-	@$(PYTHON) tools/stamp.py $@ $< constraints/dve.lpf flow/pnr.sh flow/placement.py flow/eclk_plan.py flow/seed -- "$(TOOLS_VERSION)"
+	@$(PYTHON) tools/stamp.py $@ $< constraints/dve.lpf flow/pnr.sh flow/placement.py flow/eclk_plan.py \
+	  flow/floorplan.py flow/floorplan.csv flow/seed -- "$(TOOLS_VERSION)"
 
 $(BUILD)/pnr/dve_top.config: $(BUILD)/pnr/inputs.sha
 	flow/pnr.sh $(BUILD)/synth/$(TOP).json $(BUILD)/pnr $(SEED)

@@ -15,6 +15,7 @@ package.
    delay_memory
    clocks
    pins
+   floorplan
    timing_budgets
    link
    bsg

@@ -1,6 +1,6 @@
 # regions of a floorplan, applied before placement
-# The regions come from the CSV file named by FLOORPLAN (flow/floorplan.csv
-# when unset), one row a region: name, x0, y0, x1, y1 in tiles, the
+# The regions come from the CSV file named by FLOORPLAN (flow/floorplan.csv,
+# the hard blocks alone, when unset), one row a region: name, x0, y0, x1, y1 in tiles, the
 # hierarchical prefix of the cells it holds and, when given, the one cell type
 # it holds. The multipliers of the border and shadow generators are left free
 # to take what the lanes leave.

@@ -15,6 +15,7 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --router router2 \
   --seed "$seed" \
   --pre-pack flow/eclk_plan.py \
+  --pre-place flow/floorplan.py \
   --report "$output/report.json" \
   --detailed-timing-report \
   --pre-route flow/placement.py \

@@ -1,0 +1,91 @@
+Floorplan
+=========
+
+The floorplan places the hard blocks and leaves every logic cell to the
+placer. Each border and shadow generator (BSG) has its block RAMs in the
+quadrant of its link, and each lane has its multipliers on the rows nearest
+its data. The logic of a unit follows its blocks, so the units settle in
+bands without the placer having to legalise logic into regions.
+
+The LFE5U-85F has four block RAM rows and three multiplier rows, each across
+the whole width of the device. The flow applies the floorplan before
+placement with ``flow/floorplan.py``, which reads its regions from
+``flow/floorplan.csv``.
+
+.. list-table:: Hard block rows (tile coordinates)
+   :header-rows: 1
+
+   * - Row
+     - Kind
+     - Columns 0 to 63
+     - Columns 64 to 126
+   * - 10, 34, 58
+     - MULT18X18D
+     - 28 each
+     - 24 each
+   * - 22, 46, 70, 82
+     - DP16KD
+     - 27 each
+     - 25 each
+
+Regions
+-------
+
+.. list-table:: Regions of ``flow/floorplan.csv``
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Region
+     - Free in region
+   * - DP16KD of BSG 0
+     - 41
+     - rows 22 and 46, columns 0 to 63
+     - 13
+   * - DP16KD of BSG 2
+     - 41
+     - rows 22 and 46, columns 64 to 126
+     - 9
+   * - DP16KD of BSG 1
+     - 41
+     - rows 70 and 82, columns 0 to 63
+     - 13
+   * - DP16KD of BSG 3
+     - 41
+     - rows 70 and 82, columns 64 to 126
+     - 9
+   * - MULT18X18D of lane 0 blend and antialiasing
+     - 39 and 7
+     - row 10
+     - 6
+   * - MULT18X18D of lane 0 item forming
+     - 36
+     - row 34
+     - 16
+   * - MULT18X18D of lane 1
+     - 42
+     - row 58
+     - 10
+
+The two block RAMs of each link receiver and the four multipliers of each
+BSG are not constrained and take the free sites. Lane 0 composites three
+channels, so its 82 multipliers cannot share one row of 52 and are split
+between rows 10 and 34 by unit, because the blend and the antialiasing
+exchange their shares every cycle while the item forming only feeds the sort.
+Lane 1 fits one row. Lane 0 is given the rows nearest the output pins on the
+top edge.
+
+Placement and routing
+---------------------
+
+The flow places with nextpnr's static placer and routes with router2. The
+floorplan's effect is on routing. Without it the static placer drew both
+blends onto row 10 next to the output logic, and the router's overuse
+stopped falling at about 1,250 wires in that corner. With the hard blocks in
+place the overuse falls below 100 wires, and the remaining overuse lies
+between row 10 and the output pins. Run record 004 gives the runs.
+
+Constraining whole units to regions failed. The heap placer's legaliser gave
+up on carry chains inside crowded regions, and the static placer's strict
+legalisation did not finish in 70 minutes (run records 002 and 004). The
+regions of those attempts stay in ``flow/floorplan_quadrants.csv``.
