@@ -15,7 +15,7 @@ module spi_slave (
   logic sck_sync, mosi_sync, cs_n_sync;
   logic sck_last, cs_n_last;
   logic sck_rise;
-  logic [1:0] rst_late;
+  logic rst_late;
 
   logic        armed;
   logic [5:0]  bit_count;
@@ -33,7 +33,7 @@ module spi_slave (
   always_ff @(posedge clk) begin
     sck_last  <= sck_sync;
     cs_n_last <= cs_n_sync;
-    rst_late  <= {rst_late[0], rst};
+    rst_late  <= rst;
   end
 
   assign sck_rise = sck_sync && !sck_last;
@@ -58,7 +58,7 @@ module spi_slave (
       wr_en <= 1'b0;
 
       if (cs_n_sync) begin
-        armed     <= !rst_late[0];
+        armed     <= !rst_late;
         bit_count <= '0;
         reading   <= 1'b0;
         spi_miso  <= 1'b0;
