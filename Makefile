@@ -67,7 +67,7 @@ pins-test: $(BUILD)/ports/$(TOP).json
 	PORTS_JSON=$< $(PYTHON) -m unittest discover -s tests -p test_check_pins.py -v
 
 tools-test:
-	$(PYTHON) -m unittest -v tests/test_flow_tools.py tests/test_check_pack.py
+	$(PYTHON) -m unittest -v tests/test_flow_tools.py tests/test_check_pack.py tests/test_floorplan.py
 
 # synthesis of the whole design
 $(BUILD)/synth/inputs.sha: FORCE
@@ -97,10 +97,14 @@ units: $(foreach unit,$(UNIT_BUILT),$(BUILD)/units/$(unit)/stat.txt)
 	$(PYTHON) tools/report_synth.py --units $(BUILD)/units --budget flow/budget.csv | tee $(BUILD)/units/utilization.txt; \
 	  exit $${PIPESTATUS[0]}
 
-# place and route on the committed seed
+# place and route on the committed seed, with the floorplan table that the
+# pre-place script reads
+FLOORPLAN ?= flow/floorplan.csv
+export FLOORPLAN
+
 $(BUILD)/pnr/inputs.sha: $(BUILD)/synth/$(TOP).json FORCE
 	@$(PYTHON) tools/stamp.py $@ $< constraints/dve.lpf flow/pnr.sh flow/placement.py flow/eclk_plan.py \
-	  flow/floorplan.py flow/floorplan.csv flow/seed -- "$(TOOLS_VERSION)"
+	  flow/floorplan.py $(FLOORPLAN) flow/seed -- "$(TOOLS_VERSION)"
 
 $(BUILD)/pnr/dve_top.config: $(BUILD)/pnr/inputs.sha
 	flow/pnr.sh $(BUILD)/synth/$(TOP).json $(BUILD)/pnr $(SEED)

@@ -55,21 +55,25 @@ Regions
      - rows 70 and 82, columns 64 to 126
      - 9
    * - MULT18X18D of lane 0 blend and antialiasing
-     - 39 and 7
+     - 40 and 7
      - row 10
-     - 6
+     - 5
    * - MULT18X18D of lane 0 item forming
      - 36
      - row 34
      - 16
    * - MULT18X18D of lane 1
-     - 42
+     - 41
      - row 58
-     - 10
+     - 11
 
 The two block RAMs of each link receiver and the four multipliers of each
-BSG are not constrained and take the free sites. Lane 0 composites three
-channels, so its 82 multipliers cannot share one row of 52 and are split
+BSG are not constrained and take the free sites. A multiplier belongs to the
+unit that most loads of its product belong to, rather than the unit its
+name gives, because synthesis merges equal registers of the two lanes and
+can name a lane 0 multiplier after lane 1. The script stops with an error
+when a region holds no cell or more block RAMs or multipliers than it has
+sites. Lane 0 composites three channels, so its 83 multipliers cannot share one row of 52 and are split
 between rows 10 and 34 by unit, because the blend and the antialiasing
 exchange their shares every cycle while the item forming only feeds the sort.
 Lane 1 fits one row. Lane 0 is given the rows nearest the output pins on the
@@ -85,7 +89,8 @@ stopped falling at about 1,250 wires in that corner. With the hard blocks in
 place the overuse falls below 100 wires, and the remaining overuse lies
 between row 10 and the output pins. Run record 004 gives the runs.
 
-Constraining whole units to regions failed. The heap placer's legaliser gave
-up on carry chains inside crowded regions, and the static placer's strict
-legalisation did not finish in 70 minutes (run records 002 and 004). The
-regions of those attempts stay in ``flow/floorplan_quadrants.csv``.
+Constraining whole units to regions failed. The heap placer's legaliser
+gave up on carry chains inside crowded regions (run record 002, runs 7 to
+10), and the static placer's strict legalisation did not finish in 70
+minutes (run record 004, run 18). The regions of those attempts stay in
+``flow/floorplan_quadrants.csv``.

@@ -1,9 +1,9 @@
 # regions of a floorplan, applied before placement
-# The regions come from the CSV file named by FLOORPLAN (flow/floorplan.csv,
-# the hard blocks alone, when unset), one row a region: name, x0, y0, x1, y1 in tiles, the
-# hierarchical prefix of the cells it holds and, when given, the one cell type
-# it holds. The multipliers of the border and shadow generators are left free
-# to take what the lanes leave.
+# The regions come from the CSV file named by FLOORPLAN (flow/floorplan.csv
+# when unset), one row a region: name, x0, y0, x1, y1 in tiles, the
+# hierarchical prefix of the cells it holds and, when given, the one cell
+# type it holds. A region without a type leaves the multipliers of the
+# border and shadow generators free.
 import csv
 import os
 
@@ -11,8 +11,9 @@ table = os.environ.get("FLOORPLAN", "flow/floorplan.csv")
 regions = []
 with open(table) as handle:
     for row in csv.DictReader(line for line in handle if not line.startswith("#")):
-        regions.append((row["name"], int(row["x0"]), int(row["y0"]), int(row["x1"]), int(row["y1"]),
-                        row["prefix"], row.get("type") or ""))
+        fields = {key.strip(): (value or "").strip() for key, value in row.items() if key is not None}
+        regions.append((fields["name"], int(fields["x0"]), int(fields["y0"]), int(fields["x1"]), int(fields["y1"]),
+                        fields["prefix"], fields.get("type", "")))
 if not regions:
     raise RuntimeError(f"{table}: no regions")
 print(f"floorplan: {len(regions)} regions from {table}")
@@ -20,14 +21,59 @@ print(f"floorplan: {len(regions)} regions from {table}")
 for name, x0, y0, x1, y1, prefix, cell_type in regions:
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
+
+# Synthesis merges equal registers of the two lanes or of the four BSGs and
+# names the merged cell after one of them, and a multiplier fed by such a
+# register can carry the other unit's name. A multiplier therefore belongs
+# to the unit that most of its product's loads belong to.
+def owner(cell_name, cell):
+    if cell.type != "MULT18X18D":
+        return cell_name
+    users = []
+    for port_name, port in cell.ports:
+        if port_name.startswith("P") and port.net is not None:
+            for index in range(len(port.net.users)):
+                if port.net.users[index].cell is not None:
+                    users.append(port.net.users[index].cell.name)
+    best, best_count = cell_name, 0
+    for prefix in sorted({region[5] for region in regions}):
+        count = sum(1 for user in users if user.startswith(prefix))
+        if count > best_count:
+            best, best_count = prefix, count
+    return best
+
+
 placed = {}
+types = {}
 for cell_name, cell in ctx.cells:
-    if cell.type == "MULT18X18D" and ".g_bsg[" in cell_name:
-        continue
+    types[cell_name] = str(cell.type)
+    unit_name = owner(cell_name, cell)
     for name, x0, y0, x1, y1, prefix, cell_type in regions:
-        if cell_name.startswith(prefix) and cell_type in ("", cell.type):
+        if cell_type == "" and cell.type == "MULT18X18D" and ".g_bsg[" in unit_name:
+            continue
+        if unit_name.startswith(prefix) and cell_type in ("", cell.type):
             placed[cell_name] = name
             break
+
+# every region holds a cell, and no more cells of a type than its sites
+sites = {}
+for bel in ctx.getBels():
+    location = ctx.getBelLocation(bel)
+    bel_type = str(ctx.getBelType(bel))
+    for name, x0, y0, x1, y1, prefix, cell_type in regions:
+        if x0 <= location.x <= x1 and y0 <= location.y <= y1:
+            sites[(name, bel_type)] = sites.get((name, bel_type), 0) + 1
+demand = {}
+for cell_name, name in placed.items():
+    key = (name, types[cell_name])
+    demand[key] = demand.get(key, 0) + 1
+for name, x0, y0, x1, y1, prefix, cell_type in regions:
+    if not any(key[0] == name for key in demand):
+        raise RuntimeError(f"{table}: region {name} holds no cell")
+for (name, bel_type), count in demand.items():
+    if bel_type in ("DP16KD", "MULT18X18D") and count > sites.get((name, bel_type), 0):
+        raise RuntimeError(f"{table}: region {name} holds {count} {bel_type} on "
+                           f"{sites.get((name, bel_type), 0)} sites")
 
 # a carry chain must lie in one region, but the packer's own carry cells
 # carry no hierarchy in their names and a chain can touch two units, so every
