@@ -338,12 +338,17 @@ Arithmetic
 The customer's totals agree with its unit table: 48,700 LUTs is 58% of
 83,640, 142 block RAMs is 68% of 208 and 102 multipliers is 65% of 156.
 
-Block RAMs, 172 against 142 (82.7% of 208):
+Block RAMs, 174 against 142 (83.7% of 208):
 
 * BSG, 41 against 32 each: the ring takes 26 and the video store 15, so
   four BSGs take 164, 36 over the budget.
-* Output formatter, 0 against 4: the composited pairs wait 26 pair periods
+* Output formatter, 0 against 4: the composited pairs wait 25 pair periods
   in a ring of 32 pairs held in 30 TRELLIS_DPR16X4.
+* Core delay to the formatter, 2 outside the unit table: the 60-bit pairs
+  wait 65 core cycles, in two DP16KD as 512 x 36. In distributed RAM this
+  delay carried the slowest core path of the first routed design, through
+  the write enables of 60 RAM cells spread over the top of the device
+  (run record 004).
 * Register bus, 0 against 2: the pending copies and the snapshot are
   flip-flops, because a commit copies every setting in one clock.
 * Link receiver, 2 each as budgeted: the FIFO is 512 entries of 66 bits, two
@@ -364,8 +369,9 @@ The customer's 40 per blend assumed the two lanes alike. Lane 0 carries
 three channels and lane 1 one, so the lanes are budgeted apart, and lane 0
 with its antialiasing (83) does not fit one multiplier row of 52.
 
-The whole design, synthesized by ``make synth``, comes to 50,923 LUTs
-(60.9% of 83,640), 172 DP16KD and 140 MULT18X18D, with 59,991 flip-flops.
+The whole design, synthesized by ``make synth``,
+comes to 49,861 LUTs (59.6% of 83,640), 174 DP16KD and 140 MULT18X18D, with
+53,376 flip-flops.
 
 LUTs: the unit syntheses come to 51,478 against 48,700. The largest
 overruns are the antialiasing row (5,881 against 3,000), which carries the

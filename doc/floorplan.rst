@@ -67,8 +67,9 @@ Regions
      - row 58
      - 11
 
-The two block RAMs of each link receiver and the four multipliers of each
-BSG are not constrained and take the free sites. A multiplier belongs to the
+The two block RAMs of each link receiver, the two of the core delay to the
+formatter and the four multipliers of each BSG are not constrained and take
+the free sites. A multiplier belongs to the
 unit that most loads of its product belong to, rather than the unit its
 name gives, because synthesis merges equal registers of the two lanes and
 can name a lane 0 multiplier after lane 1. The script stops with an error

@@ -26,10 +26,10 @@ sample per output clock and wrap at the same line lengths.
      - Position
      - Use
    * - pin raster (``pin_line``, ``pin_sample``)
-     - 4 samples ahead of the output registers
+     - ``FMT_PIPE`` (6) samples ahead of the output registers
      - formatter, reference measurement
    * - master raster
-     - ``LEAD + odd`` samples ahead of the pin raster, ``LEAD`` = 306
+     - ``LEAD + odd`` samples ahead of the pin raster, ``LEAD`` = 304
      - source of the core raster and of the line format
    * - core raster (``ras_*``)
      - ``P_RING + odd`` samples ahead of the output registers
@@ -192,9 +192,12 @@ Formatter
 
 Pairs from the core are captured on the output clock edges that coincide
 with core clock edges and written into a ring of 32 pairs (60 bits, LUT
-RAM). Each pair is read 26 pair periods later, held for two samples, and
-delayed one more sample when ``odd`` is 1. Four pipeline stages then form
-the words.
+RAM). Each pair is read 25 pair periods later, held for two samples, and
+delayed one more sample when ``odd`` is 1. Three pipeline stages then form
+the words, and two plain register stages carry them to the output
+registers. The buses span the top edge from column 11 to column 107, so a
+word crosses up to 60 columns on its way, and the two stages let the
+placer put the last one next to its pin.
 
 .. list-table:: Formatter stages
    :header-rows: 1
@@ -209,6 +212,8 @@ the words.
      - word of each channel: picture, blanking, TRS or line number
    * - 3
      - line CRC of each channel, CRC words inserted
+   * - 4, 5
+     - plain registers towards the pins
    * - output register
      - ODDRX1F in the I/O cell
 
@@ -473,4 +478,4 @@ in I/O cells.
      - 225.4, 233.4, 212.8 MHz
      - not run
 
-No block RAM is needed, because the pairs wait only 26 pair periods.
+No block RAM is needed, because the pairs wait only 25 pair periods.

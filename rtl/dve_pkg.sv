@@ -22,6 +22,7 @@ package dve_pkg;
   localparam int P_RING        = 300;
   localparam int CORE_LATENCY  = 120;
   localparam int FMT_LATENCY   = P_RING - 2 * CORE_LATENCY;
+  localparam int FMT_PIPE      = 6;
   localparam int ALIGN_WINDOW  = 512;
 
   // fifo entry kinds

@@ -11,7 +11,7 @@ import sys
 DEVICE_CELLS = {"TRELLIS_COMB": "LUT4", "TRELLIS_FF": "FF", "DP16KD": "DP16KD", "MULT18X18D": "MULT18X18D"}
 BUDGET_KEYS = {"TRELLIS_COMB": "lut_each", "DP16KD": "bram_each", "MULT18X18D": "mult_each"}
 
-FMAX_LINE = re.compile(r"Info: Max frequency for clock\s+'(.+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
+FMAX_LINE = re.compile(r"(?:Info|Warning): Max frequency for clock\s+'(.+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
 HOLD_LINE = re.compile(r"Hold/min time violation for (?:clock|path) '([^']+)'")
 HOLD_COUNT = re.compile(r"(\d+) Hold/min time violations")
 MISSING_NET = re.compile(r"Warning: .*(?:does not exist|not found).*")

@@ -21,9 +21,9 @@ module out_format
 );
 
   // pairs wait in a ring until their samples are due. The delay leaves out
-  // the capture, the ring write and the four stages from the pin raster to
-  // the output register
-  localparam int RING_DELAY = (FMT_LATENCY - 8) / 2;
+  // the capture, the ring write and the FMT_PIPE stages from the pin raster
+  // to the output register
+  localparam int RING_DELAY = (FMT_LATENCY - 4 - FMT_PIPE) / 2;
 
   localparam logic [9:0] BLACK_Y = 10'h040;
   localparam logic [9:0] BLACK_C = 10'h200;
@@ -194,7 +194,15 @@ module out_format
       end
   end
 
-  assign fill_word = {out_word[0], out_word[1]};
-  assign key_word  = {out_word[2], out_word[3]};
+  // two plain stages to the pins, because the buses span the top edge and
+  // a word crosses up to 60 columns on its way to the I/O registers
+  logic [39:0] pin_pipe [2];
+
+  always_ff @(posedge clk) begin
+    pin_pipe[0] <= {out_word[0], out_word[1], out_word[2], out_word[3]};
+    pin_pipe[1] <= pin_pipe[0];
+  end
+
+  assign {fill_word, key_word} = pin_pipe[1];
 
 endmodule

@@ -3,8 +3,7 @@ module out_timing
 #(
   parameter int V_TOTAL      = V_TOTAL_FULL,
   parameter int V_LAST       = V_LAST_FULL,
-  parameter int MEASURE_LOG2 = 5,
-  parameter int FMT_PIPE     = 4
+  parameter int MEASURE_LOG2 = 5
 ) (
   input  logic        clk,
   input  logic        rst,

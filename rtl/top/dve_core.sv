@@ -201,7 +201,7 @@ module dve_core
 
   assign pair_now = {key_odd, key_even, fill_even[2], fill_odd[0], fill_even[1], fill_even[0]};
 
-  core_delay #(.WIDTH(60), .DEPTH(PAD)) u_pad (
+  core_delay #(.WIDTH(60), .DEPTH(PAD), .BLOCK_RAM(1'b1)) u_pad (
     .clk(clk_core), .in_data(pair_now), .out_data(pair_late)
   );
 
