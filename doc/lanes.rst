@@ -156,13 +156,16 @@ is 6, (1,2) is 7 and (6,7) is 27.
 Each pair reads its own copy of the table in distributed RAM, seven copies
 of 32 words of 24 bits. The frame setup broadcasts the table to both lanes
 one entry a cycle: a free-running counter in the frame setup selects entry
-``grad_addr`` of ``grad``, registers it as ``grad_data`` and every copy of
-both lanes writes it at that address, so a change of ``grad`` is in use for
-every pair 30 cycles later. The broadcast takes 29 wires to each lane in
-place of the 672 of the whole table. The table must therefore not change
-within 30 cycles of an active pixel, which the frame setup meets because it
+``grad_addr`` of ``grad`` and registers it as ``grad_data``, each lane
+registers the pair once more, and every copy of the lane writes it at that
+address. A change of ``grad`` is therefore in use for every pair 31 cycles
+later. The broadcast takes 29 wires to each lane in place of the 672 of the
+whole table. Lane 1 keeps its register inverted and inverts it back at the
+table, because synthesis would otherwise merge the two lanes' equal
+registers into one that drives all 14 copies. The table must not change
+within 31 cycles of an active pixel, which the frame setup meets because it
 rewrites the table only between ``SETUP_LINE`` and the first active line.
-After ``rst_core`` the copies follow ``grad`` 30 cycles after the reset
+After ``rst_core`` the copies follow ``grad`` 31 cycles after the reset
 ends.
 
 Blend

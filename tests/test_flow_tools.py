@@ -142,6 +142,13 @@ class FlowToolsTest(unittest.TestCase):
         self.assertEqual(status, 1)
         self.assertIn("no 'critical_paths' section", output)
 
+    def test_pnr_report_of_a_failing_clock(self):
+        failing = LOG.replace("Info: Max frequency for clock 'clk_out': 151.00 MHz (PASS",
+                              "Warning: Max frequency for clock 'clk_out': 141.00 MHz (FAIL")
+        status, output = quiet(report_pnr.main, [self.pnr_run(REPORT, failing)])
+        self.assertEqual(status, 1)
+        self.assertRegex(output, r"clk_out +141.00 +148.50 +FAIL")
+
     def test_pnr_report_fails_on_unparsable_line(self):
         run = self.pnr_run(REPORT, LOG + "Info: Max frequency for clock 'clk_out': fast\n")
         status, output = quiet(report_pnr.main, [run])

@@ -1,4 +1,6 @@
-module aa_lane (
+module aa_lane #(
+  parameter int LANE = 0
+) (
   input  logic                       clk_core,
 
   input  logic [4:0]                 grad_addr,
@@ -34,7 +36,18 @@ module aa_lane (
   endfunction
 
   // gradient table copies in distributed ram, one per pair, written from
-  // the frame setup's broadcast of one entry a cycle
+  // the frame setup's broadcast of one entry a cycle through a register of
+  // the lane's own. Lane 1 keeps its register inverted, because synthesis
+  // would merge two equal registers into one that reaches both lanes.
+  localparam logic [28:0] MASK = (LANE == 1) ? '1 : '0;
+
+  logic [4:0]     table_addr;
+  dve_pkg::grad_t table_data;
+  logic [28:0]    table_stage;
+
+  always_ff @(posedge clk_core) table_stage <= {grad_addr, grad_data} ^ MASK;
+
+  assign {table_addr, table_data} = table_stage ^ MASK;
 
   for (genvar j = 0; j < 7; j++) begin : g_pair
 
@@ -60,7 +73,7 @@ module aa_lane (
     logic [5:0]     ge_2;
     logic           live_2;
 
-    always_ff @(posedge clk_core) table_ram[grad_addr] <= grad_data;
+    always_ff @(posedge clk_core) table_ram[table_addr] <= table_data;
 
     assign entry = table_ram[pair_1];
 

@@ -34,7 +34,7 @@ module out_fabric
 
   logic        h_edge, h_half, v_level, f_level;
   logic [3:0]  ref_phase;
-  logic        ph, odd;
+  logic        ph_format, odd;
   logic [10:0] pin_line;
   logic [11:0] pin_sample;
   logic        pin_fmt;
@@ -53,7 +53,7 @@ module out_fabric
     .h_edge(h_edge), .h_half(h_half), .v_level(v_level), .f_level(f_level),
     .ref_phase(ref_phase),
     .core_toggle(ras_toggle), .core_fmt(core_fmt), .ras_hold(ras_hold),
-    .ph(ph), .odd(odd),
+    .ph_format(ph_format), .odd(odd),
     .pin_line(pin_line), .pin_sample(pin_sample), .pin_fmt(pin_fmt),
     .status(status)
   );
@@ -62,7 +62,7 @@ module out_fabric
     .V_FIRST(V_FIRST), .V_LAST(V_LAST)
   ) u_format (
     .clk(clk), .rst(rst),
-    .ph(ph), .odd(odd),
+    .ph(ph_format), .odd(odd),
     .pin_line(pin_line), .pin_sample(pin_sample), .pin_fmt(pin_fmt),
     .pix_fill(pix_fill), .pix_key(pix_key),
     .fill_word(fill_word), .key_word(key_word)

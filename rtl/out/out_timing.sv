@@ -20,7 +20,7 @@ module out_timing
   input  logic        core_fmt,
   output logic [22:0] ras_hold,
 
-  output logic        ph,
+  output logic        ph_format,
   output logic        odd,
   output logic [10:0] pin_line,
   output logic [11:0] pin_sample,
@@ -62,6 +62,8 @@ module out_timing
     toggle_last   <= toggle_sample;
   end
 
+  logic ph;
+
   // ph is high in the clock before each core clock edge and keeps running
   // while the core is held in reset
   always_ff @(posedge clk)
@@ -69,6 +71,14 @@ module out_timing
       ph <= 1'b0;
     else
       ph <= (toggle_sample ^ toggle_last) ? 1'b0 : !ph;
+
+  // the formatter's copy, about 200 loads, so that ph stays by the rasters;
+  // it runs on its own feedback, so synthesis does not merge the two
+  always_ff @(posedge clk)
+    if (rst)
+      ph_format <= 1'b0;
+    else
+      ph_format <= (toggle_sample ^ toggle_last) ? 1'b0 : !ph_format;
 
   // master raster
   logic [10:0] mst_line;

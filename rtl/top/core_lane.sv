@@ -55,7 +55,7 @@ module core_lane
 
   logic [6:0][4:0] aa_e;
 
-  aa_lane u_aa (
+  aa_lane #(.LANE(LANE)) u_aa (
     .clk_core,
     .grad_addr, .grad_data, .slot_d, .slot_item,
     .aa_e
