@@ -151,8 +151,8 @@ crossing and shows it as pairs. The output domain derives a phase signal
 (``ph``, high in the output clock before each core clock edge) from
 ``ras_toggle``, a core-domain flip-flop that toggles every core clock. While
 the core is held in reset the phase signal keeps running from its last
-alignment. The formatter takes a second copy (``ph_format``), about 200
-loads, so that ``ph`` stays beside the rasters. The copy has its own
+alignment. The formatter takes a second copy (``ph_format``), with 128
+loads, so that ``ph`` (30 loads) stays beside the rasters. The copy has its own
 feedback, so synthesis does not merge the two.
 
 .. list-table:: ``core_raster`` outputs, all registered

@@ -31,11 +31,12 @@ module core_delay #(
     // the read address runs one slot ahead of the write address, so no slot
     // is read in the cycle it is written; a word is read DEPTH - 2 cycles
     // after it was written and passes the input register and the read
-    // register of the block ram
+    // register of the block ram. no_rw_check tells synthesis so, which
+    // would otherwise add collision logic behind the block ram outputs
     localparam int SLOTS = DEPTH - 1;
     localparam int POINTER_WIDTH = $clog2(SLOTS);
 
-    (* ram_style = "block" *)
+    (* ram_style = "block", no_rw_check *)
     logic [WIDTH-1:0] slots [SLOTS];
 
     /* verilator lint_off PROCASSINIT */
