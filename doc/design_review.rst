@@ -354,3 +354,104 @@ of the two-order mix; and the pack-only check against capacity.
      - The table is an estimate. The arithmetic is in the delay and memory
        chapter and the known issues.
      - ``make synth``
+
+Three further changes were worked through in the same way: the broadcast
+of the gradient table from the frame setup, the host port arming after a
+control reset, and the hard-block floorplan. The cases that held were: the
+refresh address and data registered on one edge and stepping modulo 28 in
+the pair index order of the lanes, a table change in use at most 29 edges
+later, the last gradient store at cycle 3,363 of a 3,449-cycle setup
+against 11,000 to 36,960 cycles before the first active line at both
+formats and both rasters, and the table at reset; a host transfer whose
+``spi_cs_n`` falls two cycles before the control reset ends, in its last
+cycle, in the first cycle after and one cycle after, a transfer across the
+whole reset and a ``reset_n`` pulse of 3 ns, simulated with the reset
+synchronizer; and the site counts of every floorplan region with the sites
+left for the cells it does not constrain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - The delayed reset of the host port was two flip-flops, of which only
+       the first was read, so Verilator's lint failed on the unused bit and
+       ``make ci`` stopped at its first check.
+     - serious
+     - Fixed: one flip-flop (``a2ff3db``).
+     - ``make lint``
+   * - Synthesis merges the equal ``background`` registers of the two
+       lanes and names the merged cell after lane 1, so a lane 0 blend
+       multiplier carried lane 1's name and the name-based floorplan put it
+       on row 58, 48 rows from its loads.
+     - moderate
+     - Fixed: a multiplier belongs to the unit of most of its product's
+       loads (``9638eb9``), 83 for lane 0 and 41 for lane 1.
+     - ``tests/test_floorplan.py``
+   * - A floorplan row with a trailing space in its type, a row for the BSG
+       multipliers, or a multiplier region on a block RAM row was applied
+       with no error.
+     - moderate
+     - Fixed: fields are stripped, and a region that holds no cell or more
+       block RAMs or multipliers than its sites stops the run.
+     - ``tests/test_floorplan.py``
+   * - ``FLOORPLAN`` was not part of the place-and-route stamp, so a run
+       with another table reused the result of the committed one.
+     - minor
+     - Fixed: the stamp hashes the table that ``FLOORPLAN`` names.
+     - ``make pnr``
+   * - The floorplan chapter cited a run record that was not yet committed.
+     - moderate
+     - Fixed: run record 004 holds runs 11 to 23 and their figures.
+     - run record 004
+   * - One merged ring read address register drives the ring block RAMs of
+       all four BSGs, which the floorplan spreads from column 4 to 120 and
+       from row 22 to 82. Not shown to fail.
+     - minor
+     - Open. Routed timing decides whether it needs a copy per BSG. Listed
+       in the known issues.
+     - run record 004
+
+The changes that followed the first routed runs were worked through next:
+the core delay in block RAM, the two register stages to the output pins
+with ``FMT_PIPE`` of 6, each lane's own register on the gradient broadcast
+and the formatter's copy of the phase signal. The cases that held were:
+the block RAM delay counted edge by edge and simulated against the shift
+register and distributed RAM forms over 1,000 random words, no slot read
+as it is written, and legal pointer values at power-up; ``RING_DELAY`` of
+25, ``LEAD`` of 304 and the 60-sample data path recomputed, and the output
+formatter before and after the change simulated side by side at both
+formats with ``odd`` 0 and 1, a core clock slip and a core reset, with no
+difference at the pins; the 31-cycle table figure counted, both lanes'
+tables equal over 200,000 random cycles, and two registers kept in the
+netlist; and the two phase signals equal in every cycle, also before the
+first reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - Synthesis did not know that the core delay's read and write
+       addresses never meet, and built read-first logic behind both block
+       RAMs, with one flip-flop driving 60 output multiplexers.
+     - minor
+     - Fixed: ``no_rw_check`` on the memory (``02a34a7``), 127 fewer
+       flip-flops.
+     - ``make synth``, ``make tb-test``
+   * - The known issues gave 172 block RAMs while the delay and memory
+       chapter gave 174.
+     - minor
+     - Fixed: both give 174.
+     - ``make synth``
+   * - The output chapter gave about 200 loads for ``ph_format``; the
+       netlist has 128, and 30 on ``ph``.
+     - minor
+     - Fixed: the counted figures.
+     - ``make synth``

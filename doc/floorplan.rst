@@ -1,8 +1,8 @@
 Floorplan
 =========
 
-The floorplan places the hard blocks and leaves every logic cell to the
-placer. Each border and shadow generator (BSG) has its block RAMs in the
+The floorplan places the hard blocks and the output unit and leaves every
+other logic cell to the placer. Each border and shadow generator (BSG) has its block RAMs in the
 quadrant of its link, and each lane has its multipliers on the rows nearest
 its data. The logic of a unit follows its blocks, so the units settle in
 bands without the placer having to legalise logic into regions.
@@ -66,6 +66,10 @@ Regions
      - 41
      - row 58
      - 11
+   * - all cells of the output formatter and of the core raster
+     - about 2,700
+     - columns 44 to 122, rows 1 to 22
+     - shared with other logic
 
 The two block RAMs of each link receiver, the two of the core delay to the
 formatter and the four multipliers of each BSG are not constrained and take
@@ -79,6 +83,13 @@ between rows 10 and 34 by unit, because the blend and the antialiasing
 exchange their shares every cycle while the item forming only feeds the sort.
 Lane 1 fits one row. Lane 0 is given the rows nearest the output pins on the
 top edge.
+
+The output formatter and the core raster are kept between the output pins
+on the top edge and the reference pins at the top of the right edge.
+Without a region the placer stretched the output timing generator from the
+reference pins to the core raster at the bottom of the device, and its
+master raster was the slowest output clock path (8.41 ns against 6.73, run
+record 004).
 
 Placement and routing
 ---------------------

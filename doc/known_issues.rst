@@ -6,30 +6,31 @@ the design stands here with its reason. A row leaves the list when the test
 or run named in it shows the issue gone. New rows go in the table of their
 kind, and a row names the test, run or case that shows the issue.
 
-The state below is that of these runs on commit ``1521e04`` and its
-successors up to the commit that carries this chapter:
+The state below is that of these runs, each on the commit named, and of
+their successors up to the commit that carries this chapter:
 
 .. list-table:: Runs behind this list
    :header-rows: 1
 
    * - Run
      - Result
-   * - ``make synth``
-     - 50,752 LUT4, 172 DP16KD, 140 MULT18X18D, 53,226 flip-flops
+   * - ``make synth`` on ``02a34a7``
+     - 49,779 LUT4, 174 DP16KD, 140 MULT18X18D, 53,308 flip-flops
    * - ``make -C model/tests run``
      - 45 passed, 0 failed
    * - ``make -C formal model``
      - the four passing configurations pass and the ten failing ones trip
        their checks
-   * - ``make tb-test``
+   * - ``make tb-test`` on ``02a34a7``
      - 28 passed, 0 failed, known misses ``handover_stale_repeat`` and
        ``handover_stale_two_frames``, with
        ``tb-setup-test`` 2 passed; 4 min 25 s on 15 cores against 3 min 31 s
        for the 24 scenes before the handover and first-cycle tests
-   * - ``make tb-full-test``
+   * - ``make tb-full-test`` on ``02a34a7``
      - ``full_frame_50`` and ``full_frame_5994`` pass, 1125 lines each
    * - place and route
-     - ten runs, none routed (run record 002)
+     - diagnostic runs and four seeds on each of the last netlists, with
+       ``--timing-allow-fail`` (run records 002 and 004)
 
 Missed targets
 --------------
@@ -43,16 +44,29 @@ Missed targets
      - Best figure
    * - every clock met, hold included, on the committed seed and one of
        three others
-     - The router does not converge: its overuse stops falling at 7,000 to
-       15,000 wires and grows again, so no routed timing exists. No
-       floorplan constrains the lanes to their multiplier rows or the BSGs
-       to their block RAM columns. Run record 002.
-     - estimates after placement: core 71.7 MHz of 74.25, output 137.9 of
-       148.5, links 139.6 to 253.9 of 148.5
-   * - a bitstream that packs, for a release
-     - needs a routed design
-     - ``make ci`` packs the netlist onto the device with nextpnr (fit
-       only)
+     - The output clock misses on every routed seed, and the core clock
+       meets with at most 2% to spare. The slowest paths are single long
+       routes across the device (run record 004). Router2 converges on two
+       seeds of four on a netlist; on the others its overuse falls to a few
+       dozen wires and then grows again. Three attempts at the output clock
+       so far: the hard-block floorplan, two register stages to the pins,
+       and a separate copy of the phase signal for the formatter.
+     - BEST_FIGURES
+   * - every clock crossing bounded in the routed delays
+     - ``tools/report_pnr.py`` lists every crossing net with its routed
+       delay and checks the synchronous core and output pair against one
+       output period. The asynchronous crossings have no bound in the
+       clocks chapter, so none is checked. The longest are 11.7 ns from a
+       link to the control clock and 9.7 ns from the control clock to a
+       link, where the quasi-static levels pass two-flop synchronizers on a
+       6.73 ns clock.
+     - run record 004
+   * - a bitstream from ``make full`` on a clean checkout, for a release
+     - ``make full`` runs nextpnr without ``--timing-allow-fail``, so it
+       stops at the timing miss and writes no configuration. A
+       configuration of a diagnostic run packs with ``ecppack`` (1.65 MB),
+       and no bitstream is kept.
+     - run record 004
    * - CI within about twenty minutes
      - synthesis of the whole design alone takes about eight minutes, the
        top-level tests about seven, and the planted-fault check about eight
@@ -75,8 +89,9 @@ and memory chapter, Resource budget.
    * - 142 block RAMs
      - The five-line delay with a 16-line shadow reach and a four-line
        filter reach needs a 26-line key ring and a six-line video store, 41
-       DP16KD a BSG against 32.
-     - 172 (82.7% of 208)
+       DP16KD a BSG against 32. The core delay to the formatter takes two
+       more.
+     - 174 (83.7% of 208)
    * - 102 multipliers
      - Lane 0 composites three channels and lane 1 one, so the lanes need
        83 and 41 against 47 each, and each BSG needs two more for the key
@@ -86,7 +101,7 @@ and memory chapter, Resource budget.
      - The antialiasing row carries the frame setup engine, which the
        estimate did not hold, and seven gradient table copies per lane. The
        BSGs take about 4,700 each against 4,500.
-     - 50,752
+     - 49,779
 
 Failing tests
 -------------
@@ -141,14 +156,9 @@ Parts not built
        (see Failing tests). No test makes the stores hold a line under a
        repeated tag, which is the case that the clear of rule 3 guards.
      - ``handover_stale_repeat``, ``handover_stale_two_frames``
-   * - floorplan
-     - lane 0 (83 multipliers) must span two multiplier rows of 52 and lane
-       1 should take the third; the first attempt (``flow/floorplan.py``)
-       fails in the placer on a packer-made carry cell (run record 002)
-     - place and route
-   * - routed timing, hold, crossing delays, placement picture, seeds
-     - need a routed design
-     - ``make full``, ``make pnr-seeds``
+   * - ``make pnr-seeds`` passing
+     - needs every clock met on the committed seed and one other
+     - ``make pnr-seeds``
    * - depth-driven shadow image
      - not started
      - none
@@ -254,3 +264,13 @@ Weaknesses and open points
        calibrated away from the reset value of ``REF_PHASE``.
      - The raster loads before the host can write ``REF_PHASE``.
      - design review, later changes, third case
+   * - One merged ring read address register drives the ring block RAMs of
+       all four BSGs.
+     - Synthesis merges the four BSGs' equal read address registers, and
+       the floorplan spreads their block RAMs from column 4 to 120 and from
+       row 22 to 82. It has not shown as a slowest path.
+     - design review, later changes, second table
+   * - Hold is judged by the absence of a violation.
+     - nextpnr writes a line only for a hold violation, so
+       ``tools/report_pnr.py`` reports hold as met when there is none.
+     - run record 004

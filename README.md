@@ -31,9 +31,8 @@ synthesizes the whole design and packs it onto the device with nextpnr
 (`--pack-only`: I/O placement, clocking and resource fit, checked by
 `tools/check_pack.py`).
 
-CI does not place and route. On this design place and route takes over an
-hour and does not yet converge (run record 002), so it is the `make full`
-target, run outside CI. A clean-clone run of `.ci/run` with an empty `HOME`
+CI does not place and route. On this design place and route takes 30 to 70
+minutes a seed, so it is the `make full` target, run outside CI. A clean-clone run of `.ci/run` with an empty `HOME`
 took 13 min 58 s on commit `3c9fc70`, with the synthesis beside the checks.
 
 ## Other targets
@@ -60,27 +59,31 @@ Met:
   header decode, four border and shadow generators, two lanes of sort,
   antialiasing and blend, the output formatter with genlocked timing, and
   the register bus.
-- Top-level tests: 24 passed, 0 failed, with 93.8% line coverage of the
-  RTL, in the clean-clone CI run of commit `3c9fc70` (run record 003).
-- One full 1080p frame of each format matches the model sample for sample,
-  with the output exactly five lines behind the reference (run record 003).
+- Top-level tests on commit `02a34a7`: 28 passed, 0 failed, with the two
+  stale-store handover cases as listed known misses, and the unit test of
+  the cycle-level handover cases (`make tb-test`).
+- One full 1080p frame of each format matches the model sample for sample
+  on commit `02a34a7`, with the output exactly five lines behind the
+  reference (`make tb-full-test`, 521 s and 663 s).
 - The coefficient handover is model-checked with two Murphi models
-  (`make model`); their counterexamples changed the handover rules.
+  (`make model`); their counterexamples changed the handover rules, and
+  every counterexample file is replayed as a test.
 - All 127 pins are placed and checked against the package database.
 - Every unit meets its out-of-context target, about a third above its clock
   (run record 001).
+- The whole design places and routes on the device with the hard-block
+  floorplan of the floorplan chapter (run record 004). ROUTED_FIGURES
+  nextpnr reports no hold violation on any routed run, and a configuration
+  packs into a bitstream with `ecppack`.
 
 Open (reasons in `doc/known_issues.rst`):
 
-- Timing is not met and the whole design does not yet route: the router's
-  overuse stops falling at 7,000 to 15,000 wires. Best estimates after
-  placement are 72.7 MHz for the core (74.25 needed), 137.9 MHz for the
-  output (148.5) and 139.6 MHz for the slowest link (148.5) (run record
-  002). The placer puts both lanes in the upper half of the device; the
-  first floorplan, giving lane 1 the third multiplier row, fails to place.
-- No bitstream, routed timing, hold, crossing delays or seed runs, since
-  nothing has routed.
-- Resource use is above the customer's estimates: 50,752 LUTs, 172 block
+- OPEN_TIMING
+- Router2 converges on about half of the seeds; on the others its overuse
+  falls to a few dozen wires and then grows again.
+- The asynchronous clock crossings are listed with their routed delays but
+  have no stated bound to check them against.
+- Resource use is above the customer's estimates: 49,779 LUTs, 174 block
   RAMs and 140 multipliers against 48,700, 142 and 102 (`make synth` on
-  commit `909747c`). The arithmetic is in the delay and memory chapter.
+  commit `02a34a7`). The arithmetic is in the delay and memory chapter.
 - The depth-driven shadow upgrade is not started.

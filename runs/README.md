@@ -10,3 +10,4 @@ the committed files with the make target named in the record.
 | `001-units-out-of-context.md` | every unit alone, nextpnr `--out-of-context` | all units above their out-of-context targets |
 | `002-first-place-and-route.md` | whole design, ten placer, router and floorplan settings | heap placer with parallel refinement chosen; nothing routed; first floorplan fails to place |
 | `003-top-level-tests.md` | short-frame top-level testbench and full frames | sort, link latency, shadow scale and testbench faults fixed; 24 scenes and both full frames pass |
+| `004-routing-congestion.md` | whole design with router2 congestion maps, floorplans and four seeds of each later netlist | gradient broadcast and hard-block floorplan route the design; core clock met on some seeds, output clock missed on all |
