@@ -45,13 +45,19 @@ Missed targets
    * - every clock met, hold included, on the committed seed and one of
        three others
      - The output clock misses on every routed seed, and the core clock
-       meets with at most 2% to spare. The slowest paths are single long
-       routes across the device (run record 004). Router2 converges on two
-       seeds of four on a netlist; on the others its overuse falls to a few
-       dozen wires and then grows again. Three attempts at the output clock
+       meets on some seeds with at most 2% to spare and misses on others.
+       The slowest paths are single long routes across the device (run
+       record 004). Router2 converges on one or two seeds of four on a
+       netlist; on the others its overuse falls to a few
+       dozen wires and then grows again. Four attempts at the output clock
        so far: the hard-block floorplan, two register stages to the pins,
-       and a separate copy of the phase signal for the formatter.
-     - BEST_FIGURES
+       a separate copy of the phase signal for the formatter, and a region
+       that keeps the output unit by its pins. The remaining output path is
+       the output reset's fanout, and the core's are routes from a BSG to a
+       lane, from the settings or inside the frame setup.
+     - core 76.06 MHz of 74.25 (``a5ef8ff``, seed 2), output 146.50 of
+       148.5 (``02a34a7`` with the output region, seed 3, core 71.48);
+       links 148.9 to 205.97 of 148.5
    * - every clock crossing bounded in the routed delays
      - ``tools/report_pnr.py`` lists every crossing net with its routed
        delay and checks the synchronous core and output pair against one

@@ -32,8 +32,14 @@ synthesizes the whole design and packs it onto the device with nextpnr
 `tools/check_pack.py`).
 
 CI does not place and route. On this design place and route takes 30 to 70
-minutes a seed, so it is the `make full` target, run outside CI. A clean-clone run of `.ci/run` with an empty `HOME`
-took 13 min 58 s on commit `3c9fc70`, with the synthesis beside the checks.
+minutes a seed, so it is the `make full` target, run outside CI.
+
+A clean-clone run of `.ci/run` with an empty `HOME` passed in 21 min 47 s
+on commit `5aad313`, with the synthesis beside the checks, while
+place-and-route runs shared the machine. The last run on an idle machine
+took 13 min 58 s on commit `3c9fc70`. The run on `5aad313` reached 94.0%
+line coverage of the RTL in its top-level tests, and its planted-fault
+check caught 4 of 4.
 
 ## Other targets
 
@@ -61,7 +67,8 @@ Met:
   the register bus.
 - Top-level tests on commit `02a34a7`: 28 passed, 0 failed, with the two
   stale-store handover cases as listed known misses, and the unit test of
-  the cycle-level handover cases (`make tb-test`).
+  the cycle-level handover cases (`make tb-test`); 94.0% line coverage in
+  the CI run of `5aad313`.
 - One full 1080p frame of each format matches the model sample for sample
   on commit `02a34a7`, with the output exactly five lines behind the
   reference (`make tb-full-test`, 521 s and 663 s).
@@ -72,13 +79,24 @@ Met:
 - Every unit meets its out-of-context target, about a third above its clock
   (run record 001).
 - The whole design places and routes on the device with the hard-block
-  floorplan of the floorplan chapter (run record 004). ROUTED_FIGURES
-  nextpnr reports no hold violation on any routed run, and a configuration
-  packs into a bitstream with `ecppack`.
+  floorplan of the floorplan chapter (run record 004).
+  The four link clocks (148.9 to 205.97 MHz against 148.5) and the control
+  clock (69 to 82 MHz against 25) meet on every routed run, nextpnr reports
+  no hold violation on any, and a configuration packs into a bitstream with
+  `ecppack`.
 
 Open (reasons in `doc/known_issues.rst`):
 
-- OPEN_TIMING
+- The two video clocks are not met. The best routed figures are 76.06 MHz
+  for the core (74.25 needed) on netlist `a5ef8ff`, seed 2, and 146.50 MHz
+  for the output (148.5) on netlist `02a34a7` with the floorplan of
+  `73dfeae`, seed 3, where the core reached 71.48 MHz (run record 004). The
+  slowest paths are single long routes (the output reset's fanout, a BSG's
+  outputs to a lane) that move from seed to seed. Four changes have been
+  made for the output clock so far (the hard-block floorplan, two register
+  stages to the pins, a phase copy for the formatter, the output unit
+  region). `make full` and `make pnr-seeds` stop at the timing miss, since
+  they run without `--timing-allow-fail`.
 - Router2 converges on about half of the seeds; on the others its overuse
   falls to a few dozen wires and then grows again.
 - The asynchronous clock crossings are listed with their routed delays but

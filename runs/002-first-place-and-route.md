@@ -49,17 +49,16 @@ Estimates after placement, before routing (MHz):
 
 Run 5 wrote no critical paths, because nextpnr reports them only after
 routing, and its post-route hook for the placement picture never ran. Run 6
-dumped the placement before routing, and `runs/002-placement.png` is drawn
-from it by `tools/draw_placement.py` (a generated file, one colour per
-unit: lane 0 magenta, lane 1 pink, BSGs green, cyan, blue and purple, links
-red, orange, yellow and lime in the corners). Link 0
+dumped the placement before routing, and its picture was drawn from it by
+`tools/draw_placement.py`. Only the picture of the later routed run is
+kept (run record 004). Link 0
 estimated at exactly 139.61 MHz in both heap runs, which points to one path
 that placement does not change, such as one between fixed I/O cells; it has
 not been traced.
 
 ## Cause and what follows
 
-The placement picture of run 6 shows the placer's own choice: each BSG sits
+The placement picture of run 6 showed the placer's own choice: each BSG sits
 in the quadrant of its link, but both lanes, about 47,000 cells with 124
 multipliers, share the upper half of the device, where the multiplier rows
 at tile rows 10 and 34 lie. Lane 1 has no reason to use row 58, so the upper

@@ -17,6 +17,7 @@ overuse out over the units placed around it.
 | D | `a5ef8ff` (host port arming), also `a2ff3db` | 50,260 | 53,223 | 172 | 140 |
 | E | `7d7ecb3` (core delay in block RAM, two output stages) | 49,861 | 53,376 | 174 | 140 |
 | F | `bc1b865` (lane register on the broadcast, formatter phase copy) | 49,797 | 53,435 | 174 | 140 |
+| G | `02a34a7` (core delay block RAM without collision logic) | 49,779 | 53,308 | 174 | 140 |
 
 ## Runs
 
@@ -101,11 +102,21 @@ means router2 stopped converging and was stopped with the overuse given.
 
 | Netlist | Seed | Router result | core (74.25) | output (148.5) | links (148.5) | control (25) |
 |---|---|---|---|---|---|---|
-| D | 1 | best 46 overused wires, then up to 7,353 at iteration 157 | | | | |
+| D | 1 | best 46 overused wires, 14,745 at iteration 169 when stopped | | | | |
 | D | 2 | routed, 134 iterations | 76.06 | 141.18 | 150.51 to 187.97 | 74.76 |
 | D | 3 | routed, 103 iterations | 74.38 | 105.43 | 168.78 to 188.54 | 71.02 |
-| D | 4 | best 35 overused wires, then up to 6,657 at iteration 184 | | | | |
+| D | 4 | best 35 overused wires, 15,849 at iteration 199 when stopped | | | | |
 | E | 3 | routed, 53 iterations | 74.26 | 129.20 | 172.21 to 205.97 | 81.92 |
+| F | 1 | best 15 overused wires, 13,112 at iteration 195 when stopped | | | | |
+| F | 2 | best 432, 12,567 at iteration 76 when stopped | | | | |
+| F | 3 | routed, 164 iterations | 75.15 | 118.85 | 163.96 to 203.25 | 82.41 |
+| F | 4 | best 517, 14,065 at iteration 68 when stopped | | | | |
+| G | 1 | routed, 150 iterations | 72.86 | 123.69 | 173.82 to 189.00 | 69.05 |
+| G | 2 | best 6 overused wires, 5,044 at iteration 286 when stopped | | | | |
+| G | 3 | best 45 overused wires, 4,450 at iteration 182 when stopped | | | | |
+| G | 4 | routed, 231 iterations | 64.57 | 114.25 | 175.56 to 184.71 | 77.54 |
+| G, output region | 1 | best 291, 6,679 at iteration 70 when stopped | | | | |
+| G, output region | 3 | routed, 69 iterations | 71.48 | 146.50 | 148.88 to 192.38 | 82.61 |
 
 Seeds 1, 2 and 4 of netlist E were stopped at 5, 170 and 1 overused wires
 when netlist F superseded it.
@@ -117,3 +128,84 @@ generator's master raster behind the phase signal `ph`, which also
 enabled about 130 formatter registers (7.08 to 9.49 ns). Netlist F gives
 each lane its own broadcast register and the formatter its own copy of the
 phase.
+
+The slowest output path of netlists F and G, without the output region,
+was still the master raster of the output timing generator, which the
+placer stretched from the reference pins at the top of the right edge to
+the core raster at the bottom of the device:
+
+```
+  $glbnet$clk_out  8.41 ns (7.37 routed)  u_out.u_fabric.u_timing.load_now_TRELLIS_FF_Q -> u_out.u_fabric.u_timing.mst_line_TRELLIS_FF_Q_7
+    routing  3.36  Net u_out.u_fabric.u_timing.load_now (115,19) -> (85,52)
+    routing  3.37  Net u_out.u_fabric.u_timing.mst_fmt_LUT4_B_Z[0] (85,52) -> (69,83)
+```
+
+The floorplan now holds the output formatter and the core raster in
+columns 44 to 122, rows 1 to 22 (`73dfeae`). On the same netlist (G, run
+"G, output region", seeds 1 to 4 with the table of that commit) the output clock rose to
+146.50 MHz on the first seed to route, 1.4% short, and its slowest path is
+now the output reset's fanout to the CRC registers:
+
+```
+clock                                     fmax MHz   target  setup   hold
+$glbnet$clk_core                             71.48    74.25   FAIL    met
+$glbnet$clk_out                             146.50   148.50   FAIL    met
+$glbnet$g_link[0].u_link.clk_link           148.88   148.50   PASS    met
+$glbnet$g_link[1].u_link.clk_link           185.05   148.50   PASS    met
+$glbnet$g_link[2].u_link.clk_link           192.38   148.50   PASS    met
+$glbnet$g_link[3].u_link.clk_link           180.31   148.50   PASS    met
+$glbnet$osc_25m$TRELLIS_IO_IN                82.61    25.00   PASS    met
+
+$glbnet$clk_core   13.99 ns (11.32 routed)  u_core.g_bsg[2].u_bsg.present_TRELLIS_FF_Q -> u_core.u_lane_odd.u_item.g_layer[2].layer_depth_TRELLIS_FF_Q_19
+$glbnet$clk_out     6.83 ns ( 5.89 routed)  rst_out_TRELLIS_FF_Q -> u_out.u_fabric.u_format.crc[0]_TRELLIS_FF_Q_24
+```
+
+Utilization of that run, against the customer's unit table (LUT4 is the
+count of TRELLIS_COMB cells after packing):
+
+```
+resource        used  device  budget
+LUT4           53957   83640   48700
+FF             53308   83640
+DP16KD           174     208     142
+MULT18X18D       140     156     102
+```
+
+Clock crossings of that run, every net with its routed delay
+(`tools/report_pnr.py` writes them all to `crossings.csv`):
+
+```
+clk_core -> clk_out: 62 nets, longest 1.88 ns (bound 6.73 ns, met)
+clk_out -> clk_core: 23 nets, longest 1.58 ns (bound 6.73 ns, met)
+clk_core -> link 0 to 3: 10 nets each, longest 1.13 to 1.62 ns
+link 0 to 3 -> clk_core: 15 nets each, longest 5.37 to 7.01 ns
+link 0 to 3 -> osc_25m: 18 to 26 nets, longest 6.09 to 10.01 ns
+osc_25m -> clk_core: 556 nets, longest 6.83 ns
+osc_25m -> clk_out: 9 nets, longest 7.23 ns
+osc_25m -> link 0 to 3: 42 nets each, longest 2.72 to 9.59 ns
+clk_core, clk_out -> osc_25m: 9 and 18 nets, longest 1.12 and 1.60 ns
+pins -> clk_out, osc_25m: 4 and 9 nets; osc_25m -> pins: 13 nets
+```
+
+nextpnr wrote no hold violation for any routed run; it writes a line only
+for a violation. `runs/004-placement.png` is drawn from this run by
+`tools/draw_placement.py` (lane 0 magenta along the top, lane 1 pink in the
+middle band, BSGs green, blue, cyan and purple in their quadrants, the
+output unit brown at the top right, the register bus dark red in the
+centre). The configuration of routed runs packs with `ecppack --compress`
+into a 1.65 MB bitstream; none is kept.
+
+## What is left
+
+Both video clocks still miss on every routed seed. The output clock's
+remaining path is the output reset's fanout, and the core clock's slowest
+paths are single long routes from a BSG to a lane, from the register bus's
+settings, or inside the frame setup, which move from seed to seed. Local
+reset copies in the formatter and a register stage on the BSG outputs of
+each lane are the next changes; both need copies that synthesis does not
+merge, as the gradient broadcast did. Router2 converges on one or two seeds
+of four; on the others its overuse falls to a few dozen wires and grows
+again.
+
+Not run: `make pnr-seeds` and `make full` without `--timing-allow-fail`,
+which stop at the timing miss.
