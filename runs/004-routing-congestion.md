@@ -116,7 +116,9 @@ means router2 stopped converging and was stopped with the overuse given.
 | G | 3 | best 45 overused wires, 4,450 at iteration 182 when stopped | | | | |
 | G | 4 | routed, 231 iterations | 64.57 | 114.25 | 175.56 to 184.71 | 77.54 |
 | G, output region | 1 | best 291, 6,679 at iteration 70 when stopped | | | | |
+| G, output region | 2 | best 894, 2,052 at iteration 44 when stopped | | | | |
 | G, output region | 3 | routed, 69 iterations | 71.48 | 146.50 | 148.88 to 192.38 | 82.61 |
+| G, output region | 4 | best 562, 636 at iteration 44 when stopped | | | | |
 
 Seeds 1, 2 and 4 of netlist E were stopped at 5, 170 and 1 overused wires
 when netlist F superseded it.
