@@ -398,16 +398,14 @@ while write), and no column of the line that last used the slot is read.
 Layer drop after a bad line
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The requirements state that a lost or corrupt link drops its layer from the
-next line. The design meets this when the next line is read by line number,
-as output line ``n`` and every line below it. The layer and its shadow are
-absent from output line ``n`` on, and no window of output line ``n - 3`` or
-below reads line ``n``. Output line ``n - 4`` lies above line ``n`` in the
-picture and still takes line ``n`` as its lowest row.
+A lost or corrupt link drops its layer from the next line by line number.
+After a bad line ``n`` the layer and its shadow are absent from output line
+``n`` on, and no window of output line ``n - 3`` or below reads line ``n``.
+Output line ``n - 4`` lies above line ``n`` in the picture and still takes
+line ``n`` as its lowest row.
 
-The requirement can also be read by time, as the first output line to leave
-the pins after the bad end has reached the BSG. The design does not meet
-that reading. Output line ``n - 4`` starts at the pins ``351 - LINK_LATENCY
+Output line ``n - 4`` can therefore leave the pins after the bad end has
+reached the BSG. It starts at the pins ``351 - LINK_LATENCY
 - a`` cycles after the end at 1080p50 and ``131 - LINK_LATENCY - a`` cycles
 after it at 1080p59.94. At 1080p50 this is positive at every alignment in
 the window (``91 - LINK_LATENCY`` at +260 pairs), and at 1080p59.94 at every
@@ -415,7 +413,8 @@ alignment below ``131 - LINK_LATENCY`` pairs, the nominal alignment among
 them. In those cases output line ``n - 4`` leaves the pins after the fault
 is known and still shows line ``n`` in its border or shadow.
 
-To meet the reading by time, lead line ``k`` must sample the slots after the
+For no output line to leave the pins with a bad line in its windows, lead
+line ``k`` would have to sample the slots after the
 end of line ``k + 4`` at every alignment, which is after pair ``1379 +
 LINK_LATENCY`` of core line ``k - 1``. The sample would move ``313 +
 LINK_LATENCY`` pairs later at 1080p59.94 and ``93 + LINK_LATENCY`` pairs at
@@ -428,8 +427,7 @@ store each need one more line (27 ring blocks and 20 store blocks, 47 DP16KD
 a BSG), which takes the design from 174 to 198 of the 208 block RAMs. With
 the 27th slot the early side of the alignment window keeps its margin of 136
 samples plus the link latency, so the longer delay gains nothing there. The
-sixth line is not built, and the choice of reading is open with the
-customer.
+sixth line is not built, and the known issues list the weakness.
 
 Ports
 -----

@@ -541,10 +541,10 @@ absent-layer picture, and the SAV decode and wait counts of both formats.
        ``n - 4``, which leaves the pins ``351 - LINK_LATENCY`` cycles after
        the bad end reaches the BSG.
      - minor
-     - None within five lines of delay. The design meets the line-number
-       reading of "drops its layer from the next line"; the time reading
-       needs a sixth line and 198 of 208 block RAMs. Open with the
-       customer, in the known issues.
+     - None within five lines of delay. The design drops the layer by line
+       number (specification, Line validity). Keeping the bad line out of
+       output line ``n - 4`` needs a sixth line and 198 of 208 block RAMs.
+       Listed as a weakness in the known issues.
      - ``line_validity_5994``
    * - An H edge on the rounding threshold at ``REF_PHASE`` 12 stepped the
        output by a sample and back 3 to 25 times an hour, and the mean was

@@ -162,6 +162,11 @@ ignore writes.
      - ``BG_Y``, ``BG_CB``, ``BG_CR``
      - RW, pending
      - [9:0] background colour, reset 0x040, 0x200, 0x200
+   * - 0x000B
+     - ``IMAGE``
+     - R
+     - [7:0] image, 0x01 for the shipping image, [15:8] release in binary
+       coded decimal, major digit above minor (0x11 for release 1.1)
 
 .. list-table:: Layer registers, base 0x0010 + 0x0010 * layer
    :header-rows: 1

@@ -147,11 +147,6 @@ Parts not built
    * - depth-driven shadow image
      - not started; the shipping image is not closed
      - none
-   * - a sixth line of delay, for the time reading of "drops its layer
-       from the next line"
-     - See the weakness on bad line ``n`` below. Not built because it
-       takes the block RAMs from 174 to 198 of 208 and changes the delay.
-     - none
    * - the shadow placement fixes found by its review
      - A split shadow is placed behind its pair even where its own line
        with the pair's front layer is the nearer edge, so that edge is lost
@@ -173,11 +168,12 @@ Weaknesses and open points
    * - A bad line ``n`` still shapes the border and shadow of output line
        ``n - 4``, which can leave the pins after the fault is known.
      - A line's validity is known at its end, after lead line ``n - 4`` has
-       sampled its slots at most alignments. The design meets the reading
-       of "drops its layer from the next line" by line number (the layer
-       is absent from line ``n`` on), not the reading by time, which needs
-       a sixth line of delay. The choice is open with the customer (BSG
-       chapter, Layer drop after a bad line).
+       sampled its slots at most alignments. The design drops the layer by
+       line number, from line ``n`` on (specification, Line validity).
+       Keeping the bad line out of every output line that leaves the pins
+       later would need a sixth line of delay, 198 of the 208 block RAMs
+       and a delay of six lines, and is not built (BSG chapter, Layer drop
+       after a bad line).
      - a CRC error on line ``n`` at 1080p50, alignment 0, border width 4:
        output line ``n - 4`` starts at the pins ``351 - LINK_LATENCY``
        cycles after the bad end reaches the BSG

@@ -87,6 +87,16 @@ value as written.
      - R
      - [3:0] frame coefficients valid for layers 0 to 3 in the current
        frame, [4] settings loaded in the core, [5] format in force
+   * - 0x000B
+     - ``IMAGE``
+     - R
+     - [7:0] image, [15:8] release, both constants of the build
+
+``IMAGE`` tells the host which bitstream of the multi-boot flash is
+running. It reads 0x1101 in release 1.1 of the shipping image
+(``IMAGE_ID`` and ``IMAGE_RELEASE`` in ``dve_pkg``), and another image
+built from the same tree reads its own identifier there, so a load that
+fell back to the golden image can be told from the primary.
 
 ``REF_STATUS`` and ``CORE_STATUS`` are copies that the handshakes refresh
 continuously. They are at most a few microseconds old, and ``CORE_STATUS``

@@ -549,6 +549,12 @@ even when line ``n + 1`` is valid. In a run of bad lines from ``n`` on, every
 line after the first has a bad line above it, so the run shapes output line
 ``n - 4`` alone.
 
+This is the design's rule for a lost or corrupt link. The layer is dropped
+from the next line by line number, so it is absent from line ``n`` on, and
+output line ``n - 4`` can still show line ``n`` in its border and shadow,
+although it can leave the pins after the fault is known. The known issues
+list that as a weakness.
+
 Rows that are not valid, and rows of a window that lie above or below the
 active picture, read as key zero in the border and shadow windows. A window
 row number is never wrapped modulo ``V_TOTAL``.

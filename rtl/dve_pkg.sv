@@ -44,6 +44,10 @@ package dve_pkg;
   localparam logic [15:0] HEADER_ID = 16'hD5E1;
   localparam logic [15:0] CHIP_ID   = 16'hD7E1;
 
+  // image register: release in bcd, image 1 is the shipping image
+  localparam logic [7:0]  IMAGE_ID      = 8'h01;
+  localparam logic [7:0]  IMAGE_RELEASE = 8'h11;
+
   // per-layer settings, as applied in the core
   typedef struct packed {
     logic       enable;

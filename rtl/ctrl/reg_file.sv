@@ -302,6 +302,7 @@ module reg_file
       4'h8:    global_word = {6'd0, pend_global.bg_y};
       4'h9:    global_word = {6'd0, pend_global.bg_cb};
       4'hA:    global_word = {6'd0, pend_global.bg_cr};
+      4'hB:    global_word = {IMAGE_RELEASE, IMAGE_ID};
       default: global_word = 16'd0;
     endcase
 
