@@ -25,6 +25,7 @@ package.
    output
    registers
    behaviour
+   depth_image
    model
    verification
    design_review
