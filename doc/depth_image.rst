@@ -116,3 +116,168 @@ minor), so a depth image built from release 1.1 reads 0x1102 where the
 shipping image of that release reads 0x1101. In the shipping image the
 addresses 0x0050 to 0x0055 are unlisted, so they read as zero and ignore
 writes.
+
+Offset and softness planes
+--------------------------
+
+For each layer the light defines three planes in screen position, one for
+the horizontal offset, one for the vertical offset and one for the softness.
+Each is the layer's shipping setting plus its gain times the layer's depth
+relative to the light, ``h = w(x, y) - w_ref``. Here ``w = (A*x + B*y +
+C) / 256`` is the layer's exact plane in ``w`` units, with ``C`` taken as
+32-bit signed, so ``h = (A*x + B*y + H) / 256`` with
+
+``H = C - (w_ref << 8)``, a 33-bit signed integer.
+
+The planes follow this exact plane rather than the 24-bit ``w = W32 >>> 8``
+of the sort. The two differ by the truncation below one ``w`` unit, and
+where the layer's own plane wraps modulo 2^32 inside the picture.
+
+Coefficients
+~~~~~~~~~~~~
+
+Once a frame, after the frame setup has taken the layer's coefficients, the
+BSG forms the three coefficients of each plane by shift and add. With ``G``
+the plane's gain and ``T`` its shipping setting as applied (clamped as the
+register map gives), in units of 2^-13 of the plane's quantity:
+
+* ``a = (G*A + 2^18) >>> 19``, per sample;
+* ``b = (G*B + 2^18) >>> 19``, per line;
+* ``c = (T << 13) + 2^12 + ((G*H + 2^18) >>> 19)``.
+
+The products are exact (``G*A`` and ``G*B`` below 2^39 in magnitude, ``G*H``
+below 2^48), and ``>>>`` is the arithmetic shift, so each coefficient is the
+exact one rounded to the nearest unit of 2^-13, halves upward. The term
+2^12 of ``c`` turns the truncation below into rounding to the nearest
+integer.
+
+.. list-table:: Planes of a layer
+   :header-rows: 1
+
+   * - Plane
+     - Gain ``G``
+     - Setting ``T``
+     - Width ``N``
+     - Largest ``|P|``
+     - Value
+     - Clamp
+   * - ``PX``
+     - ``Gx``
+     - ``dx`` of the layer, -64 to 64
+     - 30
+     - below 2^28 + 2^19 + 2^12 + 1,500
+     - ``dx``
+     - -64 to 64
+   * - ``PY``
+     - ``Gy``
+     - ``dy`` of the layer, 0 to 16
+     - 27
+     - below 2^25 + 2^17 + 2^12 + 1,500
+     - ``dy``
+     - 0 to 16
+   * - ``PS``
+     - ``Gs``
+     - ``softness`` of the layer, 0 to 4
+     - 25
+     - below 2^23 + 2^15 + 2^12 + 1,500
+     - ``s``
+     - 0 to 4
+
+A plane at screen position (``x``, ``y``) is
+
+``P(x, y) = a*x + b*y + c``, modulo 2^N as an N-bit two's complement value,
+
+and its value is ``clamp(P >>> 13, lo, hi)`` with the limits of the table.
+
+The largest ``|P|`` holds whenever the layer's own plane stays within -2^31
+to 2^31 - 1 over the active picture, because ``|h|`` is then below 2^24 and
+``|G*(A*x + B*y + H)| >>> 19`` below ``|G| * 2^13``. The setting adds at
+most 64, 16 or 4 times 2^13, the rounding term 2^12, and the rounded
+coefficients at most 1,500 units over the picture. Each width holds its
+plane without wrapping, so the clamp sees the exact plane. A layer whose
+own plane wraps inside the picture is already out of order in the sort, and
+its offsets then wrap too.
+
+Each coefficient lies within half a unit of 2^-13 of the exact product, so
+before rounding a plane is within (1 + 1919 + 1079) / 2 = 1,499.5 units,
+0.183 of a sample, line or step, of the exact depth-driven value. In the
+short raster, whose last active line has ``y`` = 21, the figure is 0.118.
+
+Accumulators
+~~~~~~~~~~~~
+
+The BSG evaluates each plane with one accumulator per line and one per
+pair, all modulo 2^N:
+
+* the line register holds ``P(0, y)``, loaded with ``c`` for the first
+  active line and advanced by ``b`` for every later one;
+* the pair register holds ``P(2p, y)``, loaded from the line register for
+  pair 0 and advanced by ``2a`` for every later pair;
+* the odd sample is the pair register plus ``a``.
+
+These give the direct form exactly, so the model may compute ``P(x, y)``
+directly. ``x`` is the sample 0 to 1919 and ``y = k - V_FIRST`` for output
+line ``k``.
+
+Positions
+~~~~~~~~~
+
+Every plane is evaluated on the output line ``k``, never on the source line
+of the shadow.
+
+.. list-table:: Where each value is taken
+   :header-rows: 1
+
+   * - Value
+     - Position
+     - Used for
+   * - ``dx``
+     - output pixel (``x``, ``y``), ``x = 2p + e`` for output pair ``p``
+     - the source column ``v = x - dx`` of the pixel's shadow key
+   * - ``dy``, ``s``
+     - column (``u``, ``y``), ``u`` = 0 to 1919, which the ring reads at
+       lead pair ``floor(u / 2)``
+     - the vertical window of column ``u`` and its height ``h = 2s + 1``
+   * - ``s``
+     - column (``v*``, ``y``) of the box centre ``v``
+     - the width of the box centred on column ``v`` and its scale ``M``
+
+Box centres run from -64 to 1983. For a centre outside the picture the width
+is taken from the nearest pair of the picture, with the centre's own sample
+within the pair:
+
+``v* = 2 * clamp(floor(v / 2), 0, 959) + (v mod 2)``, with ``v mod 2`` 0 or
+1 for negative ``v`` too.
+
+The ``dx`` plane follows the output pairs. The ``dy`` and ``s`` planes
+follow the lead column, and the ``s`` plane holds its pair 0 value for the
+32 lead pairs before column 0 and its pair 959 value for the 32 lead pairs
+after column 1919, which gives ``v*``. The planes run ahead of the stages
+that use them, so ``LATENCY`` of the BSG stays 20 and the delay is
+unchanged.
+
+Shadow key
+~~~~~~~~~~
+
+The shadow key of the depth image is the shipping one (specification,
+section Shadow) with every setting replaced by its plane value at the
+position above. For output pixel (``x``, ``y``) on output line ``k``:
+
+1. column sum ``S(u)`` of the ring keys ``q`` of column ``u`` over lines
+   ``k - dy(u) - s(u)`` to ``k - dy(u) + s(u)``;
+2. normalized column ``N(u) = S(u) * R(h_u)``, ``h_u = 2 s(u) + 1``;
+3. box sum ``Bx(v) = sum of N(u)`` over ``u = v - s_v`` to ``v + s_v``,
+   with ``s_v = s(v*)``, and ``Bt = Bx >> 3``;
+4. source key ``K(v) = min(1023, (Bt * M_i(h_v) + 2^20) >> 21)``, ``h_v =
+   2 s_v + 1``;
+5. shadow key ``ks(x, y) = K(x - dx(x, y))``, and 0 with the shadow
+   disabled.
+
+``dy(u)`` and ``s(u)`` stand for the plane values at (``u``, ``y``).
+Columns outside 0 to 1919, rows that are not valid and rows outside the
+active picture count as zero, by the rules of the specification, sections
+Shadow and Line validity. ``S(u)`` is at most 511 x 9, every ``N(u)`` at
+most 160,965 and ``Bx`` at most 1,448,685, as in the shipping image, so the
+21-bit prefix and the 18-bit ``Bt`` hold every box. A column whose window
+changes keeps the normalization of its own height, so a flat key gives the
+same ``N`` in every column and a box whose windows differ shows no band.
