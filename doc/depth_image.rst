@@ -281,3 +281,67 @@ most 160,965 and ``Bx`` at most 1,448,685, as in the shipping image, so the
 21-bit prefix and the 18-bit ``Bt`` hold every box. A column whose window
 changes keeps the normalization of its own height, so a flat key gives the
 same ``N`` in every column and a box whose windows differ shows no band.
+
+Bounds of the approximations
+----------------------------
+
+The slopes below are those of the planes as computed, ``a / 2^13`` per
+sample and ``b / 2^13`` per line: ``sx`` and ``tx`` for ``dx``, ``sy`` and
+``ty`` for ``dy``, and ``ss`` for ``s``. Each plane is exactly affine, and
+clamping and rounding never enlarge a difference beyond its ceiling, so the
+bounds hold for the integer values.
+
+Offset at the shadow pixel
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The point that casts pixel ``p`` is the point ``c`` whose offset brings it to
+``p``, ``c + d(c) = p``. The image takes the offset at ``p`` instead, which
+keeps every quantity affine and needs no inversion per frame. The two
+offsets differ by the planes' gradient applied to ``d(c)``, with ``|dx(c)|``
+at most 64 and ``dy(c)`` at most 16:
+
+* ``|dx(p) - dx(c)| <= ceil(64 |sx| + 16 |tx|)`` samples;
+* ``|dy(p) - dy(c)| <= ceil(64 |sy| + 16 |ty|)`` lines.
+
+.. list-table:: Offset difference for some layers
+   :header-rows: 1
+
+   * - Layer
+     - Slope
+     - Bound
+   * - ``dx`` from -64 to 64 across the picture width
+     - ``sx`` = 128 / 1919 = 0.067
+     - 4.27, so 5 samples
+   * - ``dx`` from -64 to 64 across 960 samples
+     - ``sx`` = 0.133
+     - 8.5, so 9 samples
+   * - ``dx`` from -64 to 64 across 256 samples
+     - ``sx`` = 0.5
+     - 32 samples
+   * - ``dy`` from 0 to 16 down the picture height
+     - ``ty`` = 16 / 1079 = 0.015
+     - 0.24, so 1 line
+
+Where ``|sx|`` or ``|ty|`` reaches 1 the offset can fold the picture onto
+itself and a pixel has no single casting point.
+
+Column windows and box width
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A box centred at the pixel's own offset would take its vertical offset, its
+height and its width from (``x``, ``y``). The image takes a column's window
+from (``u``, ``y``) and a box's width from (``v*``, ``y``). Every column of
+the box of pixel ``x`` lies within ``|dx| + s``, at most 68 samples, of
+``x``, and ``v*`` within ``|dx|``, at most 64, so on the same line:
+
+* vertical offset of a column, ``|dy(u) - dy(x)| <= ceil(68 |sy|)`` lines;
+* height of a column, ``|s(u) - s(x)| <= ceil(68 |ss|)`` steps;
+* width of the box, ``|s(v*) - s(x)| <= ceil(64 |ss|)`` steps.
+
+With ``dy`` running from 0 to 16 across the picture width, 68 ``|sy|`` is
+0.57, and with ``s`` running from 0 to 4, 68 ``|ss|`` is 0.14, so each
+differs by at most one. The difference is zero where no rounding step of the
+plane lies between the two positions, and where the plane is clamped at
+both. A column one line off displaces a horizontal edge of the source key
+by one line in that column, and a flat key is not changed at all, because
+each column is normalized by its own height.
