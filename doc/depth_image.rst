@@ -312,10 +312,10 @@ at most 64 and ``dy(c)`` at most 16:
    * - ``dx`` from -64 to 64 across the picture width
      - ``sx`` = 128 / 1919 = 0.067
      - 4.27, so 5 samples
-   * - ``dx`` from -64 to 64 across 960 samples
+   * - ``dx`` changing by 128 over 960 samples
      - ``sx`` = 0.133
      - 8.5, so 9 samples
-   * - ``dx`` from -64 to 64 across 256 samples
+   * - ``dx`` changing by 128 over 256 samples
      - ``sx`` = 0.5
      - 32 samples
    * - ``dy`` from 0 to 16 down the picture height
