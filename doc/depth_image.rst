@@ -345,3 +345,103 @@ plane lies between the two positions, and where the plane is clamped at
 both. A column one line off displaces a horizontal edge of the source key
 by one line in that column, and a flat key is not changed at all, because
 each column is normalized by its own height.
+
+Shadow plane
+------------
+
+The shadow item lies on its layer's plane at its source point and at least
+``bias`` behind its layer, as in the shipping image. With the offset planes
+unclamped, the layer's depth at the source point of pixel ``p`` is ``W32(p)
+- SH - T(p)``, where ``SH = A*dx + B*dy`` is the shipping product of the
+layer's own settings and ``T`` is the depth term of the light, an affine
+plane in W32 units. The frame setup forms it for every present layer by
+shift and add:
+
+* ``L = (A*Gx + B*Gy + 2^15) >>> 16``;
+* ``Ta = (L*A + 2^15) >>> 16``, ``Tb = (L*B + 2^15) >>> 16`` and ``Tc =
+  (L*H + 2^15) >>> 16``;
+* ``T(x, y) = Ta*x + Tb*y + Tc``.
+
+``|L|`` is below 2^22 + 2^19, ``|Ta|`` and ``|Tb|`` below 2^29.2 and ``|Tc|``
+below 2^39.2, and every product fits a 64-bit integer.
+
+The difference between the shadow plane and its layer is then the affine
+plane ``-SH - T(x, y) + K``. Its largest value over the active picture lies
+at a corner, so the constant ``K`` that keeps the shadow behind its layer
+comes from the four corners, ``x`` 0 or 1919 and ``y`` 0 or ``Y_LAST =
+V_LAST - V_FIRST`` (1079, or 21 in the short raster):
+
+* ``Tmin = Tc + 1919 * min(0, Ta) + Y_LAST * min(0, Tb)``;
+* ``Tmax = Tc + 1919 * max(0, Ta) + Y_LAST * max(0, Tb)``;
+* ``K = -(bias << 8) + min(0, SH + Tmin)``;
+* ``Dmin = -SH - Tmax + K``.
+
+The depth terms are kept when ``A - Ta`` and ``B - Tb`` both lie in -2^23 to
+2^23 - 1 and ``Dmin`` is at least -2^31. Otherwise ``Ta``, ``Tb`` and ``Tc``
+are taken as zero for that layer and frame, and ``Tmin``, ``Tmax`` and ``K``
+follow from the zeros. The shadow plane of the frame is then
+
+* ``As = A - Ta`` and ``Bs = B - Tb``, 24-bit signed;
+* ``DELTA = -SH - Tc + K``, 32-bit signed;
+* ``W32s(x, y) = As*x + Bs*y + C + DELTA``, modulo 2^32.
+
+``W32s - W32`` is ``-SH - T(x, y) + K``, which is at most ``-(bias << 8)``
+at every active pixel because ``T`` is at least ``Tmin`` there, and at
+least ``Dmin`` because ``T`` is at most ``Tmax``. ``DELTA`` therefore lies
+in -2^31 to ``-(bias << 8)``, and a layer whose plane lies in 0 to 2^31 - 1
+has a shadow plane that does not wrap. The shadow lies at least ``bias``
+behind its layer at the pixel itself and at the source point that the
+unclamped offset planes give, to within the rounding of ``T``. Where an
+offset is clamped, the shadow keeps the depth of the unclamped plane, so it
+lies deeper or shallower than its actual source point by the layer's slope
+times the clamped part of the offset, and still at least ``bias`` behind its
+layer. The fallback to zero depth terms occurs only for a depth term of the
+order of the whole W32 range or a shadow slope outside 24 bits.
+
+A layer that does not take part in the frame has ``As = A``, ``Bs = B``,
+``DELTA`` zero and every ``M`` zero, as in the shipping image. ``interp``
+evaluates the shadow plane with its own accumulators as before, stepping
+them by ``As`` per sample and ``Bs`` per line instead of ``A`` and ``B``.
+
+Gradient table
+~~~~~~~~~~~~~~
+
+The table has the shipping form and order (Reciprocal Depth and Frame
+Setup, section Gradient table). Items 0 to 3 take the slopes ``(A, B)`` of
+their layers and items 4 to 7 the shadow slopes ``(As, Bs)``. Every slope
+fits 24 bits, so ``g2`` stays below 2^49. An entry is ``never`` when
+
+* the pair is a layer and its own shadow, in both images,
+* either layer is not present, or
+* ``g`` is zero.
+
+A layer and its own shadow never cross inside the active picture, because
+the shadow lies at least ``bias`` behind everywhere, and their line can lie
+just outside it. An antialiasing ramp there would darken the layer's edge,
+so the pair stays ``never``. The shadow placement reads the six layer pairs
+alone and is unchanged.
+
+Scale
+~~~~~
+
+The frame setup forms five scales for each present layer, one for each box
+width, with the shipping formula and constants:
+
+``M_i(h) = (density_i * Q(h) + 2^15) >> 16`` for ``h`` = 1, 3, 5, 7 and 9.
+
+The box centred on column ``v`` takes ``M_i(h_v)``, so the scale follows the
+box width pixel by pixel. The shipping ``M_i`` is ``M_i(2S + 1)`` for the
+layer's softness ``S``. An absent layer has every scale zero.
+
+Frame timing
+~~~~~~~~~~~~
+
+The frame setup and the BSGs take the light, the layer settings and the
+coefficients of the frame at the take, as in the shipping image, and every
+per-frame value of the depth image (the plane coefficients, the shadow
+plane and the five scales) is complete before core line ``V_FIRST - 1``
+begins, where the lead line of line ``V_FIRST`` starts to use them. From
+``ras_setup`` to that line there are ``(V_FIRST - 1 - SETUP_LINE) *
+H_TOTAL / 2`` cycles, 9,900 in the short raster at 1080p59.94, which leaves
+6,467 cycles after the 3,433 of the shipping setup. Nothing changes from
+the start of core line ``V_FIRST - 1`` to the end of line ``V_LAST``.
