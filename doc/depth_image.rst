@@ -366,8 +366,8 @@ shift and add:
 below 2^39.2, and every product fits a 64-bit integer.
 
 The difference between the shadow plane and its layer is then the affine
-plane ``-SH - T(x, y) + K``. Its largest value over the active picture lies
-at a corner, so the constant ``K`` that keeps the shadow behind its layer
+plane ``-SH - T(x, y) + K``. Its extremes over the active picture lie at
+corners, so the constant ``K`` that keeps the shadow behind its layer
 comes from the four corners, ``x`` 0 or 1919 and ``y`` 0 or ``Y_LAST =
 V_LAST - V_FIRST`` (1079, or 21 in the short raster):
 
@@ -395,8 +395,9 @@ unclamped offset planes give, to within the rounding of ``T``. Where an
 offset is clamped, the shadow keeps the depth of the unclamped plane, so it
 lies deeper or shallower than its actual source point by the layer's slope
 times the clamped part of the offset, and still at least ``bias`` behind its
-layer. The fallback to zero depth terms occurs only for a depth term of the
-order of the whole W32 range or a shadow slope outside 24 bits.
+layer. The fallback to zero depth terms needs a shadow that would lie more
+than 2^31 W32 units (2^23 ``w`` units) behind its layer somewhere in the
+picture, or a shadow slope outside 24 bits.
 
 A layer that does not take part in the frame has ``As = A``, ``Bs = B``,
 ``DELTA`` zero and every ``M`` zero, as in the shipping image. ``interp``
