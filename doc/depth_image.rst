@@ -446,3 +446,73 @@ begins, where the lead line of line ``V_FIRST`` starts to use them. From
 H_TOTAL / 2`` cycles, 9,900 in the short raster at 1080p59.94, which leaves
 6,467 cycles after the 3,433 of the shipping setup. Nothing changes from
 the start of core line ``V_FIRST - 1`` to the end of line ``V_LAST``.
+
+Reduction to the shipping image
+-------------------------------
+
+With the mode bit clear the gains are taken as zero, so both cases reduce
+the same way. The right-hand column is in every row the shipping rule of
+the specification, sections Shadow and Frame setup, and of the Reciprocal
+Depth and Frame Setup chapter.
+
+.. list-table:: Each rule with every gain zero
+   :header-rows: 1
+
+   * - Step
+     - Depth image
+     - Every gain zero
+   * - plane slopes
+     - ``a = (G*A + 2^18) >>> 19``, ``b = (G*B + 2^18) >>> 19``
+     - ``2^18 >>> 19`` = 0, so ``a = b = 0``
+   * - plane constant
+     - ``c = (T << 13) + 2^12 + ((G*H + 2^18) >>> 19)``
+     - ``(T << 13) + 2^12``
+   * - plane value
+     - ``P = a*x + b*y + c`` modulo 2^N
+     - ``(T << 13) + 2^12`` at every pixel, well inside N bits
+   * - rounding
+     - ``P >>> 13``
+     - ``T``, because 2^12 is below 2^13
+   * - clamp
+     - to -64 to 64, 0 to 16 and 0 to 4
+     - ``T``, which the applied settings already hold in those ranges, so
+       ``dx``, ``dy`` and ``s`` are the layer's settings at every position
+   * - column window
+     - lines ``k - dy(u) - s(u)`` to ``k - dy(u) + s(u)``
+     - lines ``k - dy - s`` to ``k - dy + s`` in every column
+   * - normalization
+     - ``R(h_u)``, ``h_u = 2 s(u) + 1``
+     - ``R(2s + 1)`` in every column
+   * - box width
+     - ``s(v*)``
+     - ``s`` for every centre
+   * - scale
+     - ``M_i(h_v)``
+     - ``M_i(2s + 1)``, the shipping ``M_i``
+   * - shadow key
+     - ``K(x - dx(x, y))``
+     - the box centred at ``x - dx``
+   * - depth term
+     - ``L``, then ``Ta``, ``Tb``, ``Tc``
+     - ``2^15 >>> 16`` = 0, so every term is zero, kept or not
+   * - corners
+     - ``Tmin``, ``Tmax``
+     - 0 and 0
+   * - constant
+     - ``K = -(bias << 8) + min(0, SH + Tmin)``
+     - ``-(bias << 8) + min(0, SH)``
+   * - shadow offset
+     - ``DELTA = -SH - Tc + K``
+     - ``-SH + min(0, SH) - (bias << 8) = -(bias << 8) - max(0, SH)``, the
+       shipping ``DELTA``, whose saturation never engages
+   * - shadow slopes
+     - ``As = A - Ta``, ``Bs = B - Tb``
+     - ``A`` and ``B``, so ``interp`` steps the shadow plane as before and
+       ``W32s = W32 + DELTA``
+   * - gradient table
+     - items 4 to 7 take ``(As, Bs)``
+     - every entry as before, the own pairs ``never`` as before
+
+Every input of the shadow placement, the sort, the antialiasing and the
+blend is then the shipping image's, and so is every output sample. The
+latencies, and with them the five-line delay, are the same in both images.
