@@ -516,3 +516,206 @@ Depth and Frame Setup chapter.
 Every input of the shadow placement, the sort, the antialiasing and the
 blend is then the shipping image's, and so is every output sample. The
 latencies, and with them the five-line delay, are the same in both images.
+
+Resources
+---------
+
+The image may grow the BSGs and the interpolators by a tenth of each row's
+own shipping figure from ``make units``. The base is provisional: the
+figures below are those of release 1.0 (run record *Release 1.0*), and the
+figures of the next shipping release will replace them.
+
+.. list-table:: Growth allowance, LUT4 equivalents
+   :header-rows: 1
+
+   * - Row
+     - Release 1.0, four units
+     - Each
+     - Allowance, four units
+     - Each
+   * - border and shadow generator
+     - 17,168
+     - 4,292
+     - 1,716
+     - 429
+   * - interpolator
+     - 1,428
+     - 357
+     - 142
+     - 35
+
+LUTs are counted as ``make units`` counts them, with these costs for the
+flow's ``synth_ecp5 -nowidelut``:
+
+* an adder or subtractor, one LUT a bit (a CCU2C holds two bits and counts
+  two);
+* a two-way multiplexer, one LUT4 a bit, a three-way choice two, and a
+  ``k``-way choice by a counter ``k - 1``;
+* a 16 x 4 distributed RAM (TRELLIS_DPR16X4), six;
+* flip-flops and their enables, none.
+
+The release 1.0 interpolator bears them out: its 357 LUTs are seven 32-bit
+adders (224), four 32-bit load multiplexers (128) and five LUT4 of control.
+The window logic of the BSG is measured rather than estimated. In the BSG
+unit netlist of release 1.0, the combinational fan-in of the 26 shadow
+window registers holds 32 LUT4 and 122 CCU2C (276), that of the rotator's
+registers 133 LUT4, and the logic that the two pixels of a pair share in the
+normalization, the box selection and the key window read holds 15. The
+netlist has one window and one rotator, because both pixels' inputs are the
+same setting.
+
+BSG additions
+~~~~~~~~~~~~~
+
+The count below takes the plan as it stands: the window logic of the second
+column of a pair as it is written today, line and pair registers updated in
+parallel, and the nine products of a layer formed by an engine in each BSG
+that picks the operand bits itself.
+
+.. list-table:: Line items of one BSG, as the plan stands
+   :header-rows: 1
+
+   * - Item
+     - Arithmetic
+     - LUTs
+   * - ``PX`` plane, 30 bits
+     - line register 30 + 30 (load multiplexer, adder), pair register 30 +
+       30, odd sample 30
+     - 150
+   * - ``PY`` plane, 27 bits
+     - 5 x 27
+     - 135
+   * - ``PS`` plane, 25 bits
+     - 5 x 25
+     - 125
+   * - plane control
+     - loads, and the holds before and after the line
+     - 10
+   * - rounding
+     - folded into ``c``
+     - 0
+   * - ``dx`` clamps, two a pair
+     - 2 x (12 range tests on 17 integer bits + 8 result bits)
+     - 40
+   * - ``dy`` clamps, two a pair
+     - 2 x (5 + 5)
+     - 20
+   * - ``s`` clamps, two a pair
+     - 2 x (4 + 3)
+     - 14
+   * - second column window
+     - measured, as written today
+     - 276
+   * - second rotator
+     - measured
+     - 133
+   * - decodes the two pixels share today
+     - measured
+     - 15
+   * - operand bits of the products
+     - ``A[i]``, ``B[i]``, ``C[i]`` and ``w_ref[i - 8]`` by counter, 23 +
+       23 + 31 + 23, and the serial subtraction for ``H``, 2
+     - 102
+   * - operand choice and mode
+     -
+     - 3
+   * - gain choice, negated at the sign step
+     - 2 x 16
+     - 32
+   * - gating by the operand bit
+     - 17
+     - 17
+   * - product adder
+     - 17
+     - 17
+   * - setting term of ``c``
+     - 17-bit adder + three-way choice of 7 bits (14)
+     - 31
+   * - product sequencing
+     - step and product counters, register enables
+     - 24
+   * - scale selection
+     - two copies of 16 x 17 distributed RAM, 2 x 5 x 6
+     - 60
+   * - scale write
+     - address decode
+     - 3
+   * - total
+     -
+     - 1,207
+
+As the plan stands, the additions come to about 1,210 LUTs a BSG against an
+allowance of 429, 2.8 times the allowance and about 780 over it. The count
+does not fit. The measured items (424) follow the release netlist, and the
+estimated ones (783) are good to about a quarter, so the excess lies
+between about 580 and 980. The BSG also gains about 700 flip-flops (plane
+coefficients 204, plane registers 246, engine, window pipeline and light
+copies), which the allowance does not count.
+
+What would have to give
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Changes and their saving in one BSG
+   :header-rows: 1
+
+   * - Change
+     - Saving
+     - Cost
+   * - A. Form each column's window as one rotation of a box pattern of
+       ``h`` slots by ``(phase - hi) mod 26``: ``hi`` 5, start 12, pattern
+       5, sparse rotation 10 + 12 + 16 + 24 + 26. Two of these (220)
+       replace today's window and rotator (409).
+     - 598
+     - none in behaviour. The shipping window is rewritten in the depth
+       image, and the 110 a column is an estimate.
+   * - B. Update the line registers bit-serially in the horizontal blanking
+       (30 cycles of at least 140) from coefficients written serially, and
+       add the setting term of ``c`` serially.
+     - 158
+     - none in behaviour
+   * - C. Form the nine products of every layer in the frame setup's engine
+       and send the coefficients to the BSGs.
+     - 220
+     - about 120 in the frame setup, against the plan's placing of the
+       products in the BSG
+   * - D. Keep the engine in the BSG and stream the operand bits of ``A``,
+       ``B``, ``C`` and ``w_ref`` from the frame setup, one bit a cycle.
+     - 102
+     - about 35 in the frame setup, against the same placing
+   * - E. Take ``dy`` and ``s`` once a pair, at the even column, for both
+       columns: the odd adders of ``PY`` and ``PS`` (52), two clamps (17)
+       and the second window (125 after A).
+     - 194
+     - vertical offset and softness step every two samples instead of
+       every sample, and the bounds grow to 69 and 65 samples
+   * - F. Narrow a gain by one bit.
+     - 5 a plane, 3 with B
+     - the gain's range halves
+
+A and B keep every behaviour and bring the count to about 450, still about
+20 over, which is inside the count's uncertainty, so they are not a fit to
+rely on. With D as well the count is about 350, 80 under the allowance,
+with every behaviour kept and about 35 LUTs moved into the frame setup.
+With C instead of D it is about 230. With E instead it is about 260, but
+the vertical offset and the softness then no longer vary sample by sample
+as the requirement asks. The choice between these has to be made before the
+RTL is written, and the ``make units`` figures of the RTL decide.
+
+Interpolator
+~~~~~~~~~~~~
+
+``interp`` steps its shadow accumulators by ``As`` and ``Bs`` in place of
+``A`` and ``B``. The adders are the same seven, and the two new 24-bit
+inputs are registered into copies like the others, so it grows by 48
+flip-flops and no LUT against an allowance of 35.
+
+Outside the two rows
+~~~~~~~~~~~~~~~~~~~~
+
+The frame setup (counted in the antialiasing row) reads eight slope pairs
+for the gradient table instead of four, forms ``L``, the depth terms,
+corners, the fallback test and ``DELTA`` with products of up to 57 bits
+against its 50-bit accumulator, and forms and sends the five scales of each
+layer. The register bus holds the six light registers and 65 more snapshot
+bits, which add 65 nets to the settings crossing. These are not limited by
+the growth allowance, and the synthesis report shows what they add.
