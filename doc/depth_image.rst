@@ -5,9 +5,9 @@ The depth-driven shadow image is a second bitstream of the combiner, built
 from the same tree with the image option. In it the offset and the softness
 of every shadow follow the reciprocal depth of its layer at each pixel, under
 one light that the control processor places. Everything else is the shipping
-image's: the raster, the five-line delay, the register map and its commit,
-the key processor, the border, the lanes and the unit latencies (``bsg`` 20,
-``interp`` 4). The image adds no pin, clock, block RAM or multiplier, and it
+image's: the raster, the five-line delay, the register map and its commit
+(to which the light registers are added), the key processor, the border,
+the lanes and the unit latencies (``bsg`` 20, ``interp`` 4). The image adds no pin, clock, block RAM or multiplier, and it
 is closed on the shipping pin constraints.
 
 The depth terms are added to the shipping arithmetic and vanish with their
@@ -29,13 +29,17 @@ The light registers are global settings in the block at 0x0050, which the
 shipping map leaves free. They are written into pending copies like every
 other setting and read back as written.
 
-.. list-table:: Light registers
+.. list-table:: Registers of the depth image
    :header-rows: 1
 
    * - Address
      - Name
      - Access
      - Bits and reset value
+   * - 0x000B
+     - ``IMAGE``
+     - R
+     - [7:0] image, 0x02 for the depth image, [15:8] release
    * - 0x0050
      - ``LIGHT_CTRL``
      - RW, pending
@@ -60,10 +64,6 @@ other setting and read back as written.
      - ``LIGHT_WREF_HI``
      - RW, pending
      - [7:0] ``w_ref`` [23:16] (0)
-   * - 0x000B
-     - ``IMAGE``
-     - R
-     - [7:0] image, 0x02 for the depth image, [15:8] release
 
 .. list-table:: Light formats
    :header-rows: 1
@@ -136,10 +136,12 @@ where the layer's own plane wraps modulo 2^32 inside the picture.
 Coefficients
 ~~~~~~~~~~~~
 
-Once a frame, after the frame setup has taken the layer's coefficients, the
-BSG forms the three coefficients of each plane by shift and add. With ``G``
-the plane's gain and ``T`` its shipping setting as applied (clamped as the
-register map gives), in units of 2^-13 of the plane's quantity:
+``DX``, ``DY`` and ``S`` stand for the layer's ``SHADOW_DX``,
+``SHADOW_DY`` and ``SHADOW_SOFT`` as applied, clamped as the register map
+gives. Once a frame, after the frame setup has taken the layer's
+coefficients, the BSG forms the three coefficients of each plane by shift
+and add. With ``G`` the plane's gain and ``T`` its setting, in units of
+2^-13 of the plane's quantity:
 
 * ``a = (G*A + 2^18) >>> 19``, per sample;
 * ``b = (G*B + 2^18) >>> 19``, per line;
@@ -163,21 +165,21 @@ integer.
      - Clamp
    * - ``PX``
      - ``Gx``
-     - ``dx`` of the layer, -64 to 64
+     - ``DX``, -64 to 64
      - 30
      - below 2^28 + 2^19 + 2^12 + 1,500
      - ``dx``
      - -64 to 64
    * - ``PY``
      - ``Gy``
-     - ``dy`` of the layer, 0 to 16
+     - ``DY``, 0 to 16
      - 27
      - below 2^25 + 2^17 + 2^12 + 1,500
      - ``dy``
      - 0 to 16
    * - ``PS``
      - ``Gs``
-     - ``softness`` of the layer, 0 to 4
+     - ``S``, 0 to 4
      - 25
      - below 2^23 + 2^15 + 2^12 + 1,500
      - ``s``
@@ -294,14 +296,14 @@ bounds hold for the integer values.
 Offset at the shadow pixel
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The point that casts pixel ``p`` is the point ``c`` whose offset brings it to
-``p``, ``c + d(c) = p``. The image takes the offset at ``p`` instead, which
-keeps every quantity affine and needs no inversion per frame. The two
-offsets differ by the planes' gradient applied to ``d(c)``, with ``|dx(c)|``
-at most 64 and ``dy(c)`` at most 16:
+The point that casts pixel ``p`` is the point ``p'`` whose offset brings it
+to ``p``, ``p' + d(p') = p``. The image takes the offset at ``p`` instead,
+which keeps every quantity affine and needs no inversion per frame. The two
+offsets differ by the planes' gradient applied to ``d(p')``, with
+``|dx(p')|`` at most 64 and ``dy(p')`` at most 16:
 
-* ``|dx(p) - dx(c)| <= ceil(64 |sx| + 16 |tx|)`` samples;
-* ``|dy(p) - dy(c)| <= ceil(64 |sy| + 16 |ty|)`` lines.
+* ``|dx(p) - dx(p')| <= ceil(64 |sx| + 16 |tx|)`` samples;
+* ``|dy(p) - dy(p')| <= ceil(64 |sy| + 16 |ty|)`` lines.
 
 .. list-table:: Offset difference for some layers
    :header-rows: 1
@@ -352,7 +354,7 @@ Shadow plane
 The shadow item lies on its layer's plane at its source point and at least
 ``bias`` behind its layer, as in the shipping image. With the offset planes
 unclamped, the layer's depth at the source point of pixel ``p`` is ``W32(p)
-- SH - T(p)``, where ``SH = A*dx + B*dy`` is the shipping product of the
+- SH - T(p)``, where ``SH = A*DX + B*DY`` is the shipping product of the
 layer's own settings and ``T`` is the depth term of the light, an affine
 plane in W32 units. The frame setup forms it for every present layer by
 shift and add:
@@ -476,22 +478,23 @@ Depth and Frame Setup chapter.
    * - clamp
      - to -64 to 64, 0 to 16 and 0 to 4
      - ``T``, which the applied settings already hold in those ranges, so
-       ``dx``, ``dy`` and ``s`` are the layer's settings at every position
+       ``dx``, ``dy`` and ``s`` are ``DX``, ``DY`` and ``S`` at every
+       position
    * - column window
      - lines ``k - dy(u) - s(u)`` to ``k - dy(u) + s(u)``
-     - lines ``k - dy - s`` to ``k - dy + s`` in every column
+     - lines ``k - DY - S`` to ``k - DY + S`` in every column
    * - normalization
      - ``R(h_u)``, ``h_u = 2 s(u) + 1``
-     - ``R(2s + 1)`` in every column
+     - ``R(2S + 1)`` in every column
    * - box width
      - ``s(v*)``
-     - ``s`` for every centre
+     - ``S`` for every centre
    * - scale
      - ``M_i(h_v)``
-     - ``M_i(2s + 1)``, the shipping ``M_i``
+     - ``M_i(2S + 1)``, the shipping ``M_i``
    * - shadow key
      - ``K(x - dx(x, y))``
-     - the box centred at ``x - dx``
+     - the box centred at ``x - DX``
    * - depth term
      - ``L``, then ``Ta``, ``Tb``, ``Tc``
      - ``2^15 >>> 16`` = 0, so every term is zero, kept or not
@@ -570,7 +573,10 @@ BSG additions
 The count below takes the plan as it stands: the window logic of the second
 column of a pair as it is written today, line and pair registers updated in
 parallel, and the nine products of a layer formed by an engine in each BSG
-that picks the operand bits itself.
+that picks the operand bits itself. The normalization, the box selection,
+the key window read and the shadow multipliers already work per pixel and
+keep their logic, so only the decodes that the two pixels share today are
+counted for them.
 
 .. list-table:: Line items of one BSG, as the plan stands
    :header-rows: 1
@@ -623,10 +629,10 @@ that picks the operand bits itself.
      - 2 x 16
      - 32
    * - gating by the operand bit
-     - 17
+     - 17 bits
      - 17
    * - product adder
-     - 17
+     - 17 bits
      - 17
    * - setting term of ``c``
      - 17-bit adder + three-way choice of 7 bits (14)
