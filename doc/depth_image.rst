@@ -570,15 +570,15 @@ same setting.
 BSG additions
 ~~~~~~~~~~~~~
 
-The count below takes the plan as it stands: the window logic of the second
-column of a pair as it is written today, line and pair registers updated in
-parallel, and the nine products of a layer formed by an engine in each BSG
-that picks the operand bits itself. The normalization, the box selection,
-the key window read and the shadow multipliers already work per pixel and
-keep their logic, so only the decodes that the two pixels share today are
-counted for them.
+The count below takes the architecture as it stands (section Depth-Driven
+Shadow Image): the window logic of the second column of a pair as it is
+written today, line and pair registers updated in parallel, and the nine
+products of a layer formed by an engine in each BSG that picks the operand
+bits itself. The normalization, the box selection, the key window read and
+the shadow multipliers already work per pixel and keep their logic, so only
+the decodes that the two pixels share today are counted for them.
 
-.. list-table:: Line items of one BSG, as the plan stands
+.. list-table:: Line items of one BSG, as the architecture stands
    :header-rows: 1
 
    * - Item
@@ -650,10 +650,10 @@ counted for them.
      -
      - 1,207
 
-As the plan stands, the additions come to about 1,210 LUTs a BSG against an
-allowance of 429, 2.8 times the allowance and about 780 over it. The count
-does not fit. The measured items (424) follow the release netlist, and the
-estimated ones (783) are good to about a quarter, so the excess lies
+As the architecture stands, the additions come to about 1,210 LUTs a BSG
+against an allowance of 429, 2.8 times the allowance and about 780 over it.
+The count does not fit. The measured items (424) follow the release netlist,
+and the estimated ones (783) are good to about a quarter, so the excess lies
 between about 580 and 980. The BSG also gains about 700 flip-flops (plane
 coefficients 204, plane registers 246, engine, window pipeline and light
 copies), which the allowance does not count.
@@ -682,8 +682,8 @@ What would have to give
    * - C. Form the nine products of every layer in the frame setup's engine
        and send the coefficients to the BSGs.
      - 220
-     - about 120 in the frame setup, against the plan's placing of the
-       products in the BSG
+     - about 120 in the frame setup, against the architecture, which
+       places the products in the BSG
    * - D. Keep the engine in the BSG and stream the operand bits of ``A``,
        ``B``, ``C`` and ``w_ref`` from the frame setup, one bit a cycle.
      - 102
