@@ -570,13 +570,14 @@ same setting.
 BSG additions
 ~~~~~~~~~~~~~
 
-The count below takes the architecture as it stands (section Depth-Driven
-Shadow Image): the window logic of the second column of a pair as it is
-written today, line and pair registers updated in parallel, and the nine
-products of a layer formed by an engine in each BSG that picks the operand
-bits itself. The normalization, the box selection, the key window read and
-the shadow multipliers already work per pixel and keep their logic, so only
-the decodes that the two pixels share today are counted for them.
+The count below takes the architecture as it stands (*DVE Depth Combiner
+Architecture*, section Depth-Driven Shadow Image): the window logic of the
+second column of a pair as it is written today, line and pair registers
+updated in parallel, and the nine products of a layer formed by an engine in
+each BSG that picks the operand bits itself. The normalization, the box
+selection, the key window read and the shadow multipliers already work per
+pixel and keep their logic, so only the decodes that the two pixels share
+today are counted for them.
 
 .. list-table:: Line items of one BSG, as the architecture stands
    :header-rows: 1
