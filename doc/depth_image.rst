@@ -255,8 +255,7 @@ The ``dx`` plane follows the output pairs. The ``dy`` and ``s`` planes
 follow the lead column, and the ``s`` plane holds its pair 0 value for the
 32 lead pairs before column 0 and its pair 959 value for the 32 lead pairs
 after column 1919, which gives ``v*``. The planes run ahead of the stages
-that use them, so ``LATENCY`` of the BSG stays 20 and the delay is
-unchanged.
+that use them, so the BSG keeps its latency and the delay is unchanged.
 
 Shadow key
 ~~~~~~~~~~
