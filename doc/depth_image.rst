@@ -1,0 +1,727 @@
+Depth-Driven Shadow Image
+=========================
+
+The depth-driven shadow image is a second bitstream of the combiner, built
+from the same tree with the image option. In it the offset and the softness
+of every shadow follow the reciprocal depth of its layer at each pixel, under
+one light that the control processor places. Everything else is the shipping
+image's: the raster, the five-line delay, the register map and its commit
+(to which the light registers are added), the key processor, the border,
+the lanes and the unit latencies (``bsg`` 20, ``interp`` 4). The image adds no pin, clock, block RAM or multiplier, and it
+is closed on the shipping pin constraints.
+
+The depth terms are added to the shipping arithmetic and vanish with their
+gains. With the mode bit clear, or with every gain zero, every output sample
+equals the shipping image's, as section Reduction to the shipping image
+shows formula by formula.
+
+The flash holds the depth image as the primary image at address 0, which the
+device loads at power-up, and the shipping release bitstream as the golden
+image at a higher address, with the jump command at the end of the flash. A
+failed load of the primary falls back to the golden image, and ``IMAGE``
+tells the host which of the two runs. The flash size and the golden address
+are board assumptions.
+
+Light registers
+---------------
+
+The light registers are global settings in the block at 0x0050, which the
+shipping map leaves free. They are written into pending copies like every
+other setting and read back as written.
+
+.. list-table:: Registers of the depth image
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits and reset value
+   * - 0x000B
+     - ``IMAGE``
+     - R
+     - [7:0] image, 0x02 for the depth image, [15:8] release
+   * - 0x0050
+     - ``LIGHT_CTRL``
+     - RW, pending
+     - [0] mode, 1 for depth-driven offsets and softness (0)
+   * - 0x0051
+     - ``LIGHT_GAIN_DX``
+     - RW, pending
+     - [15:0] horizontal gain ``Gx`` (0)
+   * - 0x0052
+     - ``LIGHT_GAIN_DY``
+     - RW, pending
+     - [12:0] vertical gain ``Gy`` (0)
+   * - 0x0053
+     - ``LIGHT_GAIN_SOFT``
+     - RW, pending
+     - [10:0] softness gain ``Gs`` (0)
+   * - 0x0054
+     - ``LIGHT_WREF_LO``
+     - RW, pending
+     - [15:0] ``w_ref`` [15:0] (0)
+   * - 0x0055
+     - ``LIGHT_WREF_HI``
+     - RW, pending
+     - [7:0] ``w_ref`` [23:16] (0)
+
+.. list-table:: Light formats
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Range
+     - Unit
+   * - ``Gx``
+     - 16-bit two's complement
+     - -32,768 to 32,767
+     - 2^-24 sample per ``w`` unit
+   * - ``Gy``
+     - 13-bit two's complement
+     - -4,096 to 4,095
+     - 2^-24 line per ``w`` unit
+   * - ``Gs``
+     - 11-bit two's complement
+     - -1,024 to 1,023
+     - 2^-24 softness step per ``w`` unit
+   * - ``w_ref``
+     - 24-bit two's complement
+     - -2^23 to 2^23 - 1
+     - ``w`` unit
+
+``w_ref`` is the reciprocal depth at which a layer casts its shipping shadow.
+A positive gain moves the shadow to the right, down or softer as the layer
+comes nearer than ``w_ref``. At its largest magnitude each gain sweeps its
+quantity across the whole shipping range (128 samples, 16 lines, 4 steps)
+for a depth change of 2^16 ``w`` units, and its smallest nonzero value moves
+it by one unit over 2^24, the whole depth range.
+
+With the mode bit clear the frame setup and the BSGs take every gain as
+zero, while the gain registers keep their values.
+
+``COMMIT`` copies the pending light with every other pending setting into
+the snapshot, and the core loads it at ``SETUP_LINE``. The frame setup and
+the four BSGs read the light only from the applied settings, which do not
+change while a frame is shown. A move of the light written over several
+registers and committed once therefore takes effect on exactly one frame,
+the one whose ``SETUP_LINE`` loads the snapshot, and the interface chapter's
+rules for requests that meet hold unchanged. A control reset returns the
+pending light to its reset values and the core keeps the light last applied.
+A core reset loads the last committed snapshot, light included.
+
+``IMAGE`` is the shipping register at the same address. The depth image
+reads 0x02 in [7:0] and in [15:8] the release of the tree it was built
+from, in the shipping coding (binary coded decimal, major digit above
+minor), so a depth image built from release 1.1 reads 0x1102 where the
+shipping image of that release reads 0x1101. In the shipping image the
+addresses 0x0050 to 0x0055 are unlisted, so they read as zero and ignore
+writes.
+
+Offset and softness planes
+--------------------------
+
+For each layer the light defines three planes in screen position, one for
+the horizontal offset, one for the vertical offset and one for the softness.
+Each is the layer's shipping setting plus its gain times the layer's depth
+relative to the light, ``h = w(x, y) - w_ref``. Here ``w = (A*x + B*y +
+C) / 256`` is the layer's exact plane in ``w`` units, with ``C`` taken as
+32-bit signed, so ``h = (A*x + B*y + H) / 256`` with
+
+``H = C - (w_ref << 8)``, a 33-bit signed integer.
+
+The planes follow this exact plane rather than the 24-bit ``w = W32 >>> 8``
+of the sort. The two differ by the truncation below one ``w`` unit, and
+where the layer's own plane wraps modulo 2^32 inside the picture.
+
+Coefficients
+~~~~~~~~~~~~
+
+``DX``, ``DY`` and ``S`` stand for the layer's ``SHADOW_DX``,
+``SHADOW_DY`` and ``SHADOW_SOFT`` as applied, clamped as the register map
+gives. Once a frame, after the frame setup has taken the layer's
+coefficients, the BSG forms the three coefficients of each plane by shift
+and add. With ``G`` the plane's gain and ``T`` its setting, in units of
+2^-13 of the plane's quantity:
+
+* ``a = (G*A + 2^18) >>> 19``, per sample;
+* ``b = (G*B + 2^18) >>> 19``, per line;
+* ``c = (T << 13) + 2^12 + ((G*H + 2^18) >>> 19)``.
+
+The products are exact (``G*A`` and ``G*B`` below 2^39 in magnitude, ``G*H``
+below 2^48), and ``>>>`` is the arithmetic shift, so each coefficient is the
+exact one rounded to the nearest unit of 2^-13, halves upward. The term
+2^12 of ``c`` turns the truncation below into rounding to the nearest
+integer.
+
+.. list-table:: Planes of a layer
+   :header-rows: 1
+
+   * - Plane
+     - Gain ``G``
+     - Setting ``T``
+     - Width ``N``
+     - Largest ``|P|``
+     - Value
+     - Clamp
+   * - ``PX``
+     - ``Gx``
+     - ``DX``, -64 to 64
+     - 30
+     - below 2^28 + 2^19 + 2^12 + 1,500
+     - ``dx``
+     - -64 to 64
+   * - ``PY``
+     - ``Gy``
+     - ``DY``, 0 to 16
+     - 27
+     - below 2^25 + 2^17 + 2^12 + 1,500
+     - ``dy``
+     - 0 to 16
+   * - ``PS``
+     - ``Gs``
+     - ``S``, 0 to 4
+     - 25
+     - below 2^23 + 2^15 + 2^12 + 1,500
+     - ``s``
+     - 0 to 4
+
+A plane at screen position (``x``, ``y``) is
+
+``P(x, y) = a*x + b*y + c``, modulo 2^N as an N-bit two's complement value,
+
+and its value is ``clamp(P >>> 13, lo, hi)`` with the limits of the table.
+
+The largest ``|P|`` holds whenever the layer's own plane stays within -2^31
+to 2^31 - 1 over the active picture, because ``|h|`` is then below 2^24 and
+``|G*(A*x + B*y + H)| >>> 19`` below ``|G| * 2^13``. The setting adds at
+most 64, 16 or 4 times 2^13, the rounding term 2^12, and the rounded
+coefficients at most 1,500 units over the picture. Each width holds its
+plane without wrapping, so the clamp sees the exact plane. A layer whose
+own plane wraps inside the picture is already out of order in the sort, and
+its offsets then wrap too.
+
+Each coefficient lies within half a unit of 2^-13 of the exact product, so
+before rounding a plane is within (1 + 1919 + 1079) / 2 = 1,499.5 units,
+0.183 of a sample, line or step, of the exact depth-driven value. In the
+short raster, whose last active line has ``y`` = 21, the figure is 0.118.
+
+Accumulators
+~~~~~~~~~~~~
+
+The BSG evaluates each plane with one accumulator per line and one per
+pair, all modulo 2^N:
+
+* the line register holds ``P(0, y)``, loaded with ``c`` for the first
+  active line and advanced by ``b`` for every later one;
+* the pair register holds ``P(2p, y)``, loaded from the line register for
+  pair 0 and advanced by ``2a`` for every later pair;
+* the odd sample is the pair register plus ``a``.
+
+These give the direct form exactly, so the model may compute ``P(x, y)``
+directly. ``x`` is the sample 0 to 1919 and ``y = k - V_FIRST`` for output
+line ``k``.
+
+Positions
+~~~~~~~~~
+
+Every plane is evaluated on the output line ``k``, never on the source line
+of the shadow.
+
+.. list-table:: Where each value is taken
+   :header-rows: 1
+
+   * - Value
+     - Position
+     - Used for
+   * - ``dx``
+     - output pixel (``x``, ``y``), ``x = 2p + e`` for output pair ``p``
+     - the source column ``v = x - dx`` of the pixel's shadow key
+   * - ``dy``, ``s``
+     - column (``u``, ``y``), ``u`` = 0 to 1919, which the ring reads at
+       lead pair ``floor(u / 2)``
+     - the vertical window of column ``u`` and its height ``h = 2s + 1``
+   * - ``s``
+     - column (``v*``, ``y``) of the box centre ``v``
+     - the width of the box centred on column ``v`` and its scale ``M``
+
+Box centres run from -64 to 1983. For a centre outside the picture the width
+is taken from the nearest pair of the picture, with the centre's own sample
+within the pair:
+
+``v* = 2 * clamp(floor(v / 2), 0, 959) + (v mod 2)``, with ``v mod 2`` 0 or
+1 for negative ``v`` too.
+
+The ``dx`` plane follows the output pairs. The ``dy`` and ``s`` planes
+follow the lead column, and the ``s`` plane holds its pair 0 value for the
+32 lead pairs before column 0 and its pair 959 value for the 32 lead pairs
+after column 1919, which gives ``v*``. The planes run ahead of the stages
+that use them, so the BSG keeps its latency and the delay is unchanged.
+
+Shadow key
+~~~~~~~~~~
+
+The shadow key of the depth image is the shipping one (specification,
+section Shadow) with every setting replaced by its plane value at the
+position above. For output pixel (``x``, ``y``) on output line ``k``:
+
+1. column sum ``S(u)`` of the ring keys ``q`` of column ``u`` over lines
+   ``k - dy(u) - s(u)`` to ``k - dy(u) + s(u)``;
+2. normalized column ``N(u) = S(u) * R(h_u)``, ``h_u = 2 s(u) + 1``;
+3. box sum ``Bx(v) = sum of N(u)`` over ``u = v - s_v`` to ``v + s_v``,
+   with ``s_v = s(v*)``, and ``Bt = Bx >> 3``;
+4. source key ``K(v) = min(1023, (Bt * M_i(h_v) + 2^20) >> 21)``, ``h_v =
+   2 s_v + 1``;
+5. shadow key ``ks(x, y) = K(x - dx(x, y))``, and 0 with the shadow
+   disabled.
+
+``dy(u)`` and ``s(u)`` stand for the plane values at (``u``, ``y``).
+Columns outside 0 to 1919, rows that are not valid and rows outside the
+active picture count as zero, by the rules of the specification, sections
+Shadow and Line validity. ``S(u)`` is at most 511 x 9, every ``N(u)`` at
+most 160,965 and ``Bx`` at most 1,448,685, as in the shipping image, so the
+21-bit prefix and the 18-bit ``Bt`` hold every box. A column whose window
+changes keeps the normalization of its own height, so a flat key gives the
+same ``N`` in every column and a box whose windows differ shows no band.
+
+Bounds of the approximations
+----------------------------
+
+The slopes below are those of the planes as computed, ``a / 2^13`` per
+sample and ``b / 2^13`` per line: ``sx`` and ``tx`` for ``dx``, ``sy`` and
+``ty`` for ``dy``, and ``ss`` for ``s``. Each plane is exactly affine, and
+clamping and rounding never enlarge a difference beyond its ceiling, so the
+bounds hold for the integer values.
+
+Offset at the shadow pixel
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The point that casts pixel ``p`` is the point ``p'`` whose offset brings it
+to ``p``, ``p' + d(p') = p``. The image takes the offset at ``p`` instead,
+which keeps every quantity affine and needs no inversion per frame. The two
+offsets differ by the planes' gradient applied to ``d(p')``, with
+``|dx(p')|`` at most 64 and ``dy(p')`` at most 16:
+
+* ``|dx(p) - dx(p')| <= ceil(64 |sx| + 16 |tx|)`` samples;
+* ``|dy(p) - dy(p')| <= ceil(64 |sy| + 16 |ty|)`` lines.
+
+.. list-table:: Offset difference for some layers
+   :header-rows: 1
+
+   * - Layer
+     - Slope
+     - Bound
+   * - ``dx`` from -64 to 64 across the picture width
+     - ``sx`` = 128 / 1919 = 0.067
+     - 4.27, so 5 samples
+   * - ``dx`` changing by 128 over 960 samples
+     - ``sx`` = 0.133
+     - 8.5, so 9 samples
+   * - ``dx`` changing by 128 over 256 samples
+     - ``sx`` = 0.5
+     - 32 samples
+   * - ``dy`` from 0 to 16 down the picture height
+     - ``ty`` = 16 / 1079 = 0.015
+     - 0.24, so 1 line
+
+Where ``|sx|`` or ``|ty|`` reaches 1 the offset can fold the picture onto
+itself and a pixel has no single casting point.
+
+Column windows and box width
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A box centred at the pixel's own offset would take its vertical offset, its
+height and its width from (``x``, ``y``). The image takes a column's window
+from (``u``, ``y``) and a box's width from (``v*``, ``y``). Every column of
+the box of pixel ``x`` lies within ``|dx| + s``, at most 68 samples, of
+``x``, and ``v*`` within ``|dx|``, at most 64, so on the same line:
+
+* vertical offset of a column, ``|dy(u) - dy(x)| <= ceil(68 |sy|)`` lines;
+* height of a column, ``|s(u) - s(x)| <= ceil(68 |ss|)`` steps;
+* width of the box, ``|s(v*) - s(x)| <= ceil(64 |ss|)`` steps.
+
+With ``dy`` running from 0 to 16 across the picture width, 68 ``|sy|`` is
+0.57, and with ``s`` running from 0 to 4, 68 ``|ss|`` is 0.14, so each
+differs by at most one. The difference is zero where no rounding step of the
+plane lies between the two positions, and where the plane is clamped at
+both. A column one line off displaces a horizontal edge of the source key
+by one line in that column, and a flat key is not changed at all, because
+each column is normalized by its own height.
+
+Shadow plane
+------------
+
+The shadow item lies on its layer's plane at its source point and at least
+``bias`` behind its layer, as in the shipping image. With the offset planes
+unclamped, the layer's depth at the source point of pixel ``p`` is ``W32(p)
+- SH - T(p)``, where ``SH = A*DX + B*DY`` is the shipping product of the
+layer's own settings and ``T`` is the depth term of the light, an affine
+plane in W32 units. The frame setup forms it for every present layer by
+shift and add:
+
+* ``L = (A*Gx + B*Gy + 2^15) >>> 16``;
+* ``Ta = (L*A + 2^15) >>> 16``, ``Tb = (L*B + 2^15) >>> 16`` and ``Tc =
+  (L*H + 2^15) >>> 16``;
+* ``T(x, y) = Ta*x + Tb*y + Tc``.
+
+``|L|`` is below 2^22 + 2^19, ``|Ta|`` and ``|Tb|`` below 2^29.2 and ``|Tc|``
+below 2^39.2, and every product fits a 64-bit integer.
+
+The difference between the shadow plane and its layer is then the affine
+plane ``-SH - T(x, y) + K``. Its extremes over the active picture lie at
+corners, so the constant ``K`` that keeps the shadow behind its layer
+comes from the four corners, ``x`` 0 or 1919 and ``y`` 0 or ``Y_LAST =
+V_LAST - V_FIRST`` (1079, or 21 in the short raster):
+
+* ``Tmin = Tc + 1919 * min(0, Ta) + Y_LAST * min(0, Tb)``;
+* ``Tmax = Tc + 1919 * max(0, Ta) + Y_LAST * max(0, Tb)``;
+* ``K = -(bias << 8) + min(0, SH + Tmin)``;
+* ``Dmin = -SH - Tmax + K``.
+
+The depth terms are kept when ``A - Ta`` and ``B - Tb`` both lie in -2^23 to
+2^23 - 1 and ``Dmin`` is at least -2^31. Otherwise ``Ta``, ``Tb`` and ``Tc``
+are taken as zero for that layer and frame, and ``Tmin``, ``Tmax`` and ``K``
+follow from the zeros. The shadow plane of the frame is then
+
+* ``As = A - Ta`` and ``Bs = B - Tb``, 24-bit signed;
+* ``DELTA = -SH - Tc + K``, 32-bit signed;
+* ``W32s(x, y) = As*x + Bs*y + C + DELTA``, modulo 2^32.
+
+``W32s - W32`` is ``-SH - T(x, y) + K``, which is at most ``-(bias << 8)``
+at every active pixel because ``T`` is at least ``Tmin`` there, and at
+least ``Dmin`` because ``T`` is at most ``Tmax``. ``DELTA`` therefore lies
+in -2^31 to ``-(bias << 8)``, and a layer whose plane lies in 0 to 2^31 - 1
+has a shadow plane that does not wrap. The shadow lies at least ``bias``
+behind its layer at the pixel itself and at the source point that the
+unclamped offset planes give, to within the rounding of ``T``. Where an
+offset is clamped, the shadow keeps the depth of the unclamped plane, so it
+lies deeper or shallower than its actual source point by the layer's slope
+times the clamped part of the offset, and still at least ``bias`` behind its
+layer. The fallback to zero depth terms needs a shadow that would lie more
+than 2^31 W32 units (2^23 ``w`` units) behind its layer somewhere in the
+picture, or a shadow slope outside 24 bits.
+
+A layer that does not take part in the frame has ``As = A``, ``Bs = B``,
+``DELTA`` zero and every ``M`` zero, as in the shipping image. ``interp``
+evaluates the shadow plane with its own accumulators as before, stepping
+them by ``As`` per sample and ``Bs`` per line instead of ``A`` and ``B``.
+
+Gradient table
+~~~~~~~~~~~~~~
+
+The table has the shipping form and order (Reciprocal Depth and Frame
+Setup, section Gradient table). Items 0 to 3 take the slopes ``(A, B)`` of
+their layers and items 4 to 7 the shadow slopes ``(As, Bs)``. Every slope
+fits 24 bits, so ``g2`` stays below 2^49. An entry is ``never`` when
+
+* the pair is a layer and its own shadow, in both images,
+* either layer is not present, or
+* ``g`` is zero.
+
+A layer and its own shadow never cross inside the active picture, because
+the shadow lies at least ``bias`` behind everywhere, and their line can lie
+just outside it. An antialiasing ramp there would darken the layer's edge,
+so the pair stays ``never``. The shadow placement reads the six layer pairs
+alone and is unchanged.
+
+Scale
+~~~~~
+
+The frame setup forms five scales for each present layer, one for each box
+width, with the shipping formula and constants:
+
+``M_i(h) = (density_i * Q(h) + 2^15) >> 16`` for ``h`` = 1, 3, 5, 7 and 9.
+
+The box centred on column ``v`` takes ``M_i(h_v)``, so the scale follows the
+box width pixel by pixel. The shipping ``M_i`` is ``M_i(2S + 1)`` for the
+layer's softness ``S``. An absent layer has every scale zero.
+
+Frame timing
+~~~~~~~~~~~~
+
+The frame setup and the BSGs take the light, the layer settings and the
+coefficients of the frame at the take, as in the shipping image, and every
+per-frame value of the depth image (the plane coefficients, the shadow
+plane and the five scales) is complete before core line ``V_FIRST - 1``
+begins, where the lead line of line ``V_FIRST`` starts to use them. From
+``ras_setup`` to that line there are ``(V_FIRST - 1 - SETUP_LINE) *
+H_TOTAL / 2`` cycles, 9,900 in the short raster at 1080p59.94, which leaves
+6,467 cycles after the 3,433 of the shipping setup. Nothing changes from
+the start of core line ``V_FIRST - 1`` to the end of line ``V_LAST``.
+
+Reduction to the shipping image
+-------------------------------
+
+With the mode bit clear the gains are taken as zero, so both cases reduce
+the same way. The right-hand column is in every row the shipping rule of
+the specification, sections Shadow and Frame setup, and of the Reciprocal
+Depth and Frame Setup chapter.
+
+.. list-table:: Each rule with every gain zero
+   :header-rows: 1
+
+   * - Step
+     - Depth image
+     - Every gain zero
+   * - plane slopes
+     - ``a = (G*A + 2^18) >>> 19``, ``b = (G*B + 2^18) >>> 19``
+     - ``2^18 >>> 19`` = 0, so ``a = b = 0``
+   * - plane constant
+     - ``c = (T << 13) + 2^12 + ((G*H + 2^18) >>> 19)``
+     - ``(T << 13) + 2^12``
+   * - plane value
+     - ``P = a*x + b*y + c`` modulo 2^N
+     - ``(T << 13) + 2^12`` at every pixel, well inside N bits
+   * - rounding
+     - ``P >>> 13``
+     - ``T``, because 2^12 is below 2^13
+   * - clamp
+     - to -64 to 64, 0 to 16 and 0 to 4
+     - ``T``, which the applied settings already hold in those ranges, so
+       ``dx``, ``dy`` and ``s`` are ``DX``, ``DY`` and ``S`` at every
+       position
+   * - column window
+     - lines ``k - dy(u) - s(u)`` to ``k - dy(u) + s(u)``
+     - lines ``k - DY - S`` to ``k - DY + S`` in every column
+   * - normalization
+     - ``R(h_u)``, ``h_u = 2 s(u) + 1``
+     - ``R(2S + 1)`` in every column
+   * - box width
+     - ``s(v*)``
+     - ``S`` for every centre
+   * - scale
+     - ``M_i(h_v)``
+     - ``M_i(2S + 1)``, the shipping ``M_i``
+   * - shadow key
+     - ``K(x - dx(x, y))``
+     - the box centred at ``x - DX``
+   * - depth term
+     - ``L``, then ``Ta``, ``Tb``, ``Tc``
+     - ``2^15 >>> 16`` = 0, so every term is zero, kept or not
+   * - corners
+     - ``Tmin``, ``Tmax``
+     - 0 and 0
+   * - constant
+     - ``K = -(bias << 8) + min(0, SH + Tmin)``
+     - ``-(bias << 8) + min(0, SH)``
+   * - shadow offset
+     - ``DELTA = -SH - Tc + K``
+     - ``-SH + min(0, SH) - (bias << 8) = -(bias << 8) - max(0, SH)``, the
+       shipping ``DELTA``, whose saturation never engages
+   * - shadow slopes
+     - ``As = A - Ta``, ``Bs = B - Tb``
+     - ``A`` and ``B``, so ``interp`` steps the shadow plane as before and
+       ``W32s = W32 + DELTA``
+   * - gradient table
+     - items 4 to 7 take ``(As, Bs)``
+     - every entry as before, the own pairs ``never`` as before
+
+Every input of the shadow placement, the sort, the antialiasing and the
+blend is then the shipping image's, and so is every output sample. The
+latencies, and with them the five-line delay, are the same in both images.
+
+Resources
+---------
+
+The image may grow the BSGs and the interpolators by a tenth of each row's
+own shipping figure from ``make units``. The base is provisional: the
+figures below are those of release 1.0 (run record *Release 1.0*), and the
+figures of the next shipping release will replace them.
+
+.. list-table:: Growth allowance, LUT4 equivalents
+   :header-rows: 1
+
+   * - Row
+     - Release 1.0, four units
+     - Each
+     - Allowance, four units
+     - Each
+   * - border and shadow generator
+     - 17,168
+     - 4,292
+     - 1,716
+     - 429
+   * - interpolator
+     - 1,428
+     - 357
+     - 142
+     - 35
+
+LUTs are counted as ``make units`` counts them, with these costs for the
+flow's ``synth_ecp5 -nowidelut``:
+
+* an adder or subtractor, one LUT a bit (a CCU2C holds two bits and counts
+  two);
+* a two-way multiplexer, one LUT4 a bit, a three-way choice two, and a
+  ``k``-way choice by a counter ``k - 1``;
+* a 16 x 4 distributed RAM (TRELLIS_DPR16X4), six;
+* flip-flops and their enables, none.
+
+The release 1.0 interpolator bears them out: its 357 LUTs are seven 32-bit
+adders (224), four 32-bit load multiplexers (128) and five LUT4 of control.
+The window logic of the BSG is measured rather than estimated. In the BSG
+unit netlist of release 1.0, the combinational fan-in of the 26 shadow
+window registers holds 32 LUT4 and 122 CCU2C (276), that of the rotator's
+registers 133 LUT4, and the logic that the two pixels of a pair share in the
+normalization, the box selection and the key window read holds 15. The
+netlist has one window and one rotator, because both pixels' inputs are the
+same setting.
+
+BSG additions
+~~~~~~~~~~~~~
+
+The count below takes the architecture as it stands (*DVE Depth Combiner
+Architecture*, section Depth-Driven Shadow Image): the window logic of the
+second column of a pair as it is written today, line and pair registers
+updated in parallel, and the nine products of a layer formed by an engine in
+each BSG that picks the operand bits itself. The normalization, the box
+selection, the key window read and the shadow multipliers already work per
+pixel and keep their logic, so only the decodes that the two pixels share
+today are counted for them.
+
+.. list-table:: Line items of one BSG, as the architecture stands
+   :header-rows: 1
+
+   * - Item
+     - Arithmetic
+     - LUTs
+   * - ``PX`` plane, 30 bits
+     - line register 30 + 30 (load multiplexer, adder), pair register 30 +
+       30, odd sample 30
+     - 150
+   * - ``PY`` plane, 27 bits
+     - 5 x 27
+     - 135
+   * - ``PS`` plane, 25 bits
+     - 5 x 25
+     - 125
+   * - plane control
+     - loads, and the holds before and after the line
+     - 10
+   * - rounding
+     - folded into ``c``
+     - 0
+   * - ``dx`` clamps, two a pair
+     - 2 x (12 range tests on 17 integer bits + 8 result bits)
+     - 40
+   * - ``dy`` clamps, two a pair
+     - 2 x (5 + 5)
+     - 20
+   * - ``s`` clamps, two a pair
+     - 2 x (4 + 3)
+     - 14
+   * - second column window
+     - measured, as written today
+     - 276
+   * - second rotator
+     - measured
+     - 133
+   * - decodes the two pixels share today
+     - measured
+     - 15
+   * - operand bits of the products
+     - ``A[i]``, ``B[i]``, ``C[i]`` and ``w_ref[i - 8]`` by counter, 23 +
+       23 + 31 + 23, and the serial subtraction for ``H``, 2
+     - 102
+   * - operand choice and mode
+     -
+     - 3
+   * - gain choice, negated at the sign step
+     - 2 x 16
+     - 32
+   * - gating by the operand bit
+     - 17 bits
+     - 17
+   * - product adder
+     - 17 bits
+     - 17
+   * - setting term of ``c``
+     - 17-bit adder + three-way choice of 7 bits (14)
+     - 31
+   * - product sequencing
+     - step and product counters, register enables
+     - 24
+   * - scale selection
+     - two copies of 16 x 17 distributed RAM, 2 x 5 x 6
+     - 60
+   * - scale write
+     - address decode
+     - 3
+   * - total
+     -
+     - 1,207
+
+As the architecture stands, the additions come to about 1,210 LUTs a BSG
+against an allowance of 429, 2.8 times the allowance and about 780 over it.
+The count does not fit. The measured items (424) follow the release netlist,
+and the estimated ones (783) are good to about a quarter, so the excess lies
+between about 580 and 980. The BSG also gains about 700 flip-flops (plane
+coefficients 204, plane registers 246, engine, window pipeline and light
+copies), which the allowance does not count.
+
+What would have to give
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Changes and their saving in one BSG
+   :header-rows: 1
+
+   * - Change
+     - Saving
+     - Cost
+   * - A. Form each column's window as one rotation of a box pattern of
+       ``h`` slots by ``(phase - hi) mod 26``: ``hi`` 5, start 12, pattern
+       5, sparse rotation 10 + 12 + 16 + 24 + 26. Two of these (220)
+       replace today's window and rotator (409).
+     - 598
+     - none in behaviour. The shipping window is rewritten in the depth
+       image, and the 110 a column is an estimate.
+   * - B. Update the line registers bit-serially in the horizontal blanking
+       (30 cycles of at least 140) from coefficients written serially, and
+       add the setting term of ``c`` serially.
+     - 158
+     - none in behaviour
+   * - C. Form the nine products of every layer in the frame setup's engine
+       and send the coefficients to the BSGs.
+     - 220
+     - about 120 in the frame setup, against the architecture, which
+       places the products in the BSG
+   * - D. Keep the engine in the BSG and stream the operand bits of ``A``,
+       ``B``, ``C`` and ``w_ref`` from the frame setup, one bit a cycle.
+     - 102
+     - about 35 in the frame setup, against the same placing
+   * - E. Take ``dy`` and ``s`` once a pair, at the even column, for both
+       columns: the odd adders of ``PY`` and ``PS`` (52), two clamps (17)
+       and the second window (125 after A).
+     - 194
+     - vertical offset and softness step every two samples instead of
+       every sample, and the bounds grow to 69 and 65 samples
+   * - F. Narrow a gain by one bit.
+     - 5 a plane, 3 with B
+     - the gain's range halves
+
+A and B keep every behaviour and bring the count to about 450, still about
+20 over, which is inside the count's uncertainty, so they are not a fit to
+rely on. With D as well the count is about 350, 80 under the allowance,
+with every behaviour kept and about 35 LUTs moved into the frame setup.
+With C instead of D it is about 230. With E instead it is about 260, but
+the vertical offset and the softness then no longer vary sample by sample
+as the requirement asks. The choice between these has to be made before the
+RTL is written, and the ``make units`` figures of the RTL decide.
+
+Interpolator
+~~~~~~~~~~~~
+
+``interp`` steps its shadow accumulators by ``As`` and ``Bs`` in place of
+``A`` and ``B``. The adders are the same seven, and the two new 24-bit
+inputs are registered into copies like the others, so it grows by 48
+flip-flops and no LUT against an allowance of 35.
+
+Outside the two rows
+~~~~~~~~~~~~~~~~~~~~
+
+The frame setup (counted in the antialiasing row) reads eight slope pairs
+for the gradient table instead of four, forms ``L``, the depth terms,
+corners, the fallback test and ``DELTA`` with products of up to 57 bits
+against its 50-bit accumulator, and forms and sends the five scales of each
+layer. The register bus holds the six light registers and 65 more snapshot
+bits, which add 65 nets to the settings crossing. These are not limited by
+the growth allowance, and the synthesis report shows what they add.
