@@ -110,10 +110,10 @@ pending light to its reset values and the core keeps the light last applied.
 A core reset loads the last committed snapshot, light included.
 
 ``IMAGE`` is the shipping register at the same address. The depth image
-reads 0x02 in [7:0] and in [15:8] the release of the tree it was built
-from, in the shipping coding (binary coded decimal, major digit above
-minor), so a depth image built from release 1.1 reads 0x1102 where the
-shipping image of that release reads 0x1101. In the shipping image the
+reads 0x02 in [7:0] and its own release in [15:8], in the shipping coding
+(binary coded decimal, major digit above minor), so release 2.0 of the depth
+image reads 0x2002 where the golden image, release 1.1 of the shipping
+image, reads 0x1101. In the shipping image the
 addresses 0x0050 to 0x0055 are unlisted, so they read as zero and ignore
 writes.
 

@@ -145,7 +145,12 @@ Parts not built
      - Reason
      - Tests that wait for it
    * - depth-driven shadow image
-     - not started; the shipping image is not closed
+     - Specified (chapter Depth-Driven Shadow Image), with no model, RTL or
+       image option. Its line-item count gives about 1,207 LUTs a BSG
+       against an allowance of 429 (a tenth of the release 1.0 BSG), so
+       the window and plane arithmetic must change before the RTL is
+       written, and the chapter lists the changes that would bring it
+       under.
      - none
    * - the shadow placement fixes found by its review
      - A split shadow is placed behind its pair even where its own line
@@ -266,11 +271,12 @@ Weaknesses and open points
      - At 1080p59.94 a line at -512 starts 136 + ``L`` samples after its
        ring slot is freed.
      - ``align_extremes_5994``
-   * - The upgrade's growth allowance has no stated base.
-     - A tenth of the customer's 4,500 LUTs gives a BSG ceiling of 4,950,
-       which the shipping BSG (about 4,770) nearly reaches. A tenth of the
-       shipping BSG gives about 5,250.
-     - ``make units``
+   * - The depth image's growth allowance rests on a provisional base.
+     - The allowance is a tenth of each row's own ``make units`` figure on
+       the shipping release. The count in the depth image chapter uses the
+       release 1.0 figures (4,292 LUTs a BSG, 357 an interpolator) until
+       those of the next shipping release are recorded.
+     - ``make units``, chapter Depth-Driven Shadow Image
    * - The format-change tests see little of the unaligned output in the
        short raster.
      - The links are down for most of the time the raster is out of
