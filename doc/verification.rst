@@ -495,6 +495,11 @@ adds.
    * - ``reset_board_last_cycle``
      - writes that start in the last two control cycles still in reset are
        lost
+   * - ``image_register``
+     - ``IMAGE`` reads 0x1101 in traffic, after a write of 0xEEFE, in the
+       first control cycle after ``reset_n`` is released, in a transfer that
+       starts while a core reset alone through ``RESETS`` [4] is asserted,
+       and two lines later
    * - ``reset_links``
      - links 0, 1 and 3 held in reset in turn through ``RESETS``, each reset
        released before the next: only that link's domain resets, a link word

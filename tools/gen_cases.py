@@ -15,6 +15,10 @@ FULL = {"v_total": 1125, "v_first": 42, "v_last": 1121, "header": 10, "setup": 1
 
 CONTROL, COMMIT, RESETS, STATUS, ID = 0x0001, 0x0002, 0x0003, 0x0004, 0x0000
 REF_PHASE, REF_STATUS, CORE_STATUS = 0x0005, 0x0006, 0x0007
+IMAGE = 0x000B
+
+# shipping image 0x01, release 1.1
+IMAGE_VALUE = 0x1101
 
 # response times of the specification, section Response times
 CONTROL_NS = 40
@@ -404,6 +408,26 @@ def cases():
     s.add(f"reset {F0 + 1} 20 0 2")
     s.add(f"write_after_reset -1 0x{layer_base(3):04x} 0x0005")
     s.read(F0 + 1, 22, layer_base(3), 0x0001)
+    out.append(s)
+
+    # IMAGE in traffic, after a write of its complement, in the first control cycle after
+    # reset_n, and from a transfer queued behind the write of a core reset alone, which
+    # starts while that reset is still asserted
+    s = Scene("image_register", frames=F0 + 3, check=(F0, F0 + 2), seed=108)
+    four_layers(s)
+    links(s, (0, -100, 100, 250))
+    s.read(F0, 10, IMAGE, IMAGE_VALUE)
+    s.write(F0, 12, IMAGE, IMAGE_VALUE ^ 0xFFFF)
+    s.read(F0, 14, IMAGE, IMAGE_VALUE)
+    s.add(f"reset {F0 + 1} 10 600 2")
+    s.add(f"read_after_reset 1 0x{IMAGE:04x} 0x{IMAGE_VALUE:04x} 0xffff")
+    s.write(F0 + 1, 24, RESETS, 0x0010)
+    s.read(F0 + 1, 24, IMAGE, IMAGE_VALUE, sample=1)
+    s.read(F0 + 1, 26, IMAGE, IMAGE_VALUE)
+    s.add(f"timing {F0 + 1} {F0 + 1}")
+    for domain, count in (("ctrl", 1), ("core", 1), ("out", 0), ("link0", 0), ("link1", 0), ("link2", 0),
+                          ("link3", 0)):
+        s.add(f"resets {domain} {count}")
     out.append(s)
 
     out += reset_cases()
