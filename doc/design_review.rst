@@ -817,3 +817,89 @@ captured format changes 14 core clocks after the master begins line
      - Fixed in the specification (Delay, Step of a full load) and the
        output chapter (Format Change).
      - none
+
+Review of the depth-driven shadow image
+---------------------------------------
+
+The chapter Depth-Driven Shadow Image was worked through against the
+requirements and the shipping specification before any model or RTL, with
+a script that follows the chapter's integer arithmetic exactly. The reduction
+check was seen to fail on a planted fault (``SH`` left out of ``K``). The
+cases that held were: the widths of the three planes, of ``L``, ``T`` and the
+corner constant; a tilted layer under the light at each end of every gain,
+with the offsets and softness clamped in the directions a viewer expects
+and the shadow at least ``bias`` behind its layer at the pixel; 200,000
+random register sets with every gain zero or the mode clear, which give the
+shipping offsets, slopes, ``DELTA``, scales and normalization exactly; a
+layer and its own shadow never crossing, in the fallback too; the offset
+and column window bounds against a brute-force search; ``dy`` and softness
+changing inside one box with no band; an edge-on layer and the fallback at
+24 bits; the per-frame deadline of both rasters; a light moved by
+``COMMIT``, a layer drop and return, a format change and each reset alone;
+and the dual-boot layout itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - The line-item count gives 1,207 LUTs a BSG against an allowance of
+       429 (R22). The mix of savings offered as fitting (window as one
+       rotation, serial line registers, operand bits from the frame setup,
+       349 LUTs) reaches 535 at the top of the count's own uncertainty.
+     - serious
+     - Not fixed. The mix must be chosen, and a prototype of the window
+       measured with ``make units``, before the RTL.
+     - none
+   * - A card at 32 ``w`` a sample 1,608 ``w`` or more in front of a flat
+       background, ``Gx`` 32,767: the corner constant follows the unclamped
+       depth term at the picture corner, where the offset would be 122
+       samples, and pushes the whole shadow 4,156 ``w`` back, so 1,865 of its
+       14,888 pixels fall behind the background.
+     - serious
+     - Not fixed. Proposed: a second candidate plane parallel to the layer,
+       pushed back by the largest depth term of the clamped offsets, taken
+       when its gap at the corners is smaller.
+     - none
+   * - Growth outside the BSG and interpolator rows (frame setup: eight
+       slope pairs, products of up to 57 bits, five scales a layer; register
+       bus: six registers) is neither counted nor bounded, and one saving
+       moves about 120 LUTs into the frame setup.
+     - serious
+     - Not fixed. The frame setup and register bus rows of both images are
+       to be reported side by side, with every addition counted.
+     - none
+   * - Where an offset clamps (``dy`` of -16.9 clamped to 0), or in the
+       fallback, the shadow lies up to 802 ``w`` (524,032 in the fallback)
+       in front of the layer at its real casting point, which the shipping
+       image never allows.
+     - minor
+     - Not fixed. Proposed: subtract the clamp excess at the corners from
+       the constant, and use the pushed-back parallel plane in the fallback.
+     - none
+   * - ``ecpmulti`` of this machine aborts on the two images with a golden
+       address and no third input, and it rewrites the multi-boot bit and
+       boot address of both images, so the golden image in the flash is
+       not the release bitstream byte for byte.
+     - minor
+     - Not fixed. The flash step and its check must name the assembly and
+       compare the golden image in function, not in bytes.
+     - none
+   * - The setup sequence and ``LATENCY`` of the depth image are not given
+       (about 4,069 cycles), the horizontal blanking window of the line
+       registers is 76 cycles at 1080p59.94 where the chapter gives 140, and
+       ``DX`` = +64 needs 8 bits where 7 are counted.
+     - minor
+     - Not fixed.
+     - none
+
+The four findings of the plan's review of the depth image stand as follows.
+R19 (primary at address 0, golden image at its own address, jump command
+at the end of the flash) is in the chapter, and ``make flash`` with its check
+is not built. R20 (depth terms added to the shipping arithmetic) and R21 (a
+layer and its own shadow marked ``never``) hold in the chapter's arithmetic
+as worked above, with no test until the model is written. R22 (the count)
+is the first row above.
