@@ -7,8 +7,9 @@ of every shadow follow the reciprocal depth of its layer at each pixel, under
 one light that the control processor places. Everything else is the shipping
 image's: the raster, the five-line delay, the register map and its commit
 (to which the light registers are added), the key processor, the border,
-the lanes and the unit latencies (``bsg`` 20, ``interp`` 4). The image adds no pin, clock, block RAM or multiplier, and it
-is closed on the shipping pin constraints.
+the lanes and the unit latencies (``bsg`` 20, ``interp`` 4). The image adds
+no pin, clock, block RAM or multiplier, and it is closed on the shipping pin
+constraints.
 
 The depth terms are added to the shipping arithmetic and vanish with their
 gains. With the mode bit clear, or with every gain zero, every output sample
@@ -19,8 +20,8 @@ The flash holds the depth image as the primary image at address 0, which the
 device loads at power-up, and the shipping release bitstream as the golden
 image at a higher address, with the jump command at the end of the flash. A
 failed load of the primary falls back to the golden image, and ``IMAGE``
-tells the host which of the two runs. The flash size and the golden address
-are board assumptions.
+tells the host which of the two runs. Section Flash gives the assembly and
+its check, and the flash size and the addresses are board assumptions.
 
 Light registers
 ---------------
@@ -138,10 +139,10 @@ Coefficients
 
 ``DX``, ``DY`` and ``S`` stand for the layer's ``SHADOW_DX``,
 ``SHADOW_DY`` and ``SHADOW_SOFT`` as applied, clamped as the register map
-gives. Once a frame, after the frame setup has taken the layer's
-coefficients, the BSG forms the three coefficients of each plane by shift
-and add. With ``G`` the plane's gain and ``T`` its setting, in units of
-2^-13 of the plane's quantity:
+gives. Once a frame, in its layer steps (section Frame setup sequence), the
+frame setup forms the three coefficients of each plane by shift and add and
+sends them to the layer's BSG. With ``G`` the plane's
+gain and ``T`` its setting, in units of 2^-13 of the plane's quantity:
 
 * ``a = (G*A + 2^18) >>> 19``, per sample;
 * ``b = (G*B + 2^18) >>> 19``, per line;
@@ -151,7 +152,13 @@ The products are exact (``G*A`` and ``G*B`` below 2^39 in magnitude, ``G*H``
 below 2^48), and ``>>>`` is the arithmetic shift, so each coefficient is the
 exact one rounded to the nearest unit of 2^-13, halves upward. The term
 2^12 of ``c`` turns the truncation below into rounding to the nearest
-integer.
+integer. ``T`` enters ``c`` sign-extended, so ``DX`` takes 8 bits, because
++64 does not fit 7.
+
+Each coefficient goes to its BSG lowest bit first, one bit a cycle, on a bit
+line that the four BSGs share, with a strobe for each coefficient and layer
+(36 strobes). The BSG holds the coefficients in shift registers that the
+strobes advance, so they need no load multiplexer.
 
 .. list-table:: Planes of a layer
    :header-rows: 1
@@ -216,6 +223,16 @@ pair, all modulo 2^N:
 * the pair register holds ``P(2p, y)``, loaded from the line register for
   pair 0 and advanced by ``2a`` for every later pair;
 * the odd sample is the pair register plus ``a``.
+
+The line register and ``b`` are shift registers. The line register takes
+``c``, or its sum with ``b``, one bit a cycle through a one-bit adder, for
+``N`` cycles (at most 30), so ``b`` returns to its place after every update.
+It takes ``c`` in the first cycles of core line ``V_FIRST - 1``, after the
+frame setup has finished, and ``b`` right after each load of its pair
+register, which leaves the line register free for the rest of the line
+(1,100 cycles at 1080p59.94, 1,320 at 1080p50). The update does not need the
+horizontal blanking of the lead line, which is 76 cycles at 1080p59.94 and
+296 at 1080p50 outside lead pairs -32 to 991.
 
 These give the direct form exactly, so the model may compute ``P(x, y)``
 directly. ``x`` is the sample 0 to 1919 and ``y = k - V_FIRST`` for output
