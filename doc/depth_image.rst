@@ -367,67 +367,144 @@ each column is normalized by its own height.
 Shadow plane
 ------------
 
-The shadow item lies on its layer's plane at its source point and at least
-``bias`` behind its layer, as in the shipping image. With the offset planes
-unclamped, the layer's depth at the source point of pixel ``p`` is ``W32(p)
-- SH - T(p)``, where ``SH = A*DX + B*DY`` is the shipping product of the
-layer's own settings and ``T`` is the depth term of the light, an affine
-plane in W32 units. The frame setup forms it for every present layer by
-shift and add:
+The shadow item lies on one of two planes, which the frame setup chooses
+for each layer and frame. Both keep the shadow at least ``bias`` behind its
+layer at the pixel itself and at the centre of the box its key is taken
+from, (``v``, ``y - dy(v, y)``) with ``v = x - dx(x, y)``, wherever ``v``
+lies in the picture. That is the shipping guarantee, and it holds with the
+offsets clamped and rounded as the BSG takes them. The tilted plane follows
+the casting points of the unclamped offsets. The parallel plane keeps the
+layer's slopes and is pushed back by the largest depth step of the clamped
+offsets.
 
-* ``L = (A*Gx + B*Gy + 2^15) >>> 16``;
-* ``Ta = (L*A + 2^15) >>> 16``, ``Tb = (L*B + 2^15) >>> 16`` and ``Tc =
-  (L*H + 2^15) >>> 16``;
-* ``T(x, y) = Ta*x + Tb*y + Tc``.
+Corner offsets
+~~~~~~~~~~~~~~
 
-``|L|`` is below 2^22 + 2^19, ``|Ta|`` and ``|Tb|`` below 2^29.2 and ``|Tc|``
-below 2^39.2, and every product fits a 64-bit integer.
+The frame setup evaluates ``PX`` and ``PY`` exactly at the four corners of
+the active picture, ``x`` 0 or 1919 and ``y`` 0 or ``Y_LAST = V_LAST -
+V_FIRST`` (1079, or 21 in the short raster), as ``P_k = c + x_k a + y_k b``.
+The corner offsets are ``dx_k = clamp(PX_k >>> 13, -64, 64)`` and ``dy_k =
+clamp(PY_k >>> 13, 0, 16)``. Each offset is a clamped floor of an affine
+plane, so its extremes over the picture, and over every column of a line,
+lie among the corners.
 
-The difference between the shadow plane and its layer is then the affine
-plane ``-SH - T(x, y) + K``. Its extremes over the active picture lie at
-corners, so the constant ``K`` that keeps the shadow behind its layer
-comes from the four corners, ``x`` 0 or 1919 and ``y`` 0 or ``Y_LAST =
-V_LAST - V_FIRST`` (1079, or 21 in the short raster):
+Parallel plane
+~~~~~~~~~~~~~~
 
-* ``Tmin = Tc + 1919 * min(0, Ta) + Y_LAST * min(0, Tb)``;
-* ``Tmax = Tc + 1919 * max(0, Ta) + Y_LAST * max(0, Tb)``;
-* ``K = -(bias << 8) + min(0, SH + Tmin)``;
-* ``Dmin = -SH - Tmax + K``.
+* ``dxe`` is the largest ``dx_k`` when ``A`` is at least zero and the
+  smallest otherwise, and ``dxo`` the other extreme, and ``dye`` and
+  ``dyo`` are taken the same way with ``B``;
+* ``Mc = A*dxe + B*dye`` and ``V = A*dxo + B*dyo``, exact;
+* ``As = A``, ``Bs = B`` and ``DELTA = -(bias << 8) - max(0, Mc)``.
 
-The depth terms are kept when ``A - Ta`` and ``B - Tb`` both lie in -2^23 to
-2^23 - 1 and ``Dmin`` is at least -2^31. Otherwise ``Ta``, ``Tb`` and ``Tc``
-are taken as zero for that layer and frame, and ``Tmin``, ``Tmax`` and ``K``
-follow from the zeros. The shadow plane of the frame is then
+``Mc`` is the largest depth step ``A*dx + B*dy`` from a pixel to any box
+centre in the picture, so the shadow lies at least ``bias`` behind both. It
+is the shipping rule with the offsets of the worst corner, so ``DELTA`` lies
+in ``-(bias << 8) - 64|A| - 16|B|`` to ``-(bias << 8)``, above -2^31 for
+every format, and the plane is always in range.
 
-* ``As = A - Ta`` and ``Bs = B - Tb``, 24-bit signed;
-* ``DELTA = -SH - Tc + K``, 32-bit signed;
-* ``W32s(x, y) = As*x + Bs*y + C + DELTA``, modulo 2^32.
+Tilted plane
+~~~~~~~~~~~~
 
-``W32s - W32`` is ``-SH - T(x, y) + K``, which is at most ``-(bias << 8)``
-at every active pixel because ``T`` is at least ``Tmin`` there, and at
-least ``Dmin`` because ``T`` is at most ``Tmax``. ``DELTA`` therefore lies
-in -2^31 to ``-(bias << 8)``, and a layer whose plane lies in 0 to 2^31 - 1
-has a shadow plane that does not wrap. The shadow lies at least ``bias``
-behind its layer at the pixel itself and at the source point that the
-unclamped offset planes give, to within the rounding of ``T``. Where an
-offset is clamped, the shadow keeps the depth of the unclamped plane, so it
-lies deeper or shallower than its actual source point by the layer's slope
-times the clamped part of the offset, and still at least ``bias`` behind its
-layer. The fallback to zero depth terms needs a shadow that would lie more
-than 2^31 W32 units (2^23 ``w`` units) behind its layer somewhere in the
-picture, or a shadow slope outside 24 bits.
+With ``ax``, ``bx``, ``cx`` the coefficients of ``PX`` and ``ay``, ``by``,
+``cy`` those of ``PY``, the depth step to the casting point of the unclamped
+offsets is the affine plane ``U(x, y) = Ua*x + Ub*y + Uc`` in W32 units:
 
-A layer that does not take part in the frame has ``As = A``, ``Bs = B``,
+* ``Ua = (A*ax + B*ay + 2^12) >>> 13``;
+* ``Ub = (A*bx + B*by + 2^12) >>> 13``;
+* ``Uc = (A*(cx - 2^12) + B*(cy - 2^12) + 2^12) >>> 13``.
+
+``Umin`` and ``Umax`` are its smallest and largest values at the corners.
+The bound ``X`` on how far the clamped integer offsets bring a box centre
+above the plane is, in units of 2^-13 W32,
+
+``X13 = max_k A*(clamp(zx_k, -2^19, 2^19) - zx_k) + max_k
+B*(clamp(zy_k, 0, 2^17) - zy_k) + Rx + Ry + Ru``
+
+with ``zx_k = PX_k - 2^12`` and ``zy_k = PY_k - 2^12``, and ``X = (X13 +
+2^13 - 1) >> 13``. The first two terms are the clamped parts of the
+offsets, largest at a corner because ``clamp(z) - z`` is monotone. The
+others cover the rounding and are zero with their gains:
+
+* ``Rx = |A| << 12`` when ``Gx`` is nonzero, for ``dx`` rounded to a whole
+  sample;
+* ``Ry = (|B| << 12) + 64*|B*ay|`` when ``Gy`` is nonzero, for ``dy``
+  rounded to a whole line and taken at the box centre's column, at most 64
+  samples from the pixel;
+* ``Ru = 1,500 << 13`` when either gain is nonzero, for the rounding of
+  ``U``, at most (1 + 1919 + 1079) / 2 units.
+
+Then
+
+* ``K = -(bias << 8) + min(Umin, -X)``;
+* ``As = A - Ua``, ``Bs = B - Ub`` and ``DELTA = -Uc + K``, 24-bit and
+  32-bit signed;
+* ``Dmin = -Umax + K``.
+
+``W32s - W32`` is ``-U(x, y) + K``, which is at most ``-(bias << 8)`` at
+every pixel because ``U`` is at least ``Umin``. At the box centre the layer
+lies ``A*dx + B*dy`` below the pixel, and ``A*dx + B*dy - U`` is at most
+``X``, so the shadow lies at least ``bias`` behind it too. The tilted plane
+is in range when ``As`` and ``Bs`` lie in -2^23 to 2^23 - 1 and ``Dmin`` is
+at least -2^31, and a layer whose plane lies in 0 to 2^31 - 1 then has a
+shadow plane that does not wrap.
+
+Choice
+~~~~~~
+
+Where no offset clamps, the tilted plane lies up to ``Et = max(-Umin, X)``
+behind the deepest position the guarantee allows, the box centre less
+``bias``. The parallel plane lies up to ``Ep = max(0, Mc) - max(0, V)``
+behind it. The frame setup takes the tilted plane when it is in range and
+``Et`` is below ``Ep``, and the parallel plane otherwise, ties included. A
+layer that does not take part in the frame has ``As = A``, ``Bs = B``,
 ``DELTA`` zero and every ``M`` zero, as in the shipping image. ``interp``
 evaluates the shadow plane with its own accumulators as before, stepping
 them by ``As`` per sample and ``Bs`` per line instead of ``A`` and ``B``.
+
+.. list-table:: Shadows near their casting point (bias 256)
+   :header-rows: 1
+
+   * - Layer and light
+     - Plane
+     - Shadow pixels shown
+   * - Card falling 32 ``w`` a sample to the right, 1,608 ``w`` or more in
+       front of a flat background, ``Gx`` 32,767, ``Gy`` 4,095
+     - parallel
+     - 14,888 of 14,888, where the tilted plane alone shows 13,023
+   * - Card rising 32 ``w`` a sample to the right, ``DX`` 5, ``Gx``
+       -16,384, background 1,000 ``w`` behind its near edge
+     - tilted
+     - 1,803 of 3,005, where the parallel plane alone shows none
+   * - Card of 256 samples falling 256 ``w`` a sample, offset 0 to 64
+       across it, far end 300 ``w`` above the background
+     - parallel, 16,640 ``w`` back
+     - 749 of 829
+   * - Floor layer (``A`` 8,192, ``B`` 16,384), ``DX`` 40, ``Gy`` 4,095,
+       ``dy`` clamped to 0 at the top
+     - parallel
+     - at least 256 ``w`` behind every box centre
+   * - Edge-on layer, ``A`` 2^21, ``Gx`` 32,767, tilted plane out of range
+     - parallel
+     - at least 256 ``w`` behind every box centre
+
+A shadow is still hidden by a surface that lies closer behind its layer
+than the push-back of the chosen plane. For the parallel plane that is at
+most ``64|A| + 16|B|`` beyond ``bias``, as in the shipping image with the
+same offsets, and the steep card above loses 80 pixels to it. The choice
+looks at the corners of the picture, not at the layer's key, so a light
+whose unclamped offsets leave the range far from the layer still counts
+against the tilted plane. With ``Gx`` -32,768 the rising card's tilted plane
+lies 1,478 ``w`` back and the background 1,000 ``w`` behind its edge hides
+the whole shadow.
 
 Gradient table
 ~~~~~~~~~~~~~~
 
 The table has the shipping form and order (Reciprocal Depth and Frame
 Setup, section Gradient table). Items 0 to 3 take the slopes ``(A, B)`` of
-their layers and items 4 to 7 the shadow slopes ``(As, Bs)``. Every slope
+their layers and items 4 to 7 the slopes ``(As, Bs)`` of the chosen shadow
+plane. Every slope
 fits 24 bits, so ``g2`` stays below 2^49. An entry is ``never`` when
 
 * the pair is a layer and its own shadow, in both images,
@@ -452,18 +529,68 @@ The box centred on column ``v`` takes ``M_i(h_v)``, so the scale follows the
 box width pixel by pixel. The shipping ``M_i`` is ``M_i(2S + 1)`` for the
 layer's softness ``S``. An absent layer has every scale zero.
 
-Frame timing
-~~~~~~~~~~~~
+Frame setup sequence
+~~~~~~~~~~~~~~~~~~~~
 
-The frame setup and the BSGs take the light, the layer settings and the
-coefficients of the frame at the take, as in the shipping image, and every
-per-frame value of the depth image (the plane coefficients, the shadow
-plane and the five scales) is complete before core line ``V_FIRST - 1``
-begins, where the lead line of line ``V_FIRST`` starts to use them. From
-``ras_setup`` to that line there are ``(V_FIRST - 1 - SETUP_LINE) *
-H_TOTAL / 2`` cycles, 9,900 in the short raster at 1080p59.94, which leaves
-6,467 cycles after the 3,433 of the shipping setup. Nothing changes from
-the start of core line ``V_FIRST - 1`` to the end of line ``V_LAST``.
+The frame setup takes the light, the layer settings and the coefficients of
+the frame at the take, as in the shipping image. Its layer steps now come
+before the gradient pairs, because items 4 to 7 of the table need the
+shadow slopes. The engine multiplies one multiplier bit a cycle as before,
+with a 54-bit accumulator and a 30-bit multiplier.
+
+.. list-table:: Setup sequence of the depth image
+   :header-rows: 1
+
+   * - Step
+     - Repeats
+     - Cycles each
+     - Work
+   * - Take
+     - 1
+     - 1
+     - frame tags, ``present``, coefficients, pending tags cleared
+   * - Layer
+     - 4
+     - 631
+     - read ``A`` and ``B`` (2), ``H`` (1), nine plane coefficients, each for
+       as many cycles as its plane has bits while it is sent (3 x 30 + 3 x
+       27 + 3 x 25 = 246), corner products ``1919*a`` and ``Y_LAST*b`` of
+       ``PX`` and ``PY`` (4 x 12) and corner offsets (8), ``Mc`` and ``V``
+       (2 x 12) and the parallel ``DELTA`` (1), ``Ua`` (41), ``Ub`` (41) and
+       ``Uc`` (59), corners of ``U`` (2 x 12 + 4), ``X`` (31 + 28 + 19 + 2),
+       choice with ``K``, ``As``, ``Bs`` and ``DELTA`` (2), five scales (5 x
+       10)
+   * - Gradient pair
+     - 28
+     - 119
+     - as in the shipping image, items 4 to 7 reading ``(As, Bs)``
+
+The setup takes 1 + 4 x 631 + 28 x 119 = 5,857 cycles (``LATENCY``). The
+coefficients reach the BSGs during the layer steps, ``As``, ``Bs``,
+``DELTA`` and the scales of a layer at the end of its step, and each
+gradient entry in the cycle after its store. Every per-frame value is
+complete before core line ``V_FIRST - 1``, where the BSGs take ``c`` and the
+lead line of line ``V_FIRST`` starts. Nothing per frame changes from the
+start of that line to the end of line ``V_LAST``.
+
+.. list-table:: Setup time of the depth image against the raster
+   :header-rows: 1
+
+   * - Raster
+     - Cycles to core line ``V_FIRST - 1``
+     - Margin
+   * - 1080p50
+     - 35,640
+     - 29,783
+   * - 1080p59.94
+     - 29,700
+     - 23,843
+   * - Short frame, 1080p50
+     - 11,880
+     - 6,023
+   * - Short frame, 1080p59.94
+     - 9,900
+     - 4,043
 
 Reduction to the shipping image
 -------------------------------
