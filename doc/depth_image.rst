@@ -638,21 +638,29 @@ Depth and Frame Setup chapter.
    * - shadow key
      - ``K(x - dx(x, y))``
      - the box centred at ``x - DX``
-   * - depth term
-     - ``L``, then ``Ta``, ``Tb``, ``Tc``
-     - ``2^15 >>> 16`` = 0, so every term is zero, kept or not
-   * - corners
-     - ``Tmin``, ``Tmax``
-     - 0 and 0
-   * - constant
-     - ``K = -(bias << 8) + min(0, SH + Tmin)``
-     - ``-(bias << 8) + min(0, SH)``
-   * - shadow offset
-     - ``DELTA = -SH - Tc + K``
-     - ``-SH + min(0, SH) - (bias << 8) = -(bias << 8) - max(0, SH)``, the
-       shipping ``DELTA``, whose saturation never engages
+   * - corner offsets
+     - ``dx_k``, ``dy_k``
+     - ``DX`` and ``DY`` at every corner, so ``dxe = dxo = DX``, ``dye =
+       dyo = DY`` and ``Mc = V = SH = A*DX + B*DY``
+   * - parallel plane
+     - ``DELTA = -(bias << 8) - max(0, Mc)``
+     - ``-(bias << 8) - max(0, SH)``, the shipping ``DELTA``, whose
+       saturation never engages
+   * - depth step
+     - ``Ua``, ``Ub``, ``Uc``
+     - ``2^12 >>> 13`` = 0, so ``Ua = Ub = 0``, and ``Uc = ((SH << 13) +
+       2^12) >>> 13 = SH``, so ``Umin = Umax = SH``
+   * - bound
+     - ``X``
+     - 0, because no setting lies outside its clamp and ``Rx``, ``Ry`` and
+       ``Ru`` vanish with the gains
+   * - choice
+     - tilted when ``Et < Ep``
+     - ``Et = max(-SH, 0)`` is not below ``Ep = 0``, so the parallel plane
+       is taken. The tilted plane would give the same ``As``, ``Bs`` and
+       ``DELTA = -SH + min(SH, 0) - (bias << 8)``.
    * - shadow slopes
-     - ``As = A - Ta``, ``Bs = B - Tb``
+     - ``As``, ``Bs`` of the chosen plane
      - ``A`` and ``B``, so ``interp`` steps the shadow plane as before and
        ``W32s = W32 + DELTA``
    * - gradient table
@@ -661,7 +669,9 @@ Depth and Frame Setup chapter.
 
 Every input of the shadow placement, the sort, the antialiasing and the
 blend is then the shipping image's, and so is every output sample. The
-latencies, and with them the five-line delay, are the same in both images.
+latencies of the video path, and with them the five-line delay, are the
+same in both images. Only the frame setup takes longer, inside vertical
+blanking.
 
 Resources
 ---------
