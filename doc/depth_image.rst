@@ -673,6 +673,72 @@ latencies of the video path, and with them the five-line delay, are the
 same in both images. Only the frame setup takes longer, inside vertical
 blanking.
 
+Flash
+-----
+
+The flash holds three images and the jump command. The flash size (128
+Mbit) and the addresses are board assumptions.
+
+.. list-table:: Flash layout
+   :header-rows: 1
+
+   * - Address
+     - Contents
+     - Boot address written into it
+   * - 0x000000
+     - depth image, primary, loaded at power-up
+     - 0x800000
+   * - 0x800000
+     - shipping release bitstream, golden image
+     - 0xC00000
+   * - 0xC00000
+     - depth image, spare copy
+     - 0x000000
+   * - 0xFFFF00
+     - jump command to 0x800000, taken when the primary fails to load
+     -
+
+The file is assembled by ecpmulti (Project Trellis 1.4-12) with the depth
+image given twice:
+
+``ecpmulti --flashsize 128 --input depth.bit --input depth.bit --address
+0xC00000 --golden shipping.bit --goldenaddr 0x800000 --output flash.bin``
+
+The spare copy is there because this ecpmulti aborts when it is given the
+two images and a golden address alone, and it accepts a golden image only
+beside a second input. ecpmulti writes each image 256 bytes after its
+address and rewrites it on the way. It sets the multi-boot bit in control
+register 0 and the boot address (``BOOTADDR``) of the EFB tile, and the CRCs
+change with them. The boot address matters only on a reboot through
+PROGRAMN, which therefore runs the golden image after the primary and the
+spare copy after the golden image.
+
+The check of the assembled file compares the images in function, because
+their bytes differ from the input bitstreams.
+
+.. list-table:: Check of the flash file
+   :header-rows: 1
+
+   * - Item
+     - Passes when
+   * - positions
+     - each image starts 256 bytes after its address with the header and
+       preamble of its bitstream, and every other byte up to the jump
+       command is 0xFF
+   * - ID codes
+     - ``ecpunpack`` reports device ID 0x41113043 (LFE5U-85F) for every
+       image, as for the input bitstreams
+   * - jump
+     - the last 256 bytes hold the preamble and a jump whose SPI read
+       (0x03) addresses 0x800000
+   * - golden image
+     - ``ecpunpack`` of the image equals that of the shipping release
+       bitstream except the ``BOOTADDR`` word, and control register 0
+       differs from the release bitstream's in the multi-boot bit
+       (0x00100000) alone
+   * - primary and spare
+     - the same against the depth image's bitstream
+
 Resources
 ---------
 
