@@ -778,154 +778,129 @@ flow's ``synth_ecp5 -nowidelut``:
 
 The release 1.0 interpolator bears them out: its 357 LUTs are seven 32-bit
 adders (224), four 32-bit load multiplexers (128) and five LUT4 of control.
-The window logic of the BSG is measured rather than estimated. In the BSG
-unit netlist of release 1.0, the combinational fan-in of the 26 shadow
-window registers holds 32 LUT4 and 122 CCU2C (276), that of the rotator's
-registers 133 LUT4, and the logic that the two pixels of a pair share in the
-normalization, the box selection and the key window read holds 15. The
-netlist has one window and one rotator, because both pixels' inputs are the
-same setting.
+In the BSG unit netlist of release 1.0, the combinational fan-in of the 26
+shadow window registers holds 32 LUT4 and 122 CCU2C (276), that of the
+rotator's registers 133 LUT4, and the logic that the two pixels of a pair
+share in the normalization, the box selection and the key window read holds
+15. The netlist has one window and one rotator, because both pixels' inputs
+are the same setting.
+
+Prototypes
+~~~~~~~~~~
+
+The largest items of the count are measured on prototypes in
+``tools/proto``, which are not part of the design's file list. Each was
+synthesized alone with ``flow/synth.tcl``, as ``make units`` synthesizes a
+unit, and each has a Verilator bench that compares it with the shipping
+logic or with this chapter's formulas and fails on a planted fault.
+
+.. list-table:: Prototypes synthesized alone
+   :header-rows: 1
+
+   * - Module
+     - Contents
+     - LUT4
+     - CCU2C
+     - LUTs
+     - Flip-flops
+     - Bench
+   * - ``shadow_window_pair``
+     - column windows of a pair, each one rotation of a box pattern of ``h``
+       slots by ``(phase - top) mod 26``, three cycles as today
+     - 182
+     - 18
+     - 218
+     - 106
+     - 206,627 columns against the shipping window and rotator, all equal
+   * - ``shadow_window_pair_shipping``
+     - the shipping window and rotator, given separate inputs per column
+     - 319
+     - 294
+     - 907
+     - 158
+     - reference of the bench above
+   * - ``shadow_planes_pair``
+     - ``PX``, ``PY`` and ``PS`` for both samples of a pair, serial line
+       registers, pair registers, odd samples and clamps
+     - 159
+     - 82
+     - 323
+     - 445
+     - 93,600 samples against the direct form, all equal
+   * - ``shadow_products``
+     - the nine products of a layer in the BSG, coefficient bits against a
+       parallel gain, results written serially into the planes
+     - 204
+     - 12
+     - 228
+     - 82
+     - 9,000 planes against the coefficient formulas, all equal
+
+The shipping window measures 453 LUTs a column alone against 409 in the
+release netlist, so the standalone figures are taken as good to a tenth.
 
 BSG additions
 ~~~~~~~~~~~~~
 
-The count below takes the architecture as it stands (*DVE Depth Combiner
-Architecture*, section Depth-Driven Shadow Image): the window logic of the
-second column of a pair as it is written today, line and pair registers
-updated in parallel, and the nine products of a layer formed by an engine in
-each BSG that picks the operand bits itself. The normalization, the box
-selection, the key window read and the shadow multipliers already work per
-pixel and keep their logic, so only the decodes that the two pixels share
-today are counted for them.
+The BSG forms each column's window as one rotation of a box pattern,
+updates its line registers one bit a cycle, and receives the plane
+coefficients from the frame setup. The normalization, the box selection,
+the key window read and the shadow multipliers already work per pixel and
+keep their logic, so only the decodes that the two pixels share today are
+counted for them.
 
-.. list-table:: Line items of one BSG, as the architecture stands
+.. list-table:: Line items of one BSG
    :header-rows: 1
 
    * - Item
-     - Arithmetic
+     - Basis
      - LUTs
-   * - ``PX`` plane, 30 bits
-     - line register 30 + 30 (load multiplexer, adder), pair register 30 +
-       30, odd sample 30
-     - 150
-   * - ``PY`` plane, 27 bits
-     - 5 x 27
-     - 135
-   * - ``PS`` plane, 25 bits
-     - 5 x 25
-     - 125
-   * - plane control
-     - loads, and the holds before and after the line
+   * - ``PX``, ``PY`` and ``PS`` for both samples, with clamps
+     - prototype
+     - 323
+   * - plane control (serial update count, loads, steps, holds)
+     - estimate
      - 10
-   * - rounding
-     - folded into ``c``
-     - 0
-   * - ``dx`` clamps, two a pair
-     - 2 x (12 range tests on 17 integer bits + 8 result bits)
-     - 40
-   * - ``dy`` clamps, two a pair
-     - 2 x (5 + 5)
-     - 20
-   * - ``s`` clamps, two a pair
-     - 2 x (4 + 3)
-     - 14
-   * - second column window
-     - measured, as written today
-     - 276
-   * - second rotator
-     - measured
-     - 133
+   * - column windows of a pair
+     - prototype
+     - 218
+   * - shipping window and rotator, replaced
+     - release netlist
+     - -409
    * - decodes the two pixels share today
-     - measured
+     - release netlist
      - 15
-   * - operand bits of the products
-     - ``A[i]``, ``B[i]``, ``C[i]`` and ``w_ref[i - 8]`` by counter, 23 +
-       23 + 31 + 23, and the serial subtraction for ``H``, 2
-     - 102
-   * - operand choice and mode
-     -
-     - 3
-   * - gain choice, negated at the sign step
-     - 2 x 16
-     - 32
-   * - gating by the operand bit
-     - 17 bits
-     - 17
-   * - product adder
-     - 17 bits
-     - 17
-   * - setting term of ``c``
-     - 17-bit adder + three-way choice of 7 bits (14)
-     - 31
-   * - product sequencing
-     - step and product counters, register enables
-     - 24
-   * - scale selection
-     - two copies of 16 x 17 distributed RAM, 2 x 5 x 6
+   * - scale selection, two copies of a 16 x 17 distributed RAM
+     - ten TRELLIS_DPR16X4
      - 60
    * - scale write
-     - address decode
+     - estimate
      - 3
+   * - plane coefficients, written serially
+     - flip-flops with enables
+     - 0
    * - total
      -
-     - 1,207
-
-As the architecture stands, the additions come to about 1,210 LUTs a BSG
-against an allowance of 429, 2.8 times the allowance and about 780 over it.
-The count does not fit. The measured items (424) follow the release netlist,
-and the estimated ones (783) are good to about a quarter, so the excess lies
-between about 580 and 980. The BSG also gains about 700 flip-flops (plane
-coefficients 204, plane registers 246, engine, window pipeline and light
-copies), which the allowance does not count.
-
-What would have to give
-~~~~~~~~~~~~~~~~~~~~~~~
-
-.. list-table:: Changes and their saving in one BSG
-   :header-rows: 1
-
-   * - Change
-     - Saving
-     - Cost
-   * - A. Form each column's window as one rotation of a box pattern of
-       ``h`` slots by ``(phase - hi) mod 26``: ``hi`` 5, start 12, pattern
-       5, sparse rotation 10 + 12 + 16 + 24 + 26. Two of these (220)
-       replace today's window and rotator (409).
-     - 598
-     - none in behaviour. The shipping window is rewritten in the depth
-       image, and the 110 a column is an estimate.
-   * - B. Update the line registers bit-serially in the horizontal blanking
-       (30 cycles of at least 140) from coefficients written serially, and
-       add the setting term of ``c`` serially.
-     - 158
-     - none in behaviour
-   * - C. Form the nine products of every layer in the frame setup's engine
-       and send the coefficients to the BSGs.
      - 220
-     - about 120 in the frame setup, against the architecture, which
-       places the products in the BSG
-   * - D. Keep the engine in the BSG and stream the operand bits of ``A``,
-       ``B``, ``C`` and ``w_ref`` from the frame setup, one bit a cycle.
-     - 102
-     - about 35 in the frame setup, against the same placing
-   * - E. Take ``dy`` and ``s`` once a pair, at the even column, for both
-       columns: the odd adders of ``PY`` and ``PS`` (52), two clamps (17)
-       and the second window (125 after A).
-     - 194
-     - vertical offset and softness step every two samples instead of
-       every sample, and the bounds grow to 69 and 65 samples
-   * - F. Narrow a gain by one bit.
-     - 5 a plane, 3 with B
-     - the gain's range halves
 
-A and B keep every behaviour and bring the count to about 450, still about
-20 over, which is inside the count's uncertainty, so they are not a fit to
-rely on. With D as well the count is about 350, 80 under the allowance,
-with every behaviour kept and about 35 LUTs moved into the frame setup.
-With C instead of D it is about 230. With E instead it is about 260, but
-the vertical offset and the softness then no longer vary sample by sample
-as the requirement asks. The choice between these has to be made before the
-RTL is written, and the ``make units`` figures of the RTL decide.
+The additions come to 220 LUTs a BSG against an allowance of 429, a margin
+of 209. Taking the measured additions (601) to a tenth and the estimates
+(13) to a quarter gives 157 to 283, so the margin is at least 146. The BSG
+also gains about 470 flip-flops, 445 of them in the planes, which the
+allowance does not count.
+
+The architecture places the nine products of a layer in the BSG. With the
+engine of the prototype, the leanest found, the count is 448, 19 over the
+allowance, and no change inside the BSG closes that gap without a cost
+elsewhere. Streaming the operand bits from the frame setup would save about
+100 a BSG but puts the same bit selection into the frame setup once per
+layer. Taking ``dy`` and ``s`` once a pair would save about 190, but the
+vertical offset and the softness would no longer vary sample by sample, as
+the requirement asks. Narrowing a gain halves its range. The products are
+therefore formed in the frame setup, which forms those of ``PX`` and ``PY``
+anyway for the shadow plane, and the BSG receives them serially. That
+departs from the architecture's placement, and this count is the reason.
+``make units`` of the RTL decides the final figure.
 
 Interpolator
 ~~~~~~~~~~~~
@@ -938,10 +913,122 @@ flip-flops and no LUT against an allowance of 35.
 Outside the two rows
 ~~~~~~~~~~~~~~~~~~~~
 
-The frame setup (counted in the antialiasing row) reads eight slope pairs
-for the gradient table instead of four, forms ``L``, the depth terms,
-corners, the fallback test and ``DELTA`` with products of up to 57 bits
-against its 50-bit accumulator, and forms and sends the five scales of each
-layer. The register bus holds the six light registers and 65 more snapshot
-bits, which add 65 nets to the settings crossing. These are not limited by
-the growth allowance, and the synthesis report shows what they add.
+The requirement limits the growth of the BSG and interpolator rows to a
+tenth and gives no figure for the other rows. The upgrade must change two of
+them: the frame setup, whose gradient table takes the shadow's own slopes,
+and the register bus, which holds the light. Their additions are counted
+below and reported beside the allowance, and ``make units`` of the depth
+image lists these rows beside the shipping image's. They are not limited by
+the allowance. The only BSG logic moved out of the BSG is the product
+engine, for the reason above, and its work is counted here. The figures are
+estimates by the costs above, good to about a quarter.
+
+.. list-table:: Additions to the frame setup (counted in the antialiasing row)
+   :header-rows: 1
+
+   * - Item
+     - Arithmetic
+     - LUTs
+   * - gain choice with the mode
+     - ``Gx``, ``Gy``, ``Gs`` or zero, 3 x 16
+     - 48
+   * - stored plane coefficient choice
+     - six registers of up to 30 bits, 5 x 30
+     - 150
+   * - multiplier register
+     - widened from 24 to 30 bits, four more inputs (gain, coefficient,
+       corner constant, excess), 4 x 30 + 6 x 4
+     - 144
+   * - multiplicand
+     - three more inputs over 34 bits (``H``, coefficient, slope of ``U``)
+     - 102
+   * - ``H``
+     - ``C - (w_ref << 8)``, 25-bit subtractor
+     - 25
+   * - accumulator
+     - widened from 50 to 54 bits, adder and load
+     - 16
+   * - preloads
+     - rounding terms, ``Ru``, and the setting term ``(T << 32) + 2^31 +
+       2^18`` of ``c`` with ``T`` from ``DX`` (8 bits), ``DY`` or ``S``
+     - 40
+   * - corner offsets
+     - clamp of the integer part
+     - 20
+   * - corner extremes
+     - largest and smallest ``dx`` and ``dy``, 2 x (8 + 8) + 2 x (5 + 5)
+     - 52
+   * - offsets of ``Mc`` and ``V``
+     - ``DX``, ``dxe`` or ``dxo`` and ``DY``, ``dye`` or ``dyo`` into the
+       shipping ``SH`` step, 2 x 8 + 2 x 5
+     - 26
+   * - extremes of ``U``
+     - two 42-bit comparisons
+     - 84
+   * - excess of the extreme corner
+     - corner choice 3 x 30, limit subtraction 30
+     - 120
+   * - ``Et`` against ``Ep``
+     - 42-bit comparison
+     - 42
+   * - ``K``
+     - ``min(Umin, -X)``, comparison and choice, 2 x 42
+     - 84
+   * - range tests
+     - ``As`` and ``Bs`` in 24 bits, ``Dmin`` at least -2^31
+     - 16
+   * - shadow slopes and offset
+     - ``A - Ua`` and ``B - Ub`` (2 x 24), choice of the plane (2 x 24 +
+       32)
+     - 128
+   * - coefficient serializer
+     - 30-bit shift register loaded from the accumulator (30), 36 strobes
+     - 66
+   * - scales
+     - ``Q`` chosen by step, write strobes of the BSG RAMs
+     - 10
+   * - gradient table
+     - slope read from 16 registers instead of 8, 8 x 25, and the item bit
+     - 203
+   * - sequencer
+     - 17 more phases, their counts and transitions
+     - 60
+   * - total
+     -
+     - 1,436
+
+``make units`` gives the frame setup alone 2,469 LUTs on the release 1.0
+RTL, so it grows by about 58% (1,080 to 1,800 within the quarter), and the
+antialiasing row from 6,009 to about 7,450. The gradient read alone could
+be cut to about 50 by keeping the 16 slopes in distributed RAM.
+
+.. list-table:: Additions to the register bus
+   :header-rows: 1
+
+   * - Item
+     - Arithmetic
+     - LUTs
+   * - write decode
+     - six addresses in the block at 0x0050
+     - 8
+   * - read of the light block
+     - six registers of 1 to 16 bits
+     - 49
+   * - block in the read choice
+     - one more block of 16 bits
+     - 16
+   * - pending, snapshot and applied copies
+     - 65 bits each, flip-flops
+     - 0
+   * - ``IMAGE``
+     - constant
+     - 0
+   * - total
+     -
+     - 73
+
+The register bus unit (``reg_bus``) takes 1,255 LUTs alone on the present
+RTL, and the 65 snapshot bits add 65 nets to the settings crossing (551 in
+release 1.0). With four BSGs at 220, the interpolators at none, the frame
+setup at about 1,436 and the register bus at about 73, the depth image adds
+about 2,390 LUTs to the shipping image, 4.4% of release 1.0's 54,221.
