@@ -488,6 +488,11 @@ them by ``As`` per sample and ``Bs`` per line instead of ``A`` and ``B``.
      - parallel
      - at least 256 ``w`` behind every box centre
 
+``tools/proto/shadow_rule.py`` works these cases in this chapter's integer
+arithmetic, with the reduction over 200,000 random register sets and the
+guarantee over a grid of 600 random layers and lights. It fails when ``X``,
+or its rounding terms, are left out.
+
 A shadow is still hidden by a surface that lies closer behind its layer
 than the push-back of the chosen plane. For the parallel plane that is at
 most ``64|A| + 16|B|`` beyond ``bias``, as in the shipping image with the
