@@ -851,49 +851,74 @@ and the dual-boot layout itself.
        rotation, serial line registers, operand bits from the frame setup,
        349 LUTs) reaches 535 at the top of the count's own uncertainty.
      - serious
-     - Not fixed. The mix must be chosen, and a prototype of the window
-       measured with ``make units``, before the RTL.
-     - none
+     - Fixed in the chapter (section Resources, BSG additions). The window
+       is one rotation of a box pattern, the line registers are updated
+       serially, and the per-frame products move to the frame setup,
+       because with the leanest engine measured (228 LUTs) the BSG comes to
+       448. Prototypes synthesized alone give 218 for the window pair (907
+       for two shipping windows), 323 for the planes with clamps, and the
+       mix comes to 220 against 429, at most 283 within its uncertainty.
+     - prototype syntheses with ``flow/synth.tcl`` and their benches
+       (``tools/proto``), no RTL
    * - A card at 32 ``w`` a sample 1,608 ``w`` or more in front of a flat
        background, ``Gx`` 32,767: the corner constant follows the unclamped
        depth term at the picture corner, where the offset would be 122
        samples, and pushes the whole shadow 4,156 ``w`` back, so 1,865 of its
        14,888 pixels fall behind the background.
      - serious
-     - Not fixed. Proposed: a second candidate plane parallel to the layer,
-       pushed back by the largest depth term of the clamped offsets, taken
-       when its gap at the corners is smaller.
-     - none
+     - Fixed in the chapter (section Shadow plane). The parallel plane,
+       pushed back by the depth step of the worst corner offsets, is taken
+       when it lies less far behind the casting points than the tilted
+       plane. The card keeps all 14,888 pixels. The limit that remains, a
+       push-back of up to ``64|A| + 16|B|`` as in the shipping image, is
+       stated.
+     - ``tools/proto/shadow_rule.py``, the chapter's arithmetic, no model
    * - Growth outside the BSG and interpolator rows (frame setup: eight
        slope pairs, products of up to 57 bits, five scales a layer; register
        bus: six registers) is neither counted nor bounded, and one saving
        moves about 120 LUTs into the frame setup.
      - serious
-     - Not fixed. The frame setup and register bus rows of both images are
-       to be reported side by side, with every addition counted.
-     - none
+     - Fixed in the chapter (section Outside the two rows). The
+       requirement caps the BSG and interpolator rows only, which is stated
+       as the reading taken. The frame setup additions (about 1,436 LUTs on
+       2,469) and the register bus additions (about 73) are counted line by
+       line and reported beside the allowance, not capped by it.
+     - none, the additions are estimates
    * - Where an offset clamps (``dy`` of -16.9 clamped to 0), or in the
        fallback, the shadow lies up to 802 ``w`` (524,032 in the fallback)
        in front of the layer at its real casting point, which the shipping
        image never allows.
      - minor
-     - Not fixed. Proposed: subtract the clamp excess at the corners from
-       the constant, and use the pushed-back parallel plane in the fallback.
-     - none
+     - Fixed in the chapter (section Shadow plane). The tilted plane is
+       pushed back by a bound on the clamped and rounded offsets, the
+       fallback takes the parallel plane, and the shipping guarantee (at
+       least ``bias`` behind at the pixel and at the box centre) is stated
+       again. The floor layer and the fallback now lie at least 256 ``w``
+       behind every box centre.
+     - ``tools/proto/shadow_rule.py``, 600 random layers and lights, no
+       model
    * - ``ecpmulti`` of this machine aborts on the two images with a golden
        address and no third input, and it rewrites the multi-boot bit and
        boot address of both images, so the golden image in the flash is
        not the release bitstream byte for byte.
      - minor
-     - Not fixed. The flash step and its check must name the assembly and
-       compare the golden image in function, not in bytes.
-     - none
+     - Fixed in the chapter (section Flash). ``ecpmulti`` takes the depth
+       image twice, a spare copy after the golden image, and the check
+       compares positions, ID codes, the jump target and each image through
+       ``ecpunpack``, ignoring ``BOOTADDR`` and the multi-boot bit. Flash
+       size and addresses are board assumptions.
+     - ``ecpmulti`` and ``ecpunpack`` run by hand on two small bitstreams
+       of the device, ``make flash`` not built
    * - The setup sequence and ``LATENCY`` of the depth image are not given
        (about 4,069 cycles), the horizontal blanking window of the line
        registers is 76 cycles at 1080p59.94 where the chapter gives 140, and
        ``DX`` = +64 needs 8 bits where 7 are counted.
      - minor
-     - Not fixed.
+     - Fixed in the chapter (sections Frame setup sequence, Accumulators
+       and Coefficients). The sequence gives ``LATENCY`` 5,857, 4,043 under
+       the short 1080p59.94 raster. The serial update needs 30 cycles after
+       each pair load, and the 76 cycles are stated as the lead line's
+       blanking. ``DX`` takes 8 bits in the setting term of ``c``.
      - none
 
 The four findings of the plan's review of the depth image stand as follows.
