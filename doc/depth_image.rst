@@ -467,19 +467,20 @@ them by ``As`` per sample and ``Bs`` per line instead of ``A`` and ``B``.
 
    * - Layer and light
      - Plane
-     - Shadow pixels shown
+     - Result
    * - Card falling 32 ``w`` a sample to the right, 1,608 ``w`` or more in
        front of a flat background, ``Gx`` 32,767, ``Gy`` 4,095
      - parallel
-     - 14,888 of 14,888, where the tilted plane alone shows 13,023
+     - 14,888 of 14,888 shadow pixels shown, where the tilted plane alone
+       shows 13,023
    * - Card rising 32 ``w`` a sample to the right, ``DX`` 5, ``Gx``
        -16,384, background 1,000 ``w`` behind its near edge
      - tilted
-     - 1,803 of 3,005, where the parallel plane alone shows none
+     - 1,803 of 3,005 shown, where the parallel plane alone shows none
    * - Card of 256 samples falling 256 ``w`` a sample, offset 0 to 64
        across it, far end 300 ``w`` above the background
      - parallel, 16,640 ``w`` back
-     - 749 of 829
+     - 749 of 829 shown
    * - Floor layer (``A`` 8,192, ``B`` 16,384), ``DX`` 40, ``Gy`` 4,095,
        ``dy`` clamped to 0 at the top
      - parallel
@@ -496,12 +497,12 @@ or its rounding terms, are left out.
 A shadow is still hidden by a surface that lies closer behind its layer
 than the push-back of the chosen plane. For the parallel plane that is at
 most ``64|A| + 16|B|`` beyond ``bias``, as in the shipping image with the
-same offsets, and the steep card above loses 80 pixels to it. The choice
-looks at the corners of the picture, not at the layer's key, so a light
-whose unclamped offsets leave the range far from the layer still counts
-against the tilted plane. With ``Gx`` -32,768 the rising card's tilted plane
-lies 1,478 ``w`` back and the background 1,000 ``w`` behind its edge hides
-the whole shadow.
+same offsets, and the steep card above loses 80 pixels to it. The tilted
+plane is bounded at the corners of the picture, not at the layer's key, so
+its push-back grows with the gain even where the layer lies far from every
+corner. With ``Gx`` -32,768 the rising card's tilted plane lies 1,478 ``w``
+deeper than the guarantee needs, and the background 1,000 ``w`` behind the
+card's edge hides the whole shadow.
 
 Gradient table
 ~~~~~~~~~~~~~~
