@@ -7,8 +7,9 @@ of every shadow follow the reciprocal depth of its layer at each pixel, under
 one light that the control processor places. Everything else is the shipping
 image's: the raster, the five-line delay, the register map and its commit
 (to which the light registers are added), the key processor, the border,
-the lanes and the unit latencies (``bsg`` 20, ``interp`` 4). The image adds no pin, clock, block RAM or multiplier, and it
-is closed on the shipping pin constraints.
+the lanes and the unit latencies (``bsg`` 20, ``interp`` 4). The image adds
+no pin, clock, block RAM or multiplier, and it is closed on the shipping pin
+constraints.
 
 The depth terms are added to the shipping arithmetic and vanish with their
 gains. With the mode bit clear, or with every gain zero, every output sample
@@ -19,8 +20,8 @@ The flash holds the depth image as the primary image at address 0, which the
 device loads at power-up, and the shipping release bitstream as the golden
 image at a higher address, with the jump command at the end of the flash. A
 failed load of the primary falls back to the golden image, and ``IMAGE``
-tells the host which of the two runs. The flash size and the golden address
-are board assumptions.
+tells the host which of the two runs. Section Flash gives the assembly and
+its check, and the flash size and the addresses are board assumptions.
 
 Light registers
 ---------------
@@ -138,10 +139,10 @@ Coefficients
 
 ``DX``, ``DY`` and ``S`` stand for the layer's ``SHADOW_DX``,
 ``SHADOW_DY`` and ``SHADOW_SOFT`` as applied, clamped as the register map
-gives. Once a frame, after the frame setup has taken the layer's
-coefficients, the BSG forms the three coefficients of each plane by shift
-and add. With ``G`` the plane's gain and ``T`` its setting, in units of
-2^-13 of the plane's quantity:
+gives. Once a frame, in its layer steps (section Frame setup sequence), the
+frame setup forms the three coefficients of each plane by shift and add and
+sends them to the layer's BSG. With ``G`` the plane's
+gain and ``T`` its setting, in units of 2^-13 of the plane's quantity:
 
 * ``a = (G*A + 2^18) >>> 19``, per sample;
 * ``b = (G*B + 2^18) >>> 19``, per line;
@@ -151,7 +152,13 @@ The products are exact (``G*A`` and ``G*B`` below 2^39 in magnitude, ``G*H``
 below 2^48), and ``>>>`` is the arithmetic shift, so each coefficient is the
 exact one rounded to the nearest unit of 2^-13, halves upward. The term
 2^12 of ``c`` turns the truncation below into rounding to the nearest
-integer.
+integer. ``T`` enters ``c`` sign-extended, so ``DX`` takes 8 bits, because
++64 does not fit 7.
+
+Each coefficient goes to its BSG lowest bit first, one bit a cycle, on a bit
+line that the four BSGs share, with a strobe for each coefficient and layer
+(36 strobes). The BSG holds the coefficients in shift registers that the
+strobes advance, so they need no load multiplexer.
 
 .. list-table:: Planes of a layer
    :header-rows: 1
@@ -216,6 +223,16 @@ pair, all modulo 2^N:
 * the pair register holds ``P(2p, y)``, loaded from the line register for
   pair 0 and advanced by ``2a`` for every later pair;
 * the odd sample is the pair register plus ``a``.
+
+The line register and ``b`` are shift registers. The line register takes
+``c``, or its sum with ``b``, one bit a cycle through a one-bit adder, for
+``N`` cycles (at most 30), so ``b`` returns to its place after every update.
+It takes ``c`` in the first cycles of core line ``V_FIRST - 1``, after the
+frame setup has finished, and ``b`` right after each load of its pair
+register, which leaves the line register free for the rest of the line
+(1,100 cycles at 1080p59.94, 1,320 at 1080p50). The update does not need the
+horizontal blanking of the lead line, which is 76 cycles at 1080p59.94 and
+296 at 1080p50 outside lead pairs -32 to 991.
 
 These give the direct form exactly, so the model may compute ``P(x, y)``
 directly. ``x`` is the sample 0 to 1919 and ``y = k - V_FIRST`` for output
@@ -350,67 +367,150 @@ each column is normalized by its own height.
 Shadow plane
 ------------
 
-The shadow item lies on its layer's plane at its source point and at least
-``bias`` behind its layer, as in the shipping image. With the offset planes
-unclamped, the layer's depth at the source point of pixel ``p`` is ``W32(p)
-- SH - T(p)``, where ``SH = A*DX + B*DY`` is the shipping product of the
-layer's own settings and ``T`` is the depth term of the light, an affine
-plane in W32 units. The frame setup forms it for every present layer by
-shift and add:
+The shadow item lies on one of two planes, which the frame setup chooses
+for each layer and frame. Both keep the shadow at least ``bias`` behind its
+layer at the pixel itself and at the centre of the box its key is taken
+from, (``v``, ``y - dy(v, y)``) with ``v = x - dx(x, y)``, wherever ``v``
+lies in the picture. That is the shipping guarantee, and it holds with the
+offsets clamped and rounded as the BSG takes them. The tilted plane follows
+the casting points of the unclamped offsets. The parallel plane keeps the
+layer's slopes and is pushed back by the largest depth step of the clamped
+offsets.
 
-* ``L = (A*Gx + B*Gy + 2^15) >>> 16``;
-* ``Ta = (L*A + 2^15) >>> 16``, ``Tb = (L*B + 2^15) >>> 16`` and ``Tc =
-  (L*H + 2^15) >>> 16``;
-* ``T(x, y) = Ta*x + Tb*y + Tc``.
+Corner offsets
+~~~~~~~~~~~~~~
 
-``|L|`` is below 2^22 + 2^19, ``|Ta|`` and ``|Tb|`` below 2^29.2 and ``|Tc|``
-below 2^39.2, and every product fits a 64-bit integer.
+The frame setup evaluates ``PX`` and ``PY`` exactly at the four corners of
+the active picture, ``x`` 0 or 1919 and ``y`` 0 or ``Y_LAST = V_LAST -
+V_FIRST`` (1079, or 21 in the short raster), as ``P_k = c + x_k a + y_k b``.
+The corner offsets are ``dx_k = clamp(PX_k >>> 13, -64, 64)`` and ``dy_k =
+clamp(PY_k >>> 13, 0, 16)``. Each offset is a clamped floor of an affine
+plane, so its extremes over the picture, and over every column of a line,
+lie among the corners.
 
-The difference between the shadow plane and its layer is then the affine
-plane ``-SH - T(x, y) + K``. Its extremes over the active picture lie at
-corners, so the constant ``K`` that keeps the shadow behind its layer
-comes from the four corners, ``x`` 0 or 1919 and ``y`` 0 or ``Y_LAST =
-V_LAST - V_FIRST`` (1079, or 21 in the short raster):
+Parallel plane
+~~~~~~~~~~~~~~
 
-* ``Tmin = Tc + 1919 * min(0, Ta) + Y_LAST * min(0, Tb)``;
-* ``Tmax = Tc + 1919 * max(0, Ta) + Y_LAST * max(0, Tb)``;
-* ``K = -(bias << 8) + min(0, SH + Tmin)``;
-* ``Dmin = -SH - Tmax + K``.
+* ``dxe`` is the largest ``dx_k`` when ``A`` is at least zero and the
+  smallest otherwise, and ``dxo`` the other extreme, and ``dye`` and
+  ``dyo`` are taken the same way with ``B``;
+* ``Mc = A*dxe + B*dye`` and ``V = A*dxo + B*dyo``, exact;
+* ``As = A``, ``Bs = B`` and ``DELTA = -(bias << 8) - max(0, Mc)``.
 
-The depth terms are kept when ``A - Ta`` and ``B - Tb`` both lie in -2^23 to
-2^23 - 1 and ``Dmin`` is at least -2^31. Otherwise ``Ta``, ``Tb`` and ``Tc``
-are taken as zero for that layer and frame, and ``Tmin``, ``Tmax`` and ``K``
-follow from the zeros. The shadow plane of the frame is then
+``Mc`` is the largest depth step ``A*dx + B*dy`` from a pixel to any box
+centre in the picture, so the shadow lies at least ``bias`` behind both. It
+is the shipping rule with the offsets of the worst corner, so ``DELTA`` lies
+in ``-(bias << 8) - 64|A| - 16|B|`` to ``-(bias << 8)``, above -2^31 for
+every format, and the plane is always in range.
 
-* ``As = A - Ta`` and ``Bs = B - Tb``, 24-bit signed;
-* ``DELTA = -SH - Tc + K``, 32-bit signed;
-* ``W32s(x, y) = As*x + Bs*y + C + DELTA``, modulo 2^32.
+Tilted plane
+~~~~~~~~~~~~
 
-``W32s - W32`` is ``-SH - T(x, y) + K``, which is at most ``-(bias << 8)``
-at every active pixel because ``T`` is at least ``Tmin`` there, and at
-least ``Dmin`` because ``T`` is at most ``Tmax``. ``DELTA`` therefore lies
-in -2^31 to ``-(bias << 8)``, and a layer whose plane lies in 0 to 2^31 - 1
-has a shadow plane that does not wrap. The shadow lies at least ``bias``
-behind its layer at the pixel itself and at the source point that the
-unclamped offset planes give, to within the rounding of ``T``. Where an
-offset is clamped, the shadow keeps the depth of the unclamped plane, so it
-lies deeper or shallower than its actual source point by the layer's slope
-times the clamped part of the offset, and still at least ``bias`` behind its
-layer. The fallback to zero depth terms needs a shadow that would lie more
-than 2^31 W32 units (2^23 ``w`` units) behind its layer somewhere in the
-picture, or a shadow slope outside 24 bits.
+With ``ax``, ``bx``, ``cx`` the coefficients of ``PX`` and ``ay``, ``by``,
+``cy`` those of ``PY``, the depth step to the casting point of the unclamped
+offsets is the affine plane ``U(x, y) = Ua*x + Ub*y + Uc`` in W32 units:
 
-A layer that does not take part in the frame has ``As = A``, ``Bs = B``,
+* ``Ua = (A*ax + B*ay + 2^12) >>> 13``;
+* ``Ub = (A*bx + B*by + 2^12) >>> 13``;
+* ``Uc = (A*(cx - 2^12) + B*(cy - 2^12) + 2^12) >>> 13``.
+
+``Umin`` and ``Umax`` are its smallest and largest values at the corners.
+The bound ``X`` on how far the clamped integer offsets bring a box centre
+above the plane is, in units of 2^-13 W32,
+
+``X13 = max_k A*(clamp(zx_k, -2^19, 2^19) - zx_k) + max_k
+B*(clamp(zy_k, 0, 2^17) - zy_k) + Rx + Ry + Ru``
+
+with ``zx_k = PX_k - 2^12`` and ``zy_k = PY_k - 2^12``, and ``X = (X13 +
+2^13 - 1) >> 13``. The first two terms are the clamped parts of the
+offsets, largest at a corner because ``clamp(z) - z`` is monotone. The
+others cover the rounding and are zero with their gains:
+
+* ``Rx = |A| << 12`` when ``Gx`` is nonzero, for ``dx`` rounded to a whole
+  sample;
+* ``Ry = (|B| << 12) + 64*|B*ay|`` when ``Gy`` is nonzero, for ``dy``
+  rounded to a whole line and taken at the box centre's column, at most 64
+  samples from the pixel;
+* ``Ru = 1,500 << 13`` when either gain is nonzero, for the rounding of
+  ``U``, at most (1 + 1919 + 1079) / 2 units.
+
+Then
+
+* ``K = -(bias << 8) + min(Umin, -X)``;
+* ``As = A - Ua``, ``Bs = B - Ub`` and ``DELTA = -Uc + K``, 24-bit and
+  32-bit signed;
+* ``Dmin = -Umax + K``.
+
+``W32s - W32`` is ``-U(x, y) + K``, which is at most ``-(bias << 8)`` at
+every pixel because ``U`` is at least ``Umin``. At the box centre the layer
+lies ``A*dx + B*dy`` below the pixel, and ``A*dx + B*dy - U`` is at most
+``X``, so the shadow lies at least ``bias`` behind it too. The tilted plane
+is in range when ``As`` and ``Bs`` lie in -2^23 to 2^23 - 1 and ``Dmin`` is
+at least -2^31, and a layer whose plane lies in 0 to 2^31 - 1 then has a
+shadow plane that does not wrap.
+
+Choice
+~~~~~~
+
+Where no offset clamps, the tilted plane lies up to ``Et = max(-Umin, X)``
+behind the deepest position the guarantee allows, the box centre less
+``bias``. The parallel plane lies up to ``Ep = max(0, Mc) - max(0, V)``
+behind it. The frame setup takes the tilted plane when it is in range and
+``Et`` is below ``Ep``, and the parallel plane otherwise, ties included. A
+layer that does not take part in the frame has ``As = A``, ``Bs = B``,
 ``DELTA`` zero and every ``M`` zero, as in the shipping image. ``interp``
 evaluates the shadow plane with its own accumulators as before, stepping
 them by ``As`` per sample and ``Bs`` per line instead of ``A`` and ``B``.
+
+.. list-table:: Shadows near their casting point (bias 256)
+   :header-rows: 1
+
+   * - Layer and light
+     - Plane
+     - Result
+   * - Card falling 32 ``w`` a sample to the right, 1,608 ``w`` or more in
+       front of a flat background, ``Gx`` 32,767, ``Gy`` 4,095
+     - parallel
+     - 14,888 of 14,888 shadow pixels shown, where the tilted plane alone
+       shows 13,023
+   * - Card rising 32 ``w`` a sample to the right, ``DX`` 5, ``Gx``
+       -16,384, background 1,000 ``w`` behind its near edge
+     - tilted
+     - 1,803 of 3,005 shown, where the parallel plane alone shows none
+   * - Card of 256 samples falling 256 ``w`` a sample, offset 0 to 64
+       across it, far end 300 ``w`` above the background
+     - parallel, 16,640 ``w`` back
+     - 749 of 829 shown
+   * - Floor layer (``A`` 8,192, ``B`` 16,384), ``DX`` 40, ``Gy`` 4,095,
+       ``dy`` clamped to 0 at the top
+     - parallel
+     - at least 256 ``w`` behind every box centre
+   * - Edge-on layer, ``A`` 2^21, ``Gx`` 32,767, tilted plane out of range
+     - parallel
+     - at least 256 ``w`` behind every box centre
+
+``tools/proto/shadow_rule.py`` works these cases in this chapter's integer
+arithmetic, with the reduction over 200,000 random register sets and the
+guarantee over a grid of 600 random layers and lights. It fails when ``X``,
+or its rounding terms, are left out.
+
+A shadow is still hidden by a surface that lies closer behind its layer
+than the push-back of the chosen plane. For the parallel plane that is at
+most ``64|A| + 16|B|`` beyond ``bias``, as in the shipping image with the
+same offsets, and the steep card above loses 80 pixels to it. The tilted
+plane is bounded at the corners of the picture, not at the layer's key, so
+its push-back grows with the gain even where the layer lies far from every
+corner. With ``Gx`` -32,768 the rising card's tilted plane lies 1,478 ``w``
+deeper than the guarantee needs, and the background 1,000 ``w`` behind the
+card's edge hides the whole shadow.
 
 Gradient table
 ~~~~~~~~~~~~~~
 
 The table has the shipping form and order (Reciprocal Depth and Frame
 Setup, section Gradient table). Items 0 to 3 take the slopes ``(A, B)`` of
-their layers and items 4 to 7 the shadow slopes ``(As, Bs)``. Every slope
+their layers and items 4 to 7 the slopes ``(As, Bs)`` of the chosen shadow
+plane. Every slope
 fits 24 bits, so ``g2`` stays below 2^49. An entry is ``never`` when
 
 * the pair is a layer and its own shadow, in both images,
@@ -435,18 +535,68 @@ The box centred on column ``v`` takes ``M_i(h_v)``, so the scale follows the
 box width pixel by pixel. The shipping ``M_i`` is ``M_i(2S + 1)`` for the
 layer's softness ``S``. An absent layer has every scale zero.
 
-Frame timing
-~~~~~~~~~~~~
+Frame setup sequence
+~~~~~~~~~~~~~~~~~~~~
 
-The frame setup and the BSGs take the light, the layer settings and the
-coefficients of the frame at the take, as in the shipping image, and every
-per-frame value of the depth image (the plane coefficients, the shadow
-plane and the five scales) is complete before core line ``V_FIRST - 1``
-begins, where the lead line of line ``V_FIRST`` starts to use them. From
-``ras_setup`` to that line there are ``(V_FIRST - 1 - SETUP_LINE) *
-H_TOTAL / 2`` cycles, 9,900 in the short raster at 1080p59.94, which leaves
-6,467 cycles after the 3,433 of the shipping setup. Nothing changes from
-the start of core line ``V_FIRST - 1`` to the end of line ``V_LAST``.
+The frame setup takes the light, the layer settings and the coefficients of
+the frame at the take, as in the shipping image. Its layer steps now come
+before the gradient pairs, because items 4 to 7 of the table need the
+shadow slopes. The engine multiplies one multiplier bit a cycle as before,
+with a 54-bit accumulator and a 30-bit multiplier.
+
+.. list-table:: Setup sequence of the depth image
+   :header-rows: 1
+
+   * - Step
+     - Repeats
+     - Cycles each
+     - Work
+   * - Take
+     - 1
+     - 1
+     - frame tags, ``present``, coefficients, pending tags cleared
+   * - Layer
+     - 4
+     - 631
+     - read ``A`` and ``B`` (2), ``H`` (1), nine plane coefficients, each for
+       as many cycles as its plane has bits while it is sent (3 x 30 + 3 x
+       27 + 3 x 25 = 246), corner products ``1919*a`` and ``Y_LAST*b`` of
+       ``PX`` and ``PY`` (4 x 12) and corner offsets (8), ``Mc`` and ``V``
+       (2 x 12) and the parallel ``DELTA`` (1), ``Ua`` (41), ``Ub`` (41) and
+       ``Uc`` (59), corners of ``U`` (2 x 12 + 4), ``X`` (31 + 28 + 19 + 2),
+       choice with ``K``, ``As``, ``Bs`` and ``DELTA`` (2), five scales (5 x
+       10)
+   * - Gradient pair
+     - 28
+     - 119
+     - as in the shipping image, items 4 to 7 reading ``(As, Bs)``
+
+The setup takes 1 + 4 x 631 + 28 x 119 = 5,857 cycles (``LATENCY``). The
+coefficients reach the BSGs during the layer steps, ``As``, ``Bs``,
+``DELTA`` and the scales of a layer at the end of its step, and each
+gradient entry in the cycle after its store. Every per-frame value is
+complete before core line ``V_FIRST - 1``, where the BSGs take ``c`` and the
+lead line of line ``V_FIRST`` starts. Nothing per frame changes from the
+start of that line to the end of line ``V_LAST``.
+
+.. list-table:: Setup time of the depth image against the raster
+   :header-rows: 1
+
+   * - Raster
+     - Cycles to core line ``V_FIRST - 1``
+     - Margin
+   * - 1080p50
+     - 35,640
+     - 29,783
+   * - 1080p59.94
+     - 29,700
+     - 23,843
+   * - Short frame, 1080p50
+     - 11,880
+     - 6,023
+   * - Short frame, 1080p59.94
+     - 9,900
+     - 4,043
 
 Reduction to the shipping image
 -------------------------------
@@ -494,21 +644,29 @@ Depth and Frame Setup chapter.
    * - shadow key
      - ``K(x - dx(x, y))``
      - the box centred at ``x - DX``
-   * - depth term
-     - ``L``, then ``Ta``, ``Tb``, ``Tc``
-     - ``2^15 >>> 16`` = 0, so every term is zero, kept or not
-   * - corners
-     - ``Tmin``, ``Tmax``
-     - 0 and 0
-   * - constant
-     - ``K = -(bias << 8) + min(0, SH + Tmin)``
-     - ``-(bias << 8) + min(0, SH)``
-   * - shadow offset
-     - ``DELTA = -SH - Tc + K``
-     - ``-SH + min(0, SH) - (bias << 8) = -(bias << 8) - max(0, SH)``, the
-       shipping ``DELTA``, whose saturation never engages
+   * - corner offsets
+     - ``dx_k``, ``dy_k``
+     - ``DX`` and ``DY`` at every corner, so ``dxe = dxo = DX``, ``dye =
+       dyo = DY`` and ``Mc = V = SH = A*DX + B*DY``
+   * - parallel plane
+     - ``DELTA = -(bias << 8) - max(0, Mc)``
+     - ``-(bias << 8) - max(0, SH)``, the shipping ``DELTA``, whose
+       saturation never engages
+   * - depth step
+     - ``Ua``, ``Ub``, ``Uc``
+     - ``2^12 >>> 13`` = 0, so ``Ua = Ub = 0``, and ``Uc = ((SH << 13) +
+       2^12) >>> 13 = SH``, so ``Umin = Umax = SH``
+   * - bound
+     - ``X``
+     - 0, because no setting lies outside its clamp and ``Rx``, ``Ry`` and
+       ``Ru`` vanish with the gains
+   * - choice
+     - tilted when ``Et < Ep``
+     - ``Et = max(-SH, 0)`` is not below ``Ep = 0``, so the parallel plane
+       is taken. The tilted plane would give the same ``As``, ``Bs`` and
+       ``DELTA = -SH + min(SH, 0) - (bias << 8)``.
    * - shadow slopes
-     - ``As = A - Ta``, ``Bs = B - Tb``
+     - ``As``, ``Bs`` of the chosen plane
      - ``A`` and ``B``, so ``interp`` steps the shadow plane as before and
        ``W32s = W32 + DELTA``
    * - gradient table
@@ -517,7 +675,75 @@ Depth and Frame Setup chapter.
 
 Every input of the shadow placement, the sort, the antialiasing and the
 blend is then the shipping image's, and so is every output sample. The
-latencies, and with them the five-line delay, are the same in both images.
+latencies of the video path, and with them the five-line delay, are the
+same in both images. Only the frame setup takes longer, inside vertical
+blanking.
+
+Flash
+-----
+
+The flash holds three images and the jump command. The flash size (128
+Mbit) and the addresses are board assumptions.
+
+.. list-table:: Flash layout
+   :header-rows: 1
+
+   * - Address
+     - Contents
+     - Boot address written into it
+   * - 0x000000
+     - depth image, primary, loaded at power-up
+     - 0x800000
+   * - 0x800000
+     - shipping release bitstream, golden image
+     - 0xC00000
+   * - 0xC00000
+     - depth image, spare copy
+     - 0x000000
+   * - 0xFFFF00
+     - jump command to 0x800000, taken when the primary fails to load
+     -
+
+The file is assembled by ecpmulti (Project Trellis 1.4-12) with the depth
+image given twice:
+
+``ecpmulti --flashsize 128 --input depth.bit --input depth.bit --address
+0xC00000 --golden shipping.bit --goldenaddr 0x800000 --output flash.bin``
+
+The spare copy is there because this ecpmulti aborts when it is given the
+two images and a golden address alone, and it accepts a golden image only
+beside a second input. ecpmulti writes each image 256 bytes after its
+address and rewrites it on the way. It sets the multi-boot bit in control
+register 0 and the boot address (``BOOTADDR``) of the EFB tile, and the CRCs
+change with them. The boot address matters only on a reboot through
+PROGRAMN, which therefore runs the golden image after the primary and the
+spare copy after the golden image.
+
+The check of the assembled file compares the images in function, because
+their bytes differ from the input bitstreams.
+
+.. list-table:: Check of the flash file
+   :header-rows: 1
+
+   * - Item
+     - Passes when
+   * - positions
+     - each image starts 256 bytes after its address with the header and
+       preamble of its bitstream, and every other byte up to the jump
+       command is 0xFF
+   * - ID codes
+     - ``ecpunpack`` reports device ID 0x41113043 (LFE5U-85F) for every
+       image, as for the input bitstreams
+   * - jump
+     - the last 256 bytes hold the preamble and a jump whose SPI read
+       (0x03) addresses 0x800000
+   * - golden image
+     - ``ecpunpack`` of the image equals that of the shipping release
+       bitstream except the ``BOOTADDR`` word, and control register 0
+       differs from the release bitstream's in the multi-boot bit
+       (0x00100000) alone
+   * - primary and spare
+     - the same against the depth image's bitstream
 
 Resources
 ---------
@@ -558,154 +784,129 @@ flow's ``synth_ecp5 -nowidelut``:
 
 The release 1.0 interpolator bears them out: its 357 LUTs are seven 32-bit
 adders (224), four 32-bit load multiplexers (128) and five LUT4 of control.
-The window logic of the BSG is measured rather than estimated. In the BSG
-unit netlist of release 1.0, the combinational fan-in of the 26 shadow
-window registers holds 32 LUT4 and 122 CCU2C (276), that of the rotator's
-registers 133 LUT4, and the logic that the two pixels of a pair share in the
-normalization, the box selection and the key window read holds 15. The
-netlist has one window and one rotator, because both pixels' inputs are the
-same setting.
+In the BSG unit netlist of release 1.0, the combinational fan-in of the 26
+shadow window registers holds 32 LUT4 and 122 CCU2C (276), that of the
+rotator's registers 133 LUT4, and the logic that the two pixels of a pair
+share in the normalization, the box selection and the key window read holds
+15. The netlist has one window and one rotator, because both pixels' inputs
+are the same setting.
+
+Prototypes
+~~~~~~~~~~
+
+The largest items of the count are measured on prototypes in
+``tools/proto``, which are not part of the design's file list. Each was
+synthesized alone with ``flow/synth.tcl``, as ``make units`` synthesizes a
+unit, and each has a Verilator bench that compares it with the shipping
+logic or with this chapter's formulas and fails on a planted fault.
+
+.. list-table:: Prototypes synthesized alone
+   :header-rows: 1
+
+   * - Module
+     - Contents
+     - LUT4
+     - CCU2C
+     - LUTs
+     - Flip-flops
+     - Bench
+   * - ``shadow_window_pair``
+     - column windows of a pair, each one rotation of a box pattern of ``h``
+       slots by ``(phase - top) mod 26``, three cycles as today
+     - 182
+     - 18
+     - 218
+     - 106
+     - 206,627 columns against the shipping window and rotator, all equal
+   * - ``shadow_window_pair_shipping``
+     - the shipping window and rotator, given separate inputs per column
+     - 319
+     - 294
+     - 907
+     - 158
+     - reference of the bench above
+   * - ``shadow_planes_pair``
+     - ``PX``, ``PY`` and ``PS`` for both samples of a pair, serial line
+       registers, pair registers, odd samples and clamps
+     - 159
+     - 82
+     - 323
+     - 445
+     - 93,600 samples against the direct form, all equal
+   * - ``shadow_products``
+     - the nine products of a layer in the BSG, coefficient bits against a
+       parallel gain, results written serially into the planes
+     - 204
+     - 12
+     - 228
+     - 82
+     - 9,000 planes against the coefficient formulas, all equal
+
+The shipping window measures 453 LUTs a column alone against 409 in the
+release netlist, so the standalone figures are taken as good to a tenth.
 
 BSG additions
 ~~~~~~~~~~~~~
 
-The count below takes the architecture as it stands (*DVE Depth Combiner
-Architecture*, section Depth-Driven Shadow Image): the window logic of the
-second column of a pair as it is written today, line and pair registers
-updated in parallel, and the nine products of a layer formed by an engine in
-each BSG that picks the operand bits itself. The normalization, the box
-selection, the key window read and the shadow multipliers already work per
-pixel and keep their logic, so only the decodes that the two pixels share
-today are counted for them.
+The BSG forms each column's window as one rotation of a box pattern,
+updates its line registers one bit a cycle, and receives the plane
+coefficients from the frame setup. The normalization, the box selection,
+the key window read and the shadow multipliers already work per pixel and
+keep their logic, so only the decodes that the two pixels share today are
+counted for them.
 
-.. list-table:: Line items of one BSG, as the architecture stands
+.. list-table:: Line items of one BSG
    :header-rows: 1
 
    * - Item
-     - Arithmetic
+     - Basis
      - LUTs
-   * - ``PX`` plane, 30 bits
-     - line register 30 + 30 (load multiplexer, adder), pair register 30 +
-       30, odd sample 30
-     - 150
-   * - ``PY`` plane, 27 bits
-     - 5 x 27
-     - 135
-   * - ``PS`` plane, 25 bits
-     - 5 x 25
-     - 125
-   * - plane control
-     - loads, and the holds before and after the line
+   * - ``PX``, ``PY`` and ``PS`` for both samples, with clamps
+     - prototype
+     - 323
+   * - plane control (serial update count, loads, steps, holds)
+     - estimate
      - 10
-   * - rounding
-     - folded into ``c``
-     - 0
-   * - ``dx`` clamps, two a pair
-     - 2 x (12 range tests on 17 integer bits + 8 result bits)
-     - 40
-   * - ``dy`` clamps, two a pair
-     - 2 x (5 + 5)
-     - 20
-   * - ``s`` clamps, two a pair
-     - 2 x (4 + 3)
-     - 14
-   * - second column window
-     - measured, as written today
-     - 276
-   * - second rotator
-     - measured
-     - 133
+   * - column windows of a pair
+     - prototype
+     - 218
+   * - shipping window and rotator, replaced
+     - release netlist
+     - -409
    * - decodes the two pixels share today
-     - measured
+     - release netlist
      - 15
-   * - operand bits of the products
-     - ``A[i]``, ``B[i]``, ``C[i]`` and ``w_ref[i - 8]`` by counter, 23 +
-       23 + 31 + 23, and the serial subtraction for ``H``, 2
-     - 102
-   * - operand choice and mode
-     -
-     - 3
-   * - gain choice, negated at the sign step
-     - 2 x 16
-     - 32
-   * - gating by the operand bit
-     - 17 bits
-     - 17
-   * - product adder
-     - 17 bits
-     - 17
-   * - setting term of ``c``
-     - 17-bit adder + three-way choice of 7 bits (14)
-     - 31
-   * - product sequencing
-     - step and product counters, register enables
-     - 24
-   * - scale selection
-     - two copies of 16 x 17 distributed RAM, 2 x 5 x 6
+   * - scale selection, two copies of a 16 x 17 distributed RAM
+     - ten TRELLIS_DPR16X4
      - 60
    * - scale write
-     - address decode
+     - estimate
      - 3
+   * - plane coefficients, written serially
+     - flip-flops with enables
+     - 0
    * - total
      -
-     - 1,207
-
-As the architecture stands, the additions come to about 1,210 LUTs a BSG
-against an allowance of 429, 2.8 times the allowance and about 780 over it.
-The count does not fit. The measured items (424) follow the release netlist,
-and the estimated ones (783) are good to about a quarter, so the excess lies
-between about 580 and 980. The BSG also gains about 700 flip-flops (plane
-coefficients 204, plane registers 246, engine, window pipeline and light
-copies), which the allowance does not count.
-
-What would have to give
-~~~~~~~~~~~~~~~~~~~~~~~
-
-.. list-table:: Changes and their saving in one BSG
-   :header-rows: 1
-
-   * - Change
-     - Saving
-     - Cost
-   * - A. Form each column's window as one rotation of a box pattern of
-       ``h`` slots by ``(phase - hi) mod 26``: ``hi`` 5, start 12, pattern
-       5, sparse rotation 10 + 12 + 16 + 24 + 26. Two of these (220)
-       replace today's window and rotator (409).
-     - 598
-     - none in behaviour. The shipping window is rewritten in the depth
-       image, and the 110 a column is an estimate.
-   * - B. Update the line registers bit-serially in the horizontal blanking
-       (30 cycles of at least 140) from coefficients written serially, and
-       add the setting term of ``c`` serially.
-     - 158
-     - none in behaviour
-   * - C. Form the nine products of every layer in the frame setup's engine
-       and send the coefficients to the BSGs.
      - 220
-     - about 120 in the frame setup, against the architecture, which
-       places the products in the BSG
-   * - D. Keep the engine in the BSG and stream the operand bits of ``A``,
-       ``B``, ``C`` and ``w_ref`` from the frame setup, one bit a cycle.
-     - 102
-     - about 35 in the frame setup, against the same placing
-   * - E. Take ``dy`` and ``s`` once a pair, at the even column, for both
-       columns: the odd adders of ``PY`` and ``PS`` (52), two clamps (17)
-       and the second window (125 after A).
-     - 194
-     - vertical offset and softness step every two samples instead of
-       every sample, and the bounds grow to 69 and 65 samples
-   * - F. Narrow a gain by one bit.
-     - 5 a plane, 3 with B
-     - the gain's range halves
 
-A and B keep every behaviour and bring the count to about 450, still about
-20 over, which is inside the count's uncertainty, so they are not a fit to
-rely on. With D as well the count is about 350, 80 under the allowance,
-with every behaviour kept and about 35 LUTs moved into the frame setup.
-With C instead of D it is about 230. With E instead it is about 260, but
-the vertical offset and the softness then no longer vary sample by sample
-as the requirement asks. The choice between these has to be made before the
-RTL is written, and the ``make units`` figures of the RTL decide.
+The additions come to 220 LUTs a BSG against an allowance of 429, a margin
+of 209. Taking the measured additions (601) to a tenth and the estimates
+(13) to a quarter gives 157 to 283, so the margin is at least 146. The BSG
+also gains about 470 flip-flops, 445 of them in the planes, which the
+allowance does not count.
+
+The architecture places the nine products of a layer in the BSG. With the
+engine of the prototype, the leanest found, the count is 448, 19 over the
+allowance, and no change inside the BSG closes that gap without a cost
+elsewhere. Streaming the operand bits from the frame setup would save about
+100 a BSG but puts the same bit selection into the frame setup once per
+layer. Taking ``dy`` and ``s`` once a pair would save about 190, but the
+vertical offset and the softness would no longer vary sample by sample, as
+the requirement asks. Narrowing a gain halves its range. The products are
+therefore formed in the frame setup, which forms those of ``PX`` and ``PY``
+anyway for the shadow plane, and the BSG receives them serially. That
+departs from the architecture's placement, and this count is the reason.
+``make units`` of the RTL decides the final figure.
 
 Interpolator
 ~~~~~~~~~~~~
@@ -718,10 +919,122 @@ flip-flops and no LUT against an allowance of 35.
 Outside the two rows
 ~~~~~~~~~~~~~~~~~~~~
 
-The frame setup (counted in the antialiasing row) reads eight slope pairs
-for the gradient table instead of four, forms ``L``, the depth terms,
-corners, the fallback test and ``DELTA`` with products of up to 57 bits
-against its 50-bit accumulator, and forms and sends the five scales of each
-layer. The register bus holds the six light registers and 65 more snapshot
-bits, which add 65 nets to the settings crossing. These are not limited by
-the growth allowance, and the synthesis report shows what they add.
+The requirement limits the growth of the BSG and interpolator rows to a
+tenth and gives no figure for the other rows. The upgrade must change two of
+them: the frame setup, whose gradient table takes the shadow's own slopes,
+and the register bus, which holds the light. Their additions are counted
+below and reported beside the allowance, and ``make units`` of the depth
+image lists these rows beside the shipping image's. They are not limited by
+the allowance. The only BSG logic moved out of the BSG is the product
+engine, for the reason above, and its work is counted here. The figures are
+estimates by the costs above, good to about a quarter.
+
+.. list-table:: Additions to the frame setup (counted in the antialiasing row)
+   :header-rows: 1
+
+   * - Item
+     - Arithmetic
+     - LUTs
+   * - gain choice with the mode
+     - ``Gx``, ``Gy``, ``Gs`` or zero, 3 x 16
+     - 48
+   * - stored plane coefficient choice
+     - six registers of up to 30 bits, 5 x 30
+     - 150
+   * - multiplier register
+     - widened from 24 to 30 bits, four more inputs (gain, coefficient,
+       corner constant, excess), 4 x 30 + 6 x 4
+     - 144
+   * - multiplicand
+     - three more inputs over 34 bits (``H``, coefficient, slope of ``U``)
+     - 102
+   * - ``H``
+     - ``C - (w_ref << 8)``, 25-bit subtractor
+     - 25
+   * - accumulator
+     - widened from 50 to 54 bits, adder and load
+     - 16
+   * - preloads
+     - rounding terms, ``Ru``, and the setting term ``(T << 32) + 2^31 +
+       2^18`` of ``c`` with ``T`` from ``DX`` (8 bits), ``DY`` or ``S``
+     - 40
+   * - corner offsets
+     - clamp of the integer part
+     - 20
+   * - corner extremes
+     - largest and smallest ``dx`` and ``dy``, 2 x (8 + 8) + 2 x (5 + 5)
+     - 52
+   * - offsets of ``Mc`` and ``V``
+     - ``DX``, ``dxe`` or ``dxo`` and ``DY``, ``dye`` or ``dyo`` into the
+       shipping ``SH`` step, 2 x 8 + 2 x 5
+     - 26
+   * - extremes of ``U``
+     - two 42-bit comparisons
+     - 84
+   * - excess of the extreme corner
+     - corner choice 3 x 30, limit subtraction 30
+     - 120
+   * - ``Et`` against ``Ep``
+     - 42-bit comparison
+     - 42
+   * - ``K``
+     - ``min(Umin, -X)``, comparison and choice, 2 x 42
+     - 84
+   * - range tests
+     - ``As`` and ``Bs`` in 24 bits, ``Dmin`` at least -2^31
+     - 16
+   * - shadow slopes and offset
+     - ``A - Ua`` and ``B - Ub`` (2 x 24), choice of the plane (2 x 24 +
+       32)
+     - 128
+   * - coefficient serializer
+     - 30-bit shift register loaded from the accumulator (30), 36 strobes
+     - 66
+   * - scales
+     - ``Q`` chosen by step, write strobes of the BSG RAMs
+     - 10
+   * - gradient table
+     - slope read from 16 registers instead of 8, 8 x 25, and the item bit
+     - 203
+   * - sequencer
+     - 17 more phases, their counts and transitions
+     - 60
+   * - total
+     -
+     - 1,436
+
+``make units`` gives the frame setup alone 2,469 LUTs on the release 1.0
+RTL, so it grows by about 58% (1,080 to 1,800 within the quarter), and the
+antialiasing row from 6,009 to about 7,450. The gradient read alone could
+be cut to about 50 by keeping the 16 slopes in distributed RAM.
+
+.. list-table:: Additions to the register bus
+   :header-rows: 1
+
+   * - Item
+     - Arithmetic
+     - LUTs
+   * - write decode
+     - six addresses in the block at 0x0050
+     - 8
+   * - read of the light block
+     - six registers of 1 to 16 bits
+     - 49
+   * - block in the read choice
+     - one more block of 16 bits
+     - 16
+   * - pending, snapshot and applied copies
+     - 65 bits each, flip-flops
+     - 0
+   * - ``IMAGE``
+     - constant
+     - 0
+   * - total
+     -
+     - 73
+
+The register bus unit (``reg_bus``) takes 1,255 LUTs alone on the present
+RTL, and the 65 snapshot bits add 65 nets to the settings crossing (551 in
+release 1.0). With four BSGs at 220, the interpolators at none, the frame
+setup at about 1,436 and the register bus at about 73, the depth image adds
+about 2,390 LUTs to the shipping image, 4.4% of release 1.0's 54,221.
