@@ -145,12 +145,12 @@ Parts not built
      - Reason
      - Tests that wait for it
    * - depth-driven shadow image
-     - Specified (chapter Depth-Driven Shadow Image), with no model, RTL or
-       image option. Its line-item count gives about 1,207 LUTs a BSG
-       against an allowance of 429 (a tenth of the release 1.0 BSG), so
-       the window and plane arithmetic must change before the RTL is
-       written, and the chapter lists the changes that would bring it
-       under.
+     - Specified (chapter Depth-Driven Shadow Image) and reviewed, with
+       three synthesized prototypes (run record *Depth image prototypes*),
+       but no model, RTL, image option or ``make flash``. The count gives
+       about 220 LUTs a BSG against an allowance of 429, with the
+       per-frame products moved into the frame setup against the plan,
+       which adds about 1,436 LUTs there.
      - none
    * - the shadow placement fixes found by its review
      - A split shadow is placed behind its pair even where its own line
