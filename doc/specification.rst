@@ -316,9 +316,20 @@ Shadow placement
 A shadow lies on its own plane, at least ``bias`` behind its layer (see the
 frame setup). Where two layers intersect, a shadow whose depth falls between
 them would separate the pair in the sort, and their line would lose its
-antialiasing. Such a shadow is placed behind the pair at that pixel. The
-rule uses the depths of the pixel and the frame's gradient table, and
-nothing else.
+antialiasing. Such a shadow is placed behind the pair at that pixel, unless
+its own edge on the pair's front layer is the nearer edge, or the front
+layer lets it show through. The rule uses the depths and keys of the pixel
+and the frame's gradient table, and nothing else.
+
+The octave of the line of two items ``p`` and ``q`` at the pixel is ``o(p,
+q) = L(d_p - d_q) - Ge``, with ``Ge`` from the pair's gradient entry.
+``L(x)`` is the position of the leading one of ``x`` for ``x >= 0`` and of
+``-x - 1`` (the bitwise complement) for ``x < 0``, and 0 where that value is
+0 or 1. The layer is always written first, so the difference of a layer
+``i`` and a shadow ``s`` is ``d_i - d_s``, and that of two layers ``i < j``
+is ``d_i - d_j``. For a difference of at least 2 the pixel lies between
+``2^(o + 11)`` and ``2^(o + 13)`` samples from the line. A ``never`` entry
+has no octave, and its line counts as farther than every other.
 
 1. Layers ``i`` and ``j`` (``i < j``) are in reach when ``d_i`` and ``d_j``
    are both nonzero, their gradient entry is not ``never``, and ``|d_i -
@@ -327,28 +338,69 @@ nothing else.
    ``F`` is the smallest depth of the layers in reach.
 3. Shadow ``s`` splits a pair in reach when exactly one of ``d_i >= d_s`` and
    ``d_j >= d_s`` holds, which is when the sort would put it between them.
-4. A shadow that splits at least one pair in reach is placed. Its depth
-   becomes ``F`` and it is marked as placed. Every other item keeps its
-   depth, and a layer is never moved.
+   The layer of the pair with ``d >= d_s`` is the front layer ``f`` of that
+   split, and the other is its rear layer ``r``.
+4. The split keeps the pair together when the front layer's key is ``K_f >=
+   768`` and the shadow's line with the front layer is the farthest of the
+   three lines: the entry of ``(f, s)`` is ``never``, or else the entry of
+   ``(r, s)`` is not ``never`` and both ``o(i, j)`` and ``o(r, s)`` are at
+   most ``o(f, s)``.
+5. A shadow with at least one split that keeps its pair together is placed.
+   Its depth becomes ``F`` and it is marked as placed. Every other item
+   keeps its depth, and a layer is never moved.
 
 All four shadows are decided on the depths before placement. Without a pair
 in reach nothing changes.
 
+The three lines of a split meet in one point, because ``d_f - d_r`` is the
+sum of ``d_f - d_s`` and ``d_s - d_r``. From a pixel where the shadow lies
+between the layers, the shadow shows only beyond its line with ``f``, and
+``r`` comes to the front only beyond one of the other two lines. Where the
+line with ``f`` is the farthest, the nearer edge is the pair's, and the
+placed shadow lets the antialiasing mix the pair. Where it is nearer, the
+shadow's own edge on ``f`` is the nearer edge, and the shadow stays between
+the layers, where the antialiasing mixes it with ``f`` by their own line. A
+shadow parallel to the rear layer never reaches behind it, so it is never
+placed, and the own shadow of the front layer, parallel to it, is placed
+wherever the front key allows. A front layer with a key below 768 shows the shadow across the whole pixel,
+which placement would hide.
+
 Every pair of layers that the antialiasing can mix is in reach, and a pair
 in reach lies less than one sample from its line. A nonzero share needs ``t
 < 16``, that is ``dd * Gm < 2^(Ge + 4)``, and ``Gm >= 2^16`` then gives
-``dd * 2^12 < 2^Ge``. Conversely, ``dd * 2^12 < 2^Ge`` and ``Gm < 2^17``
-give ``t < 32``. A placed shadow has the depth of the rearmost layer in
-reach and a higher index than any layer, and sorts behind every layer in
-reach. A shadow that is not placed splits no pair in reach. No shadow is
-left between the two layers of a pair in reach.
+``dd * 2^12 < 2^Ge``. Conversely, ``dd * 2^12 < 2^Ge`` gives ``t <
+Gm / 2^12``, so the reach ends between 0.5 and 1 sample from the line. A
+placed shadow has the depth of the rearmost layer in reach and a higher
+index than any layer, and sorts behind every layer in reach.
+
+A shadow that is not placed is left between the two layers of a pair in
+reach in two cases only: where the pair's front layer has a key below 768,
+and where the shadow's line with the front layer is nearer, by octave, than
+the pair's line or than the shadow's line with the rear layer. In both the
+pair's line is not mixed at that pixel, in favour of the shadow that shows
+through the front layer or of the shadow's own edge, which the
+antialiasing mixes instead.
+
+A placed shadow is the one departure from the order by interpolated depth.
+It sorts behind every layer in reach, although it lies in front of the rear
+layer of the pair it splits. This happens only at pixels of a pair in reach,
+which lie less than ``Gm / 2^17`` sample (0.5 to 1 sample) from the pair's
+line.
 
 For example, layers A (item 0) and B (item 1) with ``A`` coefficients of
 +8,192 and -8,192 cross at 64 ``w`` a sample, so ``Ge = 17`` and the pair is
-in reach while ``|d_A - d_B| < 32``. At a pixel 0.375 sample from their line
-``d_B = d_A - 24``. Layer C (item 2) has a zero key there and its shadow
-(item 6) has ``d = d_A - 12``. The shadow splits the pair and takes the
-depth ``d_B``, so the order is A, B, shadow C.
+in reach while ``|d_A - d_B| < 32``. Layer C (item 2) is flat and has a zero
+key at a pixel 0.375 sample from the line of A and B, where ``d_B = d_A -
+24``, and C's shadow (item 6) has ``d = d_A - 20``. The entries of A and of B
+with the shadow have ``Ge = 16``. The shadow splits the pair with front
+layer A, and ``o(A, B) = L(24) - 17 = -13``, ``o(A, s) = L(20) - 16 = -12``
+and ``o(B, s) = L(-4) - 16 = -15`` (the leading one of 3). With A's key at
+768 or more the line with A is the farthest, the shadow takes the depth
+``d_B``, and the order is A, B, shadow C. If the shadow instead has ``d = d_A - 4``,
+then ``o(A, s) = L(4) - 16 = -14`` is nearer than ``o(A, B)``, so the shadow
+stays and the order is A, shadow C, B. Its line with A lies 0.125 sample
+away (``t = 4``). A key of A below 768 keeps the shadow between the layers
+in both cases.
 
 Sort
 ----
@@ -510,7 +562,8 @@ constant depth difference is limited, so a shadow on a tilted layer keeps
 its full displacement. The shadow plane lies at least ``bias`` behind its
 layer, both at the pixel itself and at the pixel its key is taken from.
 ``DELTA_i`` depends on the settings and slopes of layer ``i`` alone. Near an
-intersection the shadow placement keeps every shadow out of the pair.
+intersection the shadow placement keeps a shadow out of the pair, except
+where the shadow's own edge is nearer or shows through the front layer.
 
 Settings that span registers take effect at ``SETUP_LINE`` after a commit
 (see the register map), so one frame never mixes two settings.
