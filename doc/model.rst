@@ -72,9 +72,10 @@ the RTL unit or signal that computes it.
      - floor square root and the gradient table entry ``{never, Gm, Ge}``
    * - ``frame_setup``
      - ``SH``, ``DELTA``, ``M`` and the 8 x 8 gradient table
-   * - ``in_reach``, ``place_shadows``
-     - whether two layers are in reach, and the shadow placement of one
-       pixel (depths after placement and the placed shadows)
+   * - ``in_reach``, ``line_octave``, ``place_shadows``
+     - whether two layers are in reach, the octave of a line, and the
+       shadow placement of one pixel from its depths and keys (depths after
+       placement and the placed shadows)
    * - ``depth_sort``
      - the 19-element odd-even merge network on ``{d, 7 - index}``
    * - ``aa_share``
@@ -154,7 +155,8 @@ lane 1 at ``x = 2p + 1`` with luma ``Y[2p + 1]``. The layer depth is
 ``W32(x, y)`` and the shadow depth is ``W32(x, y) + DELTA_i``, both modulo
 2^32. A layer that is not present on the line gives zero items for itself and
 its shadow. ``place_shadows`` moves the shadows that split a pair of layers
-in reach before the lane's blend. The output line receives ``Y``, ``C`` (Cb at even samples, Cr at
+in reach, where the specification's rule keeps the pair together, before
+the lane's blend. The output line receives ``Y``, ``C`` (Cb at even samples, Cr at
 odd) and the key code at each sample.
 
 A present layer's own key is ``kg`` at full precision, which is what the

@@ -99,13 +99,20 @@ uint32_t isqrt64(uint64_t v);
 GradEntry grad_entry(int32_t ap, int32_t bp, int32_t aq, int32_t bq);
 FrameSetup frame_setup(const Config& cfg, const std::array<LayerFrame, kLayers>& layers);
 uint32_t shadow_scale(int density, int softness);
-// shadow placement: a shadow that splits a pair of layers in reach takes the rearmost depth in reach
+// shadow placement: a shadow that splits a pair of layers in reach takes the rearmost depth in
+// reach, when the pair's front layer has a key of at least kPlaceKey and the shadow's line with
+// it is, by octave, the farthest of the three lines
 struct Placement {
   std::array<uint32_t, kItems> d{};
   std::array<bool, kItems> placed{};
 };
+constexpr int kPlaceKey = 768;
 bool in_reach(uint32_t d_p, uint32_t d_q, const GradEntry& g);
-Placement place_shadows(const std::array<uint32_t, kItems>& d, const FrameSetup& setup);
+// octave of the distance from a line: leading one of the difference (complemented when
+// negative, 0 for 0 and 1) less Ge
+int line_octave(int64_t difference, const GradEntry& g);
+Placement place_shadows(const std::array<uint32_t, kItems>& d, const std::array<int, kItems>& key,
+                        const FrameSetup& setup);
 // sort: returns item indices front to back
 std::array<int, kItems> depth_sort(const std::array<uint32_t, kItems>& d);
 int aa_share(uint32_t d_front, uint32_t d_back, int k_front, int k_back, const GradEntry& g);

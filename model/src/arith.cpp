@@ -132,7 +132,24 @@ bool in_reach(uint32_t d_p, uint32_t d_q, const GradEntry& g) {
   return g.ge >= 35 || (difference << 12) < (1ull << g.ge);
 }
 
-Placement place_shadows(const std::array<uint32_t, kItems>& d, const FrameSetup& setup) {
+int line_octave(int64_t difference, const GradEntry& g) {
+  uint64_t m = static_cast<uint64_t>(difference >= 0 ? difference : -difference - 1);
+  int n = 0;
+  while (n < 63 && (m >> (n + 1)) != 0) ++n;
+  return n - g.ge;
+}
+
+static bool front_line_farthest(const std::array<uint32_t, kItems>& d, const FrameSetup& setup, int f, int r, int s) {
+  const GradEntry& front = setup.grad[f][s];
+  const GradEntry& rear = setup.grad[r][s];
+  if (front.never) return true;
+  int a = line_octave(int64_t{d[f]} - d[s], front);
+  int c = line_octave(int64_t{d[std::min(f, r)]} - d[std::max(f, r)], setup.grad[f][r]);
+  return c <= a && !rear.never && line_octave(int64_t{d[r]} - d[s], rear) <= a;
+}
+
+Placement place_shadows(const std::array<uint32_t, kItems>& d, const std::array<int, kItems>& key,
+                        const FrameSetup& setup) {
   Placement out;
   out.d = d;
 
@@ -155,11 +172,15 @@ Placement place_shadows(const std::array<uint32_t, kItems>& d, const FrameSetup&
   if (!any) return out;
 
   for (int s = kLayers; s < kItems; ++s) {
-    bool splits = false;
+    bool place = false;
     for (int i = 0; i < kLayers; ++i)
-      for (int j = i + 1; j < kLayers; ++j)
-        if (reach[i][j] && ((d[i] >= d[s]) != (d[j] >= d[s]))) splits = true;
-    if (!splits) continue;
+      for (int j = i + 1; j < kLayers; ++j) {
+        if (!reach[i][j] || (d[i] >= d[s]) == (d[j] >= d[s])) continue;
+        int f = d[i] >= d[s] ? i : j;
+        int r = f == i ? j : i;
+        if (key[f] >= kPlaceKey && front_line_farthest(d, setup, f, r, s)) place = true;
+      }
+    if (!place) continue;
     out.d[s] = floor;
     out.placed[s] = true;
   }

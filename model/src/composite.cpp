@@ -166,7 +166,7 @@ OutputFrame composite_frame(const Raster& r, const Config& cfg,
           d[kLayers + i] = shadow.d;
         }
 
-        Placement placement = place_shadows(d, setup);
+        Placement placement = place_shadows(d, key, setup);
         LaneResult result = blend_pixel(nch, key, f18, placement.d, setup, bg, placement.placed);
         if (lane == 0) {
           line.y[x] = static_cast<uint16_t>(result.fill[0]);

@@ -15,7 +15,8 @@ int64_t uniform(uint64_t& state, int64_t low, int64_t high);
 
 namespace reference {
 dve::FrameSetup frame_setup(const dve::Config& cfg, const std::array<dve::LayerFrame, dve::kLayers>& layers);
-dve::Placement place_shadows(const std::array<uint32_t, dve::kItems>& d, const dve::FrameSetup& setup);
+dve::Placement place_shadows(const std::array<uint32_t, dve::kItems>& d, const std::array<int, dve::kItems>& key,
+                             const dve::FrameSetup& setup);
 }  // namespace reference
 
 using runner::expect;
@@ -410,7 +411,7 @@ void random_blends() {
     std::array<int, 3> bg;
     for (int ch = 0; ch < 3; ++ch) bg[ch] = static_cast<int>(runner::uniform(seed, 4, 1019));
 
-    dve::Placement placement = reference::place_shadows(d, setup);
+    dve::Placement placement = reference::place_shadows(d, key, setup);
     same_result(dve::blend_pixel(nch, key, f18, placement.d, setup, bg, placement.placed),
                 reference::blend(nch, key, f18, placement.d, setup, bg, placement.placed), nch, at("blend, draw", n));
   }

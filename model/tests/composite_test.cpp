@@ -24,7 +24,8 @@ dve::LaneResult blend(int nch, const std::array<int, dve::kItems>& key,
                       const std::array<std::array<int32_t, 3>, dve::kItems>& f18,
                       const std::array<uint32_t, dve::kItems>& d, const dve::FrameSetup& setup,
                       const std::array<int, 3>& bg, const std::array<bool, dve::kItems>& placed);
-dve::Placement place_shadows(const std::array<uint32_t, dve::kItems>& d, const dve::FrameSetup& setup);
+dve::Placement place_shadows(const std::array<uint32_t, dve::kItems>& d, const std::array<int, dve::kItems>& key,
+                             const dve::FrameSetup& setup);
 }  // namespace reference
 
 using runner::expect;
@@ -102,7 +103,7 @@ class Reference {
           f18[4 + i] = shadow.f18;
           d[4 + i] = shadow.d;
         }
-        dve::Placement placement = reference::place_shadows(d, setup_);
+        dve::Placement placement = reference::place_shadows(d, key, setup_);
         dve::LaneResult result = reference::blend(nch, key, f18, placement.d, setup_,
                                                   {cfg_.bg_y & 0x3FF, cfg_.bg_cb & 0x3FF, cfg_.bg_cr & 0x3FF},
                                                   placement.placed);
@@ -664,8 +665,8 @@ void steep_pair_keeps_the_shadow_on_the_backdrop() {
 }
 
 void third_shadow_stays_out_of_the_pair() {
-  // the crossing of the intersection case, and an opaque C at x 0 to 49, halfway in slope and
-  // 28 in front of A at sample 100, whose shadow 64 samples right lies 32 behind C
+  // the crossing of the intersection case, and an opaque flat C at x 0 to 49, 20 in front of A
+  // at sample 100, whose shadow 64 samples right lies 32 behind C
   dve::Config cfg;
   cfg.layer[2].shadow_en = true;
   cfg.layer[2].dx = 64;
@@ -676,7 +677,7 @@ void third_shadow_stays_out_of_the_pair() {
   Layers layers;
   layers[0] = blank_layer(1 << 22);
   layers[1] = blank_layer((1 << 22) + 1634304);
-  layers[2] = blank_layer((19584 + 28) * 256);
+  layers[2] = blank_layer((19584 + 20) * 256);
   layers[0].plane.a = 8192;
   layers[1].plane.a = -8192;
   fill_video(layers[0], 64 + 400, 512 + 40, 512 - 40);
@@ -686,8 +687,8 @@ void third_shadow_stays_out_of_the_pair() {
   fill_key(layers[1], 0, dve::kActive - 1, 0, kLines - 1, 1023);
   fill_key(layers[2], 0, 49, 0, kLines - 1, 1023);
 
-  // at sample 100 A is 19584, B 19568 and shadow C 19580, so the shadow goes behind B and
-  // the pixel keeps the quarter mix of A and B
+  // at sample 100 A is 19584, B 19568 and shadow C 19572, so its line with A is the farthest,
+  // the shadow goes behind B and the pixel keeps the quarter mix of A and B
   dve::OutputFrame out = dve::composite_frame(kRaster, cfg, layers);
   for (int y = 0; y < kLines; ++y) {
     const dve::OutputLine& line = out.lines[y];

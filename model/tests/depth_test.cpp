@@ -1,6 +1,7 @@
 #include <algorithm>
 #include <array>
 #include <cstdint>
+#include <cstdio>
 #include <numeric>
 #include <string>
 #include <vector>
@@ -110,9 +111,20 @@ dve::FrameSetup frame_setup(const dve::Config& cfg, const std::array<dve::LayerF
   return setup;
 }
 
+// octave of a line: floor(log2) of the gap, the gap less one where the layer is behind, and
+// 0 below 2
+int octave(int64_t difference, const dve::GradEntry& entry) {
+  int64_t gap = difference >= 0 ? difference : -difference - 1;
+  int n = 0;
+  while ((int64_t{2} << n) <= gap) ++n;
+  return n - entry.ge;
+}
+
 // placement by sort position: a shadow is placed when the sort puts it between two layers
-// within 2^(Ge - 12) w of each other
-dve::Placement place_shadows(const std::array<uint32_t, dve::kItems>& d, const dve::FrameSetup& setup) {
+// within 2^(Ge - 12) w of each other, the layer in front of it has a key of 768 or more, and
+// its line with that layer is no nearer by octave than the other two lines
+dve::Placement place_shadows(const std::array<uint32_t, dve::kItems>& d, const std::array<int, dve::kItems>& key,
+                             const dve::FrameSetup& setup) {
   std::array<int, dve::kItems> order;
   std::iota(order.begin(), order.end(), 0);
   std::stable_sort(order.begin(), order.end(), [&](int p, int q) { return d[p] > d[q]; });
@@ -136,9 +148,20 @@ dve::Placement place_shadows(const std::array<uint32_t, dve::kItems>& d, const d
 
   for (int s = dve::kLayers; s < dve::kItems; ++s)
     for (auto [i, j] : pairs) {
-      int low = std::min(position[i], position[j]);
-      int high = std::max(position[i], position[j]);
-      if (position[s] > low && position[s] < high) {
+      int front = position[i] < position[j] ? i : j;
+      int rear = front == i ? j : i;
+      if (position[s] < position[front] || position[s] > position[rear]) continue;
+      if (key[front] < 768) continue;
+      const dve::GradEntry& front_entry = setup.grad[front][s];
+      const dve::GradEntry& rear_entry = setup.grad[rear][s];
+      bool farthest = front_entry.never;
+      if (!front_entry.never && !rear_entry.never) {
+        int a = octave(int64_t{d[front]} - d[s], front_entry);
+        int b = octave(int64_t{d[rear]} - d[s], rear_entry);
+        int c = octave(int64_t{d[i]} - d[j], setup.grad[i][j]);
+        farthest = c <= a && b <= a;
+      }
+      if (farthest) {
         out.d[s] = static_cast<uint32_t>(floor);
         out.placed[s] = true;
       }
@@ -567,7 +590,7 @@ void own_shadow_placed_behind_the_pair() {
   expect_equal(d[1], 19568, "layer 1 depth");
   expect_equal(d[4], 19576, "shadow 0 depth");
   expect_equal(d[5], 19560, "shadow 1 depth");
-  dve::Placement placement = dve::place_shadows(d, setup);
+  dve::Placement placement = dve::place_shadows(d, key, setup);
   expect(placement.placed[4] && !placement.placed[5], "shadow 0 placed, shadow 1 not");
   expect_equal(placement.d[4], 19568, "shadow 0 takes the depth of layer 1");
   expect_equal(placement.d[5], 19560, "shadow 1 keeps its depth");
@@ -578,7 +601,7 @@ void own_shadow_placed_behind_the_pair() {
   // a sample and a quarter right of the line the pair is out of reach and the shadow stays between
   d = pixel_depths(layers, setup, key, 101, 10);
   expect_equal(d[0] - d[1], 80, "layers 80 w apart");
-  placement = dve::place_shadows(d, setup);
+  placement = dve::place_shadows(d, key, setup);
   expect(!placement.placed[4] && placement.d == d, "nothing placed out of reach");
   order = dve::depth_sort(placement.d);
   expect(order[0] == 0 && order[1] == 4 && order[2] == 1, "order 0, shadow 0, 1");
@@ -586,12 +609,21 @@ void own_shadow_placed_behind_the_pair() {
   // a clear layer 0 leaves no pair in reach
   key[0] = 0;
   d = pixel_depths(layers, setup, key, 100, 10);
-  expect(dve::place_shadows(d, setup).d == d, "clear layer, nothing placed");
+  expect(dve::place_shadows(d, key, setup).d == d, "clear layer, nothing placed");
+
+  // with layer 0 at key 767 its own shadow shows through it and stays between the layers
+  key[0] = 767;
+  d = pixel_depths(layers, setup, key, 100, 10);
+  placement = dve::place_shadows(d, key, setup);
+  expect(!placement.placed[4] && placement.d == d, "front key 767, shadow 0 stays");
+  key[0] = 768;
+  expect(dve::place_shadows(d, key, setup).placed[4], "front key 768, shadow 0 placed");
 }
 
 void third_shadow_placed_behind_the_pair() {
-  // A and B cross at 64 w per sample at x = 99.75, C halfway in slope and clear, its shadow
-  // 32 behind it: at x = 100 A is 19584, B 16 behind A, shadow C 4 behind A
+  // A and B cross at 64 w per sample at x = 99.875, C flat and clear, its shadow 32 behind it:
+  // at x = 100 A is 19584 and B 16 behind A, and the entries of either layer with shadow C
+  // have Ge 16 against the pair's 17
   dve::Config cfg;
   cfg.layer[2].shadow_en = true;
   cfg.layer[2].bias = 32;
@@ -599,36 +631,183 @@ void third_shadow_placed_behind_the_pair() {
   std::array<dve::LayerFrame, dve::kLayers> layers;
   layers[0].plane = {8192, 0, 1 << 22};
   layers[1].plane = {-8192, 0, (1 << 22) + 1634304};
-  layers[2].plane = {0, 0, (19584 + 28) << 8};
+  layers[2].plane = {0, 0, (19572 + 32) << 8};
   dve::FrameSetup setup = dve::frame_setup(cfg, layers);
   expect_equal(setup.delta[2], -(32 << 8), "DELTA of C is its bias");
+  expect_equal(setup.grad[0][6].ge, 16, "Ge of A and shadow C");
+  expect_equal(setup.grad[0][1].ge, 17, "Ge of A and B");
   std::array<int, dve::kItems> key = {1024, 1024, 0, 0, 0, 0, 700, 0};
 
+  // shadow C 4 in front of B: octaves -13 for the pair, -13 with A and -15 with B
   std::array<uint32_t, dve::kItems> d = pixel_depths(layers, setup, key, 100, 10);
-  expect_equal(d[6], 19580, "shadow C between A and B");
-  dve::Placement placement = dve::place_shadows(d, setup);
+  expect_equal(d[6], 19572, "shadow C between A and B");
+  expect_equal(dve::line_octave(int64_t{d[0]} - d[1], setup.grad[0][1]), -13, "octave of A and B");
+  expect_equal(dve::line_octave(int64_t{d[0]} - d[6], setup.grad[0][6]), -13, "octave of A and shadow C");
+  expect_equal(dve::line_octave(int64_t{d[1]} - d[6], setup.grad[1][6]), -15, "octave of B and shadow C");
+  dve::Placement placement = dve::place_shadows(d, key, setup);
   expect(placement.placed[6], "shadow C placed");
   expect_equal(placement.d[6], 19568, "shadow C takes the depth of B");
   std::array<int, dve::kItems> order = dve::depth_sort(placement.d);
   expect(order[0] == 0 && order[1] == 1 && order[2] == 6, "order A, B, shadow C");
 
+  // 4 behind A its line with A is nearer than the pair's, and it stays between
+  layers[2].plane.c = (19580 + 32) << 8;
+  d = pixel_depths(layers, setup, key, 100, 10);
+  expect_equal(dve::line_octave(int64_t{d[0]} - d[6], setup.grad[0][6]), -14, "octave of A and shadow C, 4 apart");
+  placement = dve::place_shadows(d, key, setup);
+  expect(!placement.placed[6] && placement.d == d, "shadow C 4 behind A stays");
+  order = dve::depth_sort(placement.d);
+  expect(order[0] == 0 && order[1] == 6 && order[2] == 1, "order A, shadow C, B");
+
   // in front of both layers the shadow stays, and so it does behind both
   layers[2].plane.c = (19584 + 40) << 8;
   d = pixel_depths(layers, setup, key, 100, 10);
-  expect(!dve::place_shadows(d, setup).placed[6], "shadow C in front of A");
+  expect(!dve::place_shadows(d, key, setup).placed[6], "shadow C in front of A");
   layers[2].plane.c = (19568 + 31) << 8;
   d = pixel_depths(layers, setup, key, 100, 10);
   expect_equal(d[6], 19567, "shadow C just behind B");
-  expect(!dve::place_shadows(d, setup).placed[6], "shadow C behind B");
+  expect(!dve::place_shadows(d, key, setup).placed[6], "shadow C behind B");
 
-  // a shadow at the depth of the rear layer sorts behind it and splits nothing, and one at
-  // the depth of the front layer sorts between
+  // a shadow at the depth of the rear layer sorts behind it and splits nothing, and one at the
+  // depth of the front layer lies on its line with it, the nearest
   layers[2].plane.c = (19568 + 32) << 8;
   d = pixel_depths(layers, setup, key, 100, 10);
-  expect(!dve::place_shadows(d, setup).placed[6], "shadow C level with B");
+  expect(!dve::place_shadows(d, key, setup).placed[6], "shadow C level with B");
   layers[2].plane.c = (19584 + 32) << 8;
   d = pixel_depths(layers, setup, key, 100, 10);
-  expect(dve::place_shadows(d, setup).placed[6], "shadow C level with A");
+  expect(!dve::place_shadows(d, key, setup).placed[6], "shadow C level with A");
+}
+
+// luma of a pixel as the mean of 16 x 16 samples of the real planes over its square, each
+// sample composited front to back with the pixel's keys
+double supersampled_luma(const std::array<dve::Plane, dve::kItems>& plane, const std::array<int64_t, dve::kItems>& offset,
+                         const std::array<int, dve::kItems>& key, const std::array<int, dve::kItems>& luma, int bg,
+                         int x, int y) {
+  double total = 0;
+  for (int u = 0; u < 16; ++u)
+    for (int v = 0; v < 16; ++v) {
+      double sx = x - 0.5 + (u + 0.5) / 16;
+      double sy = y - 0.5 + (v + 0.5) / 16;
+      std::vector<std::pair<double, int>> items;
+      for (int p = 0; p < dve::kItems; ++p)
+        if (key[p] != 0)
+          items.emplace_back(reference::signed24(plane[p].a) * sx + reference::signed24(plane[p].b) * sy +
+                                 double(plane[p].c) + double(offset[p]),
+                             p);
+      std::sort(items.begin(), items.end(), [](auto a, auto b) { return a.first > b.first; });
+      double transmittance = 1;
+      double fill = 0;
+      for (auto [w, p] : items) {
+        fill += transmittance * key[p] / 1024.0 * (luma[p] - 64);
+        transmittance *= 1 - key[p] / 1024.0;
+      }
+      total += fill + transmittance * (bg - 64);
+    }
+  return 64 + total / 256;
+}
+
+// luma of the model's pixel, with the given placement
+int model_luma(const std::array<uint32_t, dve::kItems>& d, const std::array<int, dve::kItems>& key,
+               const std::array<int, dve::kItems>& luma, int bg, const dve::FrameSetup& setup,
+               const dve::Placement& placement) {
+  std::array<std::array<int32_t, 3>, dve::kItems> f18{};
+  for (int p = 0; p < dve::kItems; ++p) f18[p][0] = static_cast<int32_t>((int64_t{key[p]} * (luma[p] - 64) + 8) >> 4);
+  (void)d;
+  return dve::blend_pixel(1, key, f18, placement.d, setup, {bg, 512, 512}, placement.placed).fill[0];
+}
+
+// the placement that the review found wrong: every shadow that splits a pair in reach goes
+// behind the rearmost layer in reach
+dve::Placement placed_behind_every_pair(const std::array<uint32_t, dve::kItems>& d, const dve::FrameSetup& setup) {
+  std::array<int, dve::kItems> full;
+  full.fill(1024);
+  dve::FrameSetup all_far = setup;
+  for (int i = 0; i < dve::kLayers; ++i)
+    for (int s = dve::kLayers; s < dve::kItems; ++s) all_far.grad[i][s] = all_far.grad[s][i] = dve::GradEntry{};
+  return dve::place_shadows(d, full, all_far);
+}
+
+void review_shadow_parallel_to_the_rear_layer() {
+  // A flat at 1,000,000 w, clear at the pixel, its black shadow 100 behind; white B at 4,000 w a
+  // sample crossing A; grey backdrop D flat at 999,000. Shadow A splits B and D, which are in reach
+  // while d_B - d_D < 2,048, and its own edge on B is the nearer line where d_B - d_D > 900.
+  dve::Config cfg;
+  cfg.layer[0].shadow_en = true;
+  cfg.layer[0].bias = 100;
+  cfg.layer[2].enable = false;
+  std::array<dve::LayerFrame, dve::kLayers> layers;
+  layers[0].plane = {0, 0, 1000000 << 8};
+  layers[3].plane = {0, 0, 999000 << 8};
+  std::array<int, dve::kItems> key = {0, 1024, 0, 1024, 1024, 0, 0, 0};
+  std::array<int, dve::kItems> luma = {0, 940, 0, 512, 64, 0, 0, 0};
+
+  double worst = 0;
+  double worst_before = 0;
+  for (int gap = 900; gap <= 2040; gap += 20) {
+    layers[1].plane = {4000 * 256, 0, 0};
+    layers[1].plane.c = static_cast<int32_t>(int64_t{999000 + gap} * 256 - int64_t{4000 * 256} * 1000);
+    dve::FrameSetup setup = dve::frame_setup(cfg, layers);
+    std::array<uint32_t, dve::kItems> d = pixel_depths(layers, setup, key, 1000, 10);
+    expect_equal(int64_t{d[1]} - d[3], gap, at("d_B - d_D", gap));
+    expect(dve::in_reach(d[1], d[3], setup.grad[1][3]), at("B and D in reach", gap));
+    dve::Placement placement = dve::place_shadows(d, key, setup);
+    expect(!placement.placed[4], at("shadow A stays between B and D", gap));
+
+    std::array<dve::Plane, dve::kItems> plane{};
+    std::array<int64_t, dve::kItems> offset{};
+    for (int i = 0; i < dve::kLayers; ++i) {
+      plane[i] = plane[4 + i] = layers[i].plane;
+      offset[4 + i] = setup.delta[i];
+    }
+    double want = supersampled_luma(plane, offset, key, luma, 64, 1000, 10);
+    int got = model_luma(d, key, luma, 64, setup, placement);
+    int before = model_luma(d, key, luma, 64, setup, placed_behind_every_pair(d, setup));
+    worst = std::max(worst, std::abs(got - want));
+    worst_before = std::max(worst_before, std::abs(before - want));
+  }
+  std::printf("shadow parallel to D: worst %.1f codes from the supersampled picture, %.1f placed behind D\n", worst,
+              worst_before);
+  expect(worst <= 40, "shadow edge on B within 40 codes of the supersampled picture, worst " + std::to_string(worst));
+  expect(worst_before >= 250, "the placement behind D loses the edge, worst " + std::to_string(worst_before));
+}
+
+void review_front_key_below_full() {
+  // A and B cross at 64 w a sample, white, B opaque, A at key 512; C flat and clear, its black
+  // shadow 12 behind A at x = 100, between A and B, with its line with A the farthest
+  dve::Config cfg;
+  cfg.layer[2].shadow_en = true;
+  cfg.layer[2].bias = 32;
+  cfg.layer[3].enable = false;
+  std::array<dve::LayerFrame, dve::kLayers> layers;
+  layers[0].plane = {8192, 0, 1 << 22};
+  layers[1].plane = {-8192, 0, (1 << 22) + 1634304};
+  layers[2].plane = {0, 0, (19572 + 32) << 8};
+  dve::FrameSetup setup = dve::frame_setup(cfg, layers);
+  std::array<int, dve::kItems> luma = {940, 940, 0, 0, 0, 0, 64, 0};
+  std::array<dve::Plane, dve::kItems> plane{};
+  std::array<int64_t, dve::kItems> offset{};
+  for (int i = 0; i < dve::kLayers; ++i) {
+    plane[i] = plane[4 + i] = layers[i].plane;
+    offset[4 + i] = setup.delta[i];
+  }
+
+  std::array<int, dve::kItems> key = {512, 1024, 0, 0, 0, 0, 1024, 0};
+  std::array<uint32_t, dve::kItems> d = pixel_depths(layers, setup, key, 100, 10);
+  expect(d[0] > d[6] && d[6] > d[1], "shadow C between A and B");
+  dve::Placement placement = dve::place_shadows(d, key, setup);
+  expect(!placement.placed[6], "shadow C stays behind A at key 512");
+  double want = supersampled_luma(plane, offset, key, luma, 64, 100, 10);
+  int got = model_luma(d, key, luma, 64, setup, placement);
+  int before = model_luma(d, key, luma, 64, setup, placed_behind_every_pair(d, setup));
+  expect(std::abs(got - want) <= 60, at("luma against the supersampled picture", got, int64_t(want)));
+  expect(std::abs(before - want) >= 200, at("placed behind B it vanished", before, int64_t(want)));
+  std::printf("front key 512: Y %d, %d placed behind B, %.1f supersampled\n", got, before, want);
+
+  // at 767 it still shows, and at 768 the line with A is the farthest and it goes behind B
+  key[0] = 767;
+  expect(!dve::place_shadows(d, key, setup).placed[6], "shadow C stays behind A at key 767");
+  key[0] = 768;
+  expect(dve::place_shadows(d, key, setup).placed[6], "shadow C placed behind A at key 768");
 }
 
 void two_pairs_share_one_floor() {
@@ -638,7 +817,8 @@ void two_pairs_share_one_floor() {
   dve::GradEntry entry = dve::grad_entry(8192, 0, -8192, 0);
   for (auto [p, q] : {std::pair{0, 1}, std::pair{2, 3}}) setup.grad[p][q] = setup.grad[q][p] = entry;
   std::array<uint32_t, dve::kItems> d = {1010, 1000, 510, 500, 1005, 700, 505, 0};
-  dve::Placement placement = dve::place_shadows(d, setup);
+  std::array<int, dve::kItems> key = {1024, 1024, 1024, 1024, 512, 512, 512, 0};
+  dve::Placement placement = dve::place_shadows(d, key, setup);
   expect(placement.placed[4] && placement.d[4] == 500, "shadow 4 behind the rear pair");
   expect(!placement.placed[5] && placement.d[5] == 700, "shadow 5 between the pairs stays");
   expect(placement.placed[6] && placement.d[6] == 500, "shadow 6 inside the rear pair");
@@ -650,40 +830,59 @@ void two_pairs_share_one_floor() {
 
 void random_placements() {
   uint64_t seed = 38;
+  long placed = 0;
+  long kept = 0;
   for (int n = 0; n < 200000; ++n) {
     dve::FrameSetup setup;
-    for (int i = 0; i < dve::kLayers; ++i)
-      for (int j = i + 1; j < dve::kLayers; ++j) {
+    for (int p = 0; p < dve::kItems; ++p)
+      for (int q = p + 1; q < dve::kItems; ++q) {
+        if (q >= dve::kLayers && p >= dve::kLayers) continue;
         int64_t da = runner::uniform(seed, -40000, 40000);
         int64_t db = runner::uniform(seed, -40000, 40000) >> runner::uniform(seed, 0, 16);
         dve::GradEntry entry = runner::uniform(seed, 0, 5) == 0 ? dve::GradEntry{} : reference::grad_entry(da, db);
-        setup.grad[i][j] = setup.grad[j][i] = entry;
+        setup.grad[p][q] = setup.grad[q][p] = entry;
       }
     std::array<uint32_t, dve::kItems> d{};
+    std::array<int, dve::kItems> key{};
     uint32_t centre = static_cast<uint32_t>(runner::uniform(seed, 1000, 1 << 22));
-    for (uint32_t& depth : d) {
+    for (int p = 0; p < dve::kItems; ++p) {
       int choice = static_cast<int>(runner::uniform(seed, 0, 7));
-      depth = choice == 0 ? 0 : choice == 1 ? 1 : centre + static_cast<uint32_t>(runner::uniform(seed, 0, 200)) - 100;
+      d[p] = choice == 0 ? 0 : choice == 1 ? 1 : centre + static_cast<uint32_t>(runner::uniform(seed, 0, 200)) - 100;
+      int draw = static_cast<int>(runner::uniform(seed, 0, 3));
+      key[p] = d[p] == 0 ? 0 : draw == 0 ? static_cast<int>(runner::uniform(seed, 1, 1024)) : draw == 1 ? 767 + static_cast<int>(runner::uniform(seed, 0, 1)) : 1024;
     }
 
-    dve::Placement got = dve::place_shadows(d, setup);
-    dve::Placement want = reference::place_shadows(d, setup);
+    dve::Placement got = dve::place_shadows(d, key, setup);
+    dve::Placement want = reference::place_shadows(d, key, setup);
     for (int p = 0; p < dve::kItems; ++p) {
       expect_equal(got.d[p], want.d[p], at("placed depth, draw", n) + at(", item", p));
       expect_equal(got.placed[p], want.placed[p], at("placed flag, draw", n) + at(", item", p));
+      placed += got.placed[p];
     }
 
-    // afterwards no shadow sorts between two layers in reach
+    // afterwards a shadow sorts between two layers in reach only behind a front key below 768
+    // or with its line with the front layer nearer by octave than another line of the three
     std::array<int, dve::kItems> order = dve::depth_sort(got.d);
     for (int a = 0; a < dve::kItems; ++a)
       for (int b = a + 2; b < dve::kItems; ++b) {
         int p = order[a];
         int q = order[b];
         if (p >= dve::kLayers || q >= dve::kLayers || !dve::in_reach(d[p], d[q], setup.grad[p][q])) continue;
-        for (int c = a + 1; c < b; ++c)
-          expect(order[c] < dve::kLayers, at("shadow inside a pair in reach, draw", n));
+        for (int c = a + 1; c < b; ++c) {
+          int s = order[c];
+          if (s < dve::kLayers) continue;
+          ++kept;
+          const dve::GradEntry& front = setup.grad[p][s];
+          const dve::GradEntry& rear = setup.grad[q][s];
+          int line = dve::line_octave(int64_t{d[p]} - d[s], front);
+          bool nearer = !front.never &&
+                        (rear.never || dve::line_octave(int64_t{d[q]} - d[s], rear) > line ||
+                         dve::line_octave(int64_t{d[std::min(p, q)]} - d[std::max(p, q)], setup.grad[p][q]) > line);
+          expect(key[p] < 768 || nearer, at("shadow inside a pair in reach, draw", n));
+        }
       }
   }
+  expect(placed > 10000 && kept > 10000, at("placed and kept shadows", placed, kept));
 }
 
 void absent_layers_in_the_setup() {
@@ -827,6 +1026,8 @@ void register_reset_values() {
     runner::add("placement: own shadow behind an intersecting pair", own_shadow_placed_behind_the_pair),
     runner::add("placement: third layer's shadow behind an intersecting pair", third_shadow_placed_behind_the_pair),
     runner::add("placement: two pairs in reach share one floor", two_pairs_share_one_floor),
+    runner::add("placement: review case of a shadow parallel to the rear layer", review_shadow_parallel_to_the_rear_layer),
+    runner::add("placement: review case of a front key below full", review_front_key_below_full),
     runner::add("placement against an independent placement", random_placements),
     runner::add("frame setup of absent layers", absent_layers_in_the_setup),
     runner::add("frame setup against an independent setup", random_frame_setups),
