@@ -324,8 +324,11 @@ and the frame's gradient table, and nothing else.
 The octave of the line of two items ``p`` and ``q`` at the pixel is ``o(p,
 q) = L(d_p - d_q) - Ge``, with ``Ge`` from the pair's gradient entry.
 ``L(x)`` is the position of the leading one of ``x`` for ``x >= 0`` and of
-``-x - 1`` (the bitwise complement) for ``x < 0``, and 0 where that value is
-0 or 1. The layer is always written first, so the difference of a layer
+``-x - 1`` (the bitwise complement) for ``x < 0``, at most 16, and 0 where
+that value is 0 or 1. The frame setup gives no ``Ge`` above 28, because
+``g`` is below 2^25, so the layers of a pair in reach differ by less than
+2^16, and so does a shadow that splits them from either layer. The limit
+of 16 therefore changes no decision. The layer is always written first, so the difference of a layer
 ``i`` and a shadow ``s`` is ``d_i - d_s``, and that of two layers ``i < j``
 is ``d_i - d_j``. For a difference of at least 2 the pixel lies between
 ``2^(o + 11)`` and ``2^(o + 13)`` samples from the line. A ``never`` entry
@@ -983,10 +986,10 @@ names below are those of the RTL.
      - 4
    * - ``core_lane``
      - ``LANE_LATENCY``
-     - 37
+     - 39
    * - ``item_form``, ``depth_sort``, ``blend_lane``
      - ``ITEM_LATENCY``, ``SORT_LATENCY``, ``BLEND_LATENCY``
-     - 3, 7, 25
+     - 5, 7, 25
    * - ``aa_lane``
      - ``AA_LATENCY``
      - 5

@@ -109,7 +109,7 @@ struct Placement {
 constexpr int kPlaceKey = 768;
 bool in_reach(uint32_t d_p, uint32_t d_q, const GradEntry& g);
 // octave of the distance from a line: leading one of the difference (complemented when
-// negative, 0 for 0 and 1) less Ge
+// negative, 0 for 0 and 1, at most 16) less Ge
 int line_octave(int64_t difference, const GradEntry& g);
 Placement place_shadows(const std::array<uint32_t, kItems>& d, const std::array<int, kItems>& key,
                         const FrameSetup& setup);

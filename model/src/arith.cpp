@@ -135,7 +135,7 @@ bool in_reach(uint32_t d_p, uint32_t d_q, const GradEntry& g) {
 int line_octave(int64_t difference, const GradEntry& g) {
   uint64_t m = static_cast<uint64_t>(difference >= 0 ? difference : -difference - 1);
   int n = 0;
-  while (n < 63 && (m >> (n + 1)) != 0) ++n;
+  while (n < 16 && (m >> (n + 1)) != 0) ++n;
   return n - g.ge;
 }
 

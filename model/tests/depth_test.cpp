@@ -111,13 +111,13 @@ dve::FrameSetup frame_setup(const dve::Config& cfg, const std::array<dve::LayerF
   return setup;
 }
 
-// octave of a line: floor(log2) of the gap, the gap less one where the layer is behind, and
-// 0 below 2
+// octave of a line: floor(log2) of the gap, the gap less one where the layer is behind, 0
+// below 2 and at most 16
 int octave(int64_t difference, const dve::GradEntry& entry) {
   int64_t gap = difference >= 0 ? difference : -difference - 1;
   int n = 0;
   while ((int64_t{2} << n) <= gap) ++n;
-  return n - entry.ge;
+  return std::min(n, 16) - entry.ge;
 }
 
 // placement by sort position: a shadow is placed when the sort puts it between two layers
@@ -644,6 +644,9 @@ void third_shadow_placed_behind_the_pair() {
   expect_equal(dve::line_octave(int64_t{d[0]} - d[1], setup.grad[0][1]), -13, "octave of A and B");
   expect_equal(dve::line_octave(int64_t{d[0]} - d[6], setup.grad[0][6]), -13, "octave of A and shadow C");
   expect_equal(dve::line_octave(int64_t{d[1]} - d[6], setup.grad[1][6]), -15, "octave of B and shadow C");
+  expect_equal(dve::line_octave(-1, setup.grad[1][6]), -16, "octave of a difference of -1");
+  expect_equal(dve::line_octave(65535, setup.grad[1][6]), -1, "octave of 2^16 - 1");
+  expect_equal(dve::line_octave(-(int64_t{1} << 22), setup.grad[1][6]), 0, "octave capped at 16");
   dve::Placement placement = dve::place_shadows(d, key, setup);
   expect(placement.placed[6], "shadow C placed");
   expect_equal(placement.d[6], 19568, "shadow C takes the depth of B");
