@@ -82,11 +82,11 @@ raster to the formatter, and the formatter the remaining ``FMT_LATENCY`` of
    * - registers between the BSGs and the lanes
      - 2
    * - item formation, sort and blend
-     - 35
+     - 37
    * - register after the lanes
      - 1
    * - delay to the formatter (``PAD``), in block RAM
-     - 61
+     - 59
    * - output register to the formatter
      - 1
    * - total
@@ -96,7 +96,7 @@ The registers between units follow the ring and store reads, and ``PAD``
 gives up exactly the cycles that they add. The ring and the video store are
 therefore read at the same raster positions as before, ``t_read`` keeps the
 368 samples of read lead and ``P_RING``, and every margin of this chapter
-is derived from those two read times. ``PAD`` can give up another 53 cycles
+is derived from those two read times. ``PAD`` can give up another 51 cycles
 before the delay line falls below the 8 stages that it needs to stay in
 block RAM.
 
@@ -381,7 +381,7 @@ Block RAMs, 174 against 142 (83.7% of 208):
 * Output formatter, 0 against 4: the composited pairs wait 25 pair periods
   in a ring of 32 pairs held in 30 TRELLIS_DPR16X4.
 * Core delay to the formatter, 2 outside the unit table: the 60-bit pairs
-  wait 61 core cycles, in two DP16KD as 512 x 36. In distributed RAM this
+  wait 59 core cycles, in two DP16KD as 512 x 36. In distributed RAM this
   delay carried the slowest core path of the first routed design, through
   the write enables of 60 RAM cells spread over the top of the device
   (run record *Routing congestion and the hard-block floorplan*).

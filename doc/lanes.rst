@@ -33,7 +33,7 @@ no delay line between the units.
      - Multipliers, lane 1
    * - ``item_form``
      - ``LANE`` (0 or 1)
-     - 3
+     - 5
      - 36
      - 12
    * - ``depth_sort``
@@ -56,7 +56,7 @@ no delay line between the units.
 ``item_form``, once in an intermediate stage and once in its input
 register, because the BSGs lie in the four quadrants of the device and
 lane 1 lies in the lower middle. A pixel at the inputs of ``core_lane``
-therefore leaves ``blend_lane`` 37 cycles later (2 + 3 + 7 + 25), the lane's
+therefore leaves ``blend_lane`` 39 cycles later (2 + 5 + 7 + 25), the lane's
 ``LATENCY``. Each lane also keeps its own copy of the settings that it
 reads (the border and shadow enables and colours of its channels, and the
 background). Only ``item_form`` and ``aa_lane`` hold state that outlives
@@ -83,9 +83,12 @@ key and otherwise ``W32 >>> 8`` with values below 1 raised to 1.
 Shadow placement
 ~~~~~~~~~~~~~~~~
 
-The depths are ready after the first stage, and the fills take two more.
-The placement of the specification's section Shadow placement fits into
-those two stages, so ``item_form`` keeps its latency of 3.
+The placement of the specification's section Shadow placement takes the
+depths of the first stage and four more stages, two more than the fills,
+so ``item_form`` has a latency of 5 and its keys and fills wait two cycles
+for the depths. ``core_lane`` and ``LANE_LATENCY`` take the two cycles, and
+the core's delay to the formatter (``PAD``) gives them up, so the delay
+from input to output is unchanged.
 
 .. list-table:: Placement stages
    :header-rows: 1
@@ -95,13 +98,18 @@ those two stages, so ``item_form`` keeps its latency of 3.
    * - 1
      - item depths ``d``
    * - 2
-     - six layer pair differences ``d_i - d_j`` (24 bits) and whether each
-       pair is in reach, and 16 compares ``d_i >= d_s`` of every layer with
-       every shadow
+     - six layer pair differences ``d_i - d_j`` and whether each pair is in
+       reach, sixteen differences ``d_i - d_s`` of every layer with every
+       shadow, and whether each layer key is 768 or more
    * - 3
-     - layers in reach, the rearmost of them and its depth ``F``, and for
-       each shadow whether it splits a pair in reach, its depth and
-       ``item_placed``
+     - the rearmost layer in reach and its depth ``F``, the octave of every
+       line less its ``Ge`` (22 values of 7 bits, signed), and for each
+       shadow and pair whether the shadow splits the pair with a front key
+       of 768 or more, once for each layer of the pair in front
+   * - 4
+     - whether any split of each shadow keeps its pair together
+   * - 5
+     - the shadow's depth and ``item_placed``
 
 A pair is in reach when ``|d_i - d_j| < 2^n`` with ``n = Ge - 12``, or ``n
 = 0`` for ``Ge`` up to 12. Each pair holds a 24-bit mask with bits ``n``
@@ -111,33 +119,80 @@ set). The rearmost layer in reach is found from the signs of the six
 differences, with the same tie rule as the sort, so exactly one layer is
 selected and ``F`` is an AND-OR of the four depths.
 
-The masks come from the gradient table broadcast (section Gradient table).
-``item_form`` registers the broadcast as ``aa_lane`` does, inverted in lane
-1, and loads the mask and the ``never`` bit of pair ``k`` when the
-registered address equals its table index.
+The octave is a priority encoder on the low 16 bits of the difference XOR
+its sign, which is ``-x - 1`` for a negative ``x``, with 16 for any higher
+bit, followed by a 7-bit subtraction of ``Ge``. Stage 4 takes two signed
+compares for each layer of a pair as the front layer (the pair's line and
+the rear line against the front line). The key test is a compare of the
+layer key with a constant.
 
-.. list-table:: Layer pairs of the placement
+The masks, the never bits and the exponents come from the gradient table
+broadcast (section Gradient table). ``item_form`` registers the broadcast as
+``aa_lane`` does, inverted in lane 1, and loads the entries of its six
+layer pairs and of the sixteen pairs of a layer and a shadow when the
+registered address equals their table index.
+
+.. list-table:: Gradient entries of the placement
    :header-rows: 1
 
-   * - Pair ``k``
-     - Layers
+   * - Entries
+     - Items
      - Table index
-   * - 0, 1, 2
+   * - layer pairs 0, 1, 2
      - (0,1), (0,2), (0,3)
      - 0, 1, 2
-   * - 3, 4
+   * - layer pairs 3, 4
      - (1,2), (1,3)
      - 7, 8
-   * - 5
+   * - layer pair 5
      - (2,3)
      - 13
+   * - layer ``i`` and shadow ``s`` (item ``4 + s``)
+     - (0, 4 to 7), (1, 4 to 7), (2, 4 to 7), (3, 4 to 7)
+     - ``3 + s``, ``9 + s``, ``14 + s``, ``18 + s``
 
-The placement takes six 24-bit subtractors and sixteen 23-bit comparators a
-lane, and no multiplier. Synthesized alone, ``item_form`` of lane 0 grows
-from 309 LUT4 and 500 ``CCU2C`` to 913 LUT4 and 748 ``CCU2C``. Out of
-context at 100 MHz (seeds 1 to 3) it reaches 109, 114 and 114 MHz, and its
-slowest path is now the reach test, from the depth register through a
-subtractor to ``reach_2``.
+The placement takes 22 subtractors of 24 bits, 22 priority encoders, 22
+subtractions and 96 compares of 7 bits a lane, and no multiplier. The two
+cycles of delay that it adds to the keys, fills and depths take most of its
+flip-flops.
+
+.. list-table:: ``item_form`` synthesized alone
+   :header-rows: 1
+
+   * - Lane
+     - Placement
+     - LUT4
+     - ``CCU2C``
+     - Flip-flops
+   * - 0
+     - pair in reach only, latency 3
+     - 920
+     - 748
+     - 1,902
+   * - 0
+     - front line and key, latency 5
+     - 2,133
+     - 1,083
+     - 4,198
+   * - 1
+     - pair in reach only, latency 3
+     - 912
+     - 516
+     - 1,374
+   * - 1
+     - front line and key, latency 5
+     - 2,125
+     - 847
+     - 3,094
+
+Out of context at 100 MHz, lane 0 routes at 114.7, 113.6 and 115.3 MHz on
+seeds 1 to 3, against 105.6, 109.9 and 101.9 MHz before. Its slowest paths
+are the compares of stage 4 and the reach test of stage 2. Shorter
+pipelines missed 100 MHz. At a latency of 3 the whole decision in the last
+stage reached 76.8 MHz (seed 1). At a latency of 4 the encoders behind the
+subtractors of stage 2 reached 91.2 to 96.4 MHz, and the compares, the
+selection of the front layer and the depth multiplexer in one stage 91.1
+to 99.3 MHz (seeds 1 to 3).
 
 Depth sort
 ----------
@@ -236,8 +291,8 @@ one entry a cycle: a free-running counter in the frame setup selects entry
 ``grad_addr`` of ``grad`` and registers it as ``grad_data``, the core top
 level registers the pair once for each lane (``grad_even_copy`` and
 ``grad_odd_copy``), each lane registers it once more, and every copy of the
-lane writes it at that address. ``item_form`` loads its six layer pairs
-from the same lane register at the same edge. A change of ``grad`` is
+lane writes it at that address. ``item_form`` loads its 22 entries from
+the same lane register at the same edge. A change of ``grad`` is
 therefore in use for every pair 32 cycles later. The broadcast takes 29
 wires to each lane in place of the 672 of the whole table. Lane 1 also
 keeps its register inverted and inverts it back at the table, and its

@@ -596,8 +596,10 @@ adds.
      - each lane alone, 100 frames of random planes, settings and gradient
        tables with 3,000 pixels each, keys and video at random and the eight
        depths within 60 ``w`` of one another, so that one shadow is placed
-       for about every two pixels; fill and key codes equal to
-       ``blend_pixel`` after ``place_shadows``
+       for about every three pixels and one is kept between a pair by a
+       front key below 768, or by its own nearer line, for about every six
+       and every 26; fill and key codes equal to ``blend_pixel`` after
+       ``place_shadows``, and the run fails unless all three occur
    * - ``tb-align-test``
      - ``out_timing`` alone on the short raster, with blocks of 8 and of 32
        lines, 400 frames of each format with random H jitter, moves of up to

@@ -28,7 +28,7 @@ package dve_pkg;
   // unit latencies in core cycles, checked against each unit's LATENCY
   localparam int BSG_LATENCY    = 20;
   localparam int INTERP_LATENCY = 4;
-  localparam int ITEM_LATENCY   = 3;
+  localparam int ITEM_LATENCY   = 5;
   localparam int SORT_LATENCY   = 7;
   localparam int AA_LATENCY     = 5;
   localparam int BLEND_LATENCY  = 25;

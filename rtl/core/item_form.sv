@@ -23,7 +23,7 @@ module item_form #(
 );
 
   /* verilator lint_off UNUSEDPARAM */
-  localparam int LATENCY = 3;
+  localparam int LATENCY = 5;
   /* verilator lint_on UNUSEDPARAM */
 
   // even pixel for lane 0, odd pixel for lane 1
@@ -57,8 +57,13 @@ module item_form #(
   endfunction
 
   logic [7:0][10:0] key_2;
+  logic [7:0][10:0] key_3;
+  logic [7:0][10:0] key_4;
   logic [7:0][22:0] depth_1;
   logic [7:0][22:0] depth_2;
+  logic [7:0][22:0] depth_3;
+  logic [7:0][22:0] depth_4;
+  logic [3:0]       front_key_2;
 
   for (genvar i = 0; i < 4; i++) begin : g_layer
     logic [9:0] kv;
@@ -127,11 +132,17 @@ module item_form #(
     always_ff @(posedge clk_core) begin
       key_2[i]       <= layer_key;
       key_2[i + 4]   <= shadow_key;
+      front_key_2[i] <= layer_key >= 11'd768;
       depth_2[i]     <= depth_1[i];
       depth_2[i + 4] <= depth_1[i + 4];
     end
 
     // fill sums, rounded as (F >>> 4) + F[3], which equals (F + 8) >>> 4
+    logic [NCH-1:0][17:0] layer_fill_3;
+    logic [NCH-1:0][17:0] shadow_fill_3;
+    logic [NCH-1:0][17:0] layer_fill_4;
+    logic [NCH-1:0][17:0] shadow_fill_4;
+
     always_ff @(posedge clk_core) begin
       for (int ch = 0; ch < NCH; ch++) begin
         logic signed [21:0] layer_sum;
@@ -139,11 +150,24 @@ module item_form #(
 
         layer_sum  = $signed(video_product[ch]) + $signed(border_product[ch]);
         shadow_sum = $signed(shadow_product[ch]);
-        item_f[i][ch]     <= 18'(layer_sum >>> 4) + 18'(layer_sum[3]);
-        item_f[i + 4][ch] <= 18'(shadow_sum >>> 4) + 18'(shadow_sum[3]);
+        layer_fill_3[ch]  <= 18'(layer_sum >>> 4) + 18'(layer_sum[3]);
+        shadow_fill_3[ch] <= 18'(shadow_sum >>> 4) + 18'(shadow_sum[3]);
       end
-      item_k[i]     <= key_2[i];
-      item_k[i + 4] <= key_2[i + 4];
+      layer_fill_4  <= layer_fill_3;
+      shadow_fill_4 <= shadow_fill_3;
+      key_3[i]       <= key_2[i];
+      key_3[i + 4]   <= key_2[i + 4];
+      key_4[i]       <= key_3[i];
+      key_4[i + 4]   <= key_3[i + 4];
+      depth_3[i]     <= depth_2[i];
+      depth_3[i + 4] <= depth_2[i + 4];
+      depth_4[i]     <= depth_3[i];
+      depth_4[i + 4] <= depth_3[i + 4];
+
+      item_f[i]     <= layer_fill_4;
+      item_f[i + 4] <= shadow_fill_4;
+      item_k[i]     <= key_4[i];
+      item_k[i + 4] <= key_4[i + 4];
     end
   end
 
@@ -184,19 +208,41 @@ module item_form #(
 
   logic [5:0]       reach_live;
   logic [5:0][23:0] reach_bits;
+  logic [5:0][5:0]  pair_ge;
 
   for (genvar k = 0; k < 6; k++) begin : g_reach
     always_ff @(posedge clk_core) begin
       if (table_addr == pair_address(k)) begin
         reach_live[k] <= !table_data.never;
         reach_bits[k] <= reach_mask(table_data.ge);
+        pair_ge[k]    <= table_data.ge;
       end
     end
   end
 
-  // pairs in reach and the order of each pair
-  logic [5:0] reach_2;
-  logic [5:0] first_behind_2;
+  // entries of layer i with shadow s, at index {3, 9, 14, 18}[i] + s
+  function automatic logic [4:0] line_address(input int i, input int s);
+    return 5'(((i == 0) ? 3 : (i == 1) ? 9 : (i == 2) ? 14 : 18) + s);
+  endfunction
+
+  logic [3:0][3:0]      line_never;
+  logic [3:0][3:0][5:0] line_ge;
+
+  for (genvar s = 0; s < 4; s++) begin : g_line_entry
+    for (genvar i = 0; i < 4; i++) begin : g_layer_entry
+      always_ff @(posedge clk_core) begin
+        if (table_addr == line_address(i, s)) begin
+          line_never[s][i] <= table_data.never;
+          line_ge[s][i]    <= table_data.ge;
+        end
+      end
+    end
+  end
+
+  // pairs in reach, the order and difference of each pair
+  logic [5:0]       reach_2;
+  logic [5:0]       first_behind_2;
+  logic [5:0][23:0] pair_difference_2;
 
   for (genvar k = 0; k < 6; k++) begin : g_pair
     localparam int P = pair_first(k);
@@ -213,18 +259,22 @@ module item_form #(
     assign lowest     = negative && (difference & ~reach_bits[k]) == 24'd0;
 
     always_ff @(posedge clk_core) begin
-      reach_2[k]        <= reach_live[k] && depth_1[P] != 23'd0 && depth_1[Q] != 23'd0 && fits && !lowest;
-      first_behind_2[k] <= negative;
+      reach_2[k]           <= reach_live[k] && depth_1[P] != 23'd0 && depth_1[Q] != 23'd0 && fits && !lowest;
+      first_behind_2[k]    <= negative;
+      pair_difference_2[k] <= difference;
     end
   end
 
-  // layers that sort in front of each shadow
-  logic [3:0][3:0] in_front_2;
+  // difference of every layer with every shadow, whose sign tells whether the
+  // layer sorts in front of the shadow
+  logic [3:0][3:0][23:0] line_difference_2;
 
-  always_ff @(posedge clk_core)
-    for (int s = 0; s < 4; s++)
-      for (int i = 0; i < 4; i++)
-        in_front_2[s][i] <= depth_1[i] >= depth_1[s + 4];
+  for (genvar s = 0; s < 4; s++) begin : g_shadow_line
+    for (genvar i = 0; i < 4; i++) begin : g_layer_line
+      always_ff @(posedge clk_core)
+        line_difference_2[s][i] <= {1'b0, depth_1[i]} - {1'b0, depth_1[s + 4]};
+    end
+  end
 
   // rearmost layer in reach
   function automatic int pair_of(input int first, input int second);
@@ -257,20 +307,82 @@ module item_form #(
       floor_depth = floor_depth | (depth_2[i] & {23{rearmost[i]}});
   end
 
+  // Leading one of a difference, complemented when negative, 0 for 0 and 1
+  // and at most 16. The frame setup gives no Ge above 28, so the two layers
+  // of a pair in reach differ by less than 2^16, and so does a shadow that
+  // splits them from either layer.
+  function automatic logic [4:0] octave(input logic [23:0] difference);
+    logic [22:0] magnitude;
+    magnitude = difference[22:0] ^ {23{difference[23]}};
+    octave = '0;
+    for (int b = 1; b < 16; b++)
+      if (magnitude[b]) octave = 5'(b);
+    if (magnitude[22:16] != 7'd0) octave = 5'd16;
+  endfunction
+
+  // octaves of the lines less Ge, signed, and the splits of each shadow with
+  // the front key at 768 or more, for either layer of the pair in front
+  logic [22:0]          floor_3;
+  logic [5:0][6:0]      pair_line_3;
+  logic [3:0][3:0][6:0] shadow_line_3;
+  logic [3:0][5:0]      first_split_3;
+  logic [3:0][5:0]      second_split_3;
+
+  always_ff @(posedge clk_core) begin
+    floor_3 <= floor_depth;
+    for (int k = 0; k < 6; k++)
+      pair_line_3[k] <= {2'b00, octave(pair_difference_2[k])} - {1'b0, pair_ge[k]};
+    for (int s = 0; s < 4; s++) begin
+      for (int i = 0; i < 4; i++)
+        shadow_line_3[s][i] <= {2'b00, octave(line_difference_2[s][i])} - {1'b0, line_ge[s][i]};
+      for (int k = 0; k < 6; k++) begin
+        logic first_front;
+        logic second_front;
+        first_front  = !line_difference_2[s][pair_first(k)][23];
+        second_front = !line_difference_2[s][pair_second(k)][23];
+        first_split_3[s][k]  <= reach_2[k] && first_front && !second_front && front_key_2[pair_first(k)];
+        second_split_3[s][k] <= reach_2[k] && second_front && !first_front && front_key_2[pair_second(k)];
+      end
+    end
+  end
+
+  // A split keeps its pair together when the shadow's line with the front
+  // layer is the farthest of the three, by octave.
+  function automatic logic farthest(input logic front_never, input logic rear_never, input logic [6:0] front,
+                                    input logic [6:0] rear, input logic [6:0] pair);
+    return front_never || (!rear_never && $signed(pair) <= $signed(front) && $signed(rear) <= $signed(front));
+  endfunction
+
+  logic [22:0] floor_4;
+  logic [3:0]  place_4;
+
+  always_ff @(posedge clk_core) begin
+    floor_4 <= floor_3;
+    for (int s = 0; s < 4; s++) begin
+      logic place;
+      place = 1'b0;
+      for (int k = 0; k < 6; k++) begin
+        logic [6:0] first;
+        logic [6:0] second;
+        first  = shadow_line_3[s][pair_first(k)];
+        second = shadow_line_3[s][pair_second(k)];
+        place = place |
+                (first_split_3[s][k] && farthest(line_never[s][pair_first(k)], line_never[s][pair_second(k)],
+                                                 first, second, pair_line_3[k])) |
+                (second_split_3[s][k] && farthest(line_never[s][pair_second(k)], line_never[s][pair_first(k)],
+                                                  second, first, pair_line_3[k]));
+      end
+      place_4[s] <= place;
+    end
+  end
+
   // shadow placement
   always_ff @(posedge clk_core) begin
     for (int i = 0; i < 4; i++) begin
-      item_d[i]      <= depth_2[i];
-      item_placed[i] <= 1'b0;
-    end
-
-    for (int s = 0; s < 4; s++) begin
-      logic split;
-      split = 1'b0;
-      for (int k = 0; k < 6; k++)
-        split = split | (reach_2[k] && in_front_2[s][pair_first(k)] != in_front_2[s][pair_second(k)]);
-      item_d[s + 4]      <= split ? floor_depth : depth_2[s + 4];
-      item_placed[s + 4] <= split;
+      item_d[i]          <= depth_4[i];
+      item_placed[i]     <= 1'b0;
+      item_d[i + 4]      <= place_4[i] ? floor_4 : depth_4[i + 4];
+      item_placed[i + 4] <= place_4[i];
     end
   end
 

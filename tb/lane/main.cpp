@@ -79,6 +79,8 @@ class Bench {
   long pixels = 0;
   long mismatches = 0;
   long placed = 0;
+  long kept_by_key = 0;
+  long kept_by_line = 0;
 
  private:
   // planes, settings and the gradient table broadcast in pair index order
@@ -165,8 +167,14 @@ class Bench {
     }
     top_->bsg_present = uint8_t(present);
 
-    dve::Placement placement = dve::place_shadows(d, setup_);
+    dve::Placement placement = dve::place_shadows(d, key, setup_);
     for (bool moved : placement.placed) placed += moved;
+    for (int s = dve::kLayers; s < dve::kItems; ++s) {
+      if (placement.placed[size_t(s)]) continue;
+      int split = splits_reach(d, key, s);
+      kept_by_key += split == 1;
+      kept_by_line += split == 2;
+    }
     dve::LaneResult result = dve::blend_pixel(kChannels, key, f18, placement.d, setup_,
                                               {cfg_.bg_y, cfg_.bg_cb, cfg_.bg_cr}, placement.placed);
     Expected want;
@@ -174,6 +182,23 @@ class Bench {
     want.fill = result.fill;
     want.key = result.key;
     return want;
+  }
+
+  // a shadow left between two layers in reach: 1 where a front key is below the limit, 2 where
+  // every front key passes and so its own line is the nearer
+  int splits_reach(const std::array<uint32_t, dve::kItems>& d, const std::array<int, dve::kItems>& key,
+                   int s) const {
+    int split = 0;
+    for (int i = 0; i < dve::kLayers; ++i)
+      for (int j = i + 1; j < dve::kLayers; ++j) {
+        bool i_front = d[size_t(i)] >= d[size_t(s)];
+        if (!dve::in_reach(d[size_t(i)], d[size_t(j)], setup_.grad[size_t(i)][size_t(j)]) ||
+            i_front == (d[size_t(j)] >= d[size_t(s)]))
+          continue;
+        if (key[size_t(i_front ? i : j)] < dve::kPlaceKey) return 1;
+        split = 2;
+      }
+    return split;
   }
 
   void check(const Expected& want) {
@@ -211,9 +236,11 @@ int main(int argc, char** argv) {
   long frames = std::strtol(argv[2], nullptr, 0);
   for (long n = 0; n < frames; ++n) bench.run_frame();
 
-  std::printf("lane %d: %ld pixels, %ld mismatches, %ld placed shadows\n", kLane, bench.pixels, bench.mismatches,
-              bench.placed);
-  bool pass = bench.pixels > 0 && bench.placed > 0 && bench.mismatches == 0;
+  std::printf("lane %d: %ld pixels, %ld mismatches, %ld placed shadows, kept between a pair %ld by the key and %ld "
+              "by the line\n",
+              kLane, bench.pixels, bench.mismatches, bench.placed, bench.kept_by_key, bench.kept_by_line);
+  bool pass = bench.pixels > 0 && bench.placed > 0 && bench.kept_by_key > 0 && bench.kept_by_line > 0 &&
+              bench.mismatches == 0;
   std::printf("lane %d: %s\n", kLane, pass ? "PASS" : "FAIL");
   return pass ? 0 : 1;
 }
