@@ -125,14 +125,6 @@ misses (``tb/top/known_misses.txt``), so they do not fail the run.
        reached this way. The ``_window`` versions reach it without a
        relock and pass.
      - ``STATUS`` reads 0x007E before frame 4 line 2
-   * - ``shadow_split_pair``
-     - The model and the design agree (no mismatching sample), but the
-       scene's picture check finds layer 2's shadow on 3 of samples 997 to
-       1003 of line 26, where it must not show. Those samples lie outside
-       the placement reach of the A and B pair; the review of the shadow
-       placement found the related lost shadow edge, whose fix is not
-       built.
-     - shadow C 12 behind A and in front of B
 
 Parts not built
 ---------------

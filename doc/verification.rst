@@ -562,8 +562,8 @@ adds.
        screen: the shadow of A must still show on a backdrop behind A
    * - ``shadow_split_pair``, ``shadow_own_pair``
      - A and B crossing at 64 ``w`` a sample: the shadow of a third layer 12
-       behind A, or their own shadows 8 lines down, must not come between
-       them
+       behind A and 14 in front of B, whose line with A is the farthest, or
+       their own shadows 8 lines down, must not come between them
    * - ``line_validity_5994``
      - a CRC error on line 25 at 1080p59.94, alignment 0, border width 4, on
        the first line of a key: the line shapes the border of line 21 as its
