@@ -483,23 +483,25 @@ the broadcast timing; and the unchanged item latency.
        ``d_B - d_D`` lies between 900 and 2,047 (Y 816 against 502
        unplaced and 524 in the reference), with a step at the reach limit.
      - serious
-     - Not fixed. The proposed rule (place a split shadow only where the
-       pair's line is at least as near the pixel as the shadow's line with
-       the front layer) still places a shadow that lies on a plane parallel
-       to the rear layer, against a 16 by 16 supersampled reference. Adding
-       the shadow's line with the rear layer, compared by octave, cut the
-       mean error there from about 23 codes to 6. Neither is built. Listed
-       in the known issues.
-     - none
+     - Fixed: a split shadow is placed only where its line with the front
+       layer is, by octave, the farthest of its three lines, which never
+       holds for a shadow parallel to the rear layer (specification
+       ``a833bf0`` and ``577c6bb``, model ``35a6ed0``, RTL ``0ebc8a9``).
+       With D grey, over ``d_B - d_D`` from 900 to 2,040, the pixel stays
+       within 27.8 codes of the 16 by 16 supersampled picture, against 331
+       placed behind D.
+     - model test ``placement: review case of a shadow parallel to the
+       rear layer``; ``make tb-lane-test``
    * - A shadow between two intersecting layers whose front layer has key
        512 is placed behind both and vanishes within the reach (Y 940
        against 488 unplaced and 590 in the reference).
      - minor
-     - Not fixed. The proposed threshold of a full key leaves 39 to 46
-       codes of mean error for front keys from 1001 to 1023 against the
-       same reference; the crossover lies near a key of 768. Not built.
-       Listed in the known issues.
-     - none
+     - Fixed: a split shadow is placed only behind a front key of 768 or
+       more (``a833bf0``, ``35a6ed0``, ``0ebc8a9``). With both layers white
+       and a black shadow, the pixel at key 512 is Y 612 against 666
+       supersampled and 940 placed behind B.
+     - model test ``placement: review case of a front key below full``;
+       ``make tb-lane-test``
    * - The registered buses table named only ``aa_lane`` on the gradient
        broadcast, and ``item_form`` kept the mantissa it never reads.
      - minor
@@ -509,8 +511,8 @@ the broadcast timing; and the unchanged item latency.
    * - The specification did not say that a placed shadow departs from the
        order by interpolated depth within 0.5 to 1 sample of a line.
      - minor
-     - Not built with the two fixes above. Listed in the known issues.
-     - none
+     - Fixed: the section Shadow placement says it (``a833bf0``).
+     - specification, section Shadow placement
 
 The line validity rule for a bad line and the output alignment rules for
 ``REF_PHASE``, a one-sample slip and a format change were worked through in

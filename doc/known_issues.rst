@@ -14,6 +14,12 @@ their successors up to the commit that carries this chapter:
 
    * - Run
      - Result
+   * - ``make synth`` on ``0ebc8a9``, with the shadow placement fixes
+     - 58,115 LUT4, 174 DP16KD, 140 MULT18X18D, 56,957 flip-flops, 1,715
+       kept copy bits
+   * - ``make model-test`` and ``make tb-test`` with ``2cac673``
+     - 69 model tests pass; 62 of 64 short-raster tests pass, with the two
+       handover cases as the listed misses
    * - ``make synth`` on ``0f21282``
      - 54,295 LUT4, 174 DP16KD, 140 MULT18X18D, 52,941 flip-flops, 1,715
        kept copy bits
@@ -98,11 +104,12 @@ and memory chapter, Resource budget.
    * - 48,700 LUTs
      - The antialiasing row carries the frame setup engine, which the
        estimate did not hold, and seven gradient table copies per lane.
-       The shadow placement adds about 1,100 LUTs a lane, the blend's delay
-       lines in distributed RAM about 1,200, and the BSGs take about 4,770
-       each against 4,500. The multipliers' output registers take no LUT
-       and save about 3,400 flip-flops.
-     - 54,295 (54,221 in release 1.0)
+       The shadow placement adds about 3,000 LUTs a lane, with its octave
+       encoders and compares, the blend's delay lines in distributed RAM
+       about 1,200, and the BSGs take about 4,770 each against 4,500. The
+       multipliers' output registers take no LUT and save about 3,400
+       flip-flops.
+     - 58,115 (54,295 before the placement fixes, 54,221 in release 1.0)
 
 Failing tests
 -------------
@@ -143,13 +150,6 @@ Parts not built
        from the next line"
      - See the weakness on bad line ``n`` below. Not built because it
        takes the block RAMs from 174 to 198 of 208 and changes the delay.
-     - none
-   * - the shadow placement fixes found by its review
-     - A split shadow is placed behind its pair even where its own line
-       with the pair's front layer is the nearer edge, so that edge is lost
-       (up to 314 codes), and it is placed behind a front layer with a key
-       below full, where it should show through. The fixes are worked out
-       in the design review table and not built.
      - none
 
 Weaknesses and open points
@@ -200,6 +200,22 @@ Weaknesses and open points
    * - Two intersections at one pixel share one floor.
      - A shadow inside the front pair goes behind the rear pair too.
      - model test ``placement: two pairs in reach share one floor``
+   * - A shadow kept between two layers in reach leaves their line
+       unmixed at that pixel.
+     - The placement keeps a shadow between the layers behind a front key
+       below 768, and where its own line with the front layer is nearer by
+       octave than the pair's line or its line with the rear layer, so that
+       the shadow shows. The octave compare misjudges distances within a
+       factor of two, and 768 is a fixed crossover for every shadow key.
+     - model test ``placement: third layer's shadow behind an
+       intersecting pair``, shadow C 4 behind A
+   * - The placement fixes have not been placed and routed with the whole
+       design.
+     - ``item_form`` grew by about 1,200 LUT4, 335 ``CCU2C`` and 1,700 to
+       2,300 flip-flops a lane and now takes five cycles. Alone it routes at
+       114 to 115 MHz against a 74.25 MHz core clock, but the core clock of
+       the whole design has not been timed since.
+     - ``make synth`` after the fixes; no ``make pnr`` run
    * - The core and output reset alone blank their parts of the picture
        for a while.
      - A core reset alone returns the settings to their reset values until
