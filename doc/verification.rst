@@ -567,8 +567,8 @@ adds.
        screen: the shadow of A must still show on a backdrop behind A
    * - ``shadow_split_pair``, ``shadow_own_pair``
      - A and B crossing at 64 ``w`` a sample: the shadow of a third layer 12
-       behind A, or their own shadows 8 lines down, must not come between
-       them
+       behind A and 14 in front of B, whose line with A is the farthest, or
+       their own shadows 8 lines down, must not come between them
    * - ``line_validity_5994``
      - a CRC error on line 25 at 1080p59.94, alignment 0, border width 4, on
        the first line of a key: the line shapes the border of line 21 as its
@@ -601,8 +601,10 @@ adds.
      - each lane alone, 100 frames of random planes, settings and gradient
        tables with 3,000 pixels each, keys and video at random and the eight
        depths within 60 ``w`` of one another, so that one shadow is placed
-       for about every two pixels; fill and key codes equal to
-       ``blend_pixel`` after ``place_shadows``
+       for about every three pixels and one is kept between a pair by a
+       front key below 768, or by its own nearer line, for about every six
+       and every 26; fill and key codes equal to ``blend_pixel`` after
+       ``place_shadows``, and the run fails unless all three occur
    * - ``tb-align-test``
      - ``out_timing`` alone on the short raster, with blocks of 8 and of 32
        lines, 400 frames of each format with random H jitter, moves of up to
