@@ -73,31 +73,32 @@ module link_align #(
     window <= pos >= 12'd1931 && pos <= 12'd1938;
     window_middle <= pos == 12'd1935;
     window_end <= pos == 12'd1939;
-    edge_arm <= pos == 12'd1937;
-    edges <= pos >= 12'd1938 && pos <= 12'd1952;
-    edge_end <= pos == 12'd1954;
+    edge_arm <= pos == 12'd1936;
+    edges <= pos >= 12'd1937 && pos <= 12'd1951;
+    edge_end <= pos == 12'd1953;
   end
 
-  // capture and history
-  logic [31:0] raw, prev;
+  // Every pair is registered beside its own pins and again beside this
+  // logic, because the pairs of a link can lie 27 rows apart and only plain
+  // registers may take that distance. The bit slip below takes one stage
+  // less than a separate rotation would, so the word keeps its latency.
+  logic [31:0] lane, raw, prev, prev2;
 
   always_ff @(posedge clk) begin
-    raw <= nibbles;
+    lane <= nibbles;
+    raw <= lane;
     prev <= raw;
+    prev2 <= prev;
   end
 
   // per-pair bit slip: slip[1:0] is the bit offset within the last two
   // nibbles, and a clear slip[2] delays the pair by one more nibble
   logic [23:0] slip;
-  logic [31:0] rotated, rotated_last;
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 8; p++) begin
-      rotated[4*p +: 4] <= pick({raw[4*p +: 4], prev[4*p +: 4]}, slip[3*p +: 2]);
-      word[4*p +: 4] <= slip[3*p + 2] ? rotated[4*p +: 4] : rotated_last[4*p +: 4];
-    end
-    rotated_last <= rotated;
-  end
+  always_ff @(posedge clk)
+    for (int p = 0; p < 8; p++)
+      word[4*p +: 4] <= slip[3*p + 2] ? pick({raw[4*p +: 4], prev[4*p +: 4]}, slip[3*p +: 2])
+                                      : pick({prev[4*p +: 4], prev2[4*p +: 4]}, slip[3*p +: 2]);
 
   // burst detection on the raw nibbles
   logic [7:0] good;
