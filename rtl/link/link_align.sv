@@ -97,8 +97,8 @@ module link_align #(
 
   always_ff @(posedge clk)
     for (int p = 0; p < 8; p++)
-      word[4*p +: 4] <= slip[3*p + 2] ? pick({raw[4*p +: 4], prev[4*p +: 4]}, slip[3*p +: 2])
-                                      : pick({prev[4*p +: 4], prev2[4*p +: 4]}, slip[3*p +: 2]);
+      word[4*p +: 4] <= pick(slip[3*p + 2] ? {raw[4*p +: 4], prev[4*p +: 4]} : {prev[4*p +: 4], prev2[4*p +: 4]},
+                             slip[3*p +: 2]);
 
   // burst detection on the raw nibbles
   logic [7:0] good;
