@@ -78,10 +78,11 @@ module link_align #(
     edge_end <= pos == 12'd1953;
   end
 
-  // Every pair is registered beside its own pins and again beside this
-  // logic, because the pairs of a link can lie 27 rows apart and only plain
-  // registers may take that distance. The bit slip below takes one stage
-  // less than a separate rotation would, so the word keeps its latency.
+  // Every pair passes a lane register and a capture register with nothing
+  // between them, because the pairs of a link can lie 27 rows apart and only
+  // a register hop should take that distance. The bit slip below takes one
+  // stage where a rotation and a nibble delay would take two, so the word
+  // keeps its latency.
   logic [31:0] lane, raw, prev, prev2;
 
   always_ff @(posedge clk) begin
