@@ -21,7 +21,8 @@ those of the Link section of the specification chapter.
      - ECLKSYNCB, CLKDIVF, and per pair a DELAYF and an IDDRX2F
    * - ``link_align``
      - link
-     - bit slip, burst search, eye measurement, sample position
+     - lane and capture registers, bit slip, burst search, eye measurement,
+       sample position
    * - ``link_framer``
      - link
      - word lock, word and line checks, frame tag, FIFO entries
@@ -55,6 +56,47 @@ The top level instantiates the LVDS input buffers and connects their outputs
 to ``pin_clk`` and ``pin_d``. The forwarded clock must use a PCLK pin of the
 link's bank, and the two links on one side of the device must use different
 edge clocks, because each CLKDIVF can only take one edge clock index.
+
+Lane registers
+--------------
+
+Every data pair passes two plain registers on the link clock after its
+IDDRX2F, the lane register and the capture register, before any logic of the
+alignment reads it. The pairs of one link do not all lie together. Links 1
+and 3 have their eighth pair in row 83, 27 rows from their other seven in
+rows 47 to 56, link 2 has its eighth in row 29, and link 0 two in row 20 (pin
+and bank plan). The burst majority, the all-3 test of the bit slip and the
+slip engine take every pair, so with a far pair read directly their logic
+lay at both ends of the span. The two registers give the far pair two plain
+hops to cover that distance, and a hop of 27 rows takes about 2.1 ns at the
+placement estimate's 76 ps a tile, against a link clock period of 6.73 ns.
+Every pair has the same two registers, so the pairs keep equal latency.
+
+The bit slip picks its four bits in one stage, from the pair's last two
+nibbles, or from the two before them when the pair is given one more nibble
+of delay. A rotation followed by a separate nibble delay would take two
+stages, so the lane register costs no latency and the word leaves the
+alignment in the same link cycle as the latency below gives. The search sets
+the sample position from the capture register, one stage ahead of the word,
+and the window in which the bit slip looks for the end of the burst in the
+word is placed for that one stage.
+
+No floorplan region holds the receiver. The static placer minimises wire
+length, and a chain of plain registers has the same length wherever its
+registers lie between its ends, so nothing draws a capture register and the
+logic behind it toward the other pairs. On seed 1 of the whole design, the
+placement whose estimate had missed link 1, pair 7's lane registers lay in
+rows 81 to 83 beside its pins, but its capture registers and its per-pair
+logic stayed in rows 77 to 80. Those of pairs 0 to 6 lay in rows 50 to 65,
+and the sample-position logic in rows 80 to 87, near the FIFO. Link 1's
+estimate rose from 146.65 to 164.61 MHz, and its slowest estimate path ran
+inside the sample-position logic (6.18 ns, with nets of 1.2 to 1.7 ns
+between rows 66 and 85) instead of to the far pair. The registers alone
+therefore do not keep every link-clock path with logic short. A region for
+the alignment logic, with the lane registers outside it, would hold that
+logic together. It has not been tried, because the estimate now meets the
+link clock and only a routed run can show whether the spread still costs
+anything.
 
 Start-up sequence
 -----------------
