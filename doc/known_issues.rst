@@ -353,15 +353,25 @@ Weaknesses and open points
        minutes. The flow stops a placement after 60 minutes and fails that
        seed.
      - run records *Registered core hops, raster copies and the first run that meets every clock* and *Router1, multiplier registers and the header regions*
-   * - The alignment logic of links 1 and 3 spans about 36 rows.
+   * - The alignment logic of links 1 and 3 spans about 36 rows, and the
+       change for it waits for a routed run.
      - Each of the two links places its last data pair in row 83, 27 rows
-       from its other lanes in rows 47 to 56 (pin and bank plan), and the
-       word alignment takes every lane. The placement estimate of seed 1 on
-       ``0f21282`` gave link 1 146.65 MHz against 148.5 over such a path
+       from its other lanes in rows 47 to 56 (pin and bank plan). On
+       ``0f21282`` the word alignment read every lane directly, and the
+       placement estimate of seed 1 gave link 1 146.65 MHz against 148.5
        (``window_end`` to ``edge_end``, 6.92 ns with nets of 2.5 and 2.2
-       ns), so the flow did not route it. Routed, links 1 and 3 have reached
-       173 to 220 MHz on the other placements.
-     - run record *Format-change fix*
+       ns), so the flow did not route it. Routed, links 1 and 3 reached 173
+       to 220 MHz on the other placements of that netlist. Every pair now
+       passes a lane register and a capture register with no logic between
+       them, and the bit slip takes one stage less, so the link latency is
+       unchanged. On
+       ``5cba935`` the placement of seed 1 gave link 1 164.61 MHz at
+       estimate, but pair 7's per-pair logic still lay about 15 rows from
+       the other pairs' and the slowest path ran inside the sample-position
+       logic across 19 rows. No floorplan region holds the alignment. No
+       full run has placed and routed the change on every seed.
+     - seed 1 estimate 164.61 MHz; run record *Format-change fix*; link
+       receiver chapter, Lane registers
    * - The estimate paths are approximate.
      - ``flow/estimate_paths.py`` takes nextpnr's net estimates but cell
        delays read from routed reports, with one figure a cell kind.
