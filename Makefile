@@ -76,14 +76,14 @@ $(BUILD)/synth/inputs.sha: FORCE
 
 $(BUILD)/synth/$(TOP).json: $(BUILD)/synth/inputs.sha
 	OUTPUT=$(BUILD)/synth SLANG_OPTIONS="" yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
-	$(PYTHON) tools/report_synth.py $(BUILD)/synth/stat.txt --budget flow/budget.csv \
+	$(PYTHON) tools/report_synth.py $(BUILD)/synth/stat.txt --estimates flow/unit_estimates.csv \
 	  --copies $(BUILD)/synth/copies.json --netlist $(BUILD)/synth/$(TOP).json | tee $(BUILD)/synth/utilization.txt; \
 	  exit $${PIPESTATUS[0]}
 
 synth: $(BUILD)/synth/$(TOP).json
 
-# every unit alone, for the budget table; a variant is named module@PARAMETER.VALUE
-UNIT_VARIANTS := $(sort $(foreach entry,$(shell awk -F, 'NR > 1 { print $$6 }' flow/budget.csv),$(firstword $(subst *, ,$(entry)))))
+# every unit alone, for the table of unit estimates; a variant is named module@PARAMETER.VALUE
+UNIT_VARIANTS := $(sort $(foreach entry,$(shell awk -F, 'NR > 1 { print $$6 }' flow/unit_estimates.csv),$(firstword $(subst *, ,$(entry)))))
 UNIT_BUILT = $(foreach unit,$(UNIT_VARIANTS),$(if $(shell grep -lE "^module $(firstword $(subst @, ,$(unit)))\b" $(RTL_FILES)),$(unit)))
 unit_module = $(firstword $(subst @, ,$(1)))
 unit_options = $(foreach setting,$(wordlist 2,9,$(subst @, ,$(1))),-G $(subst .,=,$(setting)))
@@ -96,7 +96,7 @@ $(BUILD)/units/%/stat.txt: $(BUILD)/units/%/inputs.sha
 	  yosys -q -l $(BUILD)/units/$*/yosys.log -c flow/synth.tcl
 
 units: $(foreach unit,$(UNIT_BUILT),$(BUILD)/units/$(unit)/stat.txt)
-	$(PYTHON) tools/report_synth.py --units $(BUILD)/units --budget flow/budget.csv | tee $(BUILD)/units/utilization.txt; \
+	$(PYTHON) tools/report_synth.py --units $(BUILD)/units --estimates flow/unit_estimates.csv | tee $(BUILD)/units/utilization.txt; \
 	  exit $${PIPESTATUS[0]}
 
 # placement on the committed seed with the floorplan table that the pre-place
@@ -123,7 +123,7 @@ pack: $(BUILD)/pack/$(TOP).bit
 # report extraction, also after a run that failed timing
 report:
 	$(PYTHON) tools/draw_placement.py $(BUILD)/pnr/placement.csv $(BUILD)/pnr/placement.png
-	$(PYTHON) tools/report_pnr.py $(BUILD)/pnr --budget flow/budget.csv | tee $(BUILD)/pnr/summary.txt; \
+	$(PYTHON) tools/report_pnr.py $(BUILD)/pnr --estimates flow/unit_estimates.csv | tee $(BUILD)/pnr/summary.txt; \
 	  exit $${PIPESTATUS[0]}
 
 # the bitstream is packed only from a run that met its targets
@@ -139,7 +139,7 @@ $(BUILD)/seeds/%/done: $(BUILD)/pnr/inputs.sha
 pnr-seeds: synth
 	$(MAKE) -j$(words $(SEEDS)) $(foreach seed,$(SEEDS),$(BUILD)/seeds/$(seed)/done)
 	$(PYTHON) tools/report_pnr.py $(foreach seed,$(SEEDS),$(BUILD)/seeds/$(seed)) --need 1 \
-	  --budget flow/budget.csv | tee $(BUILD)/seeds/summary.txt; exit $${PIPESTATUS[0]}
+	  --estimates flow/unit_estimates.csv | tee $(BUILD)/seeds/summary.txt; exit $${PIPESTATUS[0]}
 
 # one unit out of context
 ooc: $(BUILD)/units/$(UNIT)/stat.txt

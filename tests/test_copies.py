@@ -41,7 +41,7 @@ class CopyCountTest(unittest.TestCase):
                 handle.write("=== t ===\n\n 1 cells\n 1 TRELLIS_FF\n")
         output = io.StringIO()
         with redirect_stdout(output):
-            status = report_synth.main([stat, "--budget", os.path.join(ROOT, "flow", "budget.csv"),
+            status = report_synth.main([stat, "--estimates", os.path.join(ROOT, "flow", "unit_estimates.csv"),
                                         "--copies", copies, "--netlist", netlist])
         return status, output.getvalue()
 

@@ -236,7 +236,7 @@ class FlowToolsTest(unittest.TestCase):
 
     def test_synth_report_without_cells_fails(self):
         path = self.write("stat.txt", "=== unit ===\n\n   12 wires\n")
-        status, output = quiet(report_synth.main, [path, "--budget", os.path.join(ROOT, "flow/budget.csv")])
+        status, output = quiet(report_synth.main, [path, "--estimates", os.path.join(ROOT, "flow/unit_estimates.csv")])
         self.assertEqual(status, 1)
         self.assertIn("no cell count", output)
 
@@ -297,6 +297,14 @@ class FlowToolsTest(unittest.TestCase):
         status, output = quiet(report_pnr.main, [run])
         self.assertEqual(status, 1)
         self.assertIn("no routed design: placement estimate misses a clock", output)
+
+    def test_use_above_the_unit_estimates_does_not_fail(self):
+        estimates = self.write("estimates.csv", "row,count,lut_each,bram_each,mult_each,modules\n"
+                               "unit,1,4,1,2,unit\n")
+        status, output = quiet(report_pnr.main, [self.pnr_run(REPORT, LOG), "--estimates", estimates])
+        self.assertEqual(status, 0, output)
+        self.assertIn("LUT4: 6 above the customer's estimate, for information", output)
+        self.assertNotIn("budget", output)
 
     def test_crossing_within_its_bound(self):
         status, output = quiet(report_pnr.main, [self.pnr_run(with_nets(gray_net(1.5)), LINK_LOG, GRAY)])

@@ -19,7 +19,7 @@ ROUTE_DELAYS = "route_delays.csv"
 LOGIC_CELL_NS = 0.5
 
 DEVICE_CELLS = {"TRELLIS_COMB": "LUT4", "TRELLIS_FF": "FF", "DP16KD": "DP16KD", "MULT18X18D": "MULT18X18D"}
-BUDGET_KEYS = {"TRELLIS_COMB": "lut_each", "DP16KD": "bram_each", "MULT18X18D": "mult_each"}
+ESTIMATE_KEYS = {"TRELLIS_COMB": "lut_each", "DP16KD": "bram_each", "MULT18X18D": "mult_each"}
 
 FMAX_LINE = re.compile(r"(?:Info|Warning|ERROR): Max frequency for clock\s+'(.+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
 HOLD_LINE = re.compile(r"Hold/min time violation for (?:clock|path) '(?:posedge |negedge )?([^']+)'")
@@ -40,11 +40,11 @@ class ReportError(Exception):
     pass
 
 
-def load_budget(path):
-    totals = {key: 0 for key in BUDGET_KEYS}
+def load_estimates(path):
+    totals = {key: 0 for key in ESTIMATE_KEYS}
     with open(path) as handle:
         for row in csv.DictReader(handle):
-            for cell, column in BUDGET_KEYS.items():
+            for cell, column in ESTIMATE_KEYS.items():
                 totals[cell] += int(row["count"]) * int(row[column])
     return totals
 
@@ -551,21 +551,24 @@ def placed_bels(path):
     return placed
 
 
-def summarize(folder, budget, netlist=None, rules=None, judge_crossings=True):
+def summarize(folder, estimates, netlist=None, rules=None, judge_crossings=True):
     report, log = read_run(folder)
     lines = [f"run {folder}", ""]
     failed = False
 
+    # the customer's unit figures are estimates, so use above them is shown and never fails a run
     lines.append("utilization")
-    lines.append(f"  {'resource':<12} {'used':>7} {'device':>7} {'budget':>7}")
+    lines.append(f"  {'resource':<12} {'used':>7} {'device':>7} {'estimate':>9}")
     for cell, label in DEVICE_CELLS.items():
         entry = report["utilization"].get(cell)
         if entry is None:
             raise ReportError(f"utilization has no {cell}")
-        limit = budget.get(cell, "") if budget else ""
-        lines.append(f"  {label:<12} {entry['used']:>7} {entry['available']:>7} {limit:>7}")
-        if budget and cell in budget and entry["used"] > budget[cell]:
-            lines.append(f"  {label} exceeds its budget")
+        estimate = estimates.get(cell, "") if estimates else ""
+        lines.append(f"  {label:<12} {entry['used']:>7} {entry['available']:>7} {estimate:>9}")
+    for cell, label in DEVICE_CELLS.items():
+        used = report["utilization"][cell]["used"]
+        if estimates and cell in estimates and used > estimates[cell]:
+            lines.append(f"  {label}: {used - estimates[cell]} above the customer's estimate, for information")
     lines.append("")
 
     section = routed_section(log)
@@ -638,7 +641,7 @@ def summarize(folder, budget, netlist=None, rules=None, judge_crossings=True):
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="+", help="folders holding report.json and nextpnr.log")
-    parser.add_argument("--budget", help="unit budget in CSV")
+    parser.add_argument("--estimates", help="customer's unit estimates in CSV, shown beside the utilization")
     parser.add_argument("--netlist", help="netlist whose cells the runs placed (default: placed.json of each run)")
     parser.add_argument("--crossings", default=CROSSINGS, help="crossing kinds by register pattern")
     parser.add_argument("--roles", default=ROLES, help="module names by role, used in the crossing patterns")
@@ -651,7 +654,7 @@ def main(argv=None):
     args = parser.parse_args(argv)
 
     try:
-        budget = load_budget(args.budget) if args.budget else None
+        estimates = load_estimates(args.estimates) if args.estimates else None
         rules = load_crossing_table(args.crossings, args.roles)
     except (OSError, KeyError, ValueError, ReportError) as error:
         print(f"report_pnr: FAIL: {error}")
@@ -660,7 +663,7 @@ def main(argv=None):
     verdicts = []
     for folder in args.runs:
         try:
-            lines, failed = summarize(folder, budget, args.netlist, rules, not args.out_of_context)
+            lines, failed = summarize(folder, estimates, args.netlist, rules, not args.out_of_context)
         except (OSError, ReportError, KeyError, TypeError, ValueError) as error:
             lines, failed = [f"run {folder}", f"report_pnr: cannot extract: {error}"], True
         print("\n".join(lines))

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Utilization of a Yosys synthesis against the unit budget."""
+"""Utilization of a Yosys synthesis beside the customer's unit estimates."""
 
 import argparse
 import csv
@@ -51,14 +51,14 @@ def resources(counts):
             "ff": counts.get("TRELLIS_FF", 0)}
 
 
-def load_budget(path):
+def load_estimates(path):
     try:
         with open(path) as handle:
             rows = list(csv.DictReader(handle))
     except OSError as error:
         raise ReportError(f"cannot read {path}: {error}")
     if not rows:
-        raise ReportError(f"{path}: empty budget")
+        raise ReportError(f"{path}: no estimate rows")
     for row in rows:
         row["modules"] = row["modules"].split()
         for key in ("count", "lut_each", "bram_each", "mult_each"):
@@ -79,10 +79,10 @@ def total_table(used):
     return lines
 
 
-def unit_table(budget, unit_dir):
+def unit_table(estimates, unit_dir):
     lines = [f"{'row':<30} {'LUT4':>14} {'DP16KD':>10} {'MULT18X18D':>12}   units"]
     missing = []
-    for row in budget:
+    for row in estimates:
         used = {"lut": 0, "bram": 0, "mult": 0}
         seen = []
         for entry in row["modules"]:
@@ -95,12 +95,13 @@ def unit_table(budget, unit_dir):
             for key in used:
                 used[key] += found[key] * int(times or 1)
             seen.append(entry)
-        plan = {"lut": row["lut_each"] * row["count"], "bram": row["bram_each"] * row["count"],
-                "mult": row["mult_each"] * row["count"]}
-        cells = [f"{used[key]:>6}/{plan[key]:<6}" for key in ("lut", "bram", "mult")]
+        estimate = {"lut": row["lut_each"] * row["count"], "bram": row["bram_each"] * row["count"],
+                    "mult": row["mult_each"] * row["count"]}
+        cells = [f"{used[key]:>6}/{estimate[key]:<6}" for key in ("lut", "bram", "mult")]
         lines.append(f"{row['row']:<30} {cells[0]:>14} {cells[1]:>10} {cells[2]:>12}   "
                      f"{' '.join(seen) or '-'}")
-    lines.append("figures are used/budget for all instances of the row, each unit synthesized alone")
+    lines.append("figures are used/estimate for all instances of the row, each unit synthesized alone;")
+    lines.append("the estimates are the customer's and use above them never fails the run")
     if missing:
         lines.append("not built yet: " + " ".join(missing))
     return lines
@@ -174,17 +175,17 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("stat", nargs="?", help="stat report of the whole design")
     parser.add_argument("--units", help="folder holding one stat report per unit")
-    parser.add_argument("--budget", required=True)
+    parser.add_argument("--estimates", required=True, help="customer's unit estimates in CSV")
     parser.add_argument("--copies", help="copy registers written after proc (copies.json)")
     parser.add_argument("--netlist", help="synthesized netlist to count the copies in")
     args = parser.parse_args(argv)
     problems = []
     try:
-        budget = load_budget(args.budget)
+        estimates = load_estimates(args.estimates)
         if args.stat:
             lines = total_table(resources(parse_stat(args.stat)))
         elif args.units:
-            lines = unit_table(budget, args.units)
+            lines = unit_table(estimates, args.units)
         else:
             raise ReportError("give a stat report or --units")
         if args.copies or args.netlist:

@@ -52,7 +52,7 @@ with synthesis and the pack check beside them.
 | `make full` | full-size synthesis, place and route on the committed seed, bitstream, report extraction and placement picture |
 | `make pnr-seeds` | the committed seed and three others side by side, with one summary |
 | `make ooc UNIT=name` | one unit out of context |
-| `make units` | every unit synthesized alone against the resource budget |
+| `make units` | every unit synthesized alone beside the customer's unit estimates |
 | `make model` | the Murphi models of the coefficient handover (needs rumur) |
 | `make tb-full-test` | one full 1080p frame of each format in Verilator |
 | `make tb-step-full` | the stepped load bench at every load position of both formats |
