@@ -100,7 +100,7 @@ units: $(foreach unit,$(UNIT_BUILT),$(BUILD)/units/$(unit)/stat.txt)
 	  exit $${PIPESTATUS[0]}
 
 # placement on the committed seed with the floorplan table that the pre-place
-# script reads, then routing of that placement when its estimate meets every clock
+# script reads, then routing of that placement
 FLOORPLAN ?= flow/floorplan.csv
 export FLOORPLAN
 
@@ -120,15 +120,20 @@ $(BUILD)/pack/$(TOP).bit: $(BUILD)/pnr/dve_top.config
 
 pack: $(BUILD)/pack/$(TOP).bit
 
-# report extraction, also after a run that failed timing
+# report extraction, also after a run that failed timing or did not route;
+# the placement is drawn once the routing run has written it
 report:
-	$(PYTHON) tools/draw_placement.py $(BUILD)/pnr/placement.csv $(BUILD)/pnr/placement.png
 	$(PYTHON) tools/report_pnr.py $(BUILD)/pnr --estimates flow/unit_estimates.csv | tee $(BUILD)/pnr/summary.txt; \
-	  exit $${PIPESTATUS[0]}
+	  status=$${PIPESTATUS[0]}; \
+	  if [ -f $(BUILD)/pnr/placement.csv ]; then \
+	    $(PYTHON) tools/draw_placement.py $(BUILD)/pnr/placement.csv $(BUILD)/pnr/placement.png || status=1; \
+	  fi; \
+	  exit $$status
 
-# the bitstream is packed only from a run that met its targets
-full: pack
-	$(MAKE) report
+# the bitstream is packed only from a run that met its targets, and the run
+# is reported whether it met them or not
+full: synth
+	@status=0; $(MAKE) pack || status=1; $(MAKE) report || status=1; exit $$status
 
 # seeds side by side
 # a failing seed is recorded and judged with the others

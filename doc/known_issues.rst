@@ -68,6 +68,10 @@ Missed targets
        core clock at estimate (69.66 MHz), so the flow did not route it,
        although routed for diagnosis it met every clock (core 89.66 MHz).
        On ``9641842`` seed 1 misses link 1 at estimate (see the row above).
+       The flow now routes every placement and only flags a missed
+       estimate (Build Flow, Place and route), and its stand-in test in
+       ``make tools-test`` routes such a placement, but no ``make
+       pnr-seeds`` has run with it.
      - seed 3 of release 1.0, estimate 69.66 MHz; run record *Release 1.0*
 
 Figures above the customer's estimates
@@ -240,13 +244,6 @@ Weaknesses and open points
      - ``blend0`` and ``aa0`` share row 10 with 47 multipliers on 52 sites,
        and an overflow of their sum would only show in the placer.
      - ``flow/floorplan.py``
-   * - The placement estimate is a poor guide to the routed core clock.
-     - The static placer of this build is not timing-driven, and router1
-       beats the estimate's 76 ps a tile on long nets, so the routed core
-       clock lay 11 to 38% above the estimate. The gate still stops a
-       placement that closes: seed 3 of the release, routed for diagnosis,
-       reaches 89.66 MHz on the core from an estimate of 69.66.
-     - run records *Router1, multiplier registers and the header regions* and *Release 1.0*
    * - Hold is known only as the absence of a violation.
      - nextpnr prints hold only on a violation and gives no hold slack, so
        the hold margin, hold between clocks, other corners and the pins are

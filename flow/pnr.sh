@@ -39,25 +39,21 @@ elif [ "$status" -ne 0 ]; then
 fi
 
 # placement estimate
+# The estimate ran 11 to 38% below the routed core clock and missed on
+# placements that met every clock when routed, so a miss is only noted, with
+# the slowest paths of the placement, and every placement is routed.
 estimate=$(grep "Max frequency for clock" "$output/place.log" || true)
 if [ -z "$estimate" ]; then
   echo "pnr.sh: $output/place.log holds no placement estimate" | tee "$output/routing.txt"
   exit 1
 fi
+: > "$output/routing.txt"
 if grep -q "FAIL at" <<< "$estimate"; then
-  {
-    echo "placement estimate misses a clock:"
-    grep "FAIL at" <<< "$estimate" | sed -E "s/^[A-Za-z]+: /  /"
-  } > "$output/routing.txt"
+  echo "placement estimate misses a clock, routed all the same:"
+  grep "FAIL at" <<< "$estimate" | sed -E "s/^[A-Za-z]+: /  /"
   ESTIMATE_PATHS_OUT="$output/estimate_paths.txt" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --json "$output/placed.json" --lpf constraints/dve.lpf --run flow/estimate_paths.py --quiet ||
-    echo "pnr.sh: no estimate paths for $output" >> "$output/routing.txt"
-  if [ -z "${PNR_ROUTE_ANY_PLACEMENT:-}" ]; then
-    echo "not routed" >> "$output/routing.txt"
-    cat "$output/routing.txt"
-    exit 1
-  fi
-  echo "routed all the same (PNR_ROUTE_ANY_PLACEMENT)" >> "$output/routing.txt"
+    echo "pnr.sh: no estimate paths for $output"
 fi
 
 # nextpnr keeps no clock constraint in the placed design, so the routing run
@@ -97,7 +93,7 @@ route() {
   local started=$SECONDS
   local stopped=""
   while kill -0 "$pid" 2>/dev/null; do
-    sleep 10
+    sleep 2
     local iteration
     iteration=$(tail -n 20 "$log" 2>/dev/null | sed -nE "s/.* iter=([0-9]+) wires=.*/\1/p" | tail -n 1)
     local best_iteration
@@ -121,32 +117,39 @@ route() {
   if grep -q "Info: Routing complete." "$log"; then
     echo "$router: routed, nextpnr exit $status" >> "$output/routing.txt"
   elif [ -n "$stopped" ]; then
-    local overuse
-    overuse=$(sed -nE "s/.* iter=[0-9]+ wires=[0-9]+ overused=([0-9]+) .*/\1/p" "$log" | tail -n 1)
-    echo "$router: stopped $stopped${overuse:+ with $overuse overused wires}" >> "$output/routing.txt"
+    local left
+    if [ "$router" = router1 ]; then
+      left=$(sed -nE "s/^Info: +[0-9]+ \|.*\| +([0-9]+)\| +[0-9.]+ +[0-9.]+\|$/\1 arcs left to route/p" "$log" | tail -n 1)
+    else
+      left=$(sed -nE "s/.* iter=[0-9]+ wires=[0-9]+ overused=([0-9]+) .*/\1 overused wires/p" "$log" | tail -n 1)
+    fi
+    echo "$router: stopped $stopped${left:+ with $left}" >> "$output/routing.txt"
   else
     echo "$router: failed, nextpnr exit $status" >> "$output/routing.txt"
   fi
   return "$status"
 }
 
-# Router1 finished every placement of those two run records that it was
-# given, and met the core clock with 11 to 29% to spare, where router2
-# diverged on most placements and met the core clock by 5% where it
-# finished. Router1 therefore routes first, with 150 minutes (its runs took
-# 17 to 60). Router2 takes over only a placement that router1 ran on and
-# could not finish. It is stopped at 400 iterations, or when 60 iterations
-# bring no new low of overused wires, because the diverging runs set their
-# low by iteration 31 and climbed after it.
+# Router1's finished runs in the run records took 17 to 60 minutes and met
+# the core clock with at least 11% to spare, where router2 diverged on most
+# placements and met the core clock by 5% where it finished. Router1
+# therefore routes first. Its three runs that went on past 60 minutes were
+# stopped unfinished at 75 to 79 minutes, so it is stopped after 90.
+# Router2 takes over only a placement that router1 ran on and could not
+# finish. It is stopped at 400 iterations, when 60 iterations bring no new
+# low of overused wires, because the diverging runs set their low by
+# iteration 31 and climbed after it, or after 60 minutes, because its
+# converging runs took 20 to 50 minutes and a congested one 50 minutes for
+# 27 iterations.
 status=0
-route router1 "" "${ROUTER1_MINUTES:-150}" || status=$?
+route router1 "" "${ROUTER1_MINUTES:-90}" || status=$?
 
 if [ ! -f "$output/route-router1.log" ]; then
   exit 1
 fi
 if ! grep -q "Info: Routing complete." "$output/route-router1.log"; then
   status=0
-  route router2 "${ROUTER2_ITERATIONS:-400}" "" "${ROUTER2_STALL:-60}" || status=$?
+  route router2 "${ROUTER2_ITERATIONS:-400}" "${ROUTER2_MINUTES:-60}" "${ROUTER2_STALL:-60}" || status=$?
 fi
 cat "$output/routing.txt"
 

@@ -292,11 +292,34 @@ class FlowToolsTest(unittest.TestCase):
     def test_pnr_report_of_a_placement_that_was_not_routed(self):
         run = os.path.join(self.folder, "run")
         os.makedirs(run)
-        self.write("run/routing.txt", "placement estimate misses a clock:\n"
-                   "  Max frequency for clock 'clk_core': 65.48 MHz (FAIL at 74.25 MHz)\nnot routed\n")
+        self.write("run/place.log", "Info: Max frequency for clock 'clk_core': 65.48 MHz (FAIL at 74.25 MHz)\n")
+        self.write("run/routing.txt", "router1: stopped after 90 minutes with 594 arcs left to route\n"
+                   "router2: stopped after 60 minutes with 812 overused wires\n")
         status, output = quiet(report_pnr.main, [run])
         self.assertEqual(status, 1)
-        self.assertIn("no routed design: placement estimate misses a clock", output)
+        self.assertIn("not routed: router1: stopped after 90 minutes with 594 arcs left to route; router2:", output)
+        self.assertIn("placement estimate missed: clk_core 65.48 MHz against 74.25", output)
+
+    def test_missed_placement_estimate_is_flagged_and_not_judged(self):
+        run = self.split_run(REPORT, LOG)
+        self.write("run/place.log", "Warning: Max frequency for clock 'clk_core': 70.00 MHz (FAIL at 74.25 MHz)\n"
+                   "Info: Max frequency for clock 'clk_out': 150.00 MHz (PASS at 148.50 MHz)\n")
+        status, output = quiet(report_pnr.main, [run])
+        self.assertEqual(status, 0, output)
+        self.assertIn("placement estimate missed: clk_core 70.00 MHz against 74.25, which does not stop", output)
+
+    def test_seed_summary_needs_the_first_run_and_one_other(self):
+        met = self.split_run(REPORT, LOG)
+        unrouted = os.path.join(self.folder, "unrouted")
+        os.makedirs(unrouted)
+        with open(os.path.join(unrouted, "routing.txt"), "w") as handle:
+            handle.write("placement stopped after 60 minutes\n")
+        status, output = quiet(report_pnr.main, [met, unrouted, "--need", "1"])
+        self.assertEqual(status, 1)
+        self.assertIn(f"  {met}: met\n", output)
+        self.assertIn(f"  {unrouted}: not routed: placement stopped after 60 minutes", output)
+        status, output = quiet(report_pnr.main, [met, met, unrouted, "--need", "1"])
+        self.assertEqual(status, 0, output)
 
     def test_use_above_the_unit_estimates_does_not_fail(self):
         estimates = self.write("estimates.csv", "row,count,lut_each,bram_each,mult_each,modules\n"
@@ -527,6 +550,89 @@ class FlowToolsTest(unittest.TestCase):
             status, _ = quiet(congestion.main, [self.folder])
         self.assertEqual(status, 1)
         self.assertIn("no congestion maps", error.getvalue())
+
+
+# a stand-in for nextpnr-ecp5 that writes what flow/pnr.sh reads: the
+# placement with a missed estimate, then a routing run that completes or, with
+# STAND_IN_ROUTE=stall, one that runs on until it is stopped
+STAND_IN = """#!/usr/bin/env python3
+import os, sys, time
+args = sys.argv[1:]
+def value(option):
+    return args[args.index(option) + 1] if option in args else None
+if "--run" in args:
+    with open(os.environ["ESTIMATE_PATHS_OUT"], "w") as handle:
+        handle.write("clock clk_core: slowest path 14.40 ns\\n")
+elif "--no-route" in args:
+    with open(value("--log"), "w") as handle:
+        handle.write("Warning: Max frequency for clock 'clk_core': 69.66 MHz (FAIL at 74.25 MHz)\\n"
+                     "Info: Max frequency for clock 'clk_out': 153.89 MHz (PASS at 148.50 MHz)\\n")
+    with open(value("--write"), "w") as handle:
+        handle.write('{\\n  "settings": {\\n    "router": "router2",\\n    "seed": "1"\\n  }\\n}\\n')
+else:
+    router = "router1" if '"router": "router1",' in open(value("--json")).read() else "router2"
+    log = open(value("--log"), "w")
+    if os.environ.get("STAND_IN_ROUTE") == "stall":
+        for iteration in range(1, 1000):
+            if router == "router1":
+                log.write(f"Info:    {iteration * 1000:6d} |    100     200 |   10    20 |       594|       3.00    10.00|\\n")
+            else:
+                log.write(f"Info:     iter={iteration} wires=260000 overused=812 overuse=900 tmgfail=0 archfail=NA\\n")
+            log.flush()
+            time.sleep(0.5)
+    log.write("Info: Routing complete.\\n")
+    log.close()
+    open(value("--textcfg"), "w").close()
+"""
+
+
+class PnrScriptTest(unittest.TestCase):
+    """flow/pnr.sh with a stand-in nextpnr, so that its steps run in seconds."""
+
+    def setUp(self):
+        self.folder = tempfile.mkdtemp()
+        tools = os.path.join(self.folder, "bin")
+        os.makedirs(tools)
+        path = os.path.join(tools, "nextpnr-ecp5")
+        with open(path, "w") as handle:
+            handle.write(STAND_IN)
+        os.chmod(path, 0o755)
+        self.environment = dict(os.environ, PATH=tools + os.pathsep + os.environ["PATH"])
+        self.netlist = os.path.join(self.folder, "netlist.json")
+        with open(self.netlist, "w") as handle:
+            handle.write("{}\n")
+        self.run_folder = os.path.join(self.folder, "run")
+
+    def tearDown(self):
+        shutil.rmtree(self.folder)
+
+    def pnr(self, **settings):
+        return subprocess.run(["bash", "flow/pnr.sh", self.netlist, self.run_folder, "1"], cwd=ROOT,
+                              env=dict(self.environment, **settings), capture_output=True, text=True, timeout=120)
+
+    def read(self, name):
+        with open(os.path.join(self.run_folder, name)) as handle:
+            return handle.read()
+
+    def test_placement_whose_estimate_misses_is_routed(self):
+        result = self.pnr()
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn("placement estimate misses a clock, routed all the same", result.stdout)
+        self.assertEqual(self.read("routing.txt"), "router1: routed, nextpnr exit 0\n")
+        self.assertIn("slowest path", self.read("estimate_paths.txt"))
+        self.assertIn('FREQUENCY NET "clk_core" 74.25 MHZ;', self.read("clocks.lpf"))
+        self.assertTrue(os.path.exists(os.path.join(self.run_folder, "dve_top.config")))
+
+    def test_routing_that_does_not_finish_fails_with_its_reason(self):
+        result = self.pnr(STAND_IN_ROUTE="stall", ROUTER1_MINUTES="0", ROUTER2_MINUTES="0")
+        self.assertNotEqual(result.returncode, 0)
+        self.assertEqual(self.read("routing.txt"),
+                         "router1: stopped after 0 minutes with 594 arcs left to route\n"
+                         "router2: stopped after 0 minutes with 812 overused wires\n")
+        self.assertFalse(os.path.exists(os.path.join(self.run_folder, "dve_top.config")))
+        status, output = quiet(report_pnr.main, [self.run_folder])
+        self.assertEqual(status, 1)
+        self.assertIn("not routed: router1: stopped after 0 minutes with 594 arcs left to route", output)
 
 
 class RouteDelaysRunTest(unittest.TestCase):

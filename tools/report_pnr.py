@@ -53,10 +53,12 @@ def read_run(folder):
     report_path = os.path.join(folder, "report.json")
     log_path = os.path.join(folder, "nextpnr.log")
     outcome_path = os.path.join(folder, "routing.txt")
-    if not os.path.exists(report_path) and os.path.exists(outcome_path):
-        with open(outcome_path) as handle:
-            outcome = "; ".join(line.strip() for line in handle if line.strip())
-        raise ReportError(f"no routed design: {outcome}")
+    if not os.path.exists(report_path):
+        outcome = "no report.json and no routing.txt"
+        if os.path.exists(outcome_path):
+            with open(outcome_path) as handle:
+                outcome = "; ".join(line.strip() for line in handle if line.strip()) or "routing.txt is empty"
+        raise ReportError(f"not routed: {outcome}")
     try:
         with open(log_path) as handle:
             log = handle.read()
@@ -554,7 +556,7 @@ def placed_bels(path):
 def summarize(folder, estimates, netlist=None, rules=None, judge_crossings=True):
     report, log = read_run(folder)
     lines = [f"run {folder}", ""]
-    failed = False
+    misses = []
 
     # the customer's unit figures are estimates, so use above them is shown and never fails a run
     lines.append("utilization")
@@ -580,25 +582,28 @@ def summarize(folder, estimates, netlist=None, rules=None, judge_crossings=True)
         hold = holds.get(clock, 0)
         hold_text = "none" if hold == 0 else f"{hold} viol"
         lines.append(f"  {clock:<40} {achieved:>9.2f} {target:>8.2f} {verdict:>6} {hold_text:>6}")
-        failed |= verdict != "PASS" or hold != 0
+        if verdict != "PASS":
+            misses.append(f"{plain(clock)} {achieved:.2f} MHz against {target:.2f}")
     for clock in report["fmax"]:
         if clock not in fmax:
             raise ReportError(f"clock {clock} of the report is missing from the log")
     if hold_total:
         lines.append(f"  {hold_total} hold violations in all")
-        failed = True
+        misses.append(f"{hold_total} hold violations")
     lines.append("")
 
     split_lines, split_failed = check_split_run(folder, log, fmax)
     lines.extend(split_lines)
-    failed |= split_failed
+    if split_failed:
+        misses.append("routing run differs from its placement")
 
     if judge_crossings:
         crossing_lines, crossing_failed, endpoint_bounds = check_crossings(folder, report, netlist,
                                                                     rules or load_crossing_table())
-        failed |= crossing_failed
+        if crossing_failed:
+            misses.append("clock crossings over their bound or of no kind")
     else:
-        crossing_lines, endpoint_bounds = ["clock crossings not judged: out-of-context run", ""], None
+        crossing_lines, crossing_failed, endpoint_bounds = ["clock crossings not judged: out-of-context run", ""], False, None
 
     same, crossing = [], []
     for path in report["critical_paths"]:
@@ -615,27 +620,50 @@ def summarize(folder, estimates, netlist=None, rules=None, judge_crossings=True)
     lines.append("clock crossings, worst path of each pair against the bound of its kind")
     if not crossing:
         lines.append("  none reported")
+    path_failed = False
     for total, routed, source, target, start, end in sorted(crossing, key=lambda item: (item[2], item[3])):
         bound = endpoint_bounds.get((source, target, end)) if endpoint_bounds is not None else None
         if endpoint_bounds is None:
             verdict = ""
         elif bound is None:
             verdict = ", endpoint of no classified net, FAIL"
-            failed = True
+            path_failed = True
         else:
             verdict = f", bound {bound:.2f} ns " + ("met" if total <= bound else "FAIL")
-            failed |= total > bound
+            path_failed |= total > bound
         lines.append(f"  {plain(source)} -> {plain(target)}: {total:.2f} ns, {routed:.2f} ns routed{verdict}, "
                      f"{start} -> {end}")
     lines.append("")
     lines.extend(crossing_lines)
+    if path_failed and not crossing_failed:
+        misses.append("clock crossings over their bound or of no kind")
 
     missing = MISSING_NET.findall(log)
     for warning in missing:
         lines.append(f"  constraint not applied: {warning}")
-    failed |= bool(missing)
-    lines.append("result: " + ("FAIL" if failed else "every clock met, no hold violation reported, every crossing bounded"))
-    return lines, failed
+    if missing:
+        misses.append("constraints not applied")
+    if misses:
+        lines.append("result: FAIL: " + "; ".join(misses))
+    else:
+        lines.append("result: every clock met, no hold violation reported, every crossing bounded")
+    return lines, misses
+
+
+def estimate_note(folder):
+    """The clocks whose placement estimate missed, which flags a run and never fails it."""
+    path = os.path.join(folder, "place.log")
+    if not os.path.exists(path):
+        return None
+    with open(path) as handle:
+        text = handle.read()
+    try:
+        estimate = placement_estimate(text)
+    except ReportError:
+        return "none"
+    missed = [f"{plain(clock)} {achieved:.2f} MHz against {target:.2f}"
+              for clock, (achieved, verdict, target) in sorted(estimate.items()) if verdict != "PASS"]
+    return "missed: " + "; ".join(missed) if missed else "met"
 
 
 def main(argv=None):
@@ -660,16 +688,35 @@ def main(argv=None):
         print(f"report_pnr: FAIL: {error}")
         return 1
 
-    verdicts = []
+    verdicts, outcomes = [], []
     for folder in args.runs:
         try:
-            lines, failed = summarize(folder, estimates, args.netlist, rules, not args.out_of_context)
+            lines, misses = summarize(folder, estimates, args.netlist, rules, not args.out_of_context)
+            outcome = "FAIL: " + "; ".join(misses) if misses else "met"
+            extract_failed = False
         except (OSError, ReportError, KeyError, TypeError, ValueError) as error:
-            lines, failed = [f"run {folder}", f"report_pnr: cannot extract: {error}"], True
+            outcome = str(error) if str(error).startswith("not routed: ") else f"cannot extract: {error}"
+            lines, misses = [f"run {folder}", f"report_pnr: {outcome}"], True
+            extract_failed = True
+        try:
+            estimate = estimate_note(folder)
+        except OSError as error:
+            estimate = f"cannot read: {error}"
+        if estimate is not None:
+            lines.insert(1, f"placement estimate {estimate}" +
+                         (", which does not stop routing and is not judged" if estimate.startswith("missed") else ""))
         print("\n".join(lines))
         print()
-        extract_failed = any("cannot extract" in line for line in lines)
-        verdicts.append(extract_failed if args.extract_only else failed)
+        verdicts.append(extract_failed if args.extract_only else bool(misses))
+        outcomes.append((folder, outcome, estimate))
+
+    if len(args.runs) > 1:
+        print("runs after routing, with the placement estimate of each")
+        for folder, outcome, estimate in outcomes:
+            print(f"  {folder}: {outcome}")
+            if estimate is not None:
+                print(f"  {' ' * len(folder)}  placement estimate {estimate}")
+        print()
 
     if args.need and len(verdicts) > 1:
         ok = not verdicts[0] and verdicts[1:].count(False) >= args.need
