@@ -45,7 +45,7 @@ mutants:
 ci-pack: synth
 	@mkdir -p $(BUILD)/pack-only
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $(BUILD)/synth/$(TOP).json \
-	  --lpf constraints/dve.lpf --pre-pack flow/eclk_plan.py --pack-only \
+	  --lpf constraints/dve.lpf --pre-pack flow/eclk_plan.py --pre-pack flow/constants.py --pack-only \
 	  --log $(BUILD)/pack-only/nextpnr.log --quiet
 	$(PYTHON) tools/check_pack.py $(BUILD)/pack-only/nextpnr.log
 
@@ -76,14 +76,14 @@ $(BUILD)/synth/inputs.sha: FORCE
 
 $(BUILD)/synth/$(TOP).json: $(BUILD)/synth/inputs.sha
 	OUTPUT=$(BUILD)/synth SLANG_OPTIONS="" yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
-	$(PYTHON) tools/report_synth.py $(BUILD)/synth/stat.txt --budget flow/budget.csv \
+	$(PYTHON) tools/report_synth.py $(BUILD)/synth/stat.txt --estimates flow/unit_estimates.csv \
 	  --copies $(BUILD)/synth/copies.json --netlist $(BUILD)/synth/$(TOP).json | tee $(BUILD)/synth/utilization.txt; \
 	  exit $${PIPESTATUS[0]}
 
 synth: $(BUILD)/synth/$(TOP).json
 
-# every unit alone, for the budget table; a variant is named module@PARAMETER.VALUE
-UNIT_VARIANTS := $(sort $(foreach entry,$(shell awk -F, 'NR > 1 { print $$6 }' flow/budget.csv),$(firstword $(subst *, ,$(entry)))))
+# every unit alone, for the table of unit estimates; a variant is named module@PARAMETER.VALUE
+UNIT_VARIANTS := $(sort $(foreach entry,$(shell awk -F, 'NR > 1 { print $$6 }' flow/unit_estimates.csv),$(firstword $(subst *, ,$(entry)))))
 UNIT_BUILT = $(foreach unit,$(UNIT_VARIANTS),$(if $(shell grep -lE "^module $(firstword $(subst @, ,$(unit)))\b" $(RTL_FILES)),$(unit)))
 unit_module = $(firstword $(subst @, ,$(1)))
 unit_options = $(foreach setting,$(wordlist 2,9,$(subst @, ,$(1))),-G $(subst .,=,$(setting)))
@@ -96,17 +96,17 @@ $(BUILD)/units/%/stat.txt: $(BUILD)/units/%/inputs.sha
 	  yosys -q -l $(BUILD)/units/$*/yosys.log -c flow/synth.tcl
 
 units: $(foreach unit,$(UNIT_BUILT),$(BUILD)/units/$(unit)/stat.txt)
-	$(PYTHON) tools/report_synth.py --units $(BUILD)/units --budget flow/budget.csv | tee $(BUILD)/units/utilization.txt; \
+	$(PYTHON) tools/report_synth.py --units $(BUILD)/units --estimates flow/unit_estimates.csv | tee $(BUILD)/units/utilization.txt; \
 	  exit $${PIPESTATUS[0]}
 
 # placement on the committed seed with the floorplan table that the pre-place
-# script reads, then routing of that placement when its estimate meets every clock
+# script reads, then routing of that placement
 FLOORPLAN ?= flow/floorplan.csv
 export FLOORPLAN
 
 $(BUILD)/pnr/inputs.sha: $(BUILD)/synth/$(TOP).json FORCE
 	@$(PYTHON) tools/stamp.py $@ $< constraints/dve.lpf flow/pnr.sh flow/placement.py flow/eclk_plan.py \
-	  flow/floorplan.py $(FLOORPLAN) flow/seed -- "$(TOOLS_VERSION)"
+	  flow/constants.py flow/floorplan.py $(FLOORPLAN) flow/seed -- "$(TOOLS_VERSION)"
 
 $(BUILD)/pnr/dve_top.config: $(BUILD)/pnr/inputs.sha
 	flow/pnr.sh $(BUILD)/synth/$(TOP).json $(BUILD)/pnr $(SEED)
@@ -120,15 +120,20 @@ $(BUILD)/pack/$(TOP).bit: $(BUILD)/pnr/dve_top.config
 
 pack: $(BUILD)/pack/$(TOP).bit
 
-# report extraction, also after a run that failed timing
+# report extraction, also after a run that failed timing or did not route;
+# the placement is drawn once the routing run has written it
 report:
-	$(PYTHON) tools/draw_placement.py $(BUILD)/pnr/placement.csv $(BUILD)/pnr/placement.png
-	$(PYTHON) tools/report_pnr.py $(BUILD)/pnr --budget flow/budget.csv | tee $(BUILD)/pnr/summary.txt; \
-	  exit $${PIPESTATUS[0]}
+	$(PYTHON) tools/report_pnr.py $(BUILD)/pnr --estimates flow/unit_estimates.csv | tee $(BUILD)/pnr/summary.txt; \
+	  status=$${PIPESTATUS[0]}; \
+	  if [ -f $(BUILD)/pnr/placement.csv ]; then \
+	    $(PYTHON) tools/draw_placement.py $(BUILD)/pnr/placement.csv $(BUILD)/pnr/placement.png || status=1; \
+	  fi; \
+	  exit $$status
 
-# the bitstream is packed only from a run that met its targets
-full: pack
-	$(MAKE) report
+# the bitstream is packed only from a run that met its targets, and the run
+# is reported whether it met them or not
+full: synth
+	@status=0; $(MAKE) pack || status=1; $(MAKE) report || status=1; exit $$status
 
 # seeds side by side
 # a failing seed is recorded and judged with the others
@@ -139,7 +144,7 @@ $(BUILD)/seeds/%/done: $(BUILD)/pnr/inputs.sha
 pnr-seeds: synth
 	$(MAKE) -j$(words $(SEEDS)) $(foreach seed,$(SEEDS),$(BUILD)/seeds/$(seed)/done)
 	$(PYTHON) tools/report_pnr.py $(foreach seed,$(SEEDS),$(BUILD)/seeds/$(seed)) --need 1 \
-	  --budget flow/budget.csv | tee $(BUILD)/seeds/summary.txt; exit $${PIPESTATUS[0]}
+	  --estimates flow/unit_estimates.csv | tee $(BUILD)/seeds/summary.txt; exit $${PIPESTATUS[0]}
 
 # one unit out of context
 ooc: $(BUILD)/units/$(UNIT)/stat.txt

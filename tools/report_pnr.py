@@ -19,7 +19,7 @@ ROUTE_DELAYS = "route_delays.csv"
 LOGIC_CELL_NS = 0.5
 
 DEVICE_CELLS = {"TRELLIS_COMB": "LUT4", "TRELLIS_FF": "FF", "DP16KD": "DP16KD", "MULT18X18D": "MULT18X18D"}
-BUDGET_KEYS = {"TRELLIS_COMB": "lut_each", "DP16KD": "bram_each", "MULT18X18D": "mult_each"}
+ESTIMATE_KEYS = {"TRELLIS_COMB": "lut_each", "DP16KD": "bram_each", "MULT18X18D": "mult_each"}
 
 FMAX_LINE = re.compile(r"(?:Info|Warning|ERROR): Max frequency for clock\s+'(.+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
 HOLD_LINE = re.compile(r"Hold/min time violation for (?:clock|path) '(?:posedge |negedge )?([^']+)'")
@@ -40,11 +40,11 @@ class ReportError(Exception):
     pass
 
 
-def load_budget(path):
-    totals = {key: 0 for key in BUDGET_KEYS}
+def load_estimates(path):
+    totals = {key: 0 for key in ESTIMATE_KEYS}
     with open(path) as handle:
         for row in csv.DictReader(handle):
-            for cell, column in BUDGET_KEYS.items():
+            for cell, column in ESTIMATE_KEYS.items():
                 totals[cell] += int(row["count"]) * int(row[column])
     return totals
 
@@ -53,10 +53,12 @@ def read_run(folder):
     report_path = os.path.join(folder, "report.json")
     log_path = os.path.join(folder, "nextpnr.log")
     outcome_path = os.path.join(folder, "routing.txt")
-    if not os.path.exists(report_path) and os.path.exists(outcome_path):
-        with open(outcome_path) as handle:
-            outcome = "; ".join(line.strip() for line in handle if line.strip())
-        raise ReportError(f"no routed design: {outcome}")
+    if not os.path.exists(report_path):
+        outcome = "no report.json and no routing.txt"
+        if os.path.exists(outcome_path):
+            with open(outcome_path) as handle:
+                outcome = "; ".join(line.strip() for line in handle if line.strip()) or "routing.txt is empty"
+        raise ReportError(f"not routed: {outcome}")
     try:
         with open(log_path) as handle:
             log = handle.read()
@@ -303,7 +305,15 @@ class Design:
         return clock == "CLKB" if wide else clock == "CLK" + output[2]
 
     def constant(self, bit):
-        return not isinstance(bit, int) or self.names.get(bit, "").startswith(("$PACKER_GND", "$PACKER_VCC"))
+        if not isinstance(bit, int) or self.names.get(bit, "").startswith(("$PACKER_GND", "$PACKER_VCC")):
+            return True
+
+        # a logic cell without inputs drives a constant, as the local drivers of flow/constants.py do
+        name, _ = self.drivers.get(bit, (None, None))
+        cell = self.cells.get(name)
+        return cell is not None and cell["type"] in ("TRELLIS_COMB", "LUT4") and not any(
+            bits for port, bits in cell.get("connections", {}).items()
+            if cell.get("port_directions", {}).get(port) == "input")
 
     def trace(self, bit, depth):
         if not isinstance(bit, int):
@@ -551,21 +561,24 @@ def placed_bels(path):
     return placed
 
 
-def summarize(folder, budget, netlist=None, rules=None, judge_crossings=True):
+def summarize(folder, estimates, netlist=None, rules=None, judge_crossings=True):
     report, log = read_run(folder)
     lines = [f"run {folder}", ""]
-    failed = False
+    misses = []
 
+    # the customer's unit figures are estimates, so use above them is shown and never fails a run
     lines.append("utilization")
-    lines.append(f"  {'resource':<12} {'used':>7} {'device':>7} {'budget':>7}")
+    lines.append(f"  {'resource':<12} {'used':>7} {'device':>7} {'estimate':>9}")
     for cell, label in DEVICE_CELLS.items():
         entry = report["utilization"].get(cell)
         if entry is None:
             raise ReportError(f"utilization has no {cell}")
-        limit = budget.get(cell, "") if budget else ""
-        lines.append(f"  {label:<12} {entry['used']:>7} {entry['available']:>7} {limit:>7}")
-        if budget and cell in budget and entry["used"] > budget[cell]:
-            lines.append(f"  {label} exceeds its budget")
+        estimate = estimates.get(cell, "") if estimates else ""
+        lines.append(f"  {label:<12} {entry['used']:>7} {entry['available']:>7} {estimate:>9}")
+    for cell, label in DEVICE_CELLS.items():
+        used = report["utilization"][cell]["used"]
+        if estimates and cell in estimates and used > estimates[cell]:
+            lines.append(f"  {label}: {used - estimates[cell]} above the customer's estimate, for information")
     lines.append("")
 
     section = routed_section(log)
@@ -577,25 +590,28 @@ def summarize(folder, budget, netlist=None, rules=None, judge_crossings=True):
         hold = holds.get(clock, 0)
         hold_text = "none" if hold == 0 else f"{hold} viol"
         lines.append(f"  {clock:<40} {achieved:>9.2f} {target:>8.2f} {verdict:>6} {hold_text:>6}")
-        failed |= verdict != "PASS" or hold != 0
+        if verdict != "PASS":
+            misses.append(f"{plain(clock)} {achieved:.2f} MHz against {target:.2f}")
     for clock in report["fmax"]:
         if clock not in fmax:
             raise ReportError(f"clock {clock} of the report is missing from the log")
     if hold_total:
         lines.append(f"  {hold_total} hold violations in all")
-        failed = True
+        misses.append(f"{hold_total} hold violations")
     lines.append("")
 
     split_lines, split_failed = check_split_run(folder, log, fmax)
     lines.extend(split_lines)
-    failed |= split_failed
+    if split_failed:
+        misses.append("routing run differs from its placement")
 
     if judge_crossings:
         crossing_lines, crossing_failed, endpoint_bounds = check_crossings(folder, report, netlist,
                                                                     rules or load_crossing_table())
-        failed |= crossing_failed
+        if crossing_failed:
+            misses.append("clock crossings over their bound or of no kind")
     else:
-        crossing_lines, endpoint_bounds = ["clock crossings not judged: out-of-context run", ""], None
+        crossing_lines, crossing_failed, endpoint_bounds = ["clock crossings not judged: out-of-context run", ""], False, None
 
     same, crossing = [], []
     for path in report["critical_paths"]:
@@ -612,33 +628,56 @@ def summarize(folder, budget, netlist=None, rules=None, judge_crossings=True):
     lines.append("clock crossings, worst path of each pair against the bound of its kind")
     if not crossing:
         lines.append("  none reported")
+    path_failed = False
     for total, routed, source, target, start, end in sorted(crossing, key=lambda item: (item[2], item[3])):
         bound = endpoint_bounds.get((source, target, end)) if endpoint_bounds is not None else None
         if endpoint_bounds is None:
             verdict = ""
         elif bound is None:
             verdict = ", endpoint of no classified net, FAIL"
-            failed = True
+            path_failed = True
         else:
             verdict = f", bound {bound:.2f} ns " + ("met" if total <= bound else "FAIL")
-            failed |= total > bound
+            path_failed |= total > bound
         lines.append(f"  {plain(source)} -> {plain(target)}: {total:.2f} ns, {routed:.2f} ns routed{verdict}, "
                      f"{start} -> {end}")
     lines.append("")
     lines.extend(crossing_lines)
+    if path_failed and not crossing_failed:
+        misses.append("clock crossings over their bound or of no kind")
 
     missing = MISSING_NET.findall(log)
     for warning in missing:
         lines.append(f"  constraint not applied: {warning}")
-    failed |= bool(missing)
-    lines.append("result: " + ("FAIL" if failed else "every clock met, no hold violation reported, every crossing bounded"))
-    return lines, failed
+    if missing:
+        misses.append("constraints not applied")
+    if misses:
+        lines.append("result: FAIL: " + "; ".join(misses))
+    else:
+        lines.append("result: every clock met, no hold violation reported, every crossing bounded")
+    return lines, misses
+
+
+def estimate_note(folder):
+    """The clocks whose placement estimate missed, which flags a run and never fails it."""
+    path = os.path.join(folder, "place.log")
+    if not os.path.exists(path):
+        return None
+    with open(path) as handle:
+        text = handle.read()
+    try:
+        estimate = placement_estimate(text)
+    except ReportError:
+        return "none"
+    missed = [f"{plain(clock)} {achieved:.2f} MHz against {target:.2f}"
+              for clock, (achieved, verdict, target) in sorted(estimate.items()) if verdict != "PASS"]
+    return "missed: " + "; ".join(missed) if missed else "met"
 
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="+", help="folders holding report.json and nextpnr.log")
-    parser.add_argument("--budget", help="unit budget in CSV")
+    parser.add_argument("--estimates", help="customer's unit estimates in CSV, shown beside the utilization")
     parser.add_argument("--netlist", help="netlist whose cells the runs placed (default: placed.json of each run)")
     parser.add_argument("--crossings", default=CROSSINGS, help="crossing kinds by register pattern")
     parser.add_argument("--roles", default=ROLES, help="module names by role, used in the crossing patterns")
@@ -651,22 +690,41 @@ def main(argv=None):
     args = parser.parse_args(argv)
 
     try:
-        budget = load_budget(args.budget) if args.budget else None
+        estimates = load_estimates(args.estimates) if args.estimates else None
         rules = load_crossing_table(args.crossings, args.roles)
     except (OSError, KeyError, ValueError, ReportError) as error:
         print(f"report_pnr: FAIL: {error}")
         return 1
 
-    verdicts = []
+    verdicts, outcomes = [], []
     for folder in args.runs:
         try:
-            lines, failed = summarize(folder, budget, args.netlist, rules, not args.out_of_context)
+            lines, misses = summarize(folder, estimates, args.netlist, rules, not args.out_of_context)
+            outcome = "FAIL: " + "; ".join(misses) if misses else "met"
+            extract_failed = False
         except (OSError, ReportError, KeyError, TypeError, ValueError) as error:
-            lines, failed = [f"run {folder}", f"report_pnr: cannot extract: {error}"], True
+            outcome = str(error) if str(error).startswith("not routed: ") else f"cannot extract: {error}"
+            lines, misses = [f"run {folder}", f"report_pnr: {outcome}"], True
+            extract_failed = True
+        try:
+            estimate = estimate_note(folder)
+        except OSError as error:
+            estimate = f"cannot read: {error}"
+        if estimate is not None:
+            lines.insert(1, f"placement estimate {estimate}" +
+                         (", which does not stop routing and is not judged" if estimate.startswith("missed") else ""))
         print("\n".join(lines))
         print()
-        extract_failed = any("cannot extract" in line for line in lines)
-        verdicts.append(extract_failed if args.extract_only else failed)
+        verdicts.append(extract_failed if args.extract_only else bool(misses))
+        outcomes.append((folder, outcome, estimate))
+
+    if len(args.runs) > 1:
+        print("runs after routing, with the placement estimate of each")
+        for folder, outcome, estimate in outcomes:
+            print(f"  {folder}: {outcome}")
+            if estimate is not None:
+                print(f"  {' ' * len(folder)}  placement estimate {estimate}")
+        print()
 
     if args.need and len(verdicts) > 1:
         ok = not verdicts[0] and verdicts[1:].count(False) >= args.need
