@@ -400,17 +400,6 @@ class FlowToolsTest(unittest.TestCase):
         self.assertEqual(status, 0, output)
         self.assertNotIn("PACKER_GND", output)
 
-    def test_multiplier_clock_tied_to_a_local_ground_clocks_nothing(self):
-        # flow/constants.py gives the multiplier's constant pins a driver of its own
-        names = BASIC + ["u_core.u_lane_even.u_blend.fill_sum_TRELLIS_FF_Q"]
-        mult = "u_core.u_lane_even.u_blend.g_fill_product[0].g_channel[0].u_mult.u_mult"
-        cells = {mult: ("MULT18X18D", {"A0": "hold", "CLK0": "clk_core", "CLK1": mult + "$const_gnd"},
-                        "P0", "u_core.u_lane_even.u_blend.fill_product[0][0]"),
-                 mult + "$const_gnd": ("TRELLIS_COMB", {}, "F", mult + "$const_gnd")}
-        status, output = quiet(report_pnr.main, [self.pnr_run(REPORT, LOG, names, cells)])
-        self.assertEqual(status, 0, output)
-        self.assertNotIn("const_gnd", output)
-
     def test_crossing_that_nextpnr_does_not_time_fails(self):
         pll = {"u_clocks.u_pll": ("EHXPLLL", {}, "LOCK", "pll_lock")}
         report = json.loads(json.dumps(REPORT))
@@ -671,7 +660,7 @@ class ConstantDriversTest(unittest.TestCase):
     def test_write_enable_gets_a_local_driver(self):
         result, packed = self.pack(self.netlist)
         self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
-        self.assertIn("constants: 1 constant inputs of distributed RAMs and multipliers on 1 local drivers",
+        self.assertIn("constants: 1 constant inputs of distributed RAMs on 1 local drivers",
                       result.stdout)
         with open(packed) as handle:
             top = next(iter(json.load(handle)["modules"].values()))

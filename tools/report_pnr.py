@@ -305,15 +305,7 @@ class Design:
         return clock == "CLKB" if wide else clock == "CLK" + output[2]
 
     def constant(self, bit):
-        if not isinstance(bit, int) or self.names.get(bit, "").startswith(("$PACKER_GND", "$PACKER_VCC")):
-            return True
-
-        # a logic cell without inputs drives a constant, as the local drivers of flow/constants.py do
-        name, _ = self.drivers.get(bit, (None, None))
-        cell = self.cells.get(name)
-        return cell is not None and cell["type"] in ("TRELLIS_COMB", "LUT4") and not any(
-            bits for port, bits in cell.get("connections", {}).items()
-            if cell.get("port_directions", {}).get(port) == "input")
+        return not isinstance(bit, int) or self.names.get(bit, "").startswith(("$PACKER_GND", "$PACKER_VCC"))
 
     def trace(self, bit, depth):
         if not isinstance(bit, int):
