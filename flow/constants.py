@@ -8,9 +8,9 @@
 # of each group of eight RAMs with a common name prefix therefore get a
 # driver of their own, which the placer puts among them. Every pin that this
 # moves is routed after packing anyway.
-# The multipliers keep the shared nets, because two multipliers of one DSP
-# tile must have the same clock, enable and reset nets, and the placer could
-# not legalise them with a driver each.
+# The multipliers keep the shared nets, because nextpnr allows at most four
+# distinct clock, enable and reset nets each in a block of two DSP slices,
+# and with a driver for each multiplier the placer could not legalise them.
 import re
 
 ROUTED = re.compile(r"^(WRE|RAD\[\d\]|WAD\[\d\]|DI\[\d\])$")
