@@ -78,16 +78,14 @@ module link_align #(
     edge_end <= pos == 12'd1953;
   end
 
-  // Every pair passes a lane register and a capture register with nothing
-  // between them, because the pairs of a link can lie 27 rows apart and only
-  // a register hop should take that distance. The bit slip below takes one
-  // stage where a rotation and a nibble delay would take two, so the word
-  // keeps its latency.
-  logic [31:0] lane, raw, prev, prev2;
+  // The nibbles come from the lane registers of the receiver, and the
+  // capture register is the only register between them and the logic. The
+  // bit slip below takes one stage where a rotation and a nibble delay would
+  // take two, so the word keeps its latency.
+  logic [31:0] raw, prev, prev2;
 
   always_ff @(posedge clk) begin
-    lane <= nibbles;
-    raw <= lane;
+    raw <= nibbles;
     prev <= raw;
     prev2 <= prev;
   end

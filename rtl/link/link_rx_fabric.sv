@@ -156,6 +156,14 @@ module link_rx_fabric #(
     end
   end
 
+  // A pair of a link can lie 27 rows from the others, so each pair is
+  // registered by its pins and reaches the alignment only through plain
+  // registers. The alignment of links 1 and 3 has a floorplan region and
+  // these registers stay outside it.
+  logic [31:0] lane;
+
+  always_ff @(posedge clk_link) lane <= nibbles;
+
   // deskew and framing
   logic [31:0] word;
   logic [11:0] pos;
@@ -170,7 +178,7 @@ module link_rx_fabric #(
     .clk           (clk_link),
     .rst           (rst_link),
     .fmt           (fmt_link),
-    .nibbles       (nibbles),
+    .nibbles       (lane),
     .search_start  (search_start),
     .measure_start (measure_start),
     .slip_start    (slip_start),
