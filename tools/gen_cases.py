@@ -708,6 +708,13 @@ def plain_layer(s, layer, video, key, plane_abc):
     s.add("layer {} plane {} {} {}".format(layer, *[v & 0xFFFFFFFF if v >= 0 else v for v in plane_abc]))
 
 
+def depth(plane_abc, x, y):
+    """Reciprocal depth w of a plane at sample x of active line y, as the interpolator forms it."""
+    a, b, c = plane_abc
+    w32 = (a * x + b * y + c) & 0xFFFFFFFF
+    return (w32 - (1 << 32) if w32 & 0x80000000 else w32) >> 8
+
+
 def shadow_cases():
     out = []
     w0 = 0x100000
@@ -766,6 +773,48 @@ def shadow_cases():
     s.write(0, 20, COMMIT, 1)
     for layer in (0, 1):
         s.add(f"shadow_hidden {F0 + 1} {layer} 997 1003 15")
+    out.append(s)
+
+    # white B at 4,000 w a sample crosses backdrop D at 999,000, and the flat shadow of A
+    # (1,000,000, bias 100, clear there) crosses B 900 w in front of D, about a quarter
+    # sample from the pair's line; the line moves by 0.13 sample a line. Where B lies 900
+    # to 2,047 in front of D the pair is in reach and the shadow splits it, but D is parallel
+    # to the shadow, so the shadow stays and its edge on B must be antialiased. Odd samples
+    # carry the Cr of their even neighbour, so only even samples are checked
+    s = Scene("shadow_edge_near_line", seed=108)
+    d_flat = 999000
+    b_plane = (4000 * 256, 520 * 256, (d_flat - 140 - 4000 * 1040) * 256)
+    plain_layer(s, 0, "flat 0x300 0x180 0x280", "rect 900 0 1000 20 1023 0", (0, 0, 1000000 << 8))
+    plain_layer(s, 1, "flat 0x3ac 0x200 0x200", "rect 1010 0 1100 22 1023 0", b_plane)
+    plain_layer(s, 2, "ramp 6", "fill 1023", (0, 0, d_flat << 8))
+    links(s, (0, 0, 0, 0))
+    s.settings(0, 9, 0, ctrl=ctrl(1, 0, 1), dx=64, dy=2, density=1023, bias=100)
+    s.settings(0, 9, 3, ctrl=ctrl(0))
+    s.write(0, 20, COMMIT, 1)
+    for row in range(2, SHORT["lines"]):
+        for x in range(1030, 1050, 2):
+            if 900 <= depth(b_plane, x, row) - d_flat < 2048:
+                s.add(f"shadow_visible {F0 + 1} 0 {x} {x} {row}")
+    out.append(s)
+
+    # A flat with key 512 in front of B, which crosses it at 48 w a sample and moves by 10 w
+    # a line, and the flat shadow of C 10 behind A. Where B lies 11 to 31 behind A the
+    # shadow splits the pair in reach, and it must darken A there, as it does further out;
+    # even samples only, as above
+    s = Scene("shadow_through_half_key", seed=109)
+    w0 = 0x100000
+    b_plane = (48 * 256, 10 * 256, (w0 - 20 - 48 * 1000) * 256)
+    plain_layer(s, 0, "flat 0x300 0x180 0x280", "fill 512", (0, 0, w0 << 8))
+    plain_layer(s, 1, "flat 0x100 0x300 0x100", "rect 900 0 1100 22 1023 0", b_plane)
+    plain_layer(s, 2, "ramp 6", "rect 1040 0 1100 22 1023 0", (0, 0, (w0 + 10) << 8))
+    links(s, (0, 0, 0, 0))
+    s.settings(0, 9, 2, ctrl=ctrl(1, 0, 1), dx=-64, dy=0, density=1023, bias=20)
+    s.settings(0, 9, 3, ctrl=ctrl(0))
+    s.write(0, 20, COMMIT, 1)
+    for row in range(SHORT["lines"]):
+        for x in range(990, 1010, 2):
+            if 11 <= w0 - depth(b_plane, x, row) < 32:
+                s.add(f"shadow_visible {F0 + 1} 2 {x} {x} {row}")
     out.append(s)
 
     # a CRC error on line 25 at 1080p59.94, alignment 0, border width 4: the bad line still
