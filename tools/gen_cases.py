@@ -794,7 +794,7 @@ def shadow_cases():
     for row in range(2, SHORT["lines"]):
         for x in range(1030, 1050, 2):
             if 900 <= depth(b_plane, x, row) - d_flat < 2048:
-                s.add(f"shadow_visible {F0 + 1} 0 {x} {x} {row}")
+                s.add(f"shadow_mixed {F0 + 1} 0 {x} {x} {row}")
     out.append(s)
 
     # A flat with key 512 in front of B, which crosses it at 48 w a sample and moves by 10 w

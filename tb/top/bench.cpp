@@ -487,6 +487,23 @@ void Bench::check_pictures(int64_t frame, const dve::Config& cfg, const std::arr
     for (int x = c.x0; x <= c.x1; ++x)
       changed += a.y[size_t(x)] != b.y[size_t(x)] || a.c[size_t(x)] != b.c[size_t(x)] || a.k[size_t(x)] != b.k[size_t(x)];
     bool ok = c.visible ? changed > 0 : changed == 0;
+
+    // mixed: every luma strictly between the shadow's own colour and the picture without it
+    if (c.mixed) {
+      int shadow_y = cfg.layer[size_t(c.layer)].shadow_y;
+      int mixed = 0;
+      for (int x = c.x0; x <= c.x1; ++x) {
+        int low = std::min(shadow_y, int(b.y[size_t(x)]));
+        int high = std::max(shadow_y, int(b.y[size_t(x)]));
+        mixed += a.y[size_t(x)] > low && a.y[size_t(x)] < high;
+      }
+      ok = mixed == c.x1 - c.x0 + 1;
+      std::printf("shadow: layer %d shadow mixes into %d of samples %d to %d on line %d of frame %lld, %s\n", c.layer,
+                  mixed, c.x0, c.x1, c.y + r.v_first, (long long)frame,
+                  ok ? "as required" : "but must mix into every one");
+      if (!ok) ++property_errors_;
+      continue;
+    }
     const char* what = c.border ? "border" : "shadow";
     std::printf("%s: layer %d %s changes %d of samples %d to %d on line %d of frame %lld, %s\n", what, c.layer, what,
                 changed, c.x0, c.x1, c.y + r.v_first, (long long)frame,

@@ -225,6 +225,7 @@ struct PictureCheck {
   bool visible = true;
   int x0 = 0, x1 = 0, y = 0;
   bool border = false;
+  bool mixed = false;
 };
 
 // handover case files, on link and layer 0

@@ -351,14 +351,15 @@ Scene Scene::load(const std::string& path) {
       } else if (key == "first_cycle") {
         need(4);
         s.first_cycles.push_back({f[1], f[2], uint32_t(number(f[3]))});
-      } else if (key == "shadow_visible" || key == "shadow_hidden" || key == "border_visible" ||
-                 key == "border_hidden") {
+      } else if (key == "shadow_visible" || key == "shadow_hidden" || key == "shadow_mixed" ||
+                 key == "border_visible" || key == "border_hidden") {
         need(6);
         PictureCheck c;
         c.frame = number(f[1]);
         c.layer = layer_index(f[2]);
-        c.visible = key == "shadow_visible" || key == "border_visible";
+        c.visible = key != "shadow_hidden" && key != "border_hidden";
         c.border = key.rfind("border", 0) == 0;
+        c.mixed = key == "shadow_mixed";
         c.x0 = int(number(f[3]));
         c.x1 = int(number(f[4]));
         c.y = int(number(f[5]));

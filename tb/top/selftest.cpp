@@ -660,11 +660,12 @@ int main(int argc, char** argv) {
     Scene s = base_scene();
     s.picture_checks.push_back({1, 0, true, 10, 20, 5});
     s.picture_checks.push_back({1, 0, true, 10, 20, 5, true});
+    s.picture_checks.push_back({1, 0, true, 10, 20, 5, false, true});
     Outcome shadow = run(s, [](FakeDut&) {});
     Scene r = base_scene();
     r.reset_counts.push_back({"core", 0, 0});
     Outcome resets = run(r, [](FakeDut&) {});
-    verdict("checker_properties", shadow.result.property_errors == 2 && resets.result.reset_errors > 0,
+    verdict("checker_properties", shadow.result.property_errors == 3 && resets.result.reset_errors > 0,
             std::to_string(shadow.result.property_errors) + " picture and " +
                 std::to_string(resets.result.reset_errors) + " reset errors");
   }
