@@ -799,8 +799,8 @@ def shadow_cases():
 
     # A flat with key 512 in front of B, which crosses it at 48 w a sample and moves by 10 w
     # a line, and the flat shadow of C 10 behind A. Where B lies 11 to 31 behind A the
-    # shadow splits the pair in reach, and it must darken A there, as it does further out;
-    # even samples only, as above
+    # shadow splits the pair in reach, and it must show through A there, as it does further
+    # out; even samples only, as above
     s = Scene("shadow_through_half_key", seed=109)
     w0 = 0x100000
     b_plane = (48 * 256, 10 * 256, (w0 - 20 - 48 * 1000) * 256)
