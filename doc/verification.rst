@@ -316,7 +316,12 @@ expected frame with the same frame computed with the layer's shadow off, and
 ``border_visible`` and ``border_hidden`` with its border off, at the given
 samples of one active line. They check the model itself, so that a model
 that loses a shadow, lets one split an intersecting pair or lets a bad line
-into the wrong window fails even where the design agrees with it.
+into the wrong window fails even where the design agrees with it. The
+chroma word of an odd sample is the Cr of the pair's even pixel, so a check
+of one pixel names an even sample. ``shadow_mixed`` asks for the
+antialiasing of a shadow's edge. An opaque shadow in front shows its own
+colour, and a shadow sorted behind an opaque layer shows nothing, so a luma
+strictly between the two is a share of the pixel.
 
 Resets and first cycles. The verilated top makes each domain's reset and
 clock readable (``probes.vlt``), and the harness reads them after every
@@ -405,6 +410,9 @@ lines are reference frames and lines.
        ``border_hidden``
      - ``FRAME LAYER X0 X1 Y``: the layer's shadow or border changes one of
        those samples of active line ``Y``, or none of them
+   * - ``shadow_mixed``
+     - ``FRAME LAYER X0 X1 Y``: every luma of those samples lies strictly
+       between the layer's shadow colour and the luma without the shadow
    * - ``ref_h_offset``, ``ref_h_width``, ``window``, ``osc_ppm``
      - reference transition offset in ps; H width in samples; setup and hold
        window in ps; oscillator offset in ppm
@@ -564,6 +572,20 @@ adds.
      - A and B crossing at 64 ``w`` a sample: the shadow of a third layer 12
        behind A, or their own shadows 8 lines down, must not come between
        them
+   * - ``shadow_edge_near_line``
+     - white B at 4,000 ``w`` a sample crossing a flat backdrop D at 999,000,
+       and the flat shadow of A (1,000,000 with bias 100, clear there)
+       crossing B 900 in front of D, with the lines moving 0.13 sample a
+       line: where B lies 900 to 2,047 in front of D, in reach of D, the
+       shadow stays between them because it is parallel to D, and it must
+       mix into B by the antialiasing of its own edge (``shadow_mixed`` at
+       even samples of five lines)
+   * - ``shadow_through_half_key``
+     - A flat with key 512 in front of B, which crosses it at 48 ``w`` a
+       sample and moves 10 ``w`` a line, and the flat shadow of a third layer
+       10 behind A: where B lies 11 to 31 behind A, in reach, the shadow
+       stays between them and must show through A (``shadow_visible`` at
+       even samples of five lines)
    * - ``line_validity_5994``
      - a CRC error on line 25 at 1080p59.94, alignment 0, border width 4, on
        the first line of a key: the line shapes the border of line 21 as its
@@ -615,6 +637,39 @@ adds.
      - ``out_fabric`` and ``core_raster`` at their ports through every row of
        the step table and the format change around the step decision, every
        bus word against the specification (see Stepped load bench)
+   * - ``placement rule: octave of a line``
+     - model test: ``line_octave`` of 0, 1, -1 and -2 (all ``-Ge``), of 2,
+       -3, 15, 16, -16 and -17, on both sides of the limit of 16 and at the
+       depth extremes, and the octaves of the specification's example
+   * - ``placement rule: worked example of the specification``
+     - model test: the example of section Shadow placement, with the shadow
+       20 behind A (placed at ``d_B``, order A, B, shadow) and 4 behind A
+       (kept, order A, shadow, B, share 12 on its line with A), and both with
+       a key of 767 on A (kept)
+   * - ``placement rule: front key 767 and 768``
+     - model test: the example with a front key of 768, 767 and 513 (key code
+       512), keys of the rear layer and the shadow that do not count, and B
+       as the front layer although A has the lower index
+   * - ``placement rule: octaves on either side of the comparison``
+     - model test: each of the two comparisons decided alone, with the pair's
+       octave and then the rear line's one above and at ``o(f, s)``, and front
+       layer B, whose differences with A come out negative and take the
+       complement
+   * - ``placement rule: never entries on (f, s) and (r, s)``
+     - model test: the own shadow of the front layer placed at keys of 1,024
+       and not at 767, also with ``(r, s)`` never; the split shadow of the
+       steep-crossing fault, with B 900, 1,400 and 2,047 in front of D, kept
+       because ``(D, s)`` is never and placed when a table gives it an
+       octave; and B 2,048 in front, out of reach
+   * - ``placement rule: ties of depth and octave``
+     - model test: a shadow level with the front layer (split, kept on its
+       own line) and with the rear layer (no split), three equal octaves
+       (placed), a pair on its line and a pair 32 apart (nothing placed)
+   * - ``placement rule: one shadow splitting two pairs``
+     - model test: two pairs in reach and three shadows, one that splits the
+       second pair alone, one that splits both and is kept by the second
+       alone, and one kept by either, at each combination of front keys 767
+       and 1,024, all placed at the rearmost layer in reach
 
 A test expected to fail on the present design is listed with its reason in
 ``tb/top/known_misses.txt``, and a case of the stepped load bench in
