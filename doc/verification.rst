@@ -659,8 +659,9 @@ adds.
      - model test: the own shadow of the front layer placed at keys of 1,024
        and not at 767, also with ``(r, s)`` never; the split shadow of the
        steep-crossing fault, with B 900, 1,400 and 2,047 in front of D, kept
-       because ``(D, s)`` is never and placed when a table gives it an
-       octave; and B 2,048 in front, out of reach
+       because ``(D, s)`` is never, and placed by a table that gives
+       ``(D, s)`` an entry and makes the line with B the farthest; and B
+       2,048 in front, out of reach
    * - ``placement rule: ties of depth and octave``
      - model test: a shadow level with the front layer (split, kept on its
        own line) and with the rear layer (no split), three equal octaves
