@@ -570,8 +570,8 @@ adds.
        screen: the shadow of A must still show on a backdrop behind A
    * - ``shadow_split_pair``, ``shadow_own_pair``
      - A and B crossing at 64 ``w`` a sample: the shadow of a third layer 12
-       behind A, or their own shadows 8 lines down, must not come between
-       them
+       behind A and 14 in front of B, whose line with A is the farthest, or
+       their own shadows 8 lines down, must not come between them
    * - ``shadow_edge_near_line``
      - white B at 4,000 ``w`` a sample crossing a flat backdrop D at 999,000,
        and the flat shadow of A (1,000,000 with bias 100, clear there)
