@@ -354,7 +354,7 @@ Weaknesses and open points
        seed.
      - run records *Registered core hops, raster copies and the first run that meets every clock* and *Router1, multiplier registers and the header regions*
    * - The alignment logic of links 1 and 3 spans about 36 rows, and the
-       change for it waits for a routed run.
+       change for it waits for a full run.
      - Each of the two links places its last data pair in row 83, 27 rows
        from its other lanes in rows 47 to 56 (pin and bank plan). On
        ``0f21282`` the word alignment read every lane directly, and the
@@ -364,14 +364,15 @@ Weaknesses and open points
        to 220 MHz on the other placements of that netlist. Every pair now
        passes a lane register and a capture register with no logic between
        them, and the bit slip takes one stage less, so the link latency is
-       unchanged. On
-       ``5cba935`` the placement of seed 1 gave link 1 164.61 MHz at
-       estimate, but pair 7's per-pair logic still lay about 15 rows from
-       the other pairs' and the slowest path ran inside the sample-position
-       logic across 19 rows. No floorplan region holds the alignment. No
-       full run has placed and routed the change on every seed.
-     - seed 1 estimate 164.61 MHz; run record *Format-change fix*; link
-       receiver chapter, Lane registers
+       unchanged. The placer still left each pair's logic by its own pins
+       and the sample-position logic by the FIFO. Link 1 reached 164.61 MHz
+       at estimate on seed 1 but fell to 150.76 on seed 2, over a path
+       across rows 61 to 84. A region for the alignment gave 212.81 on seed
+       1, but seed 2 did not leave strict legalisation in 36 minutes, so no
+       region holds it. The present netlist has not been placed, and no
+       full run has routed the change.
+     - seed 2 estimate 150.76 MHz on ``8d600a5``; link receiver chapter,
+       Lane registers; run record *Format-change fix*
    * - The estimate paths are approximate.
      - ``flow/estimate_paths.py`` takes nextpnr's net estimates but cell
        delays read from routed reports, with one figure a cell kind.

@@ -21,8 +21,8 @@ those of the Link section of the specification chapter.
      - ECLKSYNCB, CLKDIVF, and per pair a DELAYF and an IDDRX2F
    * - ``link_align``
      - link
-     - lane and capture registers, bit slip, burst search, eye measurement,
-       sample position
+     - capture registers, bit slip, burst search, eye measurement, sample
+       position
    * - ``link_framer``
      - link
      - word lock, word and line checks, frame tag, FIFO entries
@@ -37,7 +37,8 @@ those of the Link section of the specification chapter.
      - handshake of the line and header error events
    * - ``link_rx_fabric``
      - all
-     - everything behind the I/O logic, timed out of context on its own
+     - lane registers and everything else behind the I/O logic, timed out
+       of context on its own
 
 Gearing
 -------
@@ -81,22 +82,68 @@ the sample position from the capture register, one stage ahead of the word,
 and the window in which the bit slip looks for the end of the burst in the
 word is placed for that one stage.
 
-No floorplan region holds the receiver. The static placer minimises wire
+Out of context the registers change little. ``link_rx_fabric`` was placed
+and routed alone by ``flow/ooc.sh`` with every clock at 200 MHz, and its
+link clock reached these figures after routing:
+
+.. list-table:: ``link_rx_fabric`` out of context, link clock (MHz)
+   :header-rows: 1
+
+   * - Alignment
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+   * - every pair read directly (``025f3ff``)
+     - 174.86
+     - 204.16
+     - 197.90
+     - 188.25
+   * - lane and capture registers (``5ac0ece``)
+     - 185.01
+     - 185.32
+     - 183.22
+     - 188.36
+
+No floorplan region holds the alignment. The static placer minimises wire
 length, and a chain of plain registers has the same length wherever its
-registers lie between its ends, so nothing draws a capture register and the
-logic behind it toward the other pairs. On seed 1 of the whole design, the
-placement whose estimate had missed link 1, pair 7's lane registers lay in
-rows 81 to 83 beside its pins, but its capture registers and its per-pair
-logic stayed in rows 77 to 80. Those of pairs 0 to 6 lay in rows 50 to 65,
-and the sample-position logic in rows 80 to 87, near the FIFO. Link 1's
-estimate rose from 146.65 to 164.61 MHz, and its slowest estimate path ran
-inside the sample-position logic (6.18 ns, with nets of 1.2 to 1.7 ns
-between rows 66 and 85) instead of to the far pair. The registers alone
-therefore do not keep every link-clock path with logic short. A region for
-the alignment logic, with the lane registers outside it, would hold that
-logic together. It has not been tried, because the estimate now meets the
-link clock and only a routed run can show whether the spread still costs
-anything.
+registers lie between its ends, so the registers alone draw neither a
+capture register nor the logic behind it toward the other pairs. In the
+placements below each pair's logic stayed near its own pins and the
+sample-position logic near the FIFO, and the paths between them were the
+slowest of link 1.
+
+.. list-table:: Link 1 at the placement estimate of the whole design (MHz)
+   :header-rows: 1
+
+   * - Alignment
+     - Seed 1
+     - Seed 2
+   * - every pair read directly
+     - 146.65
+     - 214.82
+   * - lane and capture registers
+     - 164.61
+     - 150.76
+   * - lane and capture registers, alignment in a region
+     - 212.81
+     - not placed
+
+With the registers alone, the slowest path of seed 2 ran from ``edge_arm``
+to ``window_end`` over rows 61 to 84 (6.74 ns, with nets of 1.2, 2.2 and
+2.1 ns), and pair 7's capture registers lay in rows 77 to 79, next to its
+lane registers rather than the other pairs. A region of columns 1 to 12 and
+rows 57 to 71 for link 1 (columns 114 to 125 for link 3) held the
+alignment together on seed 1, whose slowest link 1 path then lay in the
+framer, but on seed 2 the static placer was still in its strict
+legalisation 36 minutes after the start, where all of seed 1 took 22. The
+region is therefore not in the floorplan table. The lane registers belong
+to ``link_rx_fabric``, not to ``link_align``, so that a region can take the
+alignment without them. The three rows come from netlists of the same logic
+that differ in the mapping of the bit slip and in where the lane registers
+sit in the hierarchy (``0f21282``, ``5cba935`` and ``8d600a5``, and
+``5ac0ece`` with the region), and the placement of one netlist says little
+about the next.
 
 Start-up sequence
 -----------------

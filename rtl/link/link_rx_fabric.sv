@@ -156,10 +156,10 @@ module link_rx_fabric #(
     end
   end
 
-  // A pair of a link can lie 27 rows from the others, so each pair is
-  // registered by its pins and reaches the alignment only through plain
-  // registers. The alignment of links 1 and 3 has a floorplan region and
-  // these registers stay outside it.
+  // A pair of a link can lie 27 rows from the others, so each pair reaches
+  // the alignment only through plain registers. The lane registers are kept
+  // out of the alignment so that a floorplan region can take the alignment
+  // without them.
   logic [31:0] lane;
 
   always_ff @(posedge clk_link) lane <= nibbles;
