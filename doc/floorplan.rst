@@ -138,9 +138,9 @@ to 87.5 to 94.0 MHz on the same netlist.
 
 A region for the alignment of links 1 and 3 (columns 1 to 12 or 114 to
 125, rows 57 to 71) raised link 1's estimate on seed 1 from 164.61 to
-212.81 MHz, but the strict legalisation of seed 2 had not finished 36
-minutes after the placement started, so it is not in the table (link
-receiver chapter, Lane registers).
+212.81 MHz, but the strict legalisation of seed 2 had not finished after
+32 minutes and was stopped, so it is not in the table (link receiver
+chapter, Lane registers).
 
 Constraining large units to regions failed. The heap placer's legaliser
 gave up on carry chains inside crowded regions (run record *First place and

@@ -368,8 +368,8 @@ Weaknesses and open points
        and the sample-position logic by the FIFO. Link 1 reached 164.61 MHz
        at estimate on seed 1 but fell to 150.76 on seed 2, over a path
        across rows 61 to 84. A region for the alignment gave 212.81 on seed
-       1, but seed 2 did not leave strict legalisation in 36 minutes, so no
-       region holds it. The present netlist has not been placed, and no
+       1, but seed 2 was stopped after 32 minutes in strict legalisation,
+       so no region holds it. The present netlist has not been placed, and no
        full run has routed the change.
      - seed 2 estimate 150.76 MHz on ``8d600a5``; link receiver chapter,
        Lane registers; run record *Format-change fix*

@@ -99,11 +99,20 @@ link clock reached these figures after routing:
      - 204.16
      - 197.90
      - 188.25
+   * - lane and capture registers (``8d600a5``)
+     - 192.46
+     - 149.14
+     - 160.28
+     - 197.71
    * - lane and capture registers (``5ac0ece``)
      - 185.01
      - 185.32
      - 183.22
      - 188.36
+
+The two netlists of the registers hold the same logic. The low figures of
+``8d600a5`` come from routes of 2 to 3 ns between cells a few tiles apart,
+so one routed figure can vary by a fifth between equal netlists.
 
 No floorplan region holds the alignment. The static placer minimises wire
 length, and a chain of plain registers has the same length wherever its
@@ -135,9 +144,9 @@ to ``window_end`` over rows 61 to 84 (6.74 ns, with nets of 1.2, 2.2 and
 lane registers rather than the other pairs. A region of columns 1 to 12 and
 rows 57 to 71 for link 1 (columns 114 to 125 for link 3) held the
 alignment together on seed 1, whose slowest link 1 path then lay in the
-framer, but on seed 2 the static placer was still in its strict
-legalisation 36 minutes after the start, where all of seed 1 took 22. The
-region is therefore not in the floorplan table. The lane registers belong
+framer, but on seed 2 the static placer had spent 32 minutes in its strict
+legalisation when it was stopped, 41 minutes after the start, where all of
+seed 1 took 22. The region is therefore not in the floorplan table. The lane registers belong
 to ``link_rx_fabric``, not to ``link_align``, so that a region can take the
 alignment without them. The three rows come from netlists of the same logic
 that differ in the mapping of the bit slip and in where the lane registers
