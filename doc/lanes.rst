@@ -96,20 +96,23 @@ from input to output is unchanged.
    * - Stage
      - Work
    * - 1
-     - item depths ``d``
+     - item depths ``d`` and keys
    * - 2
-     - six layer pair differences ``d_i - d_j`` and whether each pair is in
-       reach, sixteen differences ``d_i - d_s`` of every layer with every
-       shadow, and whether each layer key is 768 or more
+     - six layer pair differences, their magnitudes and whether each pair
+       is in reach, sixteen differences ``d_i - d_s`` of every layer with
+       every shadow, the key eighths ``q`` and ``a`` and the products
+       ``q_i * q_j`` and ``3 * q_i * q_j`` of the six pairs
    * - 3
-     - the rearmost layer in reach and its depth ``F``, the octave of every
-       line less its ``Ge`` (22 values of 7 bits, signed), and for each
-       shadow and pair whether the shadow splits the pair with a front key
-       of 768 or more, once for each layer of the pair in front
+     - the rearmost layer in reach and its depth ``F``, the share class
+       ``E`` of all 22 lines, and for each shadow its front and rear layer,
+       whether they are in reach, and the key terms of that pair
    * - 4
-     - whether any split of each shadow keeps its pair together
+     - for each shadow ``E(f, r)`` and ``E(f, s)`` by the front and rear
+       layer, the left side less ``8 * q_s * a_f``, and ``q_s * q_f`` and
+       its triple
    * - 5
-     - the shadow's depth and ``item_placed``
+     - the comparison with ``q_s * q_f * E(f, s)``, the shadow's depth and
+       ``item_placed``
 
 A pair is in reach when ``|d_i - d_j| < 2^n`` with ``n = Ge - 12``, or ``n
 = 0`` for ``Ge`` up to 12. Each pair holds a 24-bit mask with bits ``n``
@@ -117,20 +120,26 @@ and above set. The difference is in reach when all its masked bits equal
 its sign and it is not ``-2^n`` (negative with no bit below ``n``
 set). The rearmost layer in reach is found from the signs of the six
 differences, with the same tie rule as the sort, so exactly one layer is
-selected and ``F`` is an AND-OR of the four depths.
+selected and ``F`` is an AND-OR of the four depths. The front and rear
+layer of each shadow come from the same six signs and the signs of the
+shadow's four differences with the layers, as one-hot selects.
 
-The octave is a priority encoder on the low 16 bits of the difference XOR
-its sign, which is ``-x - 1`` for a negative ``x``, with 16 for any higher
-bit, followed by a 7-bit subtraction of ``Ge``. Stage 4 takes two signed
-compares for each layer of a pair as the front layer (the pair's line and
-the rear line against the front line). The key test is a compare of the
-layer key with a constant.
+The share class takes three bits of the difference magnitude through a
+16:1 multiplexer on ``Ge``, the line's mask test for ``x * 2^12 >= 2^Ge``
+and a table of the three bits and ``Gm[15]``. A pair's magnitude comes
+from a second subtractor of 16 bits in the opposite order, because the
+low 16 bits are all that the class reads and a pair in reach never fails
+the mask test. A layer's difference with a shadow is used only where the
+layer is the front layer, so it is never negative there. The products of
+the comparison have factors of at most four bits (0 to 8) and are written
+as shifts and adds, so synthesis puts none of them in a multiplier.
 
-The masks, the never bits and the exponents come from the gradient table
-broadcast (section Gradient table). ``item_form`` registers the broadcast as
-``aa_lane`` does, inverted in lane 1, and loads the entries of its six
-layer pairs and of the sixteen pairs of a layer and a shadow when the
-registered address equals their table index.
+The masks, the never bits, the exponents and ``Gm[15]`` come from the
+gradient table broadcast (section Gradient table). ``item_form`` registers
+the broadcast as ``aa_lane`` does, inverted in lane 1, forms the mask once
+from the broadcast exponent, and loads the entries of its six layer pairs
+and of the sixteen pairs of a layer and a shadow when the registered
+address equals their table index.
 
 .. list-table:: Gradient entries of the placement
    :header-rows: 1
@@ -151,8 +160,9 @@ registered address equals their table index.
      - (0, 4 to 7), (1, 4 to 7), (2, 4 to 7), (3, 4 to 7)
      - ``3 + s``, ``9 + s``, ``14 + s``, ``18 + s``
 
-The placement takes 22 subtractors of 24 bits, 22 priority encoders, 22
-subtractions and 96 compares of 7 bits a lane, and no multiplier. The two
+The placement takes 22 subtractors of 24 bits and six of 16 bits, 22
+share-class tables, and for each shadow two one-hot selects, three products
+of four-bit factors and one compare a lane, and no multiplier. The two
 cycles of delay that it adds to the keys, fills and depths take most of its
 flip-flops.
 
@@ -170,7 +180,7 @@ flip-flops.
      - 748
      - 1,902
    * - 0
-     - front line and key, latency 5
+     - octaves and front key, latency 5
      - 2,133
      - 1,083
      - 4,198
@@ -180,13 +190,14 @@ flip-flops.
      - 516
      - 1,374
    * - 1
-     - front line and key, latency 5
+     - octaves and front key, latency 5
      - 2,125
      - 847
      - 3,094
 
-Out of context at 100 MHz, lane 0 routes at 114.7, 113.6 and 115.3 MHz on
-seeds 1 to 3, against 105.6, 109.9 and 101.9 MHz before. Its slowest paths
+Out of context at 100 MHz, lane 0 with the rule by octaves and front key
+routed at 114.7, 113.6 and 115.3 MHz on seeds 1 to 3, against 105.6, 109.9
+and 101.9 MHz with the pair in reach only. Its slowest paths
 are the compares of stage 4 and the reach test of stage 2. Shorter
 pipelines missed 100 MHz. At a latency of 3 the whole decision in the last
 stage reached 76.8 MHz (seed 1). At a latency of 4 the encoders behind the

@@ -316,57 +316,72 @@ Shadow placement
 A shadow lies on its own plane, at least ``bias`` behind its layer (see the
 frame setup). Where two layers intersect, a shadow whose depth falls between
 them would separate the pair in the sort, and their line would lose its
-antialiasing. Such a shadow is placed behind the pair at that pixel, unless
-its own edge on the pair's front layer is the nearer edge, or the front
-layer lets it show through. The rule uses the depths and keys of the pixel
-and the frame's gradient table, and nothing else.
-
-The octave of the line of two items ``p`` and ``q`` at the pixel is ``o(p,
-q) = L(d_p - d_q) - Ge``, with ``Ge`` from the pair's gradient entry.
-``L(x)`` is the position of the leading one of ``x`` for ``x >= 0`` and of
-``-x - 1`` (the bitwise complement) for ``x < 0``, at most 16, and 0 where
-that value is 0 or 1. The frame setup gives no ``Ge`` above 28, because
-``g`` is below 2^25, so the layers of a pair in reach differ by less than
-2^16, and so does a shadow that splits them from either layer. The limit
-of 16 therefore changes no decision. The layer is always written first, so the difference of a layer
-``i`` and a shadow ``s`` is ``d_i - d_s``, and that of two layers ``i < j``
-is ``d_i - d_j``. For a difference of at least 2 the pixel lies between
-``2^(o + 11)`` and ``2^(o + 13)`` samples from the line. A ``never`` entry
-has no octave, and its line counts as farther than every other.
+antialiasing. The shadow is then either placed behind the pair, which hides
+it at that pixel, or kept between the layers, which gives up the pair's
+line there. The rule compares the weights that the two choices drop and
+keeps the shadow where they are equal. It uses the depths and keys of the
+pixel and the frame's gradient table, and nothing else.
 
 1. Layers ``i`` and ``j`` (``i < j``) are in reach when ``d_i`` and ``d_j``
    are both nonzero, their gradient entry is not ``never``, and ``|d_i -
    d_j| * 2^12 < 2^Ge``.
 2. A layer is in reach when it is in reach with at least one other layer.
    ``F`` is the smallest depth of the layers in reach.
-3. Shadow ``s`` splits a pair in reach when exactly one of ``d_i >= d_s`` and
-   ``d_j >= d_s`` holds, which is when the sort would put it between them.
-   The layer of the pair with ``d >= d_s`` is the front layer ``f`` of that
-   split, and the other is its rear layer ``r``.
-4. The split keeps the pair together when the front layer's key is ``K_f >=
-   768`` and the shadow's line with the front layer is the farthest of the
-   three lines: the entry of ``(f, s)`` is ``never``, or else the entry of
-   ``(r, s)`` is not ``never`` and both ``o(i, j)`` and ``o(r, s)`` are at
-   most ``o(f, s)``.
-5. A shadow with at least one split that keeps its pair together is placed.
-   Its depth becomes ``F`` and it is marked as placed. Every other item
-   keeps its depth, and a layer is never moved.
+3. The front layer ``f`` of shadow ``s`` is the layer that the sort puts
+   directly in front of it among the layers, which is the one with the
+   smallest sort key ``{d, 7 - index}`` of the layers with ``d >= d_s``. Its
+   rear layer ``r`` is the one with the largest sort key of the layers with
+   ``d < d_s``. A shadow that lacks either, or whose ``f`` and ``r`` are not
+   in reach, is not placed.
+4. Otherwise ``s`` is placed when ``q_r * q_f * E(f, r) > q_s * (8 * a_f +
+   q_f * E(f, s))``, with the quantities below. Its depth becomes ``F`` and
+   it is marked as placed. Every other item keeps its depth, and a layer is
+   never moved.
 
 All four shadows are decided on the depths before placement. Without a pair
 in reach nothing changes.
 
-The three lines of a split meet in one point, because ``d_f - d_r`` is the
-sum of ``d_f - d_s`` and ``d_s - d_r``. From a pixel where the shadow lies
-between the layers, the shadow shows only beyond its line with ``f``, and
-``r`` comes to the front only beyond one of the other two lines. Where the
-line with ``f`` is the farthest, the nearer edge is the pair's, and the
-placed shadow lets the antialiasing mix the pair. Where it is nearer, the
-shadow's own edge on ``f`` is the nearer edge, and the shadow stays between
-the layers, where the antialiasing mixes it with ``f`` by their own line. A
-shadow parallel to the rear layer never reaches behind it, so it is never
-placed, and the own shadow of the front layer, parallel to it, is placed
-wherever the front key allows. A front layer with a key below 768 shows the shadow across the whole pixel,
-which placement would hide.
+The keys enter in eighths: ``q = K >> 7`` (0 to 8) for each of the three
+items, and ``a_f = (1024 - K_f) >> 7``, the part of the shadow that shows
+through the front layer. The share class ``E(p, q)`` of the line of two
+items (0 to 4) comes from the magnitude ``x = |d_p - d_q|`` and the pair's
+gradient entry:
+
+1. ``E = 0`` if the entry is ``never`` or ``x * 2^12 >= 2^Ge``.
+2. Otherwise ``w`` is the three bits of ``x`` at positions ``Ge - 13`` down to
+   ``Ge - 15``, where a position below 0 or above 15 reads as zero, so ``w =
+   floor(x * 2^15 / 2^Ge)`` (0 to 7) wherever ``Ge`` is at most 28.
+3. ``u = w * (2 + Gm[15])``, with ``Gm[15]`` bit 15 of ``Gm``, and ``E = (16
+   - min(16, u)) >> 2``.
+
+``u`` is the antialiasing's distance ``t`` (section Intersection
+antialiasing) formed from three bits of ``x`` and the top two bits of ``Gm``,
+and never exceeds it, so ``E`` is at least ``e >> 2`` for the same two
+items. Because ``w + 1`` and ``3 + Gm[15]`` bound the two factors from
+above, a nonzero ``E`` (``u`` at most 12) needs ``t`` below 21, that is a
+pixel less than 21/32 sample from the line. Where ``E(f, r) = 0`` the pair
+has no share to lose and the shadow stays. Note that ``x`` is the
+difference of the truncated depths, which lies within 1 of the difference
+of the planes, so these distances carry the truncation of ``t`` itself. The
+frame setup gives no ``Ge`` above 28, because ``g`` is below 2^25.
+
+The left side of the comparison is the weight of the rear layer in front of
+the front layer within the pixel, which the antialiasing mixes only if the
+shadow is placed. The right side is the weight of the shadow that would be
+seen through the front layer and in front of it, beyond its own line with
+``f``, which placement hides. A ``never`` entry on ``(f, s)`` is a shadow
+parallel to the front layer, such as its own, and only its show-through
+counts. A shadow with a key below 128 (``q_s = 0``) is placed wherever the
+pair has a share. Between two opaque layers a full shadow is placed where
+``E(f, s) < E(f, r)``, so equal classes keep it between the layers. The
+comparison needs no multiplier, because every factor has at most four
+bits.
+
+Placement follows only the pair that the shadow separates directly. A pair
+with another layer between its depths at the pixel is not made adjacent by
+moving the shadow, so it plays no part, and the decision does not depend on
+how the layers are numbered. ``E`` depends only on the magnitude of the
+difference.
 
 Every pair of layers that the antialiasing can mix is in reach, and a pair
 in reach lies less than one sample from its line. A nonzero share needs ``t
@@ -376,34 +391,32 @@ Gm / 2^12``, so the reach ends between 0.5 and 1 sample from the line. A
 placed shadow has the depth of the rearmost layer in reach and a higher
 index than any layer, and sorts behind every layer in reach.
 
-A shadow that is not placed is left between the two layers of a pair in
-reach in two cases only: where the pair's front layer has a key below 768,
-and where the shadow's line with the front layer is nearer, by octave, than
-the pair's line or than the shadow's line with the rear layer. In both the
-pair's line is not mixed at that pixel, in favour of the shadow that shows
-through the front layer or of the shadow's own edge, which the
-antialiasing mixes instead.
-
 A placed shadow is the one departure from the order by interpolated depth.
 It sorts behind every layer in reach, although it lies in front of the rear
-layer of the pair it splits. This happens only at pixels of a pair in reach,
-which lie less than ``Gm / 2^17`` sample (0.5 to 1 sample) from the pair's
-line.
+layer that it separates from ``f``. This happens only where the pair's
+``E(f, r)`` is nonzero, which is less than 21/32 sample from the pair's
+line. A shadow that is kept between the layers shows through ``f`` as the
+depth order gives it, and the antialiasing mixes the item directly behind
+``f`` with ``f`` by their own line. Where two shadows lie between the same
+two layers, only the nearer of them is mixed with ``f``, and the line of the
+other with ``f`` is not mixed at that pixel.
 
 For example, layers A (item 0) and B (item 1) with ``A`` coefficients of
-+8,192 and -8,192 cross at 64 ``w`` a sample, so ``Ge = 17`` and the pair is
-in reach while ``|d_A - d_B| < 32``. Layer C (item 2) is flat and has a zero
-key at a pixel 0.375 sample from the line of A and B, where ``d_B = d_A -
-24``, and C's shadow (item 6) has ``d = d_A - 20``. The entries of A and of B
-with the shadow have ``Ge = 16``. The shadow splits the pair with front
-layer A, and ``o(A, B) = L(24) - 17 = -13``, ``o(A, s) = L(20) - 16 = -12``
-and ``o(B, s) = L(-4) - 16 = -15`` (the leading one of 3). With A's key at
-768 or more the line with A is the farthest, the shadow takes the depth
-``d_B``, and the order is A, B, shadow C. If the shadow instead has ``d = d_A - 4``,
-then ``o(A, s) = L(4) - 16 = -14`` is nearer than ``o(A, B)``, so the shadow
-stays and the order is A, shadow C, B. Its line with A lies 0.125 sample
-away (``t = 4``). A key of A below 768 keeps the shadow between the layers
-in both cases.
++8,192 and -8,192 cross at 64 ``w`` a sample, so ``Ge = 17`` and ``Gm =
+65,536``, and the pair is in reach while ``|d_A - d_B| < 32``. Layer C (item
+2) is flat and has a zero key at a pixel 0.375 sample from the line of A
+and B, where ``d_B = d_A - 24``, and C's shadow (item 6, key 1,024) has
+``d = d_A - 20``. The entries of A and of B with the shadow have ``Ge = 16``
+and ``Gm = 65,536``. The shadow's front layer is A and its rear layer is B.
+For the pair, ``w = floor(24 * 2^15 / 2^17) = 6``, ``u = 12`` and ``E(A, B)
+= 1``. For the shadow's line with A, ``20 * 2^12 >= 2^16``, so ``E(A, s) =
+0``. With A opaque, ``q_A = q_B = q_s = 8`` and ``a_A = 0``, so the left
+side is 64 against 0, the shadow takes the depth ``d_B``, and the order is
+A, B, shadow C. If the shadow instead has ``d = d_A - 4``, then ``w = 2``,
+``u = 4`` and ``E(A, s) = 3``, the right side is ``8 * 8 * 3 = 192``, the
+shadow stays, and the order is A, shadow C, B. A key of 768 on A (``q_A =
+6``, ``a_A = 2``) keeps the shadow in the first case too (48 against 128),
+and a shadow key below 128 places it in the second (64 against 0).
 
 Sort
 ----
