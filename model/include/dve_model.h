@@ -99,18 +99,16 @@ uint32_t isqrt64(uint64_t v);
 GradEntry grad_entry(int32_t ap, int32_t bp, int32_t aq, int32_t bq);
 FrameSetup frame_setup(const Config& cfg, const std::array<LayerFrame, kLayers>& layers);
 uint32_t shadow_scale(int density, int softness);
-// shadow placement: a shadow that splits a pair of layers in reach takes the rearmost depth in
-// reach, when the pair's front layer has a key of at least kPlaceKey and the shadow's line with
-// it is, by octave, the farthest of the three lines
+// shadow placement: a shadow between its front and rear layer, when the two are in reach, takes
+// the rearmost depth in reach where the rear layer's weight in front of the front layer exceeds
+// the shadow's weight through and in front of it
 struct Placement {
   std::array<uint32_t, kItems> d{};
   std::array<bool, kItems> placed{};
 };
-constexpr int kPlaceKey = 768;
 bool in_reach(uint32_t d_p, uint32_t d_q, const GradEntry& g);
-// octave of the distance from a line: leading one of the difference (complemented when
-// negative, 0 for 0 and 1, at most 16) less Ge
-int line_octave(int64_t difference, const GradEntry& g);
+// share class 0..4 of a line from the magnitude of its depth difference
+int share_class(uint32_t magnitude, const GradEntry& g);
 Placement place_shadows(const std::array<uint32_t, kItems>& d, const std::array<int, kItems>& key,
                         const FrameSetup& setup);
 // sort: returns item indices front to back

@@ -132,20 +132,12 @@ bool in_reach(uint32_t d_p, uint32_t d_q, const GradEntry& g) {
   return g.ge >= 35 || (difference << 12) < (1ull << g.ge);
 }
 
-int line_octave(int64_t difference, const GradEntry& g) {
-  uint64_t m = static_cast<uint64_t>(difference >= 0 ? difference : -difference - 1);
-  int n = 0;
-  while (n < 16 && (m >> (n + 1)) != 0) ++n;
-  return n - g.ge;
-}
-
-static bool front_line_farthest(const std::array<uint32_t, kItems>& d, const FrameSetup& setup, int f, int r, int s) {
-  const GradEntry& front = setup.grad[f][s];
-  const GradEntry& rear = setup.grad[r][s];
-  if (front.never) return true;
-  int a = line_octave(int64_t{d[f]} - d[s], front);
-  int c = line_octave(int64_t{d[std::min(f, r)]} - d[std::max(f, r)], setup.grad[f][r]);
-  return c <= a && !rear.never && line_octave(int64_t{d[r]} - d[s], rear) <= a;
+int share_class(uint32_t magnitude, const GradEntry& g) {
+  if (g.never || (uint64_t{magnitude} << 12) >= (1ull << g.ge)) return 0;
+  // bits ge - 13 to ge - 15 of the low 16 bits
+  int w = static_cast<int>(((uint64_t{magnitude & 0xFFFFu} << 15) >> g.ge) & 7);
+  int u = w * (2 + static_cast<int>((g.gm >> 15) & 1));
+  return (16 - std::min(16, u)) >> 2;
 }
 
 Placement place_shadows(const std::array<uint32_t, kItems>& d, const std::array<int, kItems>& key,
@@ -157,7 +149,7 @@ Placement place_shadows(const std::array<uint32_t, kItems>& d, const std::array<
   std::array<bool, kLayers> layer_in_reach{};
   for (int i = 0; i < kLayers; ++i)
     for (int j = i + 1; j < kLayers; ++j) {
-      reach[i][j] = in_reach(d[i], d[j], setup.grad[i][j]);
+      reach[i][j] = reach[j][i] = in_reach(d[i], d[j], setup.grad[i][j]);
       layer_in_reach[i] = layer_in_reach[i] || reach[i][j];
       layer_in_reach[j] = layer_in_reach[j] || reach[i][j];
     }
@@ -172,15 +164,26 @@ Placement place_shadows(const std::array<uint32_t, kItems>& d, const std::array<
   if (!any) return out;
 
   for (int s = kLayers; s < kItems; ++s) {
-    bool place = false;
-    for (int i = 0; i < kLayers; ++i)
-      for (int j = i + 1; j < kLayers; ++j) {
-        if (!reach[i][j] || (d[i] >= d[s]) == (d[j] >= d[s])) continue;
-        int f = d[i] >= d[s] ? i : j;
-        int r = f == i ? j : i;
-        if (key[f] >= kPlaceKey && front_line_farthest(d, setup, f, r, s)) place = true;
+    // front and rear layer by the sort key {d, 7 - index}
+    int f = -1;
+    int r = -1;
+    auto sort_key = [&](int i) { return (uint64_t{d[i]} << 3) | static_cast<uint64_t>(7 - i); };
+    for (int i = 0; i < kLayers; ++i) {
+      if (d[i] >= d[s]) {
+        if (f < 0 || sort_key(i) < sort_key(f)) f = i;
+      } else if (r < 0 || sort_key(i) > sort_key(r)) {
+        r = i;
       }
-    if (!place) continue;
+    }
+    if (f < 0 || r < 0 || !reach[f][r]) continue;
+
+    int qf = key[f] >> 7;
+    int qr = key[r] >> 7;
+    int qs = key[s] >> 7;
+    int af = (1024 - key[f]) >> 7;
+    int pair = share_class(d[f] - d[r], setup.grad[f][r]);
+    int edge = share_class(d[f] - d[s], setup.grad[f][s]);
+    if (qr * qf * pair <= qs * (8 * af + qf * edge)) continue;
     out.d[s] = floor;
     out.placed[s] = true;
   }

@@ -1,5 +1,6 @@
 #include <algorithm>
 #include <array>
+#include <cmath>
 #include <cstdint>
 #include <cstdio>
 #include <numeric>
@@ -111,18 +112,20 @@ dve::FrameSetup frame_setup(const dve::Config& cfg, const std::array<dve::LayerF
   return setup;
 }
 
-// octave of a line: floor(log2) of the gap, the gap less one where the layer is behind, 0
-// below 2 and at most 16
-int octave(int64_t difference, const dve::GradEntry& entry) {
-  int64_t gap = difference >= 0 ? difference : -difference - 1;
-  int n = 0;
-  while ((int64_t{2} << n) <= gap) ++n;
-  return std::min(n, 16) - entry.ge;
+// share class of a line: the three bits of the gap below 2^(Ge - 12), read from its low 16 bits,
+// times 2 or 3 by bit 15 of Gm, as a share of 16 in steps of 4, 0 from 2^(Ge - 12) on
+int share_class(int64_t gap, const dve::GradEntry& entry) {
+  if (entry.never) return 0;
+  if ((static_cast<unsigned __int128>(gap) << 12) >= (static_cast<unsigned __int128>(1) << entry.ge)) return 0;
+  int64_t low = gap % 65536;
+  int64_t w = entry.ge >= 40 ? 0 : (low * 32768) / (int64_t{1} << entry.ge);
+  int64_t u = w * (entry.gm >= 98304 ? 3 : 2);
+  return static_cast<int>(u >= 16 ? 0 : (16 - u) / 4);
 }
 
-// placement by sort position: a shadow is placed when the sort puts it between two layers
-// within 2^(Ge - 12) w of each other, the layer in front of it has a key of 768 or more, and
-// its line with that layer is no nearer by octave than the other two lines
+// placement by sort position: a shadow is placed when the layers sorted next to it on either
+// side are within 2^(Ge - 12) w of each other and the rear layer's weight in front of the front
+// layer, in eighths of key and quarters of the share, exceeds the shadow's through and in front of it
 dve::Placement place_shadows(const std::array<uint32_t, dve::kItems>& d, const std::array<int, dve::kItems>& key,
                              const dve::FrameSetup& setup) {
   std::array<int, dve::kItems> order;
@@ -146,26 +149,25 @@ dve::Placement place_shadows(const std::array<uint32_t, dve::kItems>& d, const s
       floor = floor < 0 ? rear : std::min(floor, rear);
     }
 
-  for (int s = dve::kLayers; s < dve::kItems; ++s)
-    for (auto [i, j] : pairs) {
-      int front = position[i] < position[j] ? i : j;
-      int rear = front == i ? j : i;
-      if (position[s] < position[front] || position[s] > position[rear]) continue;
-      if (key[front] < 768) continue;
-      const dve::GradEntry& front_entry = setup.grad[front][s];
-      const dve::GradEntry& rear_entry = setup.grad[rear][s];
-      bool farthest = front_entry.never;
-      if (!front_entry.never && !rear_entry.never) {
-        int a = octave(int64_t{d[front]} - d[s], front_entry);
-        int b = octave(int64_t{d[rear]} - d[s], rear_entry);
-        int c = octave(int64_t{d[i]} - d[j], setup.grad[i][j]);
-        farthest = c <= a && b <= a;
-      }
-      if (farthest) {
-        out.d[s] = static_cast<uint32_t>(floor);
-        out.placed[s] = true;
-      }
+  for (int s = dve::kLayers; s < dve::kItems; ++s) {
+    int front = -1;
+    int rear = -1;
+    for (int slot = position[s] - 1; slot >= 0 && front < 0; --slot)
+      if (order[slot] < dve::kLayers) front = order[slot];
+    for (int slot = position[s] + 1; slot < dve::kItems && rear < 0; ++slot)
+      if (order[slot] < dve::kLayers) rear = order[slot];
+    if (front < 0 || rear < 0) continue;
+    if (std::find(pairs.begin(), pairs.end(), std::pair{std::min(front, rear), std::max(front, rear)}) == pairs.end())
+      continue;
+    int pair = share_class(int64_t{d[front]} - d[rear], setup.grad[front][rear]);
+    int edge = share_class(int64_t{d[front]} - d[s], setup.grad[front][s]);
+    int rear_weight = (key[rear] / 128) * (key[front] / 128) * pair;
+    int shadow_weight = (key[s] / 128) * (8 * ((1024 - key[front]) / 128) + (key[front] / 128) * edge);
+    if (rear_weight > shadow_weight) {
+      out.d[s] = static_cast<uint32_t>(floor);
+      out.placed[s] = true;
     }
+  }
   return out;
 }
 
@@ -611,13 +613,15 @@ void own_shadow_placed_behind_the_pair() {
   d = pixel_depths(layers, setup, key, 100, 10);
   expect(dve::place_shadows(d, key, setup).d == d, "clear layer, nothing placed");
 
-  // with layer 0 at key 767 its own shadow shows through it and stays between the layers
-  key[0] = 767;
+  // the pair's class is 2, so 8 * 5 * 2 = 80 for layer 1 against 4 * 8 * 3 = 96 for shadow 0
+  // shown through layer 0 at key 640, and 64 at 641
+  key[0] = 640;
   d = pixel_depths(layers, setup, key, 100, 10);
+  expect_equal(dve::share_class(d[0] - d[1], setup.grad[0][1]), 2, "class of the pair");
   placement = dve::place_shadows(d, key, setup);
-  expect(!placement.placed[4] && placement.d == d, "front key 767, shadow 0 stays");
-  key[0] = 768;
-  expect(dve::place_shadows(d, key, setup).placed[4], "front key 768, shadow 0 placed");
+  expect(!placement.placed[4] && placement.d == d, "front key 640, shadow 0 stays");
+  key[0] = 641;
+  expect(dve::place_shadows(d, key, setup).placed[4], "front key 641, shadow 0 placed");
 }
 
 void third_shadow_placed_behind_the_pair() {
@@ -636,31 +640,38 @@ void third_shadow_placed_behind_the_pair() {
   expect_equal(setup.delta[2], -(32 << 8), "DELTA of C is its bias");
   expect_equal(setup.grad[0][6].ge, 16, "Ge of A and shadow C");
   expect_equal(setup.grad[0][1].ge, 17, "Ge of A and B");
-  std::array<int, dve::kItems> key = {1024, 1024, 0, 0, 0, 0, 700, 0};
+  std::array<int, dve::kItems> key = {1024, 1024, 0, 0, 0, 0, 1024, 0};
 
-  // shadow C 4 in front of B: octaves -13 for the pair, -13 with A and -15 with B
+  // shadow C 4 in front of B: class 2 for the pair (w 4, u 8) and 0 with A (12 * 2^12 < 2^16,
+  // w 6, u 12, class 1), so 8 * 8 * 2 = 128 against 8 * 8 * 1 = 64
   std::array<uint32_t, dve::kItems> d = pixel_depths(layers, setup, key, 100, 10);
   expect_equal(d[6], 19572, "shadow C between A and B");
-  expect_equal(dve::line_octave(int64_t{d[0]} - d[1], setup.grad[0][1]), -13, "octave of A and B");
-  expect_equal(dve::line_octave(int64_t{d[0]} - d[6], setup.grad[0][6]), -13, "octave of A and shadow C");
-  expect_equal(dve::line_octave(int64_t{d[1]} - d[6], setup.grad[1][6]), -15, "octave of B and shadow C");
-  expect_equal(dve::line_octave(-1, setup.grad[1][6]), -16, "octave of a difference of -1");
-  expect_equal(dve::line_octave(65535, setup.grad[1][6]), -1, "octave of 2^16 - 1");
-  expect_equal(dve::line_octave(-(int64_t{1} << 22), setup.grad[1][6]), 0, "octave capped at 16");
+  expect_equal(setup.grad[0][1].gm, 65536, "Gm of A and B");
+  expect_equal(dve::share_class(d[0] - d[1], setup.grad[0][1]), 2, "class of A and B");
+  expect_equal(dve::share_class(d[0] - d[6], setup.grad[0][6]), 1, "class of A and shadow C");
+  expect_equal(dve::share_class(16, setup.grad[0][6]), 0, "class at 2^(Ge - 12)");
+  expect_equal(dve::share_class(15, setup.grad[0][6]), 0, "class of w 7");
+  expect_equal(dve::share_class(0, setup.grad[0][6]), 4, "class on the line");
+  expect_equal(dve::share_class(1, setup.grad[0][6]), 4, "class of w 0");
+  expect_equal(dve::share_class(2, setup.grad[0][6]), 3, "class of w 1");
   dve::Placement placement = dve::place_shadows(d, key, setup);
   expect(placement.placed[6], "shadow C placed");
   expect_equal(placement.d[6], 19568, "shadow C takes the depth of B");
   std::array<int, dve::kItems> order = dve::depth_sort(placement.d);
   expect(order[0] == 0 && order[1] == 1 && order[2] == 6, "order A, B, shadow C");
 
-  // 4 behind A its line with A is nearer than the pair's, and it stays between
+  // 4 behind A its class with A is 3, 8 * 8 * 3 = 192 against 128, and it stays between; at key
+  // 700 the shadow weighs 5 * 8 * 3 = 120 and is placed
   layers[2].plane.c = (19580 + 32) << 8;
   d = pixel_depths(layers, setup, key, 100, 10);
-  expect_equal(dve::line_octave(int64_t{d[0]} - d[6], setup.grad[0][6]), -14, "octave of A and shadow C, 4 apart");
+  expect_equal(dve::share_class(d[0] - d[6], setup.grad[0][6]), 3, "class of A and shadow C, 4 apart");
   placement = dve::place_shadows(d, key, setup);
   expect(!placement.placed[6] && placement.d == d, "shadow C 4 behind A stays");
   order = dve::depth_sort(placement.d);
   expect(order[0] == 0 && order[1] == 6 && order[2] == 1, "order A, shadow C, B");
+  key[6] = 700;
+  expect(dve::place_shadows(d, key, setup).placed[6], "shadow C at key 700 placed");
+  key[6] = 1024;
 
   // in front of both layers the shadow stays, and so it does behind both
   layers[2].plane.c = (19584 + 40) << 8;
@@ -806,11 +817,155 @@ void review_front_key_below_full() {
   expect(std::abs(before - want) >= 200, at("placed behind B it vanished", before, int64_t(want)));
   std::printf("front key 512: Y %d, %d placed behind B, %.1f supersampled\n", got, before, want);
 
-  // at 767 it still shows, and at 768 the line with A is the farthest and it goes behind B
-  key[0] = 767;
-  expect(!dve::place_shadows(d, key, setup).placed[6], "shadow C stays behind A at key 767");
-  key[0] = 768;
-  expect(dve::place_shadows(d, key, setup).placed[6], "shadow C placed behind A at key 768");
+  // it shows through A up to key 896 (8 * 7 * 2 = 112 against 8 * (8 + 7 * 1) = 120), and from
+  // 897 on the pair's class 2 outweighs its class 1 with A
+  key[0] = 896;
+  expect(!dve::place_shadows(d, key, setup).placed[6], "shadow C stays behind A at key 896");
+  key[0] = 897;
+  expect(dve::place_shadows(d, key, setup).placed[6], "shadow C placed behind A at key 897");
+}
+
+// A pixel of the placement review: layers given by their w at the pixel (x = 100, y = 10),
+// their A coefficient in W32 a sample, key and luma; a shadow belongs to a clear layer whose plane
+// it takes, 1,000 w in front of it.
+struct ReviewLayer {
+  double w;
+  int32_t a;
+  int key;
+  int luma;
+};
+
+struct ReviewPixel {
+  dve::Placement placement;
+  int luma = 0;
+  double want = 0;
+};
+
+ReviewPixel review_pixel(const std::vector<ReviewLayer>& spec, int shadow_layer, double shadow_w, int shadow_key) {
+  dve::Config cfg;
+  std::array<dve::LayerFrame, dve::kLayers> layers;
+  std::array<int, dve::kItems> key{};
+  std::array<int, dve::kItems> luma{};
+  for (int i = 0; i < dve::kLayers; ++i) {
+    cfg.layer[i].enable = i < static_cast<int>(spec.size());
+    if (!cfg.layer[i].enable) continue;
+    double w = i == shadow_layer ? shadow_w + 1000 : spec[size_t(i)].w;
+    int32_t a = spec[size_t(i)].a;
+    layers[i].plane = {a, 0, static_cast<int32_t>(std::llround(w * 256) - int64_t{a} * 100)};
+    key[i] = i == shadow_layer ? 0 : spec[size_t(i)].key;
+    luma[i] = 64 + spec[size_t(i)].luma;
+  }
+  cfg.layer[shadow_layer].shadow_en = true;
+  cfg.layer[shadow_layer].bias = 1000;
+  key[4 + shadow_layer] = shadow_key;
+  luma[4 + shadow_layer] = 64;
+  dve::FrameSetup setup = dve::frame_setup(cfg, layers);
+
+  ReviewPixel out;
+  std::array<uint32_t, dve::kItems> d = pixel_depths(layers, setup, key, 100, 10);
+  out.placement = dve::place_shadows(d, key, setup);
+  out.luma = model_luma(d, key, luma, 64, setup, out.placement);
+  std::array<dve::Plane, dve::kItems> plane{};
+  std::array<int64_t, dve::kItems> offset{};
+  for (int i = 0; i < dve::kLayers; ++i) {
+    plane[i] = plane[4 + i] = layers[i].plane;
+    offset[4 + i] = setup.delta[i];
+  }
+  out.want = supersampled_luma(plane, offset, key, luma, 64, 100, 10);
+  return out;
+}
+
+void report_pixel(const char* name, const ReviewPixel& pixel) {
+  std::printf("%s: Y %d, %.1f supersampled\n", name, pixel.luma, pixel.want);
+}
+
+constexpr double kBase = 1000000;
+
+void review_faint_shadow_placed() {
+  // white front layer, black rear layer 0.05 sample from their line, black shadow of key 8 with
+  // its edge on the front layer 0.02 sample away: the shadow weighs nothing against the pair
+  for (int front_key : {1024, 767}) {
+    ReviewPixel pixel = review_pixel({{kBase, 0, front_key, 876}, {kBase - 64 * 0.05, 16384, 1024, 0}, {0, -8192, 0, 0}},
+                                     2, kBase - 32 * 0.02, 8);
+    expect(pixel.placement.placed[6], at("faint shadow placed, front key", front_key));
+    expect_equal(pixel.luma, front_key == 1024 ? 557 : 433, at("luma, front key", front_key));
+    expect(std::abs(pixel.luma - pixel.want) <= 20, at("within 20 of the supersampled picture, front key", front_key));
+    report_pixel(front_key == 1024 ? "faint shadow" : "faint shadow, front key 767", pixel);
+  }
+}
+
+void review_equal_octaves_stay() {
+  // pair line 0.484 sample away (Ge 18, Gm 131,064), shadow edge on the front layer 0.125 sample
+  // away with an octave equal to the pair's: class 1 for the pair, 3 for the edge
+  ReviewPixel pixel =
+      review_pixel({{kBase, 0, 1024, 876}, {kBase - 31, 16385, 1024, 0}, {0, -16384, 0, 0}}, 2, kBase - 8, 1024);
+  expect(!pixel.placement.placed[6], "shadow with the nearer edge stays");
+  expect_equal(pixel.luma, 612, "luma with the nearer edge");
+  expect(std::abs(pixel.luma - pixel.want) <= 20, "within 20 of the supersampled picture");
+  report_pixel("equal octaves", pixel);
+}
+
+void review_line_through_the_pixel_stays() {
+  // the shadow's edge passes 0.02 sample from the pixel centre with d_f - d_s = 0, the pair's
+  // line 0.484 sample away; the error left is the pair's line, which neither choice mixes with it
+  ReviewPixel pixel =
+      review_pixel({{kBase, 0, 1024, 876}, {kBase - 31, 16385, 1024, 0}, {0, -1100, 0, 0}}, 2, kBase - 0.1, 1024);
+  expect(!pixel.placement.placed[6], "shadow on its edge stays");
+  expect_equal(pixel.luma, 694, "luma on the edge");
+  report_pixel("edge through the pixel", pixel);
+}
+
+void review_input_order() {
+  // one picture with the front layer as layer 0 and as layer 1: pair difference 32 at Ge 18
+  // (0.5 sample), shadow edge 0.13 sample away
+  ReviewLayer front{kBase, 0, 1024, 876};
+  ReviewLayer rear{kBase - 32, 16385, 1024, 0};
+  ReviewPixel first = review_pixel({front, rear, {0, -16384, 0, 0}}, 2, kBase - 8.5, 1024);
+  ReviewPixel second = review_pixel({rear, front, {0, -16384, 0, 0}}, 2, kBase - 8.5, 1024);
+  expect(!first.placement.placed[6] && !second.placement.placed[6], "shadow stays in either order");
+  expect_equal(first.luma, second.luma, "same luma in either order");
+  expect_equal(first.luma, 612, "luma");
+  report_pixel("front layer as layer 0", first);
+  report_pixel("front layer as layer 1", second);
+}
+
+void review_no_share_stays() {
+  // black front layer at key 768, white rear layer with their line 0.75 sample away (reach to
+  // 1 sample at Gm 131,064), the front layer's flat shadow showing through it
+  for (double away : {0.75, 0.95}) {
+    ReviewPixel pixel = review_pixel(
+        {{kBase, 0, 768, 0}, {kBase - 16385 / 256.0 * away, 16385, 1024, 876}, {0, 0, 0, 0}}, 2, kBase - 10, 1024);
+    expect(!pixel.placement.placed[6], "shadow stays beyond the pair's share");
+    expect_equal(pixel.luma, 64, "shadow shows through the front layer");
+    expect(std::abs(pixel.luma - pixel.want) <= 1, "exact against the supersampled picture");
+  }
+}
+
+void review_reach_limit_step() {
+  // black front layer at key 768 against a white rear layer at Ge 17, on either side of the end
+  // of the reach (difference 31 and 32): no step between the two
+  int last = 0;
+  for (int gap : {31, 32}) {
+    ReviewPixel pixel = review_pixel({{kBase, 0, 768, 0}, {kBase - gap, 16384, 1024, 876}, {0, 0, 0, 0}}, 2, kBase - 10, 1024);
+    expect(!pixel.placement.placed[6], at("shadow stays at difference", gap));
+    expect(std::abs(pixel.luma - pixel.want) <= 10, at("within 10 of the supersampled picture at difference", gap));
+    if (gap == 32) expect(std::abs(pixel.luma - last) <= 10, "no step at the end of the reach");
+    last = pixel.luma;
+    report_pixel(gap == 31 ? "reach, difference 31" : "reach, difference 32", pixel);
+  }
+}
+
+void review_separated_pair_decides_nothing() {
+  // A white and flat, B black with its line on A 0.1 sample away, C grey with its line on A 0.45
+  // sample away, the shadow between A and C: it separates only A and C, whose class with its
+  // edge keeps it, whether or not it is parallel to C
+  for (int32_t slope : {-8192, 8192}) {
+    ReviewPixel pixel = review_pixel(
+        {{kBase, 0, 1024, 876}, {kBase - 25.6, 65536, 1024, 0}, {kBase - 14.4, 8192, 1024, 438}, {0, slope, 0, 0}}, 3,
+        kBase - 6.4, 1024);
+    expect(!pixel.placement.placed[7], at("shadow stays, slope", slope));
+    expect_equal(pixel.luma, 694, at("luma, slope", slope));
+  }
 }
 
 void two_pairs_share_one_floor() {
@@ -863,29 +1018,31 @@ void random_placements() {
       placed += got.placed[p];
     }
 
-    // afterwards a shadow sorts between two layers in reach only behind a front key below 768
-    // or with its line with the front layer nearer by octave than another line of the three
-    std::array<int, dve::kItems> order = dve::depth_sort(got.d);
-    for (int a = 0; a < dve::kItems; ++a)
-      for (int b = a + 2; b < dve::kItems; ++b) {
-        int p = order[a];
-        int q = order[b];
-        if (p >= dve::kLayers || q >= dve::kLayers || !dve::in_reach(d[p], d[q], setup.grad[p][q])) continue;
-        for (int c = a + 1; c < b; ++c) {
-          int s = order[c];
-          if (s < dve::kLayers) continue;
-          ++kept;
-          const dve::GradEntry& front = setup.grad[p][s];
-          const dve::GradEntry& rear = setup.grad[q][s];
-          int line = dve::line_octave(int64_t{d[p]} - d[s], front);
-          bool nearer = !front.never &&
-                        (rear.never || dve::line_octave(int64_t{d[q]} - d[s], rear) > line ||
-                         dve::line_octave(int64_t{d[std::min(p, q)]} - d[std::max(p, q)], setup.grad[p][q]) > line);
-          expect(key[p] < 768 || nearer, at("shadow inside a pair in reach, draw", n));
-        }
+    // a placed shadow's pair lies less than 21/32 sample from its line, and a shadow below key
+    // 128 directly between two layers in reach with a share is placed
+    for (int s = dve::kLayers; s < dve::kItems; ++s) {
+      int front = -1;
+      int rear = -1;
+      for (int i = 0; i < dve::kLayers; ++i) {
+        if (d[i] >= d[s] && (front < 0 || d[i] <= d[front])) front = i;
+        if (d[i] < d[s] && (rear < 0 || d[i] > d[rear])) rear = i;
       }
+      if (got.placed[s]) {
+        expect(front >= 0 && rear >= 0, at("placed shadow has layers on either side, draw", n));
+        if (front < 0 || rear < 0) continue;
+        const dve::GradEntry& entry = setup.grad[front][rear];
+        uint64_t t = (uint64_t{d[front] - d[rear]} * entry.gm) >> entry.ge;
+        expect(!entry.never && t < 21, at("placed shadow within 21/32 sample of the pair, draw", n));
+      } else if (front >= 0 && rear >= 0 && d[s] != 0 && key[s] < 128 &&
+                 dve::in_reach(d[front], d[rear], setup.grad[front][rear]) &&
+                 dve::share_class(d[front] - d[rear], setup.grad[front][rear]) > 0 && key[front] >= 128 &&
+                 key[rear] >= 128) {
+        ++kept;
+        expect(false, at("faint shadow kept between a pair with a share, draw", n));
+      }
+    }
   }
-  expect(placed > 10000 && kept > 10000, at("placed and kept shadows", placed, kept));
+  expect(placed > 10000 && kept == 0, at("placed and faint kept shadows", placed, kept));
 }
 
 void absent_layers_in_the_setup() {
@@ -1031,6 +1188,13 @@ void register_reset_values() {
     runner::add("placement: two pairs in reach share one floor", two_pairs_share_one_floor),
     runner::add("placement: review case of a shadow parallel to the rear layer", review_shadow_parallel_to_the_rear_layer),
     runner::add("placement: review case of a front key below full", review_front_key_below_full),
+    runner::add("placement: review case 3a, a faint shadow is placed", review_faint_shadow_placed),
+    runner::add("placement: review case 4, equal octaves keep the nearer edge", review_equal_octaves_stay),
+    runner::add("placement: review case 4b, an edge through the pixel stays", review_line_through_the_pixel_stays),
+    runner::add("placement: review cases 11c and 11d, input order", review_input_order),
+    runner::add("placement: review case 5, no share beyond half a sample", review_no_share_stays),
+    runner::add("placement: review case 14, no step at the reach limit", review_reach_limit_step),
+    runner::add("placement: review cases 6 and 6b, a separated pair decides nothing", review_separated_pair_decides_nothing),
     runner::add("placement against an independent placement", random_placements),
     runner::add("frame setup of absent layers", absent_layers_in_the_setup),
     runner::add("frame setup against an independent setup", random_frame_setups),
