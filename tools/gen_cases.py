@@ -763,15 +763,16 @@ def shadow_cases():
     out.append(s)
 
     # A and B crossing at 64 w a sample, C halfway in slope and 20 in front of A at 0.4 sample
-    # from the line, with C's shadow 32 behind C there and C itself not: the shadow lies 12
-    # behind A and 14 in front of B, its line with A is the farthest, and it must not split the pair
+    # from the line, with C's shadow 40 behind C there and C itself not: the shadow lies 20
+    # behind A and 5.6 in front of B, its line with A (0.625 sample) is the farthest, and it must
+    # not split the pair
     s = Scene("shadow_split_pair", seed=102)
     plain_layer(s, 0, "flat 0x300 0x180 0x280", "fill 1023", (0, 0, w0 << 8))
     plain_layer(s, 1, "flat 0x100 0x300 0x100", "rect 900 0 1100 22 1023 0",
                 (64 * 256, 0, (w0 << 8) - round(64 * 256 * 1000.4)))
     plain_layer(s, 2, "ramp 6", "rect 1030 0 1100 22 1023 0", (32 * 256, 0, ((w0 + 20) << 8) - 32 * 256 * 1000))
     links(s, (0, 0, 0, 0))
-    s.settings(0, 9, 2, ctrl=ctrl(1, 0, 1), dx=-40, dy=0, density=1023, bias=32)
+    s.settings(0, 9, 2, ctrl=ctrl(1, 0, 1), dx=-40, dy=0, density=1023, bias=40)
     s.settings(0, 9, 3, ctrl=ctrl(0))
     s.write(0, 20, COMMIT, 1)
     s.add(f"shadow_hidden {F0 + 1} 2 997 1003 10")

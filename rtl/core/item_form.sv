@@ -63,7 +63,7 @@ module item_form #(
   logic [7:0][22:0] depth_2;
   logic [7:0][22:0] depth_3;
   logic [7:0][22:0] depth_4;
-  logic [3:0]       front_key_2;
+  logic [7:0][10:0] key_1;
 
   for (genvar i = 0; i < 4; i++) begin : g_layer
     logic [9:0] kv;
@@ -129,10 +129,12 @@ module item_form #(
       assign shadow_product[ch] = shadow_full[21:0];
     end
 
+    assign key_1[i]     = layer_key;
+    assign key_1[i + 4] = shadow_key;
+
     always_ff @(posedge clk_core) begin
       key_2[i]       <= layer_key;
       key_2[i + 4]   <= shadow_key;
-      front_key_2[i] <= layer_key >= 11'd768;
       depth_2[i]     <= depth_1[i];
       depth_2[i + 4] <= depth_1[i + 4];
     end
@@ -206,16 +208,21 @@ module item_form #(
     return 24'hffffff << (ge - 6'd12);
   endfunction
 
+  logic [23:0]      table_mask;
   logic [5:0]       reach_live;
   logic [5:0][23:0] reach_bits;
   logic [5:0][5:0]  pair_ge;
+  logic [5:0]       pair_gm15;
+
+  assign table_mask = reach_mask(table_data.ge);
 
   for (genvar k = 0; k < 6; k++) begin : g_reach
     always_ff @(posedge clk_core) begin
       if (table_addr == pair_address(k)) begin
         reach_live[k] <= !table_data.never;
-        reach_bits[k] <= reach_mask(table_data.ge);
+        reach_bits[k] <= table_mask;
         pair_ge[k]    <= table_data.ge;
+        pair_gm15[k]  <= table_data.gm[15];
       end
     end
   end
@@ -225,8 +232,10 @@ module item_form #(
     return 5'(((i == 0) ? 3 : (i == 1) ? 9 : (i == 2) ? 14 : 18) + s);
   endfunction
 
-  logic [3:0][3:0]      line_never;
-  logic [3:0][3:0][5:0] line_ge;
+  logic [3:0][3:0]       line_never;
+  logic [3:0][3:0][5:0]  line_ge;
+  logic [3:0][3:0]       line_gm15;
+  logic [3:0][3:0][23:0] line_mask;
 
   for (genvar s = 0; s < 4; s++) begin : g_line_entry
     for (genvar i = 0; i < 4; i++) begin : g_layer_entry
@@ -234,6 +243,8 @@ module item_form #(
         if (table_addr == line_address(i, s)) begin
           line_never[s][i] <= table_data.never;
           line_ge[s][i]    <= table_data.ge;
+          line_gm15[s][i]  <= table_data.gm[15];
+          line_mask[s][i]  <= table_mask;
         end
       end
     end
@@ -242,7 +253,7 @@ module item_form #(
   // pairs in reach, the order and difference of each pair
   logic [5:0]       reach_2;
   logic [5:0]       first_behind_2;
-  logic [5:0][23:0] pair_difference_2;
+  logic [5:0][15:0] pair_magnitude_2;
 
   for (genvar k = 0; k < 6; k++) begin : g_pair
     localparam int P = pair_first(k);
@@ -261,7 +272,7 @@ module item_form #(
     always_ff @(posedge clk_core) begin
       reach_2[k]           <= reach_live[k] && depth_1[P] != 23'd0 && depth_1[Q] != 23'd0 && fits && !lowest;
       first_behind_2[k]    <= negative;
-      pair_difference_2[k] <= difference;
+      pair_magnitude_2[k]  <= negative ? depth_1[Q][15:0] - depth_1[P][15:0] : difference[15:0];
     end
   end
 
@@ -307,82 +318,169 @@ module item_form #(
       floor_depth = floor_depth | (depth_2[i] & {23{rearmost[i]}});
   end
 
-  // Leading one of a difference, complemented when negative, 0 for 0 and 1
-  // and at most 16. The frame setup gives no Ge above 28, so the two layers
-  // of a pair in reach differ by less than 2^16, and so does a shadow that
-  // splits them from either layer.
-  function automatic logic [4:0] octave(input logic [23:0] difference);
-    logic [22:0] magnitude;
-    magnitude = difference[22:0] ^ {23{difference[23]}};
-    octave = '0;
-    for (int b = 1; b < 16; b++)
-      if (magnitude[b]) octave = 5'(b);
-    if (magnitude[22:16] != 7'd0) octave = 5'd16;
+  // key eighths q = K >> 7 and a = (1024 - K) >> 7, at most 8, so every product below is
+  // written as shifts and adds and none of them is mapped to a multiplier
+  function automatic logic [9:0] product(input logic [3:0] a, input logic [6:0] b);
+    if (a[3]) return {b, 3'b000};
+    return ({3'b000, b} & {10{a[0]}}) + ({2'b00, b, 1'b0} & {10{a[1]}}) + ({1'b0, b, 2'b00} & {10{a[2]}});
   endfunction
 
-  // octaves of the lines less Ge, signed, and the splits of each shadow with
-  // the front key at 768 or more, for either layer of the pair in front
+  logic [7:0][3:0] eighths_2;
+  logic [3:0][3:0] clear_2;
+  logic [5:0][6:0] pair_keys_2;
+  logic [5:0][7:0] pair_keys3_2;
+
+  always_ff @(posedge clk_core) begin
+    for (int p = 0; p < 8; p++)
+      eighths_2[p] <= key_1[p][10:7];
+    for (int i = 0; i < 4; i++)
+      clear_2[i] <= 4'((11'd1024 - key_1[i]) >> 7);
+    for (int k = 0; k < 6; k++) begin
+      logic [9:0] keys;
+      keys = product(key_1[pair_first(k)][10:7], {3'b000, key_1[pair_second(k)][10:7]});
+      pair_keys_2[k]  <= keys[6:0];
+      pair_keys3_2[k] <= 8'(keys + {keys[8:0], 1'b0});
+    end
+  end
+
+  // share class of a line: bits Ge - 13 to Ge - 15 of the low 16 bits of the magnitude, times
+  // 2 + Gm[15], as 16 - min(16, u) in quarters
+  function automatic logic [2:0] window(input logic [15:0] magnitude, input logic [5:0] ge);
+    return 3'({magnitude, 15'd0} >> ge);
+  endfunction
+
+  function automatic logic [2:0] share_class(input logic [2:0] w, input logic gm15);
+    logic [4:0] u;
+    u = {1'b0, w, 1'b0} + ({2'b00, w} & {5{gm15}});
+    if (u >= 5'd16) return 3'd0;
+    return 3'((5'd16 - u) >> 2);
+  endfunction
+
+  // Front and rear layer of each shadow as one-hot selects: the layer sorted nearest in front of
+  // it and nearest behind it. Layer j sorts behind layer i as for the floor.
   logic [22:0]          floor_3;
-  logic [5:0][6:0]      pair_line_3;
-  logic [3:0][3:0][6:0] shadow_line_3;
-  logic [3:0][5:0]      first_split_3;
-  logic [3:0][5:0]      second_split_3;
+  logic [5:0][2:0]      pair_class_3;
+  logic [3:0][3:0][2:0] line_class_3;
+  logic [3:0][3:0]      front_3;
+  logic [3:0][5:0]      pair_3;
+  logic [3:0]           decide_3;
+  logic [3:0][3:0]      front_eighths_3;
+  logic [3:0][3:0]      front_clear_3;
+  logic [3:0][3:0]      shadow_eighths_3;
+  logic [3:0][6:0]      keys_3;
+  logic [3:0][7:0]      keys3_3;
 
   always_ff @(posedge clk_core) begin
     floor_3 <= floor_depth;
     for (int k = 0; k < 6; k++)
-      pair_line_3[k] <= {2'b00, octave(pair_difference_2[k])} - {1'b0, pair_ge[k]};
+      pair_class_3[k] <= share_class(window(pair_magnitude_2[k], pair_ge[k]), pair_gm15[k]);
+
     for (int s = 0; s < 4; s++) begin
-      for (int i = 0; i < 4; i++)
-        shadow_line_3[s][i] <= {2'b00, octave(line_difference_2[s][i])} - {1'b0, line_ge[s][i]};
-      for (int k = 0; k < 6; k++) begin
-        logic first_front;
-        logic second_front;
-        first_front  = !line_difference_2[s][pair_first(k)][23];
-        second_front = !line_difference_2[s][pair_second(k)][23];
-        first_split_3[s][k]  <= reach_2[k] && first_front && !second_front && front_key_2[pair_first(k)];
-        second_split_3[s][k] <= reach_2[k] && second_front && !first_front && front_key_2[pair_second(k)];
+      logic [3:0] ahead;
+      logic [3:0] front;
+      logic [3:0] rear;
+      logic [5:0] pair;
+      logic [3:0] f_eighths;
+      logic [3:0] f_clear;
+      logic [6:0] keys;
+      logic [7:0] keys3;
+
+      for (int i = 0; i < 4; i++) begin
+        logic far;
+        far = line_never[s][i] || (line_difference_2[s][i] & line_mask[s][i]) != 24'd0;
+        line_class_3[s][i] <= far ? 3'd0 : share_class(window(line_difference_2[s][i][15:0], line_ge[s][i]),
+                                                       line_gm15[s][i]);
+        ahead[i] = !line_difference_2[s][i][23];
       end
+
+      for (int i = 0; i < 4; i++) begin
+        front[i] = ahead[i];
+        rear[i]  = !ahead[i];
+        for (int j = 0; j < 4; j++)
+          if (j != i) begin
+            logic j_behind;
+            logic i_behind;
+            j_behind = (i < j) ? !first_behind_2[pair_of(i, j)] : first_behind_2[pair_of(j, i)];
+            i_behind = !j_behind;
+            if (ahead[j] && j_behind) front[i] = 1'b0;
+            if (!ahead[j] && i_behind) rear[i] = 1'b0;
+          end
+      end
+
+      f_eighths = '0;
+      f_clear   = '0;
+      for (int i = 0; i < 4; i++) begin
+        f_eighths = f_eighths | (eighths_2[i] & {4{front[i]}});
+        f_clear   = f_clear | (clear_2[i] & {4{front[i]}});
+      end
+
+      keys  = '0;
+      keys3 = '0;
+      for (int k = 0; k < 6; k++) begin
+        pair[k] = (front[pair_first(k)] && rear[pair_second(k)]) || (front[pair_second(k)] && rear[pair_first(k)]);
+        keys  = keys | (pair_keys_2[k] & {7{pair[k]}});
+        keys3 = keys3 | (pair_keys3_2[k] & {8{pair[k]}});
+      end
+
+      front_3[s]          <= front;
+      pair_3[s]           <= pair;
+      decide_3[s]         <= (pair & reach_2) != 6'd0;
+      front_eighths_3[s]  <= f_eighths;
+      front_clear_3[s]    <= f_clear;
+      shadow_eighths_3[s] <= eighths_2[s + 4];
+      keys_3[s]           <= keys;
+      keys3_3[s]          <= keys3;
     end
   end
 
-  // A split keeps its pair together when the shadow's line with the front
-  // layer is the farthest of the three, by octave.
-  function automatic logic farthest(input logic front_never, input logic rear_never, input logic [6:0] front,
-                                    input logic [6:0] rear, input logic [6:0] pair);
-    return front_never || (!rear_never && $signed(pair) <= $signed(front) && $signed(rear) <= $signed(front));
-  endfunction
-
-  logic [22:0] floor_4;
-  logic [3:0]  place_4;
+  // the rear layer's weight q_r * q_f * E(f, r) and the shadow's per eighth of its key,
+  // 8 * a_f + q_f * E(f, s)
+  logic [22:0]     floor_4;
+  logic [3:0]      decide_4;
+  logic [3:0][8:0] rear_weight_4;
+  logic [3:0][6:0] shadow_weight_4;
+  logic [3:0][3:0] shadow_eighths_4;
 
   always_ff @(posedge clk_core) begin
     floor_4 <= floor_3;
     for (int s = 0; s < 4; s++) begin
-      logic place;
-      place = 1'b0;
-      for (int k = 0; k < 6; k++) begin
-        logic [6:0] first;
-        logic [6:0] second;
-        first  = shadow_line_3[s][pair_first(k)];
-        second = shadow_line_3[s][pair_second(k)];
-        place = place |
-                (first_split_3[s][k] && farthest(line_never[s][pair_first(k)], line_never[s][pair_second(k)],
-                                                 first, second, pair_line_3[k])) |
-                (second_split_3[s][k] && farthest(line_never[s][pair_second(k)], line_never[s][pair_first(k)],
-                                                  second, first, pair_line_3[k]));
-      end
-      place_4[s] <= place;
+      logic [2:0] pair_class;
+      logic [2:0] edge_class;
+      logic [8:0] rear_weight;
+      logic [6:0] edge_weight;
+
+      pair_class = '0;
+      for (int k = 0; k < 6; k++)
+        pair_class = pair_class | (pair_class_3[k] & {3{pair_3[s][k]}});
+      edge_class = '0;
+      for (int i = 0; i < 4; i++)
+        edge_class = edge_class | (line_class_3[s][i] & {3{front_3[s][i]}});
+
+      case (pair_class)
+        3'd1:    rear_weight = {2'b00, keys_3[s]};
+        3'd2:    rear_weight = {1'b0, keys_3[s], 1'b0};
+        3'd3:    rear_weight = {1'b0, keys3_3[s]};
+        3'd4:    rear_weight = {keys_3[s], 2'b00};
+        default: rear_weight = '0;
+      endcase
+      edge_weight = 7'(product({1'b0, edge_class}, {3'b000, front_eighths_3[s]}));
+
+      decide_4[s]         <= decide_3[s];
+      rear_weight_4[s]    <= rear_weight;
+      shadow_weight_4[s]  <= {front_clear_3[s], 3'b000} + edge_weight;
+      shadow_eighths_4[s] <= shadow_eighths_3[s];
     end
   end
 
-  // shadow placement
+  // shadow placement where q_r * q_f * E(f, r) > q_s * (8 * a_f + q_f * E(f, s))
   always_ff @(posedge clk_core) begin
     for (int i = 0; i < 4; i++) begin
+      logic place;
+      place = decide_4[i] && {1'b0, rear_weight_4[i]} > product(shadow_eighths_4[i], shadow_weight_4[i]);
       item_d[i]          <= depth_4[i];
       item_placed[i]     <= 1'b0;
-      item_d[i + 4]      <= place_4[i] ? floor_4 : depth_4[i + 4];
-      item_placed[i + 4] <= place_4[i];
+      item_d[i + 4]      <= place ? floor_4 : depth_4[i + 4];
+      item_placed[i + 4] <= place;
     end
   end
 

@@ -79,8 +79,11 @@ class Bench {
   long pixels = 0;
   long mismatches = 0;
   long placed = 0;
-  long kept_by_key = 0;
-  long kept_by_line = 0;
+  long placed_faint = 0;
+  long kept_no_share = 0;
+  long kept_by_weight = 0;
+  long kept_on_tie = 0;
+  long kept_apart = 0;
 
  private:
   // planes, settings and the gradient table broadcast in pair index order
@@ -169,12 +172,7 @@ class Bench {
 
     dve::Placement placement = dve::place_shadows(d, key, setup_);
     for (bool moved : placement.placed) placed += moved;
-    for (int s = dve::kLayers; s < dve::kItems; ++s) {
-      if (placement.placed[size_t(s)]) continue;
-      int split = splits_reach(d, key, s);
-      kept_by_key += split == 1;
-      kept_by_line += split == 2;
-    }
+    for (int s = dve::kLayers; s < dve::kItems; ++s) count_decision(d, key, s, placement.placed[size_t(s)]);
     dve::LaneResult result = dve::blend_pixel(kChannels, key, f18, placement.d, setup_,
                                               {cfg_.bg_y, cfg_.bg_cb, cfg_.bg_cr}, placement.placed);
     Expected want;
@@ -184,21 +182,35 @@ class Bench {
     return want;
   }
 
-  // a shadow left between two layers in reach: 1 where a front key is below the limit, 2 where
-  // every front key passes and so its own line is the nearer
-  int splits_reach(const std::array<uint32_t, dve::kItems>& d, const std::array<int, dve::kItems>& key,
-                   int s) const {
-    int split = 0;
-    for (int i = 0; i < dve::kLayers; ++i)
-      for (int j = i + 1; j < dve::kLayers; ++j) {
-        bool i_front = d[size_t(i)] >= d[size_t(s)];
-        if (!dve::in_reach(d[size_t(i)], d[size_t(j)], setup_.grad[size_t(i)][size_t(j)]) ||
-            i_front == (d[size_t(j)] >= d[size_t(s)]))
-          continue;
-        if (key[size_t(i_front ? i : j)] < dve::kPlaceKey) return 1;
-        split = 2;
-      }
-    return split;
+  // how each shadow between a pair of layers was decided, so that every branch is seen
+  void count_decision(const std::array<uint32_t, dve::kItems>& d, const std::array<int, dve::kItems>& key, int s,
+                      bool moved) {
+    int front = -1;
+    int rear = -1;
+    bool split = false;
+    for (int i = 0; i < dve::kLayers; ++i) {
+      size_t u = size_t(i);
+      if (d[u] >= d[size_t(s)] && (front < 0 || d[u] <= d[size_t(front)])) front = i;
+      if (d[u] < d[size_t(s)] && (rear < 0 || d[u] > d[size_t(rear)])) rear = i;
+      for (int j = i + 1; j < dve::kLayers; ++j)
+        split = split || (dve::in_reach(d[u], d[size_t(j)], setup_.grad[u][size_t(j)]) &&
+                          (d[u] >= d[size_t(s)]) != (d[size_t(j)] >= d[size_t(s)]));
+    }
+    if (!split) return;
+    size_t f = size_t(front);
+    size_t r = size_t(rear);
+    if (!dve::in_reach(d[f], d[r], setup_.grad[f][r])) {
+      kept_apart += !moved;
+      return;
+    }
+    int pair = dve::share_class(d[f] - d[r], setup_.grad[f][r]);
+    int edge = dve::share_class(d[f] - d[size_t(s)], setup_.grad[f][size_t(s)]);
+    int rear_weight = (key[r] >> 7) * (key[f] >> 7) * pair;
+    int shadow_weight = (key[size_t(s)] >> 7) * (8 * ((1024 - key[f]) >> 7) + (key[f] >> 7) * edge);
+    placed_faint += moved && key[size_t(s)] < 128;
+    kept_no_share += !moved && pair == 0;
+    kept_by_weight += !moved && pair > 0 && rear_weight < shadow_weight;
+    kept_on_tie += !moved && pair > 0 && rear_weight == shadow_weight;
   }
 
   void check(const Expected& want) {
@@ -236,11 +248,12 @@ int main(int argc, char** argv) {
   long frames = std::strtol(argv[2], nullptr, 0);
   for (long n = 0; n < frames; ++n) bench.run_frame();
 
-  std::printf("lane %d: %ld pixels, %ld mismatches, %ld placed shadows, kept between a pair %ld by the key and %ld "
-              "by the line\n",
-              kLane, bench.pixels, bench.mismatches, bench.placed, bench.kept_by_key, bench.kept_by_line);
-  bool pass = bench.pixels > 0 && bench.placed > 0 && bench.kept_by_key > 0 && bench.kept_by_line > 0 &&
-              bench.mismatches == 0;
+  std::printf("lane %d: %ld pixels, %ld mismatches, %ld placed shadows (%ld below key 128), kept between a pair %ld "
+              "without a share, %ld by weight, %ld on a tie and %ld apart\n",
+              kLane, bench.pixels, bench.mismatches, bench.placed, bench.placed_faint, bench.kept_no_share,
+              bench.kept_by_weight, bench.kept_on_tie, bench.kept_apart);
+  bool pass = bench.pixels > 0 && bench.placed > 0 && bench.placed_faint > 0 && bench.kept_no_share > 0 &&
+              bench.kept_by_weight > 0 && bench.kept_on_tie > 0 && bench.kept_apart > 0 && bench.mismatches == 0;
   std::printf("lane %d: %s\n", kLane, pass ? "PASS" : "FAIL");
   return pass ? 0 : 1;
 }
