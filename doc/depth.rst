@@ -270,7 +270,7 @@ in the order (0,1), (0,2) ... (0,7), (1,2) ... (6,7), so (0,7) is entry 6,
 
 The entries of the six layer pairs also give the reach of the shadow
 placement, and those of the sixteen pairs of a layer and a shadow the
-octaves of its lines. The lanes take them from the same broadcast (Lanes,
+share classes of its lines. The lanes take them from the same broadcast (Lanes,
 section Shadow placement).
 
 Absent layers

@@ -514,6 +514,113 @@ the broadcast timing; and the unchanged item latency.
      - Fixed: the section Shadow placement says it (``a833bf0``).
      - specification, section Shadow placement
 
+The change of ``a833bf0``, which replaced "any split places" by the front
+key and the octaves of the three lines, was worked through against the
+requirements and the change alone, with the same bit-exact arithmetic and a
+256 by 256 supersampled reference. The cases that held were: the first
+review's case (612 against 611.5 in the reference, 885 before) and the
+specification's example; a front key of 512 with the pair's line 0.3 sample
+away (-92 against +277); the front layer's own shadow, which is placed
+(-10.5 against +263 kept); the rear layer's own shadow, which never
+separates its pair; a shadow parallel to the rear layer, kept with its edge
+nearer (-7 against +185); both entries ``never``, which cannot occur in
+reach; a rear key below full (256 and 1,023); ties at either layer and
+``d_f = d_r``; the switch at the reach limit; ``Ge`` from 3 to 28; lane 1;
+a placed shadow never in front of its own layer in 8,000 random scenes; the
+lines of every mixed pair; and the departure bound, with a largest ratio of
+0.9996 to ``Gm / 2^17``. Over those 8,000 scenes the change was better than
+the old rule by more than 200 codes in 201 and worse in 25. The second rule,
+which weighs the rear layer against the shadow, follows the rows below. On
+the same scenes (seeds 11 and 12 of the review's generator) its mean error is
+42.8 codes against 44.9 for the change and 55.0 for the old rule, and it is
+worse than the better of placing and keeping every shadow by more than 50,
+100 and 200 codes in 187, 61 and 12 scenes, against 301, 117 and 31 for the
+change and 580, 388 and 197 for the old rule. Eight of the twelve left end
+as under the change. The two looked at in detail are near ties in distance
+(lines 0.007 and 0.019 sample away, and 0.154 and 0.133 sample, each pair in
+one class) that only the colours decide, and the rule reads no colour.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - White front layer, black rear layer 0.05 sample from their line,
+       black shadow of key 8 (a penumbra) with its edge on the front layer
+       0.02 sample away (case 3a): the shadow is kept between the layers
+       for no gain, Y 937 against 543 in the reference (+394, the old rule
+       +14), and +295 through the key branch at front key 767 (case 3b). Of
+       8,000 random scenes, 25 were worse than the old rule by more than 200
+       codes, the worst with shadow keys of 4 to 35.
+     - serious
+     - Fixed: the shadow's key weighs its side of the comparison, so a
+       shadow below key 128 is placed wherever the pair has a share
+       (specification ``652711a``, model ``df03217``, RTL ``0ff9e34``). Y 557
+       (+14) and 433 (+10).
+     - model test ``placement: review case 3a, a faint shadow is placed``;
+       ``make tb-lane-test`` (placed below key 128 counted)
+   * - Equal octaves differ up to fourfold in distance because ``Gm`` is
+       left out, ties place, ``L(0) = L(1)``, and ``L(-2^k) = k - 1`` makes
+       the choice depend on the link numbering. Case 4 (pair line 0.484
+       sample, edge 0.125) is placed, Y 913 against 598 (+315); case 4b
+       (edge through the pixel) +404 against +185 kept; cases 11c and 11d
+       (one picture, front layer as layer 0 or 1) give 612 and 913. The
+       first review's fault returned at 300 to 400 codes in 1 to 3% of
+       random one-pair scenes.
+     - serious
+     - Fixed: the octaves are replaced by a share class of the magnitude of
+       each difference, from three of its bits and ``Gm[15]``, ties keep the
+       shadow, and the rear line is dropped (``652711a``, ``df03217``,
+       ``0ff9e34``). Case 4 is kept (612, +14), 4b is kept (694, the pair's own
+       line, which neither choice mixes), and 11c and 11d both give 612.
+     - model tests ``placement: review case 4, equal octaves keep the
+       nearer edge``, ``... case 4b, an edge through the pixel stays`` and
+       ``... cases 11c and 11d, input order``; ``make tb-lane-test``
+   * - The fixed front key threshold of 768 is wrong at some distances and
+       keys, and a shadow is placed between 0.5 and 1 sample from the pair's
+       line, where the pair has no share. Black front layer at key 768,
+       white rear layer 0.75 sample away (case 5): placed, Y 283 against 64
+       (+219). At ``Ge = 17`` the error steps by 192 codes from ``dd`` 31
+       to 32 at the end of the reach (case 14).
+     - serious
+     - Fixed: the front key enters as the shadow's show-through ``a_f``
+       against the pair's class, and a pair class of 0 (beyond 21/32
+       sample) keeps the shadow (``652711a``, ``df03217``, ``0ff9e34``). Case 5
+       is exact at 0.75 and 0.95 sample, and case 14 gives 105 and 98
+       against 112 and 98 in the reference.
+     - model tests ``placement: review case 5, no share beyond half a
+       sample`` and ``... case 14, no step at the reach limit``; ``make
+       tb-lane-test`` (kept without a share counted)
+   * - A shadow that separates A and C is placed by its split of A and B,
+       a pair that it does not make adjacent (case 6: +598 against +366
+       kept), and case 6b places a shadow parallel to C against the text.
+     - minor
+     - Fixed: only the layers sorted directly in front of and behind the
+       shadow decide (``652711a``, ``df03217``, ``0ff9e34``). Both cases keep
+       the shadow, Y 694.
+     - model test ``placement: review cases 6 and 6b, a separated pair
+       decides nothing``; ``make tb-lane-test`` (kept apart counted)
+   * - Two shadows between one pair (case 7b): the rear shadow's edge is
+       mixed only with the front shadow, +432 against +349 with the front
+       shadow placed, against the text that said the shadow is mixed with
+       ``f``.
+     - minor
+     - The text is corrected to say that only the nearer shadow is mixed
+       with ``f`` (``652711a``). The picture is unchanged and stays a known
+       issue.
+     - specification, section Shadow placement
+   * - The distance bound of an octave held for the truncated difference,
+       not for the planes (``dd = 2`` at 0.0157 sample against the stated
+       0.031 to 0.125).
+     - minor
+     - The octave is gone. The text bounds the class's distance by ``t``
+       and says that the difference is of the truncated depths
+       (``652711a``).
+     - specification, section Shadow placement
+
 The line validity rule for a bad line and the output alignment rules for
 ``REF_PHASE``, a one-sample slip and a format change were worked through in
 the same way. The cases that held were: a bad first, last or blanking line;

@@ -14,12 +14,19 @@ their successors up to the commit that carries this chapter:
 
    * - Run
      - Result
-   * - ``make synth`` on ``0ebc8a9``, with the shadow placement fixes
+   * - ``make synth`` on ``0ff9e34``, with the second placement rule
+     - 60,328 LUT4, 174 DP16KD, 140 MULT18X18D, 58,041 flip-flops, 1,715
+       kept copy bits
+   * - ``make model-test``, ``make lint`` and ``make TB_JOBS=5 tb-test`` on
+       ``0ff9e34``
+     - 76 model tests pass; lint clean; 63 of 65 short-raster tests pass,
+       with the two handover cases as the listed misses, and both lanes
+       pass the lane bench
+   * - ``make UNIT=item_form@LANE.0 ooc`` on ``0ff9e34``, seeds 1 to 3
+     - 104.9, 98.6 and 105.1 MHz against a target of 100 MHz
+   * - ``make synth`` on ``0ebc8a9``, with the first placement fixes
      - 58,115 LUT4, 174 DP16KD, 140 MULT18X18D, 56,957 flip-flops, 1,715
        kept copy bits
-   * - ``make model-test`` and ``make tb-test`` with ``2cac673``
-     - 69 model tests pass; 62 of 64 short-raster tests pass, with the two
-       handover cases as the listed misses
    * - ``make synth`` on ``0f21282``
      - 54,295 LUT4, 174 DP16KD, 140 MULT18X18D, 52,941 flip-flops, 1,715
        kept copy bits
@@ -108,12 +115,13 @@ and memory chapter, Resource budget.
    * - 48,700 LUTs
      - The antialiasing row carries the frame setup engine, which the
        estimate did not hold, and seven gradient table copies per lane.
-       The shadow placement adds about 3,000 LUTs a lane, with its octave
-       encoders and compares, the blend's delay lines in distributed RAM
+       The shadow placement adds about 4,100 LUTs a lane, with its share
+       classes and weights, the blend's delay lines in distributed RAM
        about 1,200, and the BSGs take about 4,770 each against 4,500. The
        multipliers' output registers take no LUT and save about 3,400
        flip-flops.
-     - 58,115 (54,295 before the placement fixes, 54,221 in release 1.0)
+     - 60,328 (58,115 with the first placement fixes, 54,295 before them,
+       54,221 in release 1.0)
 
 Failing tests
 -------------
@@ -206,21 +214,34 @@ Weaknesses and open points
      - A shadow inside the front pair goes behind the rear pair too.
      - model test ``placement: two pairs in reach share one floor``
    * - A shadow kept between two layers in reach leaves their line
-       unmixed at that pixel.
-     - The placement keeps a shadow between the layers behind a front key
-       below 768, and where its own line with the front layer is nearer by
-       octave than the pair's line or its line with the rear layer, so that
-       the shadow shows. The octave compare misjudges distances within a
-       factor of two, and 768 is a fixed crossover for every shadow key.
-     - model test ``placement: third layer's shadow behind an
-       intersecting pair``, shadow C 4 behind A
+       unmixed at that pixel, and a placed shadow is hidden there.
+     - The placement weighs the rear layer's share against the shadow's
+       show-through and edge with keys in eighths and distances in five
+       classes, and reads no colour, so near ties in distance are decided
+       without the contrast that matters. Over the review's 8,000 random
+       scenes 12 stay worse than the better of placing and keeping by more
+       than 200 codes (31 with the rule by octaves). A front key of 897 or
+       more counts as opaque, so up to an eighth of the shadow's
+       show-through is dropped where it is placed, and a class of 1 can
+       place it up to 21/32 sample from the pair's line, where the pair
+       has no share beyond half a sample.
+     - pair line 0.007 and shadow edge 0.019 sample away, one class: kept,
+       327 codes below the reference where placing gives +4 (design review,
+       shadow placement)
+   * - Two shadows between one pair of layers mix only the nearer with the
+       front layer.
+     - Each shadow is decided alone, and the antialiasing mixes adjacent
+       items only, so the edge of the rear shadow on the front layer is
+       not mixed at that pixel.
+     - review case 7b: +432 codes, against +349 with the front shadow
+       placed
    * - The placement fixes have not been placed and routed with the whole
        design.
-     - ``item_form`` grew by about 1,200 LUT4, 335 ``CCU2C`` and 1,700 to
-       2,300 flip-flops a lane and now takes five cycles. Alone it routes at
-       114 to 115 MHz against a 74.25 MHz core clock, but the core clock of
-       the whole design has not been timed since.
-     - ``make synth`` after the fixes; no ``make pnr`` run
+     - ``item_form`` grew by about 2,400 LUT4 and 2,300 to 2,800
+       flip-flops a lane over both fixes and takes five cycles. Alone lane
+       0 routes at 98.6 to 105.1 MHz against a 74.25 MHz core clock, but
+       the core clock of the whole design has not been timed since.
+     - ``make synth`` on ``0ff9e34``; no ``make pnr`` run
    * - The core and output reset alone blank their parts of the picture
        for a while.
      - A core reset alone returns the settings to their reset values until

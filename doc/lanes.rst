@@ -107,12 +107,12 @@ from input to output is unchanged.
        ``E`` of all 22 lines, and for each shadow its front and rear layer,
        whether they are in reach, and the key terms of that pair
    * - 4
-     - for each shadow ``E(f, r)`` and ``E(f, s)`` by the front and rear
-       layer, the left side less ``8 * q_s * a_f``, and ``q_s * q_f`` and
-       its triple
+     - for each shadow ``E(f, r)`` and ``E(f, s)`` selected by the front
+       and rear layer, the rear layer's weight ``q_r * q_f * E(f, r)`` from
+       the pair's product or its triple, and ``8 * a_f + q_f * E(f, s)``
    * - 5
-     - the comparison with ``q_s * q_f * E(f, s)``, the shadow's depth and
-       ``item_placed``
+     - the second of these times ``q_s`` and the compare, the shadow's
+       depth and ``item_placed``
 
 A pair is in reach when ``|d_i - d_j| < 2^n`` with ``n = Ge - 12``, or ``n
 = 0`` for ``Ge`` up to 12. Each pair holds a 24-bit mask with bits ``n``
@@ -161,10 +161,15 @@ address equals their table index.
      - ``3 + s``, ``9 + s``, ``14 + s``, ``18 + s``
 
 The placement takes 22 subtractors of 24 bits and six of 16 bits, 22
-share-class tables, and for each shadow two one-hot selects, three products
-of four-bit factors and one compare a lane, and no multiplier. The two
-cycles of delay that it adds to the keys, fills and depths take most of its
-flip-flops.
+three-bit windows on ``Ge`` with their share-class tables, 16 mask tests,
+and for each shadow two one-hot selects, three products of four-bit
+factors and one compare a lane, and no multiplier (the 36 and 12
+``MULT18X18D`` of the table are the premultiplication). The two cycles of
+delay that it adds to the keys, fills and depths take most of its
+flip-flops. The share classes and weights cost about 1,180 LUT4 a lane more
+than the rule by octaves, and 77 and 73 ``CCU2C`` fewer. Each window is a
+shift of 16 bits by a six-bit exponent, which the flow maps onto LUT4s
+without the wide multiplexers, but the count was not broken down by part.
 
 .. list-table:: ``item_form`` synthesized alone
    :header-rows: 1
@@ -194,12 +199,25 @@ flip-flops.
      - 2,125
      - 847
      - 3,094
+   * - 0
+     - share classes and weights, latency 5
+     - 3,310
+     - 1,006
+     - 4,741
+   * - 1
+     - share classes and weights, latency 5
+     - 3,314
+     - 774
+     - 3,637
 
-Out of context at 100 MHz, lane 0 with the rule by octaves and front key
-routed at 114.7, 113.6 and 115.3 MHz on seeds 1 to 3, against 105.6, 109.9
-and 101.9 MHz with the pair in reach only. Its slowest paths
-are the compares of stage 4 and the reach test of stage 2. Shorter
-pipelines missed 100 MHz. At a latency of 3 the whole decision in the last
+Out of context at 100 MHz, lane 0 with the share classes and weights
+routes at 104.9, 98.6 and 105.1 MHz on seeds 1 to 3, against 114.7, 113.6
+and 115.3 MHz with the rule by octaves and 105.6, 109.9 and 101.9 MHz with
+the pair in reach only. Its slowest paths are the weight compare of stage 5
+on seeds 1 and 3 and the reach test of stage 2 on seed 2, where 7.4 of the
+10.1 ns are routing. The core clock is 74.25 MHz. For the rule by octaves,
+the slowest paths were the compares of stage 4 and the reach test of stage
+2, and shorter pipelines missed 100 MHz. At a latency of 3 the whole decision in the last
 stage reached 76.8 MHz (seed 1). At a latency of 4 the encoders behind the
 subtractors of stage 2 reached 91.2 to 96.4 MHz, and the compares, the
 selection of the front layer and the depth multiplexer in one stage 91.1

@@ -72,8 +72,8 @@ the RTL unit or signal that computes it.
      - floor square root and the gradient table entry ``{never, Gm, Ge}``
    * - ``frame_setup``
      - ``SH``, ``DELTA``, ``M`` and the 8 x 8 gradient table
-   * - ``in_reach``, ``line_octave``, ``place_shadows``
-     - whether two layers are in reach, the octave of a line, and the
+   * - ``in_reach``, ``share_class``, ``place_shadows``
+     - whether two layers are in reach, the share class of a line, and the
        shadow placement of one pixel from its depths and keys (depths after
        placement and the placed shadows)
    * - ``depth_sort``

@@ -566,8 +566,8 @@ adds.
      - a layer crossing A at 4,000 ``w`` a sample, or turned elsewhere on
        screen: the shadow of A must still show on a backdrop behind A
    * - ``shadow_split_pair``, ``shadow_own_pair``
-     - A and B crossing at 64 ``w`` a sample: the shadow of a third layer 12
-       behind A and 14 in front of B, whose line with A is the farthest, or
+     - A and B crossing at 64 ``w`` a sample: the shadow of a third layer 20
+       behind A and 5.6 in front of B, whose line with A is the farthest, or
        their own shadows 8 lines down, must not come between them
    * - ``line_validity_5994``
      - a CRC error on line 25 at 1080p59.94, alignment 0, border width 4, on
@@ -601,10 +601,12 @@ adds.
      - each lane alone, 100 frames of random planes, settings and gradient
        tables with 3,000 pixels each, keys and video at random and the eight
        depths within 60 ``w`` of one another, so that one shadow is placed
-       for about every three pixels and one is kept between a pair by a
-       front key below 768, or by its own nearer line, for about every six
-       and every 26; fill and key codes equal to ``blend_pixel`` after
-       ``place_shadows``, and the run fails unless all three occur
+       for about every four pixels (one below key 128 for about every 22),
+       and one is kept between a pair without a share for about every 33,
+       by weight for about every 8, on a tie for about every 55 and apart
+       from the pair it separates for about every 16; fill and key codes
+       equal to ``blend_pixel`` after ``place_shadows``, and the run fails
+       unless every kind occurs
    * - ``tb-align-test``
      - ``out_timing`` alone on the short raster, with blocks of 8 and of 32
        lines, 400 frames of each format with random H jitter, moves of up to

@@ -110,11 +110,12 @@ Open (reasons in the Known Issues chapter):
 - Release 1.0 carries the three format-change faults of the full load,
   which later commits fix (design review, Review of the stepped raster
   load).
-- Resource use is above the customer's estimates: 58,115 LUT4, 174 block
+- Resource use is above the customer's estimates: 60,328 LUT4, 174 block
   RAMs and 140 multipliers against 48,700, 142 and 102. The arithmetic is
   in the delay and memory chapter.
 - The device figures of the interface budgets are assumed, because the
   *ECP5 and ECP5-5G Family Data Sheet* was not found.
-- The fixes of the two faults that the review of the shadow placement
-  found are built, but the design with them has not been placed and routed.
+- The second shadow placement rule, which settles the faults of both
+  reviews of the placement, is built, but the design with it has not been
+  placed and routed.
 - The depth-driven shadow upgrade is not started.
