@@ -804,9 +804,10 @@ def shadow_cases():
     # white B at 4,000 w a sample crosses backdrop D at 999,000, and the flat shadow of A
     # (1,000,000, bias 100, clear there) crosses B 900 w in front of D, about a quarter
     # sample from the pair's line; the line moves by 0.13 sample a line. Where B lies 900
-    # to 2,047 in front of D the pair is in reach and the shadow splits it, but D is parallel
-    # to the shadow, so the shadow stays and its edge on B must be antialiased. Odd samples
-    # carry the Cr of their even neighbour, so only even samples are checked
+    # to 2,047 in front of D the pair is in reach and the shadow splits it, but its own line
+    # with B is nearer than the pair's (E(B, s) 2 to 4 against E(B, D) 0 to 2), so the shadow
+    # stays and its edge on B must be antialiased. Odd samples carry the Cr of their even
+    # neighbour, so only even samples are checked
     s = Scene("shadow_edge_near_line", seed=108)
     d_flat = 999000
     b_plane = (4000 * 256, 520 * 256, (d_flat - 140 - 4000 * 1040) * 256)
@@ -825,8 +826,8 @@ def shadow_cases():
 
     # A flat with key 512 in front of B, which crosses it at 48 w a sample and moves by 10 w
     # a line, and the flat shadow of C 10 behind A. Where B lies 11 to 31 behind A the
-    # shadow splits the pair in reach, and it must show through A there, as it does further
-    # out; even samples only, as above
+    # shadow splits the pair in reach, and its show-through under key 512 outweighs the pair,
+    # so it must show through A there, as it does further out; even samples only, as above
     s = Scene("shadow_through_half_key", seed=109)
     w0 = 0x100000
     b_plane = (48 * 256, 10 * 256, (w0 - 20 - 48 * 1000) * 256)
