@@ -582,15 +582,17 @@ adds.
        and the flat shadow of A (1,000,000 with bias 100, clear there)
        crossing B 900 in front of D, with the lines moving 0.13 sample a
        line: where B lies 900 to 2,047 in front of D, in reach of D, the
-       shadow stays between them because it is parallel to D, and it must
-       mix into B by the antialiasing of its own edge (``shadow_mixed`` at
-       even samples of five lines)
+       shadow stays between them because its own line with B is nearer
+       than the pair's (``E(B, s)`` of 2 to 4 against ``E(B, D)`` of 0 to 2
+       at the checked samples), and it must mix into B by the antialiasing
+       of its own edge (``shadow_mixed`` at even samples of five lines)
    * - ``shadow_through_half_key``
      - A flat with key 512 in front of B, which crosses it at 48 ``w`` a
        sample and moves 10 ``w`` a line, and the flat shadow of a third layer
        10 behind A: where B lies 11 to 31 behind A, in reach, the shadow
-       stays between them and must show through A (``shadow_visible`` at
-       even samples of five lines)
+       stays between them, because its show-through of 8 * 8 * 3 = 192
+       outweighs the pair's 8 * 4 * ``E(A, B)`` of at most 96, and must show
+       through A (``shadow_visible`` at even samples of five lines)
    * - ``line_validity_5994``
      - a CRC error on line 25 at 1080p59.94, alignment 0, border width 4, on
        the first line of a key: the line shapes the border of line 21 as its
@@ -644,40 +646,70 @@ adds.
      - ``out_fabric`` and ``core_raster`` at their ports through every row of
        the step table and the format change around the step decision, every
        bus word against the specification (see Stepped load bench)
-   * - ``placement rule: octave of a line``
-     - model test: ``line_octave`` of 0, 1, -1 and -2 (all ``-Ge``), of 2,
-       -3, 15, 16, -16 and -17, on both sides of the limit of 16 and at the
-       depth extremes, and the octaves of the specification's example
+   * - ``placement rule: share class of a line``
+     - model test: ``share_class`` on both sides of every step of ``E`` at
+       ``Ge`` 16 with ``Gm[15]`` 0 and 1 (``Gm`` 65,536, 98,303, 98,304 and
+       131,071), at ``Ge`` 20, where the bits below the three play no part,
+       at ``Ge`` 0 and 12 to 14, where positions below 0 read as zero, at
+       ``Ge`` 28, and at ``Ge`` 29, where bit 16 reads as zero. Every
+       magnitude with ``x * 2^12 >= 2^Ge`` gives 0, also where its three
+       bits read 0, and so does a ``never`` entry
+   * - ``placement rule: pairs in reach``
+     - model test: ``in_reach`` 31 and 32 apart at ``Ge`` 17 in either
+       order and at the largest depth, level and 1 apart at ``Ge`` 12,
+       level at ``Ge`` 0, 65,535 and 65,536 apart at ``Ge`` 28, and never
+       with a zero depth or a ``never`` entry
    * - ``placement rule: worked example of the specification``
-     - model test: the example of section Shadow placement, with the shadow
-       20 behind A (placed at ``d_B``, order A, B, shadow) and 4 behind A
-       (kept, order A, shadow, B, share 12 on its line with A), and both with
-       a key of 767 on A (kept)
+     - model test: the example of section Shadow placement, with the entries
+       that ``grad_entry`` forms, the shadow 20 behind A (placed at ``d_B``,
+       order A, B, shadow) and 4 behind A (kept, order A, shadow, B, share 12
+       on its line with A), a key of 768 on A (kept, 48 against 128), a
+       shadow key of 127 (placed, 64 against 0) and the pair 32 apart
+   * - ``placement rule: weight comparison at a tie and one step either side``
+     - model test: the tie of 105 against 105 (``K_f`` 896, ``K_r`` 640,
+       ``K_s`` 900, ``E(f, r)`` 3, ``E(f, s)`` 1) kept, and each factor one
+       step up and down, placed or kept as the comparison gives; opaque
+       layers and shadow with ``E(f, s)`` below and equal to ``E(f, r)``;
+       a clear shadow with ``E(f, r)`` 1 and 0 and the pair 32 apart
+   * - ``placement rule: key eighths at their edges``
+     - model test: ``K_s``, ``K_r`` and ``K_f`` at 127 and 128, ``K_s`` and
+       ``K_r`` at 1,023 and 1,024, ``K_f`` at 895 and 896 (``q_f`` alone
+       changes), 896 and 897 and 768 and 769 (``a_f`` alone changes), and
+       ``K_f`` of 897, 1,023 and 1,024 deciding alike, each pair of keys on
+       either side of the comparison
    * - ``placement rule: front key 767 and 768``
-     - model test: the example with a front key of 768, 767 and 513 (key code
-       512), keys of the rear layer and the shadow that do not count, and B
-       as the front layer although A has the lower index
-   * - ``placement rule: octaves on either side of the comparison``
-     - model test: each of the two comparisons decided alone, with the pair's
-       octave and then the rear line's one above and at ``o(f, s)``, and front
-       layer B, whose differences with A come out negative and take the
-       complement
+     - model test: ``q_f`` 5 and 6 at ``a_f`` 2, placed at 768 (48 against
+       44) and kept at 767 (40 against 42)
+   * - ``placement rule: distance class in the comparison``
+     - model test: ``Gm[15]`` of the pair's entry and of the shadow's line
+       deciding the comparison, and the shadow's line at ``Ge`` 16 with
+       ``x`` 13 (kept), 14 and 15 (``w`` 7) and 16 and 17 (out of reach),
+       all placed but the first
    * - ``placement rule: never entries on (f, s) and (r, s)``
      - model test: the own shadow of the front layer placed at keys of 1,024
-       and not at 767, also with ``(r, s)`` never; the split shadow of the
-       steep-crossing fault, with B 900, 1,400 and 2,047 in front of D, kept
-       because ``(D, s)`` is never, and placed by a table that gives
-       ``(D, s)`` an entry and makes the line with B the farthest; and B
-       2,048 in front, out of reach
-   * - ``placement rule: ties of depth and octave``
-     - model test: a shadow level with the front layer (split, kept on its
-       own line) and with the rear layer (no split), three equal octaves
-       (placed), a pair on its line and a pair 32 apart (nothing placed)
-   * - ``placement rule: one shadow splitting two pairs``
-     - model test: two pairs in reach and three shadows, one that splits the
-       second pair alone, one that splits both and is kept by the second
-       alone, and one kept by either, at each combination of front keys 767
-       and 1,024, all placed at the rearmost layer in reach
+       and 897 and kept at 896, where the show-through alone counts; an
+       entry on ``(f, s)`` that keeps it on a tie; ``(r, s)`` never or not
+       with no effect; ``(f, r)`` never; the split shadow of the
+       steep-crossing fault, with B 900, 1,400 and 2,047 in front of D,
+       kept because its own line with B outweighs the pair's, B 2,048 in
+       front out of reach, and a clear shadow at 1,400 placed
+   * - ``placement rule: front and rear layer by the sort key``
+     - model test: two layers level in front of the shadow or behind it,
+       where the one of higher or lower index is the front or rear layer;
+       a shadow level with a layer, which is its front layer; a shadow level
+       with the rear layer of a lone pair; layers level with each other; and
+       four layers with shadows in front of all, behind all and between two
+   * - ``placement rule: a pair that the sort does not make adjacent``
+     - model test: A and C in reach with B between them, a shadow between B
+       and C or between A and B kept, placed once B is clear, judged on B
+       and C once they are in reach (112 against 120 and 56), and the same
+       scene with the layers and shadows numbered otherwise
+   * - ``placement rule: depth of a placed shadow``
+     - model test: two pairs in reach and not with each other, where the
+       shadows placed in either pair take the depth of the rearmost layer in
+       reach, one between the pairs and one in front of every layer are
+       kept, and the order after placement; two shadows between one pair
+       decided alone
 
 A test expected to fail on the present design is listed with its reason in
 ``tb/top/known_misses.txt``, and a case of the stepped load bench in
