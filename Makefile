@@ -45,7 +45,7 @@ mutants:
 ci-pack: synth
 	@mkdir -p $(BUILD)/pack-only
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $(BUILD)/synth/$(TOP).json \
-	  --lpf constraints/dve.lpf --pre-pack flow/eclk_plan.py --pre-pack flow/constants.py --pack-only \
+	  --lpf constraints/dve.lpf --pre-pack flow/eclk_plan.py --pack-only \
 	  --log $(BUILD)/pack-only/nextpnr.log --quiet
 	$(PYTHON) tools/check_pack.py $(BUILD)/pack-only/nextpnr.log
 
@@ -106,7 +106,7 @@ export FLOORPLAN
 
 $(BUILD)/pnr/inputs.sha: $(BUILD)/synth/$(TOP).json FORCE
 	@$(PYTHON) tools/stamp.py $@ $< constraints/dve.lpf flow/pnr.sh flow/placement.py flow/eclk_plan.py \
-	  flow/constants.py flow/floorplan.py $(FLOORPLAN) flow/seed -- "$(TOOLS_VERSION)"
+	  flow/floorplan.py $(FLOORPLAN) flow/seed -- "$(TOOLS_VERSION)"
 
 $(BUILD)/pnr/dve_top.config: $(BUILD)/pnr/inputs.sha
 	flow/pnr.sh $(BUILD)/synth/$(TOP).json $(BUILD)/pnr $(SEED)

@@ -25,7 +25,6 @@ timeout "${PLACE_MINUTES:-60}m" nextpnr-ecp5 --85k --package CABGA381 --speed 8 
   --router router2 \
   --seed "$seed" \
   --pre-pack flow/eclk_plan.py \
-  --pre-pack flow/constants.py \
   --pre-place flow/floorplan.py \
   --no-route \
   --write "$output/placed.json" \

@@ -635,56 +635,6 @@ class PnrScriptTest(unittest.TestCase):
         self.assertIn("not routed: router1: stopped after 0 minutes with 594 arcs left to route", output)
 
 
-class ConstantDriversTest(unittest.TestCase):
-    """flow/constants.py on a delay line in distributed RAM, written every cycle."""
-
-    @classmethod
-    def setUpClass(cls):
-        cls.folder = tempfile.mkdtemp()
-        cls.netlist = os.path.join(cls.folder, "constant_loads.json")
-        source = os.path.join(ROOT, "tests", "cases", "constant_loads.sv")
-        subprocess.run(["yosys", "-q", "-p", f"read_slang -D SYNTHESIS {source} --top constant_loads; "
-                        f"synth_ecp5 -top constant_loads -json {cls.netlist}"], check=True, capture_output=True)
-
-    @classmethod
-    def tearDownClass(cls):
-        shutil.rmtree(cls.folder)
-
-    def pack(self, netlist):
-        packed = os.path.join(self.folder, "packed.json")
-        result = subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", "8", "--json", netlist,
-                                 "--out-of-context", "--pre-pack", "flow/constants.py", "--pack-only",
-                                 "--write", packed, "--quiet"], cwd=ROOT, capture_output=True, text=True)
-        return result, packed
-
-    def test_write_enable_gets_a_local_driver(self):
-        result, packed = self.pack(self.netlist)
-        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
-        self.assertIn("constants: 1 constant inputs of distributed RAMs on 1 local drivers",
-                      result.stdout)
-        with open(packed) as handle:
-            top = next(iter(json.load(handle)["modules"].values()))
-        names = {bit: name for name, net in top["netnames"].items() for bit in net["bits"]}
-        enables = {names[cell["connections"]["WRE"][0]] for cell in top["cells"].values()
-                   if cell["connections"].get("WRE")}
-        self.assertEqual(enables, {"store.0.0$const_vcc"})
-        self.assertEqual(top["cells"]["store.0.0$const_vcc"]["parameters"]["INITVAL"], "1" * 16)
-
-    def test_netlist_without_constant_loads_fails(self):
-        with open(self.netlist) as handle:
-            design = json.load(handle)
-        top = design["modules"]["constant_loads"]
-        for cell in top["cells"].values():
-            if cell["type"] == "TRELLIS_DPR16X4":
-                cell["connections"]["WRE"] = top["ports"]["data"]["bits"][:1]
-        netlist = os.path.join(self.folder, "no_constants.json")
-        with open(netlist, "w") as handle:
-            json.dump(design, handle)
-        result, _ = self.pack(netlist)
-        self.assertNotEqual(result.returncode, 0)
-        self.assertIn("no routed constant input", result.stdout + result.stderr)
-
-
 class RouteDelaysRunTest(unittest.TestCase):
     """The post-route script on a small routed design whose pll lock nextpnr does not time."""
 
