@@ -58,8 +58,11 @@ Missed targets
      - On ``9641842`` the committed seed 2 and seed 3 meet every clock, but
        seed 1's placement misses link 1 at estimate (146.65 MHz), and seed 4
        had not finished router1 when the run had to be recorded. On
-       ``0f21282``, with the same placement, it had about 300 to 600 wires
-       overused from its 33rd minute to its 79th. The
+       ``0f21282``, with the same placement, router1 still had 300 to 600
+       arcs to route from its 33rd minute to its 79th, rerouting the two
+       constant nets into the blend delay lines again and again (run record
+       *Router1 congestion on the constant nets*). Local drivers for the
+       RAMs' constant inputs made that worse and were removed. The
        target did not finish. Release 1.0 met it on ``e0ad16b``.
      - seeds 2 and 3 met; run record *Format-change fix*
    * - every seed of ``make pnr-seeds`` routed

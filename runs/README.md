@@ -15,3 +15,4 @@ the committed files with the make target named in the record.
 | `006-router1-and-header-regions.md` | router1 on the four placements the estimate gate stopped; estimate paths, multiplier output registers, sort, frame setup and header stages, header regions | router1 meets every clock on all four seeds of `5762ac5` (core 82.49 to 95.53 MHz) with every crossing bounded; core estimate 85.73 to 94.03 MHz with the header regions |
 | `007-release-1.0.md` | `make full` and `make pnr-seeds` from a clean clone of `e0ad16b`, with the release tests | every clock met on seeds 1, 2 and 4 (core 102.74 to 108.74 MHz), seed 3 stopped at its estimate, every crossing bounded, bitstream written; release 1.0 |
 | `008-format-change-fix.md` | `make full` and `make pnr-seeds` from clean clones of the format-change fix (`8e918f7`, `0f21282`) and of the seed change (`9641842`) | seed 1 misses link 1 at estimate on `0f21282`; seeds 2 and 3 meet every clock; committed seed moved to 2 |
+| `009-router1-congestion.md` | router2 heat maps and a router1 debug log of the four placements of `9641842`, local drivers for the distributed RAMs' constant inputs, `make pnr-seeds` with them | router1's last phase reroutes the two constant nets into the blend delay lines; local drivers made it worse on seeds 1 to 3 and were removed |
