@@ -121,5 +121,7 @@ seed fails in bounded time instead of holding `make pnr-seeds`.
   wires at iteration 40.
 - The carry-chain start cells (538 VCC and 586 GND loads) and the
   multipliers' constant pins were left on the shared nets in every run.
-- The `make pnr-seeds` run with the RAM drivers was still in router1 when
-  the table above was taken.
+- The `make pnr-seeds` run with the RAM drivers was stopped by hand after
+  40 to 45 minutes of router1, when the table above was taken, so whether
+  its seeds would have finished within router1's limit is not known, and
+  its summary was not written.
