@@ -149,7 +149,7 @@ slots of 1024 words take three banks of 2048 words, two slots to a bank.
      - 18 TRELLIS_DPR16X4
 
 A BSG uses 41 DP16KD and four MULT18X18D, two for the key processor and two
-for the shadow scale. The unit budget of 32 block RAMs and two multipliers a
+for the shadow scale. The unit estimate of 32 block RAMs and two multipliers a
 generator holds neither the four-line video delay with a 16-line shadow reach
 (26 + 15 = 41) nor the key gain (2 + 2 = 4).
 

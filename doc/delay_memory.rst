@@ -230,13 +230,13 @@ and every line up to ``k + 5`` that can arrive while line ``k`` is read,
 which is six lines. Its slot is rewritten at least ``H_TOTAL/2 - 117 +
 LINK_LATENCY`` core cycles after its last read, as the BSG chapter gives.
 
-Resource budget
----------------
+Resource estimates
+------------------
 
-The budgets are the customer's unit estimates, and they are not changed by
+The estimates are the customer's unit table, and they are not changed by
 this plan. The plan column gives the count that the design needs, and the
 measured column the unit synthesis of the present RTL. Where a plan exceeds
-its budget, the miss is listed in the known issues with the arithmetic
+its estimate, the excess is listed in the known issues with the arithmetic
 below.
 
 LUTs are counted as LUT4 equivalents: a LUT4 counts one, a CCU2C carry cell
@@ -249,7 +249,7 @@ alone by Yosys with ``synth_ecp5``.
 
    * - Unit
      - Count
-     - Budget
+     - Estimate
      - Unit synthesis
    * - link receiver
      - 4
@@ -293,9 +293,9 @@ alone by Yosys with ``synth_ecp5``.
 
    * - Unit
      - Count
-     - Budget each
+     - Estimate each
      - Plan each
-     - Budget total
+     - Estimate total
      - Plan total
    * - link receiver
      - 4
@@ -333,9 +333,9 @@ alone by Yosys with ``synth_ecp5``.
 
    * - Unit
      - Count
-     - Budget each
+     - Estimate each
      - Plan each
-     - Budget total
+     - Estimate total
      - Plan total
    * - BSG
      - 4
@@ -377,7 +377,7 @@ The customer's totals agree with its unit table: 48,700 LUTs is 58% of
 Block RAMs, 174 against 142 (83.7% of 208):
 
 * BSG, 41 against 32 each: the ring takes 26 and the video store 15, so
-  four BSGs take 164, 36 over the budget.
+  four BSGs take 164, 36 over the estimate.
 * Output formatter, 0 against 4: the composited pairs wait 25 pair periods
   in a ring of 32 pairs held in 30 TRELLIS_DPR16X4.
 * Core delay to the formatter, 2 outside the unit table: the 60-bit pairs
@@ -387,7 +387,7 @@ Block RAMs, 174 against 142 (83.7% of 208):
   (run record *Routing congestion and the hard-block floorplan*).
 * Register bus, 0 against 2: the pending copies and the snapshot are
   flip-flops, because a commit copies every setting in one clock.
-* Link receiver, 2 each as budgeted: the FIFO is 512 entries of 66 bits, two
+* Link receiver, 2 each as estimated: the FIFO is 512 entries of 66 bits, two
   DP16KD as 512 x 36.
 
 Multipliers, 140 against 102 (89.7% of 156), counted in the pixel lanes
@@ -399,10 +399,10 @@ chapter, section Multipliers:
   layers x 2 + 4 shadows) is 36, then 7 transmittance products, 6 attenuated
   overlaps, 3 x 8 weighted fills and 3 background products.
 * Blend lane 1, 34 against 40: 12 + 7 + 6 + 8 + 1.
-* Antialiasing, 7 per lane as budgeted.
+* Antialiasing, 7 per lane as estimated.
 
 The customer's 40 per blend assumed the two lanes alike. Lane 0 carries
-three channels and lane 1 one, so the lanes are budgeted apart, and lane 0
+three channels and lane 1 one, so the lanes are counted apart, and lane 0
 with its antialiasing (83) does not fit one multiplier row of 52.
 
 The whole design, synthesized by ``make synth``,
@@ -415,4 +415,4 @@ frame setup engine (1,885) and, in each lane, seven copies of the gradient
 table in distributed RAM, and the blend row (9,562 against 7,600), which
 carries the item formation of both lanes. The link receivers are 140 over.
 The BSGs (4,234 against 4,500 each), the interpolators (357 against 700
-each) and the output and register units are below their budgets.
+each) and the output and register units are below their estimates.

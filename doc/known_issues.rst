@@ -95,7 +95,7 @@ Figures above the customer's estimates
 
 The customer's unit table is an estimate, so these are not targets and the
 design is neither padded nor cut to match. The arithmetic is in the delay
-and memory chapter, Resource budget.
+and memory chapter, Resource estimates.
 
 .. list-table::
    :header-rows: 1
