@@ -101,8 +101,8 @@ void share_class_of_a_line() {
   // Ge 16: w = floor(x / 2) below x = 16, and u = 2w or 3w
   // Ge 20: w is bits 7 to 5, so the bits below them play no part
   // Ge 12 to 14: positions below 0 read as zero, so w = floor(x * 2^15 / 2^Ge) still
-  // Ge 28: w is bits 15 to 13; Ge 29: bit 16 reads as zero, which the text states although
-  // the frame setup never gives Ge above 28
+  // Ge 28: w is bits 15 to 13; Ge 29: bit 16 reads as zero, although the frame setup never
+  // gives Ge above 28
   const Row rows[] = {
       {0, 65536, 16, 4},      {1, 65536, 16, 4},      {2, 65536, 16, 3},      {5, 65536, 16, 3},
       {6, 65536, 16, 2},      {9, 65536, 16, 2},      {10, 65536, 16, 1},     {13, 65536, 16, 1},
