@@ -359,8 +359,9 @@ antialiasing) formed from three bits of ``x`` and the top two bits of ``Gm``,
 and never exceeds it, so ``E`` is at least ``e >> 2`` for the same two
 items. Because ``w + 1`` and ``3 + Gm[15]`` bound the two factors from
 above, a nonzero ``E`` (``u`` at most 12) needs ``t`` below 21, that is a
-pixel less than 21/32 sample from the line. Where ``E(f, r) = 0`` the pair
-has no share to lose and the shadow stays. Note that ``x`` is the
+pixel less than 21/32 sample from the line. Where ``E(f, r) = 0`` the shadow
+stays. The pair can still have a share there, because ``E`` is a lower
+bound (up to ``e = 2`` at ``E = 0``). Note that ``x`` is the
 difference of the truncated depths, which lies within 1 of the difference
 of the planes, so these distances carry the truncation of ``t`` itself. The
 frame setup gives no ``Ge`` above 28, because ``g`` is below 2^25.
@@ -371,17 +372,18 @@ shadow is placed. The right side is the weight of the shadow that would be
 seen through the front layer and in front of it, beyond its own line with
 ``f``, which placement hides. A ``never`` entry on ``(f, s)`` is a shadow
 parallel to the front layer, such as its own, and only its show-through
-counts. A shadow with a key below 128 (``q_s = 0``) is placed wherever the
-pair has a share. Between two opaque layers a full shadow is placed where
+counts. A shadow with a key below 128 (``q_s = 0``) is placed wherever
+``E(f, r)`` is nonzero and both layers have keys of at least 128. Between two opaque layers a full shadow is placed where
 ``E(f, s) < E(f, r)``, so equal classes keep it between the layers. The
 comparison needs no multiplier, because every factor has at most four
 bits.
 
 Placement follows only the pair that the shadow separates directly. A pair
 with another layer between its depths at the pixel is not made adjacent by
-moving the shadow, so it plays no part, and the decision does not depend on
-how the layers are numbered. ``E`` depends only on the magnitude of the
-difference.
+moving the shadow, so it plays no part. ``E`` depends only on the magnitude
+of the difference, so the decision does not depend on how the layers are
+numbered, except where layers tie in depth and the sort's tie order
+chooses ``f`` or ``r``.
 
 Every pair of layers that the antialiasing can mix is in reach, and a pair
 in reach lies less than one sample from its line. A nonzero share needs ``t
@@ -578,8 +580,8 @@ constant depth difference is limited, so a shadow on a tilted layer keeps
 its full displacement. The shadow plane lies at least ``bias`` behind its
 layer, both at the pixel itself and at the pixel its key is taken from.
 ``DELTA_i`` depends on the settings and slopes of layer ``i`` alone. Near an
-intersection the shadow placement keeps a shadow out of the pair, except
-where the shadow's own edge is nearer or shows through the front layer.
+intersection the shadow placement moves a shadow out of the pair where the
+pair's weight exceeds the shadow's (section Shadow placement).
 
 Settings that span registers take effect at ``SETUP_LINE`` after a commit
 (see the register map), so one frame never mixes two settings.
