@@ -621,6 +621,91 @@ one class) that only the colours decide, and the rule reads no colour.
        (``652711a``).
      - specification, section Shadow placement
 
+The second rule (``652711a``) was worked through in the same way against the
+requirements and its change alone, with a model of the specification's text
+and a supersampled reference, in one and two dimensions. The cases that
+held were: the worked example (714 and 502 against 714.0 and 501.5); the
+bounds ``u <= t`` and ``E >= e >> 2`` for ``Ge`` from 3 to 28, and that a
+nonzero class needs ``t`` below 21; the reach limit at ``x`` 31 and 32;
+faint shadows of keys 4 to 64, decided best or within 10 codes; a shadow
+edge nearer or farther than the pair's line with classes in order (0 to
+0.5 codes); front keys 256 and 512, always decided best; shadows parallel
+to either layer; one shadow between two pairs; pairs at ``Ge = 13``; and
+three layers within 1/16 sample, where both choices give the same picture.
+Over 20,000 random scenes in one dimension and 8,000 in two, the rule's
+mean error is 16.30 and 13.67 codes against 13.55 and 11.25 for the better
+of placing and keeping at every pixel, and it is worse than that by more
+than 200 codes in 9 and 1 scenes (worst 267 and 238). None of the rows
+below is fixed in the RTL of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - The rule leaves out the shadow's line with the rear layer, so near
+       the point where the three lines meet it keeps a shadow that the rear
+       layer hides. Front layer at +8,192 and rear at -8,192 ``w`` a sample,
+       ``d_r = d_f - 3``, shadow at ``d_f - 2`` with slope -4: kept
+       (classes 4 and 4), Y 529 against 741.5 (212 codes, 411 with a white
+       rear layer), where placing gives 735. With opaque keys, 86 of 20,000
+       one-dimensional scenes are worse than the better choice by more than
+       200 codes.
+     - serious
+     - Not fixed. Proposed: take ``E(s, r)`` into both sides where the
+       pair's gradient is the largest of the three; measured, it cuts the
+       86 to 14 but is slightly worse with mixed keys.
+     - none
+   * - The classes are coarse: ``u`` takes a factor of 2 for every ``Gm``
+       up to 98,303 and floors the three bits, so two lines can swap
+       classes. Pair at slopes of 5,479 (``x`` 11) and shadow at -2,713
+       (``x`` 6): the antialiasing gives the shadow's line the larger share
+       (10 against 8) but the classes give the pair's (3 against 2), so it
+       is placed, Y 831 against 682.5 (148 codes, 241 with a white rear
+       layer). A class of 0 can still hide a share of up to 2 (18 to 27
+       codes).
+     - serious
+     - Not fixed. Proposed: ``u`` from four bits of ``x`` and
+       ``Gm[16:14]``, not measured.
+     - none
+   * - Keys in eighths drop the show-through of a nearly opaque front
+       layer: ``a_f`` is 0 from ``K_f`` 897 to 1023, which passes up to
+       12.4%. At ``K_f`` 897 the shadow is placed, Y 435 against 345.6 (89
+       codes), where 896 keeps it (347). A shadow of key 127 counts as none
+       (51 codes, against 33 kept).
+     - serious
+     - Not fixed. Proposed: ``q = (K + 64) >> 7`` and ``a_f = 8 - q_f``,
+       measured at 165 to 150 scenes worse by more than 50 codes.
+     - none
+   * - Two shadows between one pair are decided each alone. A flat black
+       shadow and a steep one of colour 600 between opaque layers, the
+       steep one covering the flat one in front of ``f``: both kept, and
+       ``f`` is mixed with the flat one, Y 612 against 819.2 (207 codes),
+       where placing the flat one gives 811.
+     - serious
+     - Not fixed. Proposed: with ``a_f = 0`` keep only the kept shadow of
+       the largest weight for each pair (8 and 14 codes in the two cases).
+     - none
+   * - At a depth tie of two front layers ``f`` is the one of the higher
+       index, so renumbering the links flips keep and place: 796 against
+       675 (reference 674.8). Over 80,000 renumbered random scenes, 337
+       change the picture (at most 345 codes), all at depth ties, part of
+       it from the sort's own tie order.
+     - minor
+     - The text now says that the numbering holds except at depth ties
+       (``f988393``). The rule is not changed.
+     - none
+   * - Three sentences were stale or wrong: the frame setup still gave the
+       first rule, "no share to lose" is false for a class of 0, and a
+       shadow below key 128 is placed only where both layers have keys of
+       at least 128.
+     - minor
+     - Fixed in the specification (``f988393``).
+     - specification, sections Shadow placement and Frame setup
+
 The line validity rule for a bad line and the output alignment rules for
 ``REF_PHASE``, a one-sample slip and a format change were worked through in
 the same way. The cases that held were: a bad first, last or blanking line;
