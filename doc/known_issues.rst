@@ -231,6 +231,16 @@ Weaknesses and open points
      - pair line 0.007 and shadow edge 0.019 sample away, one class: kept,
        327 codes below the reference where placing gives +4 (design review,
        shadow placement)
+   * - The second placement rule keeps four serious faults that its review
+       found.
+     - It leaves out the shadow's line with the rear layer (212 codes at a
+       point where the three lines meet), its share classes can swap two
+       lines (148 codes), keys in eighths drop the show-through of front
+       keys 897 to 1023 (89 codes), and two shadows between one pair are
+       decided each alone (207 codes). Over 20,000 random scenes the rule is
+       worse than the better of placing and keeping by more than 200 codes
+       in 9. The proposed fixes are in the design review and are not built.
+     - design review, the second rule's table
    * - Two shadows between one pair of layers mix only the nearer with the
        front layer.
      - Each shadow is decided alone, and the antialiasing mixes adjacent
@@ -300,12 +310,13 @@ Weaknesses and open points
      - At 1080p59.94 a line at -512 starts 136 + ``L`` samples after its
        ring slot is freed.
      - ``align_extremes_5994``
-   * - The depth image's growth allowance rests on a provisional base.
+   * - The depth image's count was made before its base was measured.
      - The allowance is a tenth of each row's own ``make units`` figure on
-       the shipping release. The count in the depth image chapter uses the
-       release 1.0 figures (4,292 LUTs a BSG, 357 an interpolator) until
-       those of the next shipping release are recorded.
-     - ``make units``, chapter Depth-Driven Shadow Image
+       the shipping release. The count in the depth image chapter used the
+       release 1.0 figures, and ``make units`` on ``1643112`` gives the
+       same rows (17,168 LUT4 for the four BSGs, 1,428 for the four
+       interpolators), so the allowance of 429 and 35 LUTs a unit stands.
+     - ``make units``, run record *Release 1.1*
    * - The format-change tests see little of the unaligned output in the
        short raster.
      - The links are down for most of the time the raster is out of
