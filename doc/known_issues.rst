@@ -14,40 +14,28 @@ their successors up to the commit that carries this chapter:
 
    * - Run
      - Result
-   * - ``make synth`` on ``0ff9e34``, with the second placement rule
-     - 60,328 LUT4, 174 DP16KD, 140 MULT18X18D, 58,041 flip-flops, 1,715
-       kept copy bits
-   * - ``make model-test``, ``make lint`` and ``make TB_JOBS=5 tb-test`` on
-       ``0ff9e34``
-     - 76 model tests pass; lint clean; 63 of 65 short-raster tests pass,
-       with the two handover cases as the listed misses, and both lanes
-       pass the lane bench
-   * - ``make UNIT=item_form@LANE.0 ooc`` on ``0ff9e34``, seeds 1 to 3
-     - 104.9, 98.6 and 105.1 MHz against a target of 100 MHz
-   * - ``make synth`` on ``0ebc8a9``, with the first placement fixes
-     - 58,115 LUT4, 174 DP16KD, 140 MULT18X18D, 56,957 flip-flops, 1,715
-       kept copy bits
-   * - ``make synth`` on ``0f21282``
-     - 54,295 LUT4, 174 DP16KD, 140 MULT18X18D, 52,941 flip-flops, 1,715
-       kept copy bits
-   * - ``make full`` and ``make pnr-seeds`` from clean clones of
-       ``0f21282`` and ``9641842``
-     - every clock met on seeds 2 (committed from ``9641842``) and 3, with
-       every crossing bounded, and the bitstream written; seed 1 stopped at
-       the placement estimate on link 1; seed 4 not finished in router1;
-       run record *Format-change fix*
-   * - clean-clone ``.ci/run`` on ``9641842``
-     - passed in 19 min 34 s: 61 of 64 short-raster tests with the three
-       listed misses, the stepped load bench, 95.0% line coverage, the
-       four-state run, and 4 of 4 planted faults caught
+   * - release 1.1, ``make synth``, ``make full`` and ``make pnr-seeds``
+       from a clean clone of ``1643112``
+     - 60,271 LUT4, 174 DP16KD, 140 MULT18X18D, 58,041 flip-flops; every
+       clock met on the committed seed 2 and on seed 1, with every crossing
+       bounded and the bitstream written; seed 3 misses link 3 by 0.35
+       MHz; seed 4 meets every clock after 84.8 minutes of router1; run
+       record *Release 1.1*
+   * - clean-clone ``.ci/run`` on ``1643112``
+     - passed in 33 min 36 s beside five place-and-route runs: 65 of 67
+       short-raster tests with the two listed misses, the stepped load
+       bench, 95.2% line coverage, the four-state run, and 4 of 4 planted
+       faults caught
+   * - ``make tb-full-test``, ``make tb-netlist``, ``make model`` and
+       ``make units`` from a clean clone of ``1643112``
+     - both full frames pass, 1,125 lines each; the netlist smoke run
+       passes; four configurations pass and ten fail with the check each
+       must trip; unit figures in run record *Release 1.1*
    * - ``make tb-step-full`` with ``58c0925``
      - 19,548 of 19,548 cases pass
    * - ``make tb-full-test`` and ``make tb-netlist`` on ``0f21282``
      - ``full_frame_50`` and ``full_frame_5994`` pass, 1125 lines each; the
        netlist smoke run passes
-   * - ``make model`` and ``make units`` on ``e0ad16b``
-     - four configurations pass and ten fail with the check each must
-       trip; unit figures in run record *Release 1.0*
    * - release 1.0, ``e0ad16b``
      - every clock met on seeds 1, 2 and 4 and ``make pnr-seeds`` passed;
        run record *Release 1.0*
@@ -67,28 +55,28 @@ Missed targets
    * - Target
      - Reason
      - Best figure
-   * - ``make pnr-seeds`` passes on the present netlist
-     - On ``9641842`` the committed seed 2 and seed 3 meet every clock, but
-       seed 1's placement misses link 1 at estimate (146.65 MHz), and seed 4
-       had not finished router1 when the run had to be recorded. On
-       ``0f21282``, with the same placement, router1 still had 300 to 600
-       arcs to route from its 33rd minute to its 79th, rerouting the two
-       constant nets into the blend delay lines again and again (run record
-       *Router1 congestion on the constant nets*). Local drivers for the
-       RAMs' constant inputs made that worse and were removed. The
-       target did not finish. Release 1.0 met it on ``e0ad16b``.
-     - seeds 2 and 3 met; run record *Format-change fix*
-   * - every seed of ``make pnr-seeds`` routed
+   * - every clock on every seed of ``make pnr-seeds``
      - Not a target of its own: the targets ask for the committed seed and
-       one of three others. In release 1.0 seed 3's placement missed the
-       core clock at estimate (69.66 MHz), so the flow did not route it,
-       although routed for diagnosis it met every clock (core 89.66 MHz).
-       On ``9641842`` seed 1 misses link 1 at estimate (see the row above).
-       The flow now routes every placement and only flags a missed
-       estimate (Build Flow, Place and route), and its stand-in test in
-       ``make tools-test`` routes such a placement, but no ``make
-       pnr-seeds`` has run with it.
-     - seed 3 of release 1.0, estimate 69.66 MHz; run record *Release 1.0*
+       one of three others, which release 1.1 meets. Seed 3 of release 1.1
+       misses link 3 by 0.35 MHz, over a bit slip select that travels from
+       the alignment's shared logic to link 3's far pair (4.74 ns net).
+       A version that registers every pair's own alignment state at the
+       pair passed ``make tb-test`` but routed link receivers alone at 146
+       to 183 MHz out of context, and was not taken.
+     - 148.15 MHz; run record *Release 1.1*
+   * - router1 finishes every placement
+     - Router1 routes the two constant nets last and, in its last phase,
+       keeps rerouting them into the write enables and read addresses of
+       lane 0's blend delay lines inside the output region; one placement
+       of ``0f21282`` stalled there for 61 minutes (run record *Router1
+       congestion on the constant nets*). Local drivers for the RAMs'
+       constant inputs were tried and did not help, and were removed. The
+       flow bounds router1 at 90 minutes and router2 at 60 and reports a
+       seed that does not finish. Not tried: routing the constant nets
+       first, or a region that keeps the delay lines out of the output
+       region.
+     - seed 4 of release 1.1 finished router1 in 84.8 minutes, 5 within
+       the limit; run record *Release 1.1*
 
 Figures above the customer's estimates
 --------------------------------------
@@ -248,13 +236,6 @@ Weaknesses and open points
        not mixed at that pixel.
      - review case 7b: +432 codes, against +349 with the front shadow
        placed
-   * - The placement fixes have not been placed and routed with the whole
-       design.
-     - ``item_form`` grew by about 2,400 LUT4 and 2,300 to 2,800
-       flip-flops a lane over both fixes and takes five cycles. Alone lane
-       0 routes at 98.6 to 105.1 MHz against a 74.25 MHz core clock, but
-       the core clock of the whole design has not been timed since.
-     - ``make synth`` on ``0ff9e34``; no ``make pnr`` run
    * - The core and output reset alone blank their parts of the picture
        for a while.
      - A core reset alone returns the settings to their reset values until
@@ -395,26 +376,22 @@ Weaknesses and open points
        minutes. The flow stops a placement after 60 minutes and fails that
        seed.
      - run records *Registered core hops, raster copies and the first run that meets every clock* and *Router1, multiplier registers and the header regions*
-   * - The alignment logic of links 1 and 3 spans about 36 rows, and the
-       change for it waits for a full run.
+   * - Link-clock paths with logic still span the rows between the far
+       pair of links 1 and 3 and their other pairs.
      - Each of the two links places its last data pair in row 83, 27 rows
-       from its other lanes in rows 47 to 56 (pin and bank plan). On
-       ``0f21282`` the word alignment read every lane directly, and the
-       placement estimate of seed 1 gave link 1 146.65 MHz against 148.5
-       (``window_end`` to ``edge_end``, 6.92 ns with nets of 2.5 and 2.2
-       ns), so the flow did not route it. Routed, links 1 and 3 reached 173
-       to 220 MHz on the other placements of that netlist. Every pair now
-       passes a lane register and a capture register with no logic between
-       them, and the bit slip takes one stage less, so the link latency is
-       unchanged. The placer still left each pair's logic by its own pins
-       and the sample-position logic by the FIFO. Link 1 reached 164.61 MHz
-       at estimate on seed 1 but fell to 150.76 on seed 2, over a path
-       across rows 61 to 84. A region for the alignment gave 212.81 on seed
-       1, but seed 2 was stopped after 32 minutes in strict legalisation,
-       so no region holds it. The present netlist has not been placed, and no
-       full run has routed the change.
-     - seed 2 estimate 150.76 MHz on ``8d600a5``; link receiver chapter,
-       Lane registers; run record *Format-change fix*
+       from its other lanes in rows 47 to 56 (pin and bank plan). Every
+       pair now passes a lane register and a capture register with no logic
+       between them, and the bit slip takes one stage less, so the link
+       latency is unchanged. The placer still leaves each pair's own
+       alignment logic by its pins and the shared logic by the FIFO, and
+       the slip selects and the shared flags reach the far pair through
+       logic. In release 1.1 links 1 and 3 route at 148.15 to 208.68 MHz,
+       and seed 3 misses link 3 over such a path. A region for the
+       alignment stalled the placer's legalisation on one seed, and the
+       version with every pair's state registered at the pair was slower
+       out of context, so neither is built.
+     - seed 3 of release 1.1, link 3 148.15 MHz (6.75 ns, 4.74 ns net);
+       link receiver chapter, Lane registers
    * - The estimate paths are approximate.
      - ``flow/estimate_paths.py`` takes nextpnr's net estimates but cell
        delays read from routed reports, with one figure a cell kind.

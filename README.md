@@ -24,7 +24,7 @@ make ci
 on the path, and runs `make ci`. That target runs, one after another, the
 Verilator and Yosys lint of all RTL, the pin check against the Trellis
 package database and its tests, the tests of the flow tools, the unit tests
-of the C++ reference model, the top-level testbench on short frames (64
+of the C++ reference model, the top-level testbench on short frames (67
 scenes and handover cases against the model, with line coverage) with the
 frame setup, pixel lane, output alignment, stepped load and multiplier
 benches and the harness self-checks, the four-state Icarus run, and the planted-fault check
@@ -33,17 +33,20 @@ checks that every kept register copy survived, and packs the design onto
 the device with nextpnr (`--pack-only`: I/O placement, clocking and resource
 fit, checked by `tools/check_pack.py`).
 
-CI does not place and route. On this design a seed takes 50 to 70 minutes,
-so place and route is the `make full` and `make pnr-seeds` targets, run
-outside CI.
+CI does not place and route. On this design a seed takes about an hour,
+and up to three and a half in the flow's limits, so place and route is the
+`make full` and `make pnr-seeds` targets, run outside CI.
 
-A clean-clone run of `.ci/run` with an empty `HOME` passed in 20 min 43 s
-on commit `1223a28`, while place-and-route runs shared the machine: lint,
-the pin check and its 5 tests, 58 flow-tool tests, 67 model tests, 85
-harness self-checks, the five unit benches with 326 stepped load cases, 61
-of 64 short-raster tests passed with the three listed misses, 95.0% line
-coverage of the RTL, the four-state run and 4 of 4 planted faults caught,
-with synthesis and the pack check beside them.
+A clean-clone run of `.ci/run` with an empty `HOME` passed in 33 min 36 s
+on commit `1643112`, while `make full` and `make pnr-seeds` placed five
+designs beside it, so the time is above the twenty minutes that CI aims at
+on a quiet machine (19 to 21 minutes on earlier commits with one
+place-and-route run beside it): lint, the pin check and its 5 tests, 63
+flow-tool tests, 87 model tests, 88 harness self-checks, the five unit
+benches with 326 stepped load cases, 65 of 67 short-raster tests passed
+with the two listed misses, 95.2% line coverage of the RTL, the four-state
+run and 4 of 4 planted faults caught, with synthesis and the pack check
+beside them.
 
 ## Other targets
 
@@ -60,62 +63,62 @@ with synthesis and the pack check beside them.
 
 ## Status
 
-Release 1.0 is the tag `v1.0` on commit `e0ad16b`, with its figures in run
-record *Release 1.0*. The commits after it fix three faults of the output
-raster's full load that meets a format change, one of which stops the
-output timing codes until an output reset, with a correction that the
-review of the fix found, and add the stepped load bench. The figures below
-are those of the present RTL, `0f21282`, and of the committed seed change
-`9641842`, from run record *Format-change fix*, unless a line names
-release 1.0. Later commits change documents and run records only.
+Release 1.1 is the tag `v1.1` on commit `1643112`, with its figures in run
+record *Release 1.1*. Its bitstream is the golden image of the multi-boot
+flash, and `constraints/dve.lpf` is frozen from it. Release 1.0 is the tag
+`v1.0` on `e0ad16b`. The figures below are those of release 1.1 unless a
+line names another commit. Commits after `1643112` change documents and run
+records only. Routed figures are those of the named run; they vary between
+runs and machines by up to several percent, so each clock is kept well
+above its target on the committed seed.
 
 Met:
 
 - Every unit of the main path is built at full size and runs in the
   top-level testbench against the reference model: four link receivers
-  with DELAYF eye centring, four interpolators with the frame setup and
-  header decode, four border and shadow generators, two lanes of sort,
-  shadow placement, antialiasing and blend, the output formatter with
-  genlocked timing, and the register bus.
-- `make full` from a clean clone of `9641842` writes the bitstream. Every
-  clock meets its target after routing on the committed seed 2 and on
-  seed 3: core 107.10 and 102.86 MHz against 74.25, output 205.55 and
-  212.04 against 148.5, the four links 178.03 to 226.35 against 148.5 and
-  control 113.06 and 108.26 against 25, with no hold violation reported
-  (nextpnr gives no hold slack).
-- Every clock crossing of the routed design is classified and within the
-  bound that the clocks chapter derives for its kind, checked by
-  `tools/report_pnr.py` on the routed delays.
-- The top-level tests pass (61 of 64 with three listed misses), the
-  stepped load bench passes all 326 cases of CI and all 19,548 of its full
-  sweep, line coverage is 95.0%, both full 1080p frames match the model,
-  the netlist smoke run and the four-state run pass, and the planted-fault
-  check catches all four rows.
-- Release 1.0: `make full` wrote the bitstream and `make pnr-seeds` passed
-  from a clean clone of `e0ad16b`, with every clock met on seeds 1, 2 and 4
-  (core 102.74 to 108.74 MHz) and every crossing bounded.
+  with DELAYF eye centring and lane registers, four interpolators with the
+  frame setup and header decode, four border and shadow generators, two
+  lanes of shadow placement, sort, antialiasing and blend, the output
+  formatter with genlocked timing, and the register bus with the `IMAGE`
+  register.
+- `make full` from a clean clone of `1643112` writes the bitstream, with
+  every clock met on the committed seed 2: core 103.65 MHz against 74.25,
+  output 208.94 against 148.5, links 183.15 to 208.68 against 148.5 and
+  control 101.71 against 25, no hold violation reported (nextpnr gives no
+  hold slack), and every crossing within its bound.
+- `make pnr-seeds` from the same clone places, routes and reports every
+  seed and passes: seeds 2, 1 and 4 meet every clock (core 103.65, 80.13
+  and 88.68 MHz), and seed 3 misses link 3 by 0.35 MHz.
+- The shadow placement fixes of its first review are built, with a second
+  rule that settles the faults of the review of the first fix, and each
+  review case is a model test or scene named in the design review.
+- The top-level tests pass (65 of 67 with the two listed handover misses),
+  the stepped load bench passes all 326 cases of CI, line coverage is
+  95.2%, both full 1080p frames match the model, the netlist smoke run and
+  the four-state run pass, and the planted-fault check catches all four
+  rows.
 - The coefficient handover is model-checked with two Murphi models
-  (`make model`, run on `e0ad16b`), and every counterexample file is
-  replayed as a test.
+  (`make model`), and every counterexample file is replayed as a test.
 - All 127 pins are placed and checked against the package database, and
   every external interface has a timing budget.
+- The depth-driven shadow image is specified before its RTL (chapter
+  Depth-Driven Shadow Image), with its design review, three synthesized
+  prototypes and a line-item count of about 220 LUTs a BSG against an
+  allowance of 429.
 
 Open (reasons in the Known Issues chapter):
 
-- `make pnr-seeds` has not passed on `9641842`: seed 1's placement misses
-  link 1 at estimate (146.65 MHz), because link 1's alignment logic spans
-  the 27 rows between its lanes, and seed 4 had not finished router1 when
-  the run had to be recorded (after 79 minutes on `0f21282`, whose
-  placement is the same). Release 1.0.1 is therefore not tagged.
-- Release 1.0 carries the three format-change faults of the full load,
-  which later commits fix (design review, Review of the stepped raster
-  load).
-- Resource use is above the customer's estimates: 60,328 LUT4, 174 block
+- Seed 3 misses link 3 by 0.35 MHz (148.15), over a bit slip select that
+  still travels from link 3's shared alignment logic to its far pair.
+- Router1's last phase, where it reroutes the constant nets into the blend
+  delay lines, decides whether a seed finishes; the cause is read (run
+  record *Router1 congestion on the constant nets*) but not fixed.
+- The second placement rule keeps four faults that its review found (up to
+  212 codes at single pixels), with fixes proposed and not built.
+- Resource use is above the customer's estimates: 60,271 LUT4, 174 block
   RAMs and 140 multipliers against 48,700, 142 and 102. The arithmetic is
   in the delay and memory chapter.
 - The device figures of the interface budgets are assumed, because the
   *ECP5 and ECP5-5G Family Data Sheet* was not found.
-- The second shadow placement rule, which settles the faults of both
-  reviews of the placement, is built, but the design with it has not been
-  placed and routed.
-- The depth-driven shadow upgrade is not started.
+- The depth-driven shadow image has no model, RTL, image option or
+  `make flash` yet.
