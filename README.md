@@ -40,8 +40,9 @@ and up to three and a half in the flow's limits, so place and route is the
 A clean-clone run of `.ci/run` with an empty `HOME` passed in 33 min 36 s
 on commit `1643112`, while `make full` and `make pnr-seeds` placed five
 designs beside it, so the time is above the twenty minutes that CI aims at
-on a quiet machine (19 to 21 minutes on earlier commits with one
-place-and-route run beside it): lint, the pin check and its 5 tests, 63
+on a quiet machine. On `d229886`, which changes documents and run records
+only, it passed in 19 min 20 s with nothing beside it. The checks of the
+`1643112` run: lint, the pin check and its 5 tests, 63
 flow-tool tests, 87 model tests, 88 harness self-checks, the five unit
 benches with 326 stepped load cases, 65 of 67 short-raster tests passed
 with the two listed misses, 95.2% line coverage of the RTL, the four-state
