@@ -17,8 +17,8 @@ With the PLL locked, the reference present and every enabled link in lock,
 ``status`` [0] (running) and [1] (reference present) are high and [2] (link
 alarm) is low. ``STATUS`` [3:0] show the links in lock, and the counters
 ``LINE_ERRORS``, ``HEADER_ERRORS`` and ``LOCK_LOSSES`` hold their values.
-Every output line carries the input lines of the same number, five lines
-after the reference.
+Every output line carries the input lines of the same number, at the delay
+of the specification (section Delay).
 
 Summary
 -------
@@ -193,8 +193,8 @@ A reference in the other format never completes a measurement block, so the
 raster freewheels until the formats match and then realigns at a frame start
 within about two frames. While the transform boards and the link format
 differ, the links see line errors and leave lock, and each layer returns on
-the first good frame after both agree. The five-line delay is the same in
-both formats, counted in lines of the format in force.
+the first good frame after both agree. The delay is the same in both
+formats, counted in lines of the format in force.
 
 Resets
 ------

@@ -42,8 +42,9 @@ Alignment window
 
 A line start of line ``n`` is expected when the core raster shows line ``n -
 5`` at pair ``150 + LINK_LATENCY``. Pair 150 is the raster position of sample
-0 of reference line ``n``, because the core raster runs ``5 * H_TOTAL - 300``
-samples behind the reference. ``LINK_LATENCY`` is the link receiver's fixed
+0 of reference line ``n``, its first active sample 192 samples after its 0H,
+because the core raster runs ``5 * H_TOTAL - 300`` samples behind the
+reference. ``LINK_LATENCY`` is the link receiver's fixed
 delay in core cycles from sample 0 of a nominally aligned link line to its
 line-start entry at ``lk_*``. The arrival is compared with the raster in the
 cycle the entry is presented, and a line whose start lies more than 256 pairs

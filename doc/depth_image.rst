@@ -5,7 +5,7 @@ The depth-driven shadow image is a second bitstream of the combiner, built
 from the same tree with the image option. In it the offset and the softness
 of every shadow follow the reciprocal depth of its layer at each pixel, under
 one light that the control processor places. Everything else is the shipping
-image's: the raster, the five-line delay, the register map and its commit
+image's: the raster, the delay, the register map and its commit
 (to which the light registers are added), the key processor, the border,
 the lanes and the unit latencies (``bsg`` 20, ``interp`` 4). The image adds
 no pin, clock, block RAM or multiplier, and it is closed on the shipping pin
@@ -113,8 +113,8 @@ A core reset loads the last committed snapshot, light included.
 ``IMAGE`` is the shipping register at the same address. The depth image
 reads 0x02 in [7:0] and its own release in [15:8], in the shipping coding
 (binary coded decimal, major digit above minor), so release 2.0 of the depth
-image reads 0x2002 where the golden image, release 1.1 of the shipping
-image, reads 0x1101. In the shipping image the
+image reads 0x2002 where the golden image, release 1.2 of the shipping
+image, reads 0x1201. In the shipping image the
 addresses 0x0050 to 0x0055 are unlisted, so they read as zero and ignore
 writes.
 
@@ -675,7 +675,7 @@ Depth and Frame Setup chapter.
 
 Every input of the shadow placement, the sort, the antialiasing and the
 blend is then the shipping image's, and so is every output sample. The
-latencies of the video path, and with them the five-line delay, are the
+latencies of the video path, and with them the delay, are the
 same in both images. Only the frame setup takes longer, inside vertical
 blanking.
 

@@ -76,12 +76,15 @@ An LVDS port is one top-level port placed on the true pin of its pair.
 Reference timing
 ~~~~~~~~~~~~~~~~
 
-``ref_h`` rises at 0H of every reference line, sample ``H_TOTAL - 192``
-(2448 at 1080p50 and 2008 at 1080p59.94), as a sync separator gives it, and
-stays high for at least 16 samples. ``ref_v`` is high on lines
-``V_LAST + 1`` to ``V_FIRST - 1`` and changes with ``ref_h``. ``ref_f`` is
-low for the progressive formats and is monitored only. Reference line
-``V_LAST + 1`` is identified by the rising edge of ``ref_v``.
+``ref_h`` rises at 0H of every reference line, 192 samples before the
+line's first active sample (sample ``H_TOTAL - 192``, 2448 at 1080p50 and
+2008 at 1080p59.94), as a sync separator gives it, and stays high for at
+least 16 samples. ``ref_v`` is high on lines ``V_LAST + 1`` to ``V_FIRST -
+1`` and changes with ``ref_h``, so it rises at 0H of line ``V_LAST + 1`` and
+falls at 0H of line ``V_FIRST``, as the V flag changes at the EAV of those
+lines. ``ref_f`` is low for the progressive formats and is monitored only.
+Reference line ``V_LAST + 1`` is identified by the rising edge of
+``ref_v``.
 
 Host port
 ---------
@@ -166,7 +169,7 @@ ignore writes.
      - ``IMAGE``
      - R
      - [7:0] image, 0x01 for the shipping image, [15:8] release in binary
-       coded decimal, major digit above minor (0x11 for release 1.1)
+       coded decimal, major digit above minor (0x12 for release 1.2)
 
 .. list-table:: Layer registers, base 0x0010 + 0x0010 * layer
    :header-rows: 1

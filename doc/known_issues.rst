@@ -93,7 +93,7 @@ and memory chapter, Resource estimates.
      - Reason
      - Figure
    * - 142 block RAMs
-     - The five-line delay with a 16-line shadow reach and a four-line
+     - The specification's delay with a 16-line shadow reach and a four-line
        filter reach needs a 26-line key ring and a six-line video store, 41
        DP16KD a BSG against 32. The core delay to the formatter takes two
        more.
@@ -280,12 +280,6 @@ Weaknesses and open points
        driver into a reset synchronizer, a synchronizer's first stage or
        ``link_rx_fabric``.
      - clocks chapter, Crossings
-   * - The V flag of the SAV before the first active line is 1.
-     - The link and output lines put the active samples before the EAV and
-       line number of the same line. Whether SMPTE ST 292 expects that SAV
-       to carry V = 0 has not been checked against the standard, which is
-       not available here.
-     - ``format_line`` in the model, ``out_format`` in the RTL
    * - The early side of the alignment window has the smallest margin of
        the delay plan.
      - At 1080p59.94 a line at -512 starts 136 + ``L`` samples after its
@@ -307,15 +301,8 @@ Weaknesses and open points
    * - The PLL model drops lock only when the genlock clock returns.
      - ``STATUS`` [5] is never read low in a test.
      - ``genlock_stop_line``, ``genlock_stop_long``
-   * - Which reference line a 0H belongs to is not checked against SMPTE
-       ST 274 and the separator's V.
-     - The design takes the H at ``H_TOTAL - 192`` of line ``n`` as line
-       ``n``'s, with ``ref_v`` rising on line ``V_LAST + 1``. If the
-       standard's digital line boundary or the separator differ, the line
-       count is off by one. The standard is not available here.
-     - interface chapter, Reference timing
-   * - The separator's delay from 0H to ``ref_h`` adds to the five-line
-       delay.
+   * - The separator's delay from 0H to ``ref_h`` adds to the
+       specification's delay.
      - It is an assumed 200 ns in the timing budgets chapter, and the design
        neither measures nor corrects it.
      - timing budgets chapter, Reference timing

@@ -168,12 +168,13 @@ about one to one and a half seconds on one core.
 Line formats
 ------------
 
-``format_line`` gives the 20-bit words ``{luma, chroma}`` of one output line
-of ``h_total`` samples. Active samples come from the composited line on lines
-``V_FIRST`` to ``V_LAST``, and blanking (0x040, 0x200) fills every other
-sample. EAV, line number, CRC and SAV words are placed at 1920 to 1927 and at
-the last four samples, and the CRC of each channel covers samples 0 to 1925
-after they are placed.
+``format_line`` gives the 20-bit words ``{luma, chroma}`` of one output raster
+line of ``h_total`` samples. Active samples come from the composited line on
+lines ``V_FIRST`` to ``V_LAST``, and blanking (0x040, 0x200) fills every other
+sample. EAV, line number, CRC and SAV words of the next line are placed at
+1920 to 1927 and at the last four samples, and the CRC of each channel covers
+samples 0 to 1925 after they are placed. ``link_line`` keeps the link's own
+layout, whose timing words carry the line's own number and V.
 
 ``link_line`` gives the 32-bit link words of one line in the same way. On
 ``HEADER_LINE`` the nine header words occupy samples 0 to 8 when a header is

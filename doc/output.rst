@@ -48,6 +48,12 @@ clock edges, ``odd`` is 0 and the core raster leads the pins by exactly
 pair ``p``. Both values are fixed from one load of the raster to the next
 and do not change the delay from the reference to the pins.
 
+The rasters count raster lines, from the first active sample of a line
+(specification, section Raster). The horizontal blanking at the end of pin
+raster line ``n`` is that of line ``n + 1``, so the formatter takes the line
+number and V of its EAV, LN and SAV words from ``code_line`` (``n + 1``, or
+1 after ``V_TOTAL``) and ``code_picture``, registered beside the pin raster.
+
 The line format (``H_TOTAL``) of each line is taken by the master raster
 when it starts the line, from the format applied in the core, and the pin
 raster takes the same line's format when it reaches that line.
@@ -56,12 +62,12 @@ Reference Alignment
 -------------------
 
 The output is timed from ``ref_h``, ``ref_v`` and ``ref_f`` (see the
-interface chapter, Reference timing). Output line ``n`` shows reference line
-``n`` five lines later. The sample that ``ref_h`` marks (0H, sample
-``H_TOTAL - 192``) of output line ``n`` is launched by the output clock edge
-exactly ``5 * H_TOTAL`` clocks after the reference instant ``R`` of that
-line. In the pin raster ``R`` is expected at sample ``H_TOTAL - 192 +
-FMT_PIPE`` (2454 at 1080p50 and 2014 at 1080p59.94).
+interface chapter, Reference timing) at the delay of the specification
+(section Delay). 0H of output line ``n``, sample ``H_TOTAL - 192`` of raster
+line ``n - 1``, is launched by the output clock edge exactly ``5 * H_TOTAL``
+clocks after the reference instant ``R`` of reference line ``n``. In the pin
+raster ``R`` is expected at sample ``H_TOTAL - 192 + FMT_PIPE`` (2454 at
+1080p50 and 2014 at 1080p59.94).
 
 Sampling
 ~~~~~~~~
@@ -70,7 +76,8 @@ Sampling
 synchronizers, so the first sample that sees it high is known to half a
 sample. ``ref_v`` and ``ref_f`` pass two-stage synchronizers and are read
 eight clocks after each detected H edge, because ``ref_v`` changes together
-with ``ref_h``. A rising ``ref_v`` marks reference line ``V_LAST + 1``.
+with ``ref_h``. A rising ``ref_v`` marks 0H of reference line ``V_LAST +
+1``.
 
 Measurement and rounding
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -160,7 +167,7 @@ lines, and the block rule decides the sample.
      - Action
    * - raster misaligned
      - 4 consecutive lines that do not agree, 2 consecutive reference frame
-       starts on a pin line other than ``V_LAST - 4``, or a block whose
+       starts on a pin raster line other than ``V_LAST - 5``, or a block whose
        ``R`` lies two or more samples from the raster's position
      - ``REF_STATUS`` [6] low
    * - full load
@@ -173,7 +180,7 @@ lines, and the block rule decides the sample.
        new raster's SAV before line 1 or line 2
    * - line count load
      - reference frame start with a complete block, raster misaligned, the
-       frame start on a pin line other than ``V_LAST - 4``, ``R`` and
+       frame start on a pin raster line other than ``V_LAST - 5``, ``R`` and
        ``REF_PHASE`` unchanged
      - line count set to 1 from sample ``H_TOTAL / 2`` of the next output
        frame's first line
@@ -189,13 +196,13 @@ lines, and the block rule decides the sample.
      - raster freewheels, block discarded, ``REF_STATUS`` [5] low
 
 At the reference frame start that triggers a load, the position that the
-new raster has at ``R`` is pin line ``V_LAST - 4``, sample ``H_TOTAL - 192 +
-FMT_PIPE``. The counters do not jump there. They keep running, and the
+new raster has at ``R`` is pin raster line ``V_LAST - 5``, sample ``H_TOTAL -
+192 + FMT_PIPE``, which is 0H of output line ``V_LAST - 4``. The counters do not jump there. They keep running, and the
 master raster loads when the new raster reaches the start of output line 1.
 The pin raster steps onto the new raster at an SAV of the new raster, as the
 specification gives it (section Delay, Step of a full load), so the step
 falls in horizontal blanking within the vertical blanking of the new raster, and
-only the line that ends with it changes length. The step is taken at the
+only the raster line that ends with it changes length. The step is taken at the
 SAV before line 1 when the pin raster is then between sample 1928 and its
 own SAV, and otherwise at the SAV before line 2, one line later. From the
 first of the two until the step, the pin raster does not begin its own SAV.
@@ -297,6 +304,9 @@ next to its pin.
    * - output register
      - ODDRX1F in the I/O cell
 
+The words of pin raster line ``n`` are as follows, where the next line is
+line ``n + 1``.
+
 .. list-table:: Output words, per channel
    :header-rows: 1
 
@@ -310,16 +320,16 @@ next to its pin.
      - 0x040 and 0x200
      - 0x040 and 0x200
    * - 1920 to 1923
-     - EAV (0x3FF, 0x000, 0x000, XYZ with H = 1)
+     - EAV (0x3FF, 0x000, 0x000, XYZ with H = 1 and the V of the next line)
      - EAV
    * - 1924, 1925
-     - LN0, LN1 of the line
+     - LN0, LN1 of the next line
      - LN0, LN1
    * - 1926, 1927
      - CR0, CR1 of the channel
      - CR0, CR1 of the channel
    * - ``H_TOTAL - 4`` to ``H_TOTAL - 1``
-     - SAV (XYZ with H = 0)
+     - SAV (XYZ with H = 0 and the V of the next line)
      - SAV
    * - other samples
      - 0x040 and 0x200

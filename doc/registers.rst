@@ -93,7 +93,7 @@ value as written.
      - [7:0] image, [15:8] release, both constants of the build
 
 ``IMAGE`` tells the host which bitstream of the multi-boot flash is
-running. It reads 0x1101 in release 1.1 of the shipping image
+running. It reads 0x1201 in release 1.2 of the shipping image
 (``IMAGE_ID`` and ``IMAGE_RELEASE`` in ``dve_pkg``), and another image
 built from the same tree reads its own identifier there, so a load that
 fell back to the golden image can be told from the primary.

@@ -8,7 +8,7 @@ intersect, and composites the result front to back into a fill and key pair
 for the 3G-SDI serializers. It is built for the LFE5U-85F-8 in the CABGA381
 package. Every sample of 1080p50 and 1080p59.94 is processed with all layers,
 borders and shadows on. Input line n leaves as output line n, at the same
-sample position, exactly five lines after reference line n, in every setting.
+sample position and at one fixed delay in every setting (section Delay).
 
 This chapter fixes the formats, the arithmetic and the unit interfaces. The
 arithmetic is bit-exact: the C++ reference model and the RTL compute the same
@@ -19,11 +19,21 @@ Raster
 ------
 
 Both formats use the SMPTE ST 274 raster. Lines are numbered 1 to 1125 and
-samples 0 to ``H_TOTAL - 1``, where samples 0 to 1919 are active and the
-timing reference codes sit at the usual places (EAV at 1920 to 1923, line
-number at 1924 and 1925, line CRC at 1926 and 1927, SAV at the last four
-samples of the line). The timing reference point 0H of the analog sync lies
-192 samples before the end of the line, at sample ``H_TOTAL - 192``.
+samples 0 to ``H_TOTAL - 1``, where samples 0 to 1919 are active. As in SMPTE
+ST 274 and ST 292, line ``n`` begins with its EAV at samples 1920 to 1923,
+followed by its line number at 1924 and 1925, the line CRC at 1926 and 1927,
+blanking, and its SAV at the last four samples, and its active samples 0 to
+1919 come after the SAV. The EAV and SAV of line ``n`` carry the V of line
+``n``. The timing reference point 0H of line ``n`` lies 192 samples before
+its first active sample, at sample ``H_TOTAL - 192``.
+
+The design counts positions from the first active sample of a line. Raster
+line ``n``, sample ``s`` is active sample ``s`` of line ``n`` for ``s`` below
+1920, and sample ``s`` of the horizontal blanking of line ``n + 1`` from 1920
+on, so the EAV, line number and SAV in raster line ``n`` carry ``n + 1``
+and the V of line ``n + 1``. Every line number of the core, the rasters and
+the link in this and the following chapters is such a raster line, unless
+the text names an EAV, an SAV or a 0H.
 
 .. list-table:: Raster parameters
    :header-rows: 1
@@ -115,8 +125,11 @@ once the link is in lock, and a parity error makes the line bad.
 Line layout
 ~~~~~~~~~~~
 
-The link line has the output raster's length and layout, in the manner of
-SDI. Every field of a word carries the same TRS code.
+The link line has the length and sample positions of a raster line, in the
+manner of SDI, but its timing words are the design's own. Link line ``n``
+carries the active samples of line ``n`` and then an EAV, line number and
+SAV that carry ``n`` and the V of line ``n``, where the output would carry
+``n + 1``. Every field of a word carries the same TRS code.
 
 .. list-table:: Link line
    :header-rows: 1
@@ -495,9 +508,11 @@ Output
 Fill and key leave as 20-bit parallel video at the sample rate, luma on bits
 19:10 and chroma on bits 9:0, chroma alternating Cb and Cr starting with Cb
 at sample 0. The key bus carries the key code as luma and 0x200 as chroma.
-EAV, SAV, LN and CRC follow SMPTE ST 292 on both buses, with the CRC
-computed per channel over samples 0 to 1925 as on the link. Blanking is
-0x040 and 0x200 on both buses.
+EAV, SAV, LN and CRC follow SMPTE ST 292 on both buses. The CRC in the EAV
+of line ``n`` is computed per channel, as on the link, over samples 0 to 1925
+of raster line ``n - 1``, which are the active samples of line ``n - 1``
+followed by the EAV and line number of line ``n``. Blanking is 0x040 and
+0x200 on both buses.
 
 A new format takes effect on output line ``SETUP_LINE + 1`` of the frame in
 which the core applies it, and every later line has the ``H_TOTAL`` of the
@@ -637,11 +652,16 @@ The reference is the rising edge of ``ref_h`` at its pin, which marks 0H of
 every reference line. It is placed on an output clock edge, the reference
 instant ``R``, which is rounded with ``REF_PHASE`` from the mean H position
 ``M`` of a block of 32 lines (the Output Formatter and Timing chapter,
-Reference Alignment). ``R`` of reference line ``n`` is sample ``H_TOTAL -
-192`` of that line, and output sample ``s`` of line ``n`` is launched exactly
-``5 * H_TOTAL`` clocks after sample ``s`` of reference line ``n``. The delay
-is therefore five lines and no sample in both formats (13,200 clocks at
-1080p50 and 11,000 at 1080p59.94). The sync separator's own delay from 0H
+Reference Alignment). ``R`` of reference line ``n`` is its 0H, which is
+sample ``H_TOTAL - 192`` of raster line ``n - 1``. Output sample ``s`` of
+raster line ``n`` is launched exactly ``5 * H_TOTAL`` clocks after sample
+``s`` of reference raster line ``n`` (13,200 clocks at 1080p50 and 11,000 at
+1080p59.94), so every word of output line ``n``, from its EAV on, leaves that
+long after the same word of reference line ``n``. This delay of five lines
+and no sample holds in both formats and no setting changes it. A link line
+``n`` is nominally aligned when its sample 0 arrives with the first active
+sample of reference line ``n``, 192 samples after its 0H, so input line
+``n`` leaves as output line ``n``. The sync separator's own delay from 0H
 of the reference signal to ``ref_h`` adds to it (timing budgets chapter,
 Reference timing).
 
@@ -673,22 +693,26 @@ and rounding), and one of these conditions:
    or 36 blocks;
 4. the raster has been found misaligned, by four consecutive lines whose H
    lies more than a sample from its position or by two consecutive
-   reference frame starts on an output line other than ``V_LAST - 4``, and
-   the deciding reference frame start also falls on such a line.
+   reference frame starts that do not fall on 0H of output line ``V_LAST -
+   4``, and the deciding reference frame start does not fall there either.
 
-``R`` of the reference frame start falls on output sample ``H_TOTAL - 192``
-of line ``V_LAST - 4``. In cases 1 to 3 (a full load) the new raster starts
-its line 1 at its first output frame start after the deciding reference
-frame start, ``(V_TOTAL - V_LAST + 4) * H_TOTAL + 192`` samples after ``R``
-of that reference line (21,312 at 1080p50 and 17,792 at 1080p59.94). In
-case 4 alone only the line count is set, to line 1 from sample ``H_TOTAL /
-2`` of the line with which the new frame starts. ``REF_STATUS`` [15:8] counts
-every load.
+``R`` of the reference frame start, 0H of reference line ``V_LAST + 1``,
+falls on 0H of output line ``V_LAST - 4``, which is output sample ``H_TOTAL -
+192`` of raster line ``V_LAST - 5``. In cases 1 to 3 (a full load) the new
+raster starts its raster line 1 at its first output frame start after the
+deciding reference frame start, ``(V_TOTAL - V_LAST + 5) * H_TOTAL + 192``
+samples after ``R`` of that reference line (23,952 at 1080p50 and 19,992 at
+1080p59.94). The output frame start is sample 0 of raster line 1. In case 4
+alone only the line count is set, to raster line 1 from sample ``H_TOTAL /
+2`` of the line with which the new frame starts, so the next EAV carries line
+number 2. ``REF_STATUS`` [15:8] counts every load.
 
 The output steps onto the new raster of a full load in horizontal blanking.
-The line running at the step keeps its EAV, LN and CRC words and ends with
-an SAV of the new raster in place of its own, so it is the only line whose
-length changes. The running line of the old raster and line 1 of the new
+The raster line running at the step keeps its EAV, LN and CRC words, which
+the old raster sent, and ends with the new raster's SAV of line 1 or line 2
+in place of its own SAV, so it is the only raster line whose length changes.
+The line that its EAV opens runs on into the active samples of the new line
+and has the same length. The running line of the old raster and line 1 of the new
 raster have the same length ``H_TOTAL``, because a full load is cancelled
 when a format change is under way at its step decision (below), and the
 master raster takes a new format only at its own line start. Let ``s`` be
@@ -700,7 +724,7 @@ first word of its SAV before line 1:
 
    * - ``s``
      - Step at the new raster's SAV
-     - Length of the line that ends with it
+     - Length of the raster line that ends with it
    * - 1928 to ``H_TOTAL - 4``
      - before line 1
      - ``s + 4``

@@ -309,8 +309,8 @@ slow wander.
 
 The sync separator and the board delay the rising edge of ``ref_h`` from
 0H of the reference signal by a fixed time, 200 ns (assumed, about 30
-samples), which is the same in both formats. It adds to the five lines of the
-specification's delay, so the production switcher's constant must include
+samples), which is the same in both formats. It adds to the specification's
+delay, so the production switcher's constant must include
 it. The design neither measures nor corrects it.
 
 Within these limits the raster loads at the same sample from one load to

@@ -74,16 +74,17 @@ for 1080p59.94.
 
 A reference pin changes a quarter sample before the rising edge that first
 sees the new level, which keeps it clear of both clock edges because the
-design samples ``ref_h`` on both. ``ref_h`` rises at 0H (sample ``H_TOTAL -
-192``) of every line and is 44 samples wide unless the scene sets another
-width. ``ref_v`` changes with the rising edge of ``ref_h``: it rises at line
-``V_LAST + 1`` and falls at line ``V_FIRST``, so it carries the V flag of
-the EAV of that line. ``ref_f`` is low.
+design samples ``ref_h`` on both. The bench counts raster lines, as the
+design does. ``ref_h`` rises at sample ``H_TOTAL - 192`` of every raster line,
+which is 0H of the next line, and is 44 samples wide unless the scene sets
+another width. ``ref_v`` changes with the rising edge of ``ref_h``: it rises
+at 0H of line ``V_LAST + 1`` and falls at 0H of line ``V_FIRST``, so it
+carries the V flag of the EAV of that line. ``ref_f`` is low.
 
 The output word of reference sample ``k + 5 * H_TOTAL`` is launched by genlock
 edge ``k``, the edge that samples reference sample ``k``, and the checker reads
-it from the pins just before edge ``k + 1``. This is the exact delay of five
-lines. A scene may allow further whole-sample offsets (``offsets``). The first
+it from the pins just before edge ``k + 1``. This is the exact delay of the
+specification (section Delay). A scene may allow further whole-sample offsets (``offsets``). The first
 line that matches fixes the offset for the rest of the run, and a later line
 that matches only at another offset is counted as a step. A scene may instead
 give the offset (``delay``), and a realignment that moves it at a frame start
@@ -504,7 +505,7 @@ adds.
      - writes that start in the last two control cycles still in reset are
        lost
    * - ``image_register``
-     - ``IMAGE`` reads 0x1101 in traffic, after a write of 0xEEFE, in the
+     - ``IMAGE`` reads 0x1201 in traffic, after a write of 0xEEFE, in the
        first control cycle after ``reset_n`` is released, in a transfer that
        starts while a core reset alone through ``RESETS`` [4] is asserted,
        and two lines later

@@ -46,7 +46,7 @@ package dve_pkg;
 
   // image register: release in bcd, image 1 is the shipping image
   localparam logic [7:0]  IMAGE_ID      = 8'h01;
-  localparam logic [7:0]  IMAGE_RELEASE = 8'h11;
+  localparam logic [7:0]  IMAGE_RELEASE = 8'h12;
 
   // per-layer settings, as applied in the core
   typedef struct packed {

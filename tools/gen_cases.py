@@ -17,8 +17,8 @@ CONTROL, COMMIT, RESETS, STATUS, ID = 0x0001, 0x0002, 0x0003, 0x0004, 0x0000
 REF_PHASE, REF_STATUS, CORE_STATUS = 0x0005, 0x0006, 0x0007
 IMAGE = 0x000B
 
-# shipping image 0x01, release 1.1
-IMAGE_VALUE = 0x1101
+# shipping image 0x01, release 1.2
+IMAGE_VALUE = 0x1201
 
 # response times of the specification, section Response times
 CONTROL_NS = 40

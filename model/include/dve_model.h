@@ -134,8 +134,9 @@ OutputFrame composite_frame(const Raster& r, const Config& cfg,
 // raster is unloaded
 OutputLine absent_line(const Config& cfg);
 
-// line formatting: 20-bit words {luma, chroma} for samples 0..h_total-1 of line ln
-// active samples come from the line (nullptr on blanking lines)
+// line formatting: 20-bit words {luma, chroma} for samples 0..h_total-1 counted from the first
+// active sample of line ln, so the active samples of line ln (from `line`, nullptr on blanking
+// lines) followed by the EAV, LN, CRC and SAV of line ln + 1
 std::vector<uint32_t> format_line(const Raster& r, int ln, const OutputLine* line, bool key_bus);
 
 // link encoding: 32-bit words for samples 0..h_total-1 of link line ln
@@ -150,9 +151,9 @@ std::vector<uint32_t> link_line(const Raster& r, int ln, const LayerLine* line, 
 uint32_t crc18_step(uint32_t crc, int word10);
 uint16_t crc16_ccitt(const uint16_t* words, int count);
 
-// output timing: the reference H marks 0H, kZeroHBack samples before its line ends, and
-// output sample s of line n leaves kDelayLines * h_total samples after sample s of reference
-// line n
+// output timing: the reference H marks 0H of its line, kZeroHBack samples before the line's
+// first active sample, and output sample s of line n leaves kDelayLines * h_total samples after
+// sample s of reference line n
 constexpr int kDelayLines = 5;
 constexpr int kZeroHBack = 192;
 int zero_h(const Raster& r);

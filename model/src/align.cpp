@@ -22,7 +22,7 @@ int floor_div(int64_t a, int64_t b) {
 int zero_h(const Raster& r) { return r.h_total - kZeroHBack; }
 
 int64_t load_wait(const Raster& r) {
-  return int64_t(r.v_total - r.v_last + 4) * r.h_total + kZeroHBack;
+  return int64_t(r.v_total - r.v_last + 5) * r.h_total + kZeroHBack;
 }
 
 // a line steps once it has sent its CRC words and before it begins its own SAV, and from the
@@ -113,7 +113,7 @@ Decision RefAlign::h(int d, int line, bool frame_start, int ref_phase) {
   }
 
   // frame start on another line
-  bool line_ok = line == raster_.v_last - 4;
+  bool line_ok = line == raster_.v_last - 5;
   if (frame_start && loaded_) {
     if (line_ok) {
       bad_frames_ = 0;

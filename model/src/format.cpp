@@ -105,10 +105,13 @@ std::vector<uint32_t> format_line(const Raster& r, int ln, const OutputLine* lin
     }
   }
 
-  // timing reference and line number, on both channels
-  const int eav[4] = {0x3FF, 0x000, 0x000, trs_xyz(false, vblank, true)};
-  const int sav[4] = {0x3FF, 0x000, 0x000, trs_xyz(false, vblank, false)};
-  std::array<int, 2> number = line_number_words(ln);
+  // timing reference and line number, on both channels; the blanking after the active samples
+  // of line ln opens line ln + 1, so its EAV, LN and SAV are that line's
+  const int next = ln == r.v_total ? 1 : ln + 1;
+  const bool next_vblank = vertical_blank(r, next);
+  const int eav[4] = {0x3FF, 0x000, 0x000, trs_xyz(false, next_vblank, true)};
+  const int sav[4] = {0x3FF, 0x000, 0x000, trs_xyz(false, next_vblank, false)};
+  std::array<int, 2> number = line_number_words(next);
   for (int i = 0; i < 4; ++i) {
     luma[kActive + i] = chroma[kActive + i] = eav[i];
     luma[r.h_total - 4 + i] = chroma[r.h_total - 4 + i] = sav[i];

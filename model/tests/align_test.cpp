@@ -24,35 +24,36 @@ std::string raster_name(bool fmt5994, bool full) {
 void zero_h_and_wait() {
   expect_equal(dve::zero_h(dve::Raster::full(false)), 2448, "0H at 1080p50");
   expect_equal(dve::zero_h(dve::Raster::full(true)), 2008, "0H at 1080p59.94");
-  expect_equal(dve::load_wait(dve::Raster::full(false)), 21312, "wait at 1080p50");
-  expect_equal(dve::load_wait(dve::Raster::full(true)), 17792, "wait at 1080p59.94");
-  expect_equal(dve::load_wait(dve::Raster::short_frame(false)), 18672, "wait at 1080p50, short frame");
-  expect_equal(dve::load_wait(dve::Raster::short_frame(true)), 15592, "wait at 1080p59.94, short frame");
+  expect_equal(dve::load_wait(dve::Raster::full(false)), 23952, "wait at 1080p50");
+  expect_equal(dve::load_wait(dve::Raster::full(true)), 19992, "wait at 1080p59.94");
+  expect_equal(dve::load_wait(dve::Raster::short_frame(false)), 21312, "wait at 1080p50, short frame");
+  expect_equal(dve::load_wait(dve::Raster::short_frame(true)), 17792, "wait at 1080p59.94, short frame");
 }
 
-// R of the frame start is 0H of reference line v_last + 1, and the new raster's line 1 sample 0
-// must leave exactly five lines after sample 0 of reference line 1
+// R of the frame start is 0H of reference line v_last + 1, 192 samples before that line's first
+// active sample, and the new raster's line 1 sample 0 must leave exactly five lines after sample
+// 0 of reference line 1. Indices count lines from their first active sample
 void delay_is_five_lines() {
   for (bool full : {true, false}) {
     for (bool fmt5994 : {false, true}) {
       dve::Raster r = full ? dve::Raster::full(fmt5994) : dve::Raster::short_frame(fmt5994);
       std::string name = raster_name(fmt5994, full);
       int64_t frame = int64_t(r.v_total) * r.h_total;
-      int64_t ref_start = int64_t(r.v_last) * r.h_total + dve::zero_h(r);
+      int64_t ref_start = int64_t(r.v_last) * r.h_total - dve::kZeroHBack;
       int64_t out_start = ref_start + dve::load_wait(r);
       expect_equal(out_start - frame, int64_t(dve::kDelayLines) * r.h_total, name + ": delay of the new raster");
 
-      // the same H seen on the output raster: line v_last - 4, sample h_total - 192
+      // the same H seen on the output raster: raster line v_last - 5, sample h_total - 192
       int64_t on_output = ref_start - int64_t(dve::kDelayLines) * r.h_total;
-      expect_equal(on_output / r.h_total + 1, r.v_last - 4, name + ": output line at R");
+      expect_equal(on_output / r.h_total + 1, r.v_last - 5, name + ": output line at R");
       expect_equal(on_output % r.h_total, r.h_total - 192, name + ": output sample at R");
     }
   }
 }
 
 // a reference against the pin raster. Every H is seen offset + (0 or 1) half samples after
-// the raster's expected position, and a full load moves the raster to R at the fifth H after
-// the frame start, as the output frame start follows it
+// the raster's expected position, and a full load moves the raster to R after the H of
+// reference line 6 of the next frame, which the output frame start follows
 class Reference {
  public:
   Reference(const dve::Raster& r, int block_log2 = 5) : raster_(r), align_(r, block_log2), line_(1) {}
@@ -65,13 +66,13 @@ class Reference {
 
   dve::Decision line_with(int half_samples) {
     int d = 2 * align_.expected() + half_samples - 2 * moved_;
-    int pin_line = (line_ - dve::kDelayLines - 1 + raster_.v_total) % raster_.v_total + 1;
+    int pin_line = (line_ - dve::kDelayLines - 2 + raster_.v_total) % raster_.v_total + 1;
     dve::Decision decision = align_.h(d, pin_line, line_ == raster_.v_last + 1, phase);
     if (decision == dve::Decision::full) {
-      load_in_ = raster_.v_total - raster_.v_last + dve::kDelayLines;
+      load_in_ = raster_.v_total - raster_.v_last + dve::kDelayLines + 1;
       load_r_ = align_.last().r;
     } else if (decision == dve::Decision::line) {
-      load_in_ = raster_.v_total - raster_.v_last + dve::kDelayLines;
+      load_in_ = raster_.v_total - raster_.v_last + dve::kDelayLines + 1;
       load_r_ = align_.expected();
     }
     if (align_.meas_valid() && align_.block_count() == 0 && (align_.last().up || align_.last().down)) ++past_margin;

@@ -182,8 +182,10 @@ std::vector<uint32_t> expected_output_line(const dve::Raster& r, int ln, const d
     }
   }
 
-  bool v = !active_line(r, ln);
-  std::array<int, 2> number = expected_line_number(ln);
+  // the samples after the active part open the next line, so they carry its number and V
+  int next = ln == r.v_total ? 1 : ln + 1;
+  bool v = !active_line(r, next);
+  std::array<int, 2> number = expected_line_number(next);
   int trs[8] = {0x3FF, 0, 0, expected_xyz(v, true), 0x3FF, 0, 0, expected_xyz(v, false)};
   for (int i = 0; i < 4; ++i) {
     luma[1920 + i] = chroma[1920 + i] = trs[i];
@@ -496,7 +498,7 @@ void output_lines() {
       for (int key_bus = 0; key_bus < 2; ++key_bus) {
         std::string name = std::string(key_bus ? "key" : "fill") + " bus, h_total " + std::to_string(r.h_total) +
                            ", v_total " + std::to_string(r.v_total);
-        const int lines[4] = {r.v_first, r.v_last, (r.v_first + r.v_last) / 2, r.v_last + 1};
+        const int lines[5] = {r.v_first, r.v_last, (r.v_first + r.v_last) / 2, r.v_last + 1, r.v_first - 1};
         for (int ln : lines)
           compare_lines(dve::format_line(r, ln, &line, key_bus), expected_output_line(r, ln, &line, key_bus),
                         name + ", line " + std::to_string(ln));
@@ -514,11 +516,24 @@ void output_lines() {
         expect_equal(words[1920], 0xFFFFF, name + ", EAV 0x3FF");
         expect_equal(words[1921], 0, name + ", EAV 0x000");
         expect_equal(words[1923], 0x274u << 10 | 0x274, name + ", EAV XYZ");
-        uint32_t ln0 = r.v_first == 42 ? 0x2A8 : 0x240;
-        expect_equal(words[1924], ln0 << 10 | ln0, name + ", LN0 of the first active line");
+        uint32_t ln0 = r.v_first == 42 ? 0x2AC : 0x244;
+        expect_equal(words[1924], ln0 << 10 | ln0, name + ", LN0 of the line after the first active line");
         expect_equal(words[1928], 0x040u << 10 | 0x200, name + ", blanking after the CRC");
         expect_equal(words[r.h_total - 5], 0x040u << 10 | 0x200, name + ", last blanking sample");
         expect_equal(words[r.h_total - 1], 0x200u << 10 | 0x200, name + ", SAV XYZ");
+
+        // the first active line opens with V = 0 and its own number, the first blanking line
+        // after the picture with V = 1
+        words = dve::format_line(r, r.v_first - 1, nullptr, key_bus);
+        if (!expect_equal(static_cast<int64_t>(words.size()), r.h_total, name + " length")) continue;
+        ln0 = r.v_first == 42 ? 0x2A8 : 0x240;
+        expect_equal(words[1923], 0x274u << 10 | 0x274, name + ", EAV XYZ of the first active line");
+        expect_equal(words[1924], ln0 << 10 | ln0, name + ", LN0 of the first active line");
+        expect_equal(words[r.h_total - 1], 0x200u << 10 | 0x200, name + ", SAV XYZ of the first active line");
+        words = dve::format_line(r, r.v_last, &line, key_bus);
+        if (!expect_equal(static_cast<int64_t>(words.size()), r.h_total, name + " length")) continue;
+        expect_equal(words[1923], 0x2D8u << 10 | 0x2D8, name + ", EAV XYZ after the last active line");
+        expect_equal(words[r.h_total - 1], 0x2ACu << 10 | 0x2AC, name + ", SAV XYZ after the last active line");
 
         words = dve::format_line(r, 1, nullptr, key_bus);
         if (!expect_equal(static_cast<int64_t>(words.size()), r.h_total, name + " length")) continue;

@@ -36,9 +36,10 @@ module out_fabric
   logic        h_edge, h_half, v_level, f_level;
   logic [3:0]  ref_phase;
   logic        odd;
-  logic [10:0] pin_line;
   logic [11:0] pin_sample;
   logic        pin_fmt, pin_picture, pin_loaded;
+  logic [10:0] code_line;
+  logic        code_picture;
   logic [15:0] status;
 
   // reset tree
@@ -68,15 +69,16 @@ module out_fabric
     .ref_phase(ref_phase),
     .core_toggle(ras_toggle), .core_fmt(core_fmt), .ras_hold(ras_hold),
     .odd(odd),
-    .pin_line(pin_line), .pin_sample(pin_sample), .pin_fmt(pin_fmt),
-    .pin_picture(pin_picture), .pin_loaded(pin_loaded), .status(status)
+    .pin_sample(pin_sample), .pin_fmt(pin_fmt),
+    .pin_picture(pin_picture), .code_line(code_line), .code_picture(code_picture),
+    .pin_loaded(pin_loaded), .status(status)
   );
 
   out_format u_format (
     .clk(clk), .rst(rst_format_copy),
     .core_toggle(ras_toggle), .odd(odd),
-    .pin_line(pin_line), .pin_sample(pin_sample), .pin_fmt(pin_fmt), .pin_picture(pin_picture),
-    .loaded(pin_loaded), .pix_fill(pix_fill), .pix_key(pix_key), .core_bg(core_bg),
+    .pin_sample(pin_sample), .pin_fmt(pin_fmt), .pin_picture(pin_picture),
+    .code_line(code_line), .code_picture(code_picture), .loaded(pin_loaded), .pix_fill(pix_fill), .pix_key(pix_key), .core_bg(core_bg),
     .fill_word(fill_word), .key_word(key_word)
   );
 

@@ -5,10 +5,11 @@ module out_format
   input  logic        rst,
   input  logic        core_toggle,
   input  logic        odd,
-  input  logic [10:0] pin_line,
   input  logic [11:0] pin_sample,
   input  logic        pin_fmt,
   input  logic        pin_picture,
+  input  logic [10:0] code_line,
+  input  logic        code_picture,
   input  logic        loaded,
 
   // core domain, same PLL
@@ -143,11 +144,11 @@ module out_format
   // SAV above it in both formats
   always_comb
     if (number)
-      code = pin_sample[0] ? {1'b1, 3'b000, pin_line[10:7], 2'b00} : {!pin_line[6], pin_line[6:0], 2'b00};
+      code = pin_sample[0] ? {1'b1, 3'b000, code_line[10:7], 2'b00} : {!code_line[6], code_line[6:0], 2'b00};
     else
       case (pin_sample[1:0])
         2'd0:    code = 10'h3FF;
-        2'd3:    code = trs_xyz(!pin_picture, !pin_sample[11]);
+        2'd3:    code = trs_xyz(!code_picture, !pin_sample[11]);
         default: code = 10'h000;
       endcase
 

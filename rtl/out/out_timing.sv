@@ -23,23 +23,25 @@ module out_timing
   output logic [22:0] ras_hold,
 
   output logic        odd,
-  output logic [10:0] pin_line,
   output logic [11:0] pin_sample,
   output logic        pin_fmt,
   output logic        pin_picture,
+  output logic [10:0] code_line,
+  output logic        code_picture,
   output logic        pin_loaded,
 
   output logic [15:0] status
 );
 
   // positions are those of the pin raster, which leads the output register
-  // by FMT_PIPE clocks. The H of reference line n marks its 0H, 192 samples
-  // before the line ends, and should be found at line n - 5, sample
+  // by FMT_PIPE clocks and counts a line from its first active sample. The H
+  // of reference line n marks its 0H, 192 samples before the first active
+  // sample of line n, and should be found in raster line n - 6 at sample
   // REF_SAMPLE of the format
   localparam int ZERO_H_BACK     = 192;
   localparam int REF_SAMPLE_50   = H_TOTAL_50 - ZERO_H_BACK + FMT_PIPE;
   localparam int REF_SAMPLE_5994 = H_TOTAL_5994 - ZERO_H_BACK + FMT_PIPE;
-  localparam int REF_LINE        = V_LAST - 4;
+  localparam int REF_LINE        = V_LAST - 5;
   localparam int LOAD_AHEAD      = 32;
   localparam int LOST_CYCLES     = 4 * H_TOTAL_50;
   localparam int BAD_LINES       = 4;
@@ -176,6 +178,7 @@ module out_timing
       out_fmt <= core_fmt;
 
   // pin raster
+  logic [10:0] pin_line;
   logic pin_end, pin_near, pin_line_end, pin_next_picture;
   logic fmt_change;
 
@@ -206,6 +209,7 @@ module out_timing
   always_ff @(posedge clk) begin
     pin_line_end     <= pin_line == 11'(V_TOTAL);
     pin_next_picture <= pin_line >= 11'(V_FIRST - 1) && pin_line < 11'(V_LAST);
+    code_line        <= pin_line == 11'(V_TOTAL) ? 11'd1 : pin_line + 11'd1;
     step_back        <= step_pending && !step_go && from_end(pin_sample, pin_fmt, 6);
     step_go          <= (step_first && step_region && !fmt_moving) || step_second;
     step_first_line  <= step_first;
@@ -265,6 +269,10 @@ module out_timing
       pin_sample <= pin_sample + 12'd1;
       pin_end    <= pin_near;
     end
+
+  // the horizontal blanking of a raster line is that of the next line, so
+  // its EAV, LN and SAV carry the next line's number and V
+  assign code_picture = pin_next_picture;
 
   // position of the rising-edge sample that saw H
   logic [11:0] hist_sample [2];

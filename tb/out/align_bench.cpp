@@ -123,17 +123,19 @@ class Bench {
       h_edges_.pop_front();
       top_->h_edge = 1;
       top_->h_half = e.half;
-      top_->v_level = v_blank(e.line);
-      // a frame starts at the first H with ref_v high, which need not be line v_last + 1 after a
-      // loss or a skipped line
-      bool frame_start = v_blank(e.line) && !v_last_h_;
-      v_last_h_ = v_blank(e.line);
+      // the H 192 samples before the end of reference line n is 0H of line n + 1, whose V it
+      // brings. A frame starts at the first H with ref_v high, which need not be 0H of line
+      // v_last + 1 after a loss or a skipped line
+      bool v = v_blank(e.line == raster_.v_total ? 1 : e.line + 1);
+      top_->v_level = v;
+      bool frame_start = v && !v_last_h_;
+      v_last_h_ = v;
       const Pin& seen = pins_[size_t((cycle_ - 2) % kHistory)];
       int d = e.half ? (seen.sample == 0 ? 2 * raster_.h_total - 1 : 2 * seen.sample - 1) : 2 * seen.sample;
       pending_.push_back({cycle_, d, seen.line, frame_start, cycle_ - 2 - seen.sample});
     }
 
-    pins_[size_t(cycle_ % kHistory)] = {int(top_->pin_line), int(top_->pin_sample)};
+    pins_[size_t(cycle_ % kHistory)] = {int(top_->rootp->out_timing__DOT__pin_line), int(top_->pin_sample)};
 
     if (cycle_ >= kResetCycles) {
       check_pin_raster();

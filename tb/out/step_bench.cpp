@@ -30,7 +30,7 @@ constexpr int kHWidth = 44;
 constexpr int kFmtPipe = 6;
 constexpr int kLead = 304;
 constexpr int kCoreLatency = 120;
-constexpr int kLoadLines = kVTotal - kVLast + 4;
+constexpr int kLoadLines = kVTotal - kVLast + 5;
 
 constexpr int kCoreRelease = 16;
 constexpr int kRelease = 64;
@@ -105,17 +105,20 @@ void finish_crc(std::vector<Word>& words) {
   }
 }
 
+// a line counted from its first active sample; the EAV, LN and SAV after its active samples
+// open the next line and carry that line's number and V
 std::vector<Word> build_line(int line, int h, bool core) {
   std::vector<Word> words(size_t(h), blank_word());
-  bool v = vblank(line);
-  for (int x = 0; x < kActive && !v; ++x) words[size_t(x)] = core ? core_word(line, x) : absent_word(x);
+  for (int x = 0; x < kActive && !vblank(line); ++x) words[size_t(x)] = core ? core_word(line, x) : absent_word(x);
+  const int code_line = next_line(line);
+  const bool v = vblank(code_line);
   const int trs[4] = {0x3FF, 0x000, 0x000, 0};
   for (int i = 0; i < 4; ++i) {
     words[size_t(kActive + i)] = same(i == 3 ? xyz(v, true) : trs[i]);
     words[size_t(h - 4 + i)] = same(i == 3 ? xyz(v, false) : trs[i]);
   }
-  words[kActive + 4] = same(line_number_word(line, 0));
-  words[kActive + 5] = same(line_number_word(line, 1));
+  words[kActive + 4] = same(line_number_word(code_line, 0));
+  words[kActive + 5] = same(line_number_word(code_line, 1));
   finish_crc(words);
   return words;
 }
@@ -186,7 +189,7 @@ Step plan_step(const Raster& old, bool old_core, const Raster& next, int64_t sav
     if (!vblank(step.line) && i < kActive && step.start + i >= sav + 4) step.words[size_t(i)] = absent_word(i);
   }
   finish_crc(step.words);
-  bool v = vblank(step.first_new_line == 1 ? kVTotal : 1);
+  bool v = vblank(step.first_new_line);
   const int trs[4] = {0x3FF, 0x000, 0x000, xyz(v, false)};
   for (int i = 0; i < 4; ++i) step.words[size_t(step.length - 4 + i)] = same(trs[i]);
   return step;
@@ -432,7 +435,8 @@ void Bench::drive(int64_t c) {
   if (ref_index_ + 1 < reference_.size() && c >= reference_.front().first) {
     int64_t rise = reference_[ref_index_ + 1].first - kZeroHBack;
     h = c >= rise && c < rise + kHWidth;
-    int v_line = c >= rise ? reference_[ref_index_].second : ref_index_ > 0 ? reference_[ref_index_ - 1].second : 1;
+    // the H 192 samples before the end of line n is 0H of line n + 1, and V follows it
+    int v_line = c >= rise ? next_line(reference_[ref_index_].second) : reference_[ref_index_].second;
     v = vblank(v_line);
   }
   top_->ref_h = h;
@@ -563,11 +567,13 @@ ParsedLine Bench::check_line(int64_t start, int64_t end) {
   // EAV, line number and SAV on every channel at once, so both buses are in step
   int ln0 = word(kActive + 4)[0];
   int ln1 = word(kActive + 5)[0];
-  line.number = (ln0 >> 2 & 0x7F) | (ln1 >> 2 & 0xF) << 7;
-  if (line.number < 1 || line.number > kVTotal || word(kActive + 4) != same(line_number_word(line.number, 0)) ||
-      word(kActive + 5) != same(line_number_word(line.number, 1)))
+  int code_line = (ln0 >> 2 & 0x7F) | (ln1 >> 2 & 0xF) << 7;
+  if (code_line < 1 || code_line > kVTotal || word(kActive + 4) != same(line_number_word(code_line, 0)) ||
+      word(kActive + 5) != same(line_number_word(code_line, 1)))
     error(at + "line number words " + word_text(word(kActive + 4)) + ", " + word_text(word(kActive + 5)));
-  bool v = vblank(line.number);
+  // the EAV after the active samples of line n carries n + 1
+  line.number = code_line == 1 ? kVTotal : code_line - 1;
+  bool v = vblank(code_line);
   const int eav[4] = {0x3FF, 0x000, 0x000, xyz(v, true)};
   for (int i = 0; i < 4; ++i)
     if (word(kActive + i) != same(eav[i])) error(at + "EAV word " + std::to_string(i) + " " + word_text(word(kActive + i)));
@@ -591,10 +597,11 @@ ParsedLine Bench::check_line(int64_t start, int64_t end) {
   // blanking on vertical blanking lines, else the absent-layer picture or the core's pair of
   // this very position
   int wrong = 0;
+  const bool picture_blank = vblank(line.number);
   for (int x = 0; x < kActive; ++x) {
     const Word& w = word(x);
-    if (v ? w != blank_word() : w != absent_word(x) && w != core_word(line.number, x)) ++wrong;
-    if (!v && w == core_word(line.number, x)) line.core = true;
+    if (picture_blank ? w != blank_word() : w != absent_word(x) && w != core_word(line.number, x)) ++wrong;
+    if (!picture_blank && w == core_word(line.number, x)) line.core = true;
   }
   if (wrong > 0)
     error(at + "line " + std::to_string(line.number) + " carries " + std::to_string(wrong) +

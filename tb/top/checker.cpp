@@ -410,7 +410,8 @@ std::optional<int> Checker::eav_line(int64_t at) const {
   int line = int((ln0 >> 2) & 0x7F) | int((ln1 >> 2) & 0xF) << 7;
   std::array<int, 2> words = dve::line_number_words(line);
   if (int(ln0) != words[0] || int(ln1) != words[1]) return std::nullopt;
-  return line;
+  // the EAV after the active samples of line n carries n + 1
+  return line == 1 ? timing_.raster.v_total : line - 1;
 }
 
 // The line that a full load ends, as in the specification's table of the step: its own words

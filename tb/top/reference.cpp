@@ -52,14 +52,15 @@ void Reference::drive(double t, Pins& pins) {
   int64_t shift = moved(now);
   Position p = timing_.position(now - shift);
   const dve::Raster& r = timing_.raster_of(p.frame);
-  // H marks 0H, 192 samples before the end of the line
+  // positions count a line from its first active sample, so the H 192 samples before the end
+  // of line n is 0H of line n + 1, and V changes with it
   int64_t rise = timing_.index(p.frame, p.line, r.h_total - 192) + shift;
 
   int rise_seen = seen(t, rise);
   pins.ref_h = uint8_t(rise_seen && !seen(t, rise + scene_.ref_h_width));
 
   int line = p.line;
-  if (!rise_seen) line = line == 1 ? r.v_total : line - 1;
+  if (rise_seen) line = line == r.v_total ? 1 : line + 1;
   pins.ref_v = uint8_t(line > r.v_last || line < r.v_first);
 }
 

@@ -210,7 +210,7 @@ class FakeDut : public Dut {
     ref_v_ = p.ref_v;
     if (h_rise && v_rise && ref_ < 0) {
       int64_t frame = rx_[0].frame;
-      ref_ = timing_.index(frame, r.v_last + 1, h - 192);
+      ref_ = timing_.index(frame, r.v_last, h - 192);
     } else if (ref_ >= 0) {
       ++ref_;
     }
@@ -703,8 +703,10 @@ int main(int argc, char** argv) {
       ref.drive(timing.edge_time(k), pins);
       Position p = timing.position(k);
       if (pins.ref_h && !h && p.sample != zero_h) ++wrong;
-      if (pins.ref_v && !v && !(p.line == r.v_last + 1 && p.sample == zero_h)) ++wrong;
-      if (!pins.ref_v && v && !(p.line == r.v_first && p.sample == zero_h)) ++wrong;
+      // V rises with 0H of line v_last + 1 and falls with 0H of line v_first, each 192 samples
+      // before the end of the line above
+      if (pins.ref_v && !v && !(p.line == r.v_last && p.sample == zero_h)) ++wrong;
+      if (!pins.ref_v && v && !(p.line == r.v_first - 1 && p.sample == zero_h)) ++wrong;
       h = pins.ref_h;
       v = pins.ref_v;
     }
