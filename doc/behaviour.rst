@@ -47,7 +47,7 @@ Summary
      - layer absent from the line in progress
      - unchanged
      - ``LOCK_LOSSES`` + 1, ``STATUS`` lock bit low, ``status`` [2] high if
-       the layer is enabled
+       the layer is enabled in ``LAYER_CTRL`` as written
      - first frame with a good header after the link is in lock again
    * - link in lock but outside its window
      - layer absent on every line outside the window
@@ -165,11 +165,13 @@ timing words. A step of one sample is never made.
 PLL loss of lock
 ----------------
 
-Loss of lock asserts the core and output resets at once, whether or not the
-PLL's clocks run, and holds them until lock returns. While the output domain
-is in reset the buses carry blanking words, and the forwarded clocks follow
-``clk_out`` for as long as it runs. The links and the control domain have
-their own clocks and continue. ``STATUS`` [5] and ``status`` [0] go low.
+Loss of lock raises the core and output resets at once and holds them until
+lock returns. With the PLL's clocks stopped, the core and output logic is
+reset at the first edges of the returning clocks (clock and reset chapter,
+section Resets). While the output domain is in reset the buses carry
+blanking words, and the forwarded clocks follow ``clk_out`` for as long as
+it runs. The links and the control domain have their own clocks and
+continue. ``STATUS`` [5] and ``status`` [0] go low.
 
 The resets are released three to five of their clocks after lock returns (clock and reset chapter, section Resets). The rasters start
 at line 1 of an arbitrary position and load at the first output frame start

@@ -546,6 +546,7 @@ applied format, and the specification, section Resets, gives what each side
 sees while the other is in reset. A link FIFO is reset as one unit from
 either side, and its read side is always released first.
 
-A reset that is asserted while its clock is stopped, as with PLL loss of
-lock, takes effect at once and is released after its count of cycles once
-the clock returns.
+A reset asserted while its clock is stopped, as with PLL loss of lock, is
+raised at once. The core and output units take it through registered
+copies, so their logic is reset at the first edges of the returning clock,
+before the release. Configuration sets every flip-flop at power-up.

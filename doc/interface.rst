@@ -156,8 +156,10 @@ ignore writes.
    * - 0x0007
      - ``CORE_STATUS``
      - R
-     - [3:0] frame coefficients valid for layers 0 to 3, [4] settings
-       loaded in the core, [5] format in force
+     - [3:0] layers present in the current frame (enabled, with a valid
+       frame tag), [4] settings loaded in the core, [5] format of the
+       core's settings (after a core reset, the reset value until its first
+       ``SETUP_LINE``, while the output keeps its format)
    * - 0x0008 to 0x000A
      - ``BG_Y``, ``BG_CB``, ``BG_CR``
      - RW, pending
@@ -287,8 +289,9 @@ is fixed as below, or the order is stated to be free.
      - The request ends with the control reset, and the domain is released
        as at the normal end of a request.
    * - a control reset and a ``REF_PHASE`` write
-     - A write that ends while the control domain is in reset is lost, and
-       ``REF_PHASE`` keeps its value.
+     - A write whose ``spi_cs_n`` rises less than 200 ns before
+       ``reset_n`` falls may be lost or kept. One that rises earlier is
+       kept.
    * - an output reset and ``REF_PHASE``
      - The output domain uses 12 until the control domain has sent
        ``REF_PHASE`` again, within a few microseconds of the release and
@@ -322,8 +325,8 @@ the specification, section Resets.
        progress at the core on, and return with the first frame whose good
        header arrives after the link is in lock again.
      - ``STATUS`` [n] low, ``LOCK_LOSSES`` + 1 if the link was in lock,
-       ``status`` [2] high if the layer is enabled, ``LINK_STATE`` shows the
-       start-up.
+       ``status`` [2] high if the layer is enabled in ``LAYER_CTRL`` as
+       written, ``LINK_STATE`` shows the start-up.
    * - core (``RESETS`` [4])
      - Timing reference codes, line numbers, line CRCs, forwarded clocks and
        the alignment to the reference continue to the sample. The 240
@@ -355,9 +358,10 @@ the specification, section Resets.
        [0] are not affected.
    * - control (``reset_n``)
      - Not affected.
-     - ``spi_miso`` and ``status`` are low during the reset. Every register
-       returns to its reset value except ``REF_PHASE``, which keeps its
-       value. ``REF_STATUS`` and ``CORE_STATUS`` read 0 until their
+     - ``spi_miso`` and ``status`` are low from the first control clock
+       after ``reset_n`` falls until the release. Every register returns
+       to its reset value except ``REF_PHASE``, which keeps its value.
+       ``REF_STATUS`` and ``CORE_STATUS`` read 0 until their
        handshakes deliver a copy, within a few microseconds. Events during
        the reset are not counted. Held links are released, a core or output
        reset request ends, and a pending ``COMMIT`` is lost while the core

@@ -494,9 +494,10 @@ Ports
      - the Link FIFO read side of the specification chapter
 
 Line errors are reported for every line judged in lock, not only for active
-lines. An event that occurs while the previous one is still being
-acknowledged is sent with the next handshake, and a handshake takes under
-200 ns, far less than a line.
+lines. The line whose misalignment drops lock may or may not be counted. An
+event that occurs while the previous one is still being acknowledged is sent
+with the next handshake, and a handshake takes under 200 ns, far less than a
+line.
 
 .. list-table:: ``link_rx`` parameters
    :header-rows: 1

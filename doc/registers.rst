@@ -85,8 +85,10 @@ value as written.
    * - 0x0007
      - ``CORE_STATUS``
      - R
-     - [3:0] frame coefficients valid for layers 0 to 3 in the current
-       frame, [4] settings loaded in the core, [5] format in force
+     - [3:0] layers present in the current frame (enabled, with a valid
+       frame tag), [4] settings loaded in the core, [5] format of the
+       core's settings (after a core reset, the reset value until its first
+       ``SETUP_LINE``, while the output keeps its format)
    * - 0x000B
      - ``IMAGE``
      - R
@@ -149,7 +151,10 @@ A core reset returns ``cfg_sync`` to the reset values of the registers and
 clears ``cfg_loaded``. The control domain then sends the last committed
 snapshot again, and the core loads it at its first ``SETUP_LINE``, ahead of
 the first active line. After a control reset there is no committed snapshot
-in the control domain, and a later core reset loads the reset values.
+in the control domain, and a later core reset loads the reset values. After
+power-up the control domain sends the reset values, which the core loads at
+its first ``SETUP_LINE``. A ``COMMIT`` written before then applies at the
+``SETUP_LINE`` after the first.
 
 Status counters
 ~~~~~~~~~~~~~~~
@@ -176,8 +181,8 @@ synchronizers of the two domains asynchronously.
 ``REF_PHASE`` has no reset. Its flip-flops take 12 from configuration and
 keep their value through a control reset, so the phase that the output
 raster was loaded with does not change when the control processor restarts
-the register bus. A write that ends while the control domain is in reset is
-ignored.
+the register bus. Whether a write that ends near a control reset is kept is
+given in the interface chapter, section Requests that meet.
 
 .. list-table:: Status lines
    :header-rows: 1
@@ -189,7 +194,8 @@ ignored.
    * - ``status`` [1], reference present
      - ``REF_STATUS`` [5]
    * - ``status`` [2], link alarm
-     - a layer enabled in ``LAYER_CTRL`` whose link is not in lock
+     - a layer enabled in ``LAYER_CTRL`` as written, before ``COMMIT``,
+       whose link is not in lock
 
 Format
 ------
@@ -303,7 +309,7 @@ Ports
    * - ``frame_valid``
      - in
      - 4
-     - frame coefficients valid per layer, from the frame setup
+     - layers present in the current frame, from the frame setup
    * - ``status_hold``, ``status_req``, ``status_ack``
      - out, out, in
      - 16, 1, 1
@@ -372,9 +378,10 @@ Resets
    * - control
      - The pending settings, ``RESETS`` and the counters return to their
        reset values, the transfer in progress is lost, and ``link_hold``,
-       ``core_reset_req`` and ``out_reset_req`` go low. ``REF_PHASE``, the
-       snapshot and the core settings in force are kept. ``REF_STATUS`` and
-       ``CORE_STATUS`` read 0 until their handshakes deliver a copy.
+       ``core_reset_req`` and ``out_reset_req`` go low. ``REF_PHASE`` and
+       the core settings in force are kept, and the snapshot is held but no
+       longer committed. ``REF_STATUS`` and ``CORE_STATUS`` read 0 until
+       their handshakes deliver a copy.
    * - core
      - ``cfg_sync`` outputs the reset values and clears ``cfg_loaded``, then
        loads the last committed snapshot at the first ``SETUP_LINE`` after

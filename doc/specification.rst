@@ -674,7 +674,8 @@ and rounding), and one of these conditions:
 4. the raster has been found misaligned, by four consecutive lines whose H
    lies more than a sample from its position or by two consecutive
    reference frame starts on an output line other than ``V_LAST - 4``, and
-   the deciding reference frame start also falls on such a line.
+   the deciding reference frame start also falls on such a line. The
+   second of the two can be the deciding one.
 
 ``R`` of the reference frame start falls on output sample ``H_TOTAL - 192``
 of line ``V_LAST - 4``. In cases 1 to 3 (a full load) the new raster starts
@@ -819,9 +820,11 @@ and the control ends of the settings, status and ``REF_PHASE`` handshakes.
 ``REF_PHASE`` has no reset and keeps its value. It takes 12 from
 configuration only. The pending settings, ``RESETS`` and the counters
 return to their reset values, so held links are released and a core or
-output reset request in progress ends. The snapshot is held, and the core
-keeps the settings in force. After the release the ``REF_PHASE`` handshake
-sends the unchanged value again, so the output raster does not realign.
+output reset request in progress ends. The snapshot is held while the core
+may be loading it, but it is no longer committed, so a later core reset
+loads the reset values. The core keeps the settings in force. After the
+release the ``REF_PHASE`` handshake sends the unchanged value again, so the
+output raster does not realign.
 
 The links and their start-up sequencers run on ``rst_power``, not on the
 control reset, and the core and output domains are not reset.
@@ -917,7 +920,8 @@ period is that of the format in which the link runs.
      - Bound
    * - forwarded clock of a link stops
      - link out of lock in ``STATUS`` [3:0], ``LOCK_LOSSES`` counted,
-       ``status`` [2] high if the layer is enabled
+       ``status`` [2] high if the layer is enabled in ``LAYER_CTRL`` as
+       written
      - 21 control clocks (840 ns) after the clock stops
    * - forwarded clock returns, ``RESETS`` releases the link, or the link
        leaves lock with its clock running
