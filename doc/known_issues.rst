@@ -165,6 +165,24 @@ Weaknesses and open points
    * - Point
      - Reason
      - Case
+   * - A control reset that falls on a ``REF_PHASE`` write can leave a
+       phase that neither value gives.
+     - ``rst_ctrl`` is raised asynchronously, and the four flip-flops of
+       the phase setting take the write gated by it on ``osc_25m``. When
+       it rises at that edge, each bit can take the old or the new value,
+       and a changed phase realigns the output. The interface chapter says
+       only that such a write may be lost or kept.
+     - ``reset_n`` falling within a control clock of the write edge, about
+       120 to 160 ns after ``spi_cs_n`` rises; read from ``reg_file``, not
+       simulated
+   * - ``spi_miso`` and ``status`` can go low one control clock later than
+       the interface chapter gives.
+     - Both are registered on ``osc_25m`` with a synchronous reset from the
+       asynchronously raised ``rst_ctrl``. When ``reset_n`` falls just
+       before a clock edge, the flip-flop can miss that edge or go
+       metastable, so "the first control clock after ``reset_n`` falls"
+       holds in simulation only.
+     - read from ``spi_slave`` and ``reg_file``, not simulated
    * - A bad line ``n`` still shapes the border and shadow of output line
        ``n - 4``, which can leave the pins after the fault is known.
      - A line's validity is known at its end, after lead line ``n - 4`` has
