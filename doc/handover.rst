@@ -381,7 +381,9 @@ event that follows each relock (or the end of the last checked frame). A
 lock that is not there fails the case, because an absent layer would
 otherwise pass every ``absent`` expectation. A case without a drop or an
 alignment step clears ``LOCK_LOSSES`` of link 0 in frame 0 and reads it as
-zero at the end of its last frame, so its link was never out of lock.
+zero at the end of its last frame, so its link was never out of lock. A
+failing read names its check, for example ``link 0 in lock before frame 4
+line 2``.
 
 A link in lock writes a line start for every active line, whatever the
 line carries, and that line start replaces the slot's content. A frame
@@ -455,11 +457,12 @@ are not compared.
      - top level
      - fails: link 0 is not in lock again four lines after its clock returns
 
-The two stale cases fail on their lock check. A relock runs the whole
-link start-up, eye scan included, and takes about four short frames,
-while the cases expect the link back within a frame, as the message model
-lets it relock at the next line start. The stores of layer 0 therefore
-never hold a line under a tag that the next header repeats, and the clear
-of rule 3 is not exercised at the top level. In ``handover_stale_two_frames``
+The two stale cases fail on their lock check, and ``handover_stale_repeat``
+also shows layer 0 absent in frame 4, where it expects the layer present.
+A relock runs the whole link start-up, eye scan included, and takes about
+four short frames, while the cases expect the link back within a frame, as
+the message model lets it relock at the next line start. The stores of
+layer 0 therefore never hold a line under a tag that the next header
+repeats, and the clear of rule 3 is not exercised at the top level. In ``handover_stale_two_frames``
 every expectation holds, but frame 3 is absent only because its header
 never arrives.

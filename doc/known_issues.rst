@@ -117,8 +117,9 @@ and memory chapter, Resource estimates.
 Failing tests
 -------------
 
-The tests below run in ``make tb-test`` and are reported there as known
-misses (``tb/top/known_misses.txt``), so they do not fail the run.
+The tests below run in ``make tb-test`` and are listed in
+``tb/top/known_misses.txt``, so they do not fail the run while they fail
+exactly as listed (chapter Verification, section Output checker).
 
 .. list-table::
    :header-rows: 1
@@ -134,7 +135,11 @@ misses (``tb/top/known_misses.txt``), so they do not fail the run.
        frames) for a relock, so the stale-store case of rule 3 is not
        reached this way. The ``_window`` versions reach it without a
        relock and pass.
-     - ``STATUS`` reads 0x007E before frame 4 line 2
+     - ``STATUS`` reads 0x007E at the lock check before frame 4 line 2 of
+       ``handover_stale_repeat`` and frame 3 line 2 of
+       ``handover_stale_two_frames``. ``handover_stale_repeat`` also shows
+       layer 0 absent in frame 4, where it expects it present (21,164
+       mismatching samples).
 
 Parts not built
 ---------------

@@ -349,7 +349,7 @@ lines are reference frames and lines.
    * - ``name``, ``seed``
      - test name, random seed
    * - ``expect``
-     - ``pass``, or ``fail`` and the reason for a known miss
+     - ``pass``
    * - ``format``, ``raster``
      - ``50`` or ``5994``; ``short`` or ``full``
    * - ``frames``, ``check``
@@ -711,12 +711,17 @@ adds.
        kept, and the order after placement; two shadows between one pair
        decided alone
 
-A test expected to fail on the present design is listed with its reason in
-``tb/top/known_misses.txt``, and a case of the stepped load bench in
-``tb/out/step_misses.txt``. A scene file may carry ``expect fail`` and the
-reason instead, but the generated scenes do not. A known miss still runs, it
-is reported as a known miss and does not fail the run, and a known miss that
-passes is reported so its mark can be removed.
+A test expected to fail on the present design is listed in
+``tb/top/known_misses.txt`` with its reason, followed by the lines that its
+failing run prints, indented. One of them is the verdict line without its
+run time. A listed test still runs, and it is a known miss, which does not
+fail the run, only when it exits with code 1, its verdict equals the listed
+one and every other listed line is in its output. The verdict carries the
+number of lines checked and the count of every kind of error, so a failure
+of any other check fails the run, as do a crash, a time-out and a listed
+test that passes. A scene file that carries ``expect fail`` fails without
+being run, because it names no failure. A case of the stepped load bench is
+listed in ``tb/out/step_misses.txt``.
 
 The harness checks itself with ``make tb-selftest``, which needs no design. A
 stand-in top receives the links with a plain receiver and composites with the

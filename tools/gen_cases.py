@@ -60,9 +60,6 @@ class Scene:
             self.write(0, 8, CONTROL, 1)
             self.write(0, 8, COMMIT, 1)
 
-    def known_miss(self, reason):
-        self.expect_line = f"expect fail {reason}"
-
     def add(self, text):
         self.lines.append(text)
 

@@ -325,7 +325,7 @@ void Bench::plan_spi() {
     } else {
       std::snprintf(where, sizeof where, "frame %lld line %d", (long long)op.frame, op.line);
     }
-    t.where = where;
+    t.where = op.label.empty() ? std::string(where) : where + (", " + op.label);
     spi_.queue(t);
     if (op.read) continue;
 

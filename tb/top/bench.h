@@ -125,6 +125,7 @@ struct SpiOp {
   int mask = 0xFFFF;
   bool check = false;
   bool print = false;
+  std::string label;
   // spi_cs_n falls in this control cycle after the release of reset_n number reset_index,
   // 1 being the first cycle out of reset and 0 the last one in it
   std::optional<int> after_reset;

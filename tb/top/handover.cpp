@@ -216,6 +216,7 @@ Scene Scene::load_case(const std::string& path) {
     op.check = true;
     op.expect = mask;
     op.mask = mask;
+    op.label = why;
     s.spi.push_back(op);
     s.lock_checks.push_back(why);
   };
@@ -245,9 +246,9 @@ Scene Scene::load_case(const std::string& path) {
     op.read = true;
     op.check = true;
     op.expect = 0;
+    op.label = "no lock loss on link 0 from frame 0 to the end of frame " + std::to_string(s.check_last - kCaseFrame);
     s.spi.push_back(op);
-    s.lock_checks.push_back("no lock loss on link 0 from frame 0 to the end of frame " +
-                            std::to_string(s.check_last - kCaseFrame));
+    s.lock_checks.push_back(op.label);
   }
   for (ClockStop& d : drops) s.stops.push_back(d);
   return s;

@@ -4,6 +4,7 @@
 import argparse
 import concurrent.futures
 import pathlib
+import re
 import subprocess
 import threading
 import sys
@@ -11,7 +12,7 @@ import time
 
 
 def scene_fields(path, known):
-    name, expect_fail, reason = path.stem, False, ""
+    name, unnamed = path.stem, False
     if path.suffix != ".txt":
         for line in path.read_text().splitlines():
             words = line.split("#", 1)[0].split()
@@ -20,22 +21,58 @@ def scene_fields(path, known):
             if words[0] == "name" and len(words) > 1:
                 name = words[1]
             if words[0] == "expect" and len(words) > 1:
-                expect_fail = words[1] == "fail"
-                reason = " ".join(words[2:])
-    if name in known:
-        expect_fail, reason = True, known[name]
-    return name, expect_fail, reason
+                unnamed = words[1] == "fail"
+    return name, known.get(name), unnamed
+
+
+class Miss:
+    def __init__(self, name, reason):
+        self.name, self.reason, self.lines, self.verdict = name, reason, [], None
 
 
 def known_misses(path):
     known = {}
     if path is None:
         return known
-    for line in path.read_text().splitlines():
-        words = line.split("#", 1)[0].split(None, 1)
-        if words:
-            known[words[0]] = words[1] if len(words) > 1 else "no reason given"
+    miss = None
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        where = f"{path}:{number}"
+        if not line.strip() or line.startswith("#"):
+            continue
+        if not line[0].isspace():
+            words = line.split(None, 1)
+            if len(words) < 2:
+                raise ValueError(f"{where}: a known miss needs its reason")
+            if words[0] in known:
+                raise ValueError(f"{where}: {words[0]} is listed twice")
+            miss = known[words[0]] = Miss(words[0], words[1])
+        elif miss is None:
+            raise ValueError(f"{where}: an output line before the first test")
+        elif line.strip().startswith(miss.name + ": FAIL, "):
+            if miss.verdict:
+                raise ValueError(f"{where}: a second verdict for {miss.name}")
+            miss.verdict = line.strip()
+        else:
+            miss.lines.append(line.strip())
+    for miss in known.values():
+        if not miss.verdict:
+            raise ValueError(f"{path}: no verdict line for {miss.name}")
     return known
+
+
+def differs(miss, code, text):
+    if code != 1:
+        return f"exit code {code}, where the listed failure exits with 1"
+    verdicts = [l for l in text if l.startswith(miss.name + ": ")]
+    if not verdicts:
+        return "it prints no verdict"
+    if re.sub(r", \d+ s$", "", verdicts[-1].strip()) != miss.verdict:
+        return "its verdict differs from the listed one"
+    lines = {l.strip() for l in text}
+    for line in miss.lines:
+        if line not in lines:
+            return f"no line: {line}"
+    return None
 
 
 STOP = threading.Event()
@@ -44,9 +81,11 @@ RUNNING_LOCK = threading.Lock()
 
 
 def run_one(binary, scene, logs, coverage, timeout, seed, known):
-    name, expect_fail, reason = scene_fields(scene, known)
+    name, miss, unnamed = scene_fields(scene, known)
+    if unnamed and not miss:
+        return name, None, "fail", "'expect fail' names no failure and waives nothing", "", 0.0
     if STOP.is_set():
-        return name, expect_fail, reason, "skipped", "not run after a failure", "", 0.0
+        return name, miss, "skipped", "not run after a failure", "", 0.0
     command = [str(binary), str(scene), f"+verilator+seed+{seed}", "+verilator+rand+reset+2"]
     if coverage:
         command.append(f"+coverage={coverage / (name + '.dat')}")
@@ -71,16 +110,26 @@ def run_one(binary, scene, logs, coverage, timeout, seed, known):
         if STOP.is_set() and code != 0:
             status, detail = "skipped", "stopped after a failure"
     except subprocess.TimeoutExpired:
-        status, detail = "fail", f"timed out after {timeout} s"
+        code, status, detail = None, "fail", f"timed out after {timeout} s"
     except OSError as error:
-        status, detail = "fail", f"could not run: {error}"
-    summary = ""
+        code, status, detail = None, "fail", f"could not run: {error}"
+    summary, text = "", []
     if log.exists():
         text = [l for l in log.read_text(errors="replace").splitlines() if l.strip()]
         verdicts = [l for l in text if l.startswith(name + ":") or l.startswith("error:")]
         faults = [l for l in text if "%Fatal" in l or "%Error" in l]
         summary = (verdicts or faults or text or ["no output"])[-1 if verdicts else 0]
-    return name, expect_fail, reason, status, detail, summary, time.monotonic() - started
+
+    # a listed test counts only when it fails exactly as listed
+    if miss and status == "pass":
+        status, detail = "fail", "listed as a known miss and passes, take it off the list"
+    elif miss and status == "fail":
+        different = detail if code is None else differs(miss, code, text)
+        if different is None:
+            status, detail = "miss", "fails as listed"
+        else:
+            detail = f"listed as a known miss, but {different}"
+    return name, miss, status, detail, summary, time.monotonic() - started
 
 
 def main():
@@ -105,7 +154,12 @@ def main():
         print(f"run_tests: {args.binary} does not exist")
         print(f"0 passed, {len(args.scenes)} failed")
         return 1
-    known = known_misses(args.known_misses)
+    try:
+        known = known_misses(args.known_misses)
+    except ValueError as error:
+        print(f"run_tests: {error}")
+        print(f"0 passed, {len(args.scenes)} failed")
+        return 1
     args.logs.mkdir(parents=True, exist_ok=True)
     if args.coverage:
         args.coverage.mkdir(parents=True, exist_ok=True)
@@ -118,17 +172,16 @@ def main():
         futures = [pool.submit(run_one, args.binary.resolve(), s, args.logs, args.coverage, args.timeout, args.seed,
                                known) for s in scenes]
         for future in concurrent.futures.as_completed(futures):
-            name, expect_fail, reason, status, detail, summary, seconds = future.result()
+            name, miss, status, detail, summary, seconds = future.result()
             if status == "skipped":
                 skipped += 1
                 continue
             if status == "pass":
                 passed += 1
-                note = " (listed as a known miss, now passes: take it off the list)" if expect_fail else ""
-                print(f"PASS {name} {seconds:.0f} s{note}")
-            elif expect_fail:
+                print(f"PASS {name} {seconds:.0f} s")
+            elif status == "miss":
                 misses.append(name)
-                print(f"KNOWN MISS {name}: {reason} [{detail}]")
+                print(f"KNOWN MISS {name}: {miss.reason} [{detail}]")
             else:
                 failed += 1
                 print(f"FAIL {name}: {detail} {seconds:.0f} s")

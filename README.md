@@ -68,10 +68,10 @@ Release 1.1 is the tag `v1.1` on commit `1643112`, with its figures in run
 record *Release 1.1*. Its bitstream is the golden image of the multi-boot
 flash, and `constraints/dve.lpf` is frozen from it. Release 1.0 is the tag
 `v1.0` on `e0ad16b`. The figures below are those of release 1.1 unless a
-line names another commit. Commits after `1643112` change documents and run
-records only. Routed figures are those of the named run; they vary between
-runs and machines by up to several percent, so each clock is kept well
-above its target on the committed seed.
+line names another commit. Commits after `1643112` change no RTL,
+constraint or flow file. Routed figures are those of the named run; they
+vary between runs and machines by up to several percent, so each clock is
+kept well above its target on the committed seed.
 
 Met:
 
@@ -99,7 +99,10 @@ Met:
   the four-state run pass, and the planted-fault check catches all four
   rows.
 - The coefficient handover is model-checked with two Murphi models
-  (`make model`), and every counterexample file is replayed as a test.
+  (`make model`), and every counterexample file is replayed as a test. The
+  two that drop link 0's clock fail at the relock, which they expect sooner
+  than the specification allows. They are listed misses, and CI accepts
+  them only while they fail exactly as listed.
 - All 127 pins are placed and checked against the package database, and
   every external interface has a timing budget.
 - The depth-driven shadow image is specified before its RTL (chapter
