@@ -240,8 +240,8 @@ Handover model check
 --------------------
 
 The cases below are the counterexamples of the Murphi models of the frame
-handover chapter. Each case file is an event sequence for the top-level
-testbench, which does not read them yet.
+handover chapter. Each case file is an event sequence that the top-level
+testbench replays in ``make tb-test``.
 
 .. list-table::
    :header-rows: 1

@@ -720,8 +720,9 @@ fail the run, only when it exits with code 1, its verdict equals the listed
 one and every other listed line is in its output. The verdict carries the
 number of lines checked and the count of every kind of error, so a failure
 of any other check fails the run, as do a crash, a time-out and a listed
-test that passes. A scene file that carries ``expect fail`` fails without
-being run, because it names no failure. A case of the stepped load bench is
+test that passes. A listed test that is not among the run's tests fails
+the run before it starts. A scene file that carries ``expect fail`` fails
+without being run, because it names no failure. A case of the stepped load bench is
 listed in ``tb/out/step_misses.txt``.
 
 The harness checks itself with ``make tb-selftest``, which needs no design. A

@@ -160,6 +160,13 @@ def main():
         print(f"run_tests: {error}")
         print(f"0 passed, {len(args.scenes)} failed")
         return 1
+    # a listed test that is not in the run cannot fail as listed
+    names = {scene_fields(scene, known)[0] for scene in args.scenes}
+    absent = sorted(set(known) - names)
+    if absent:
+        print(f"run_tests: listed as known misses but not in the run: {', '.join(absent)}")
+        print(f"0 passed, {len(args.scenes)} failed")
+        return 1
     args.logs.mkdir(parents=True, exist_ok=True)
     if args.coverage:
         args.coverage.mkdir(parents=True, exist_ok=True)
