@@ -26,6 +26,8 @@ files, whose format is given in the frame handover chapter.
      - SPI host
    * - ``tb/top/checker.cpp``
      - output checker
+   * - ``tb/top/standard.cpp``
+     - check of the output lines against SMPTE ST 274 and ST 292
    * - ``tb/top/scene.cpp``
      - scene file reader and layer content
    * - ``tb/top/handover.cpp``
@@ -265,7 +267,7 @@ samples, which points at a lost or repeated pair. It also checks that
 frames, except during a genlock stop and 256 edges after it, and the status
 pins at the positions the scene gives. A test passes when every line of every
 checked frame was compared with no mismatch, no step, no host port error, no
-status, clock, reset, picture, stream or scene error.
+status, clock, reset, picture, stream, standard or scene error.
 
 Planned realignments. A ``realign`` window lets the offset change once, at
 the start of a frame in the window. The full load steps onto the new raster
@@ -310,6 +312,39 @@ start exactly where a frame of the span, or the frame after it, starts at the
 delay found before the span, also where the step goes on to line 2 and line 1
 is not sent. That frame and every later one are checked in full, except a
 line 1 that the step has taken.
+
+Standard spans. In the frames of a ``standard`` span every line is read from
+its own EAV and checked against SMPTE ST 274 and ST 292, without the reference
+model's line format. A line begins at its EAV and ends where the next EAV
+begins, so the 1920 samples after its SAV are its own active samples. Each
+line must meet these rules:
+
+* The EAV is 3FF 000 000 XYZ on both channels of both buses, with F = 0,
+  H = 1 and the protection bits of the XYZ word, and the LN words are coded
+  as in ST 292 and equal on every channel.
+* The line number is one more than that of the EAV before it, with line
+  ``V_TOTAL`` followed by line 1, and the EAV lies ``H_TOTAL`` samples after
+  the one before it.
+* V is 1 in the EAV and the SAV of lines 1 to ``V_FIRST - 1`` and
+  ``V_LAST + 1`` to ``V_TOTAL``, and 0 in those of the other lines.
+* The two CRC words of each channel hold the CRC of the 1920 samples before
+  the EAV, the EAV and the LN words (specification, Output).
+* Horizontal blanking is 0x040 and 0x200 on both buses.
+* The 1920 samples after the SAV are blanking where V is 1. Where V is 0
+  they are not all blanking, their codes lie in 4 to 1019 with the key bus
+  chroma at 0x200, and they equal row ``LN - V_FIRST`` of the expected
+  frame whenever the output checker holds that frame with a single variant.
+
+The frame of a line is the reference frame whose line of the same number,
+delayed by five lines, lies nearest to it. A span of ``N`` frames must hold exactly
+``N * V_TOTAL`` EAVs, each judged before the run ends, and a span in which no
+line was checked fails. A blanking row and a picture row that equals
+blanking look the same, so a scene that uses the check must make every
+picture row differ from blanking, for example with a background other than
+0x040, 0x200 and 0x200. The distance from the reference's 0H of a line to
+the output's 0H of the line with that number (192 samples before its first
+active sample) is printed and must stay the same over the span. The output
+checker compares the same frames with the model's line format as usual.
 
 Picture properties. ``shadow_visible`` and ``shadow_hidden`` compare the
 expected frame with the same frame computed with the layer's shadow off, and
@@ -403,6 +438,9 @@ lines are reference frames and lines.
    * - ``timing``, ``stream``
      - ``FIRST LAST`` checked without their picture; ``FIRST LAST`` found
        from their own codes, with ``blank``, ``loose`` or ``reset``
+   * - ``standard``
+     - ``FIRST LAST`` checked against SMPTE ST 274 and ST 292 from their own
+       EAVs
    * - ``resets``, ``first_cycle``
      - ``DOMAIN LOW [HIGH]`` releases of the domain's reset; ``DOMAIN SIGNAL
        VALUE`` in the first cycle after each release
@@ -742,7 +780,11 @@ not a bad TRS word; a shadow or border property that does not hold and a
 reset check that the stand-in cannot answer fail; an SPI slave that
 launches ``spi_miso`` after 40 ns is caught; the reference edges are in place
 and H on a boundary is seen at both positions; every scene file and
-handover case plans without a timing conflict; and a handover case with a
+handover case plans without a timing conflict; a standard span passes a
+stream laid out here by SMPTE ST 274 and ST 292 with the model's TRS, LN and
+CRC coding, and fails it with every row one line early, one CRC word wrong,
+F set in one EAV, one line number skipped, one picture sample wrong, one word
+in a blanking row or the stream cut short; and a handover case with a
 line the reader does not know is refused.
 
 Stepped load bench

@@ -5,7 +5,8 @@ TB_JOBS    ?= 15
 TB_RUN_OPTIONS ?=
 TB_CXX     := g++ -std=c++17 -O2 -Wall -Wextra -Werror
 TB_LIBRARY := $(TB_BUILD)/model/libdvemodel.a
-TB_SOURCES := $(addprefix tb/top/,scene.cpp handover.cpp link_tx.cpp reference.cpp spi_host.cpp checker.cpp bench.cpp)
+TB_SOURCES := $(addprefix tb/top/,scene.cpp handover.cpp link_tx.cpp reference.cpp spi_host.cpp checker.cpp standard.cpp \
+  bench.cpp)
 TB_CONFIG  := tb/top/probes.vlt
 TB_HARNESS := $(TB_SOURCES) tb/top/main.cpp tb/top/dut_verilated.cpp
 TB_CASES   := $(sort $(wildcard tests/cases/*.scene))

@@ -51,7 +51,8 @@ std::array<int, kRegisters> default_registers() {
 
 bool Result::pass() const {
   return mismatches == 0 && lines == lines_expected && lines_expected > 0 && spi_errors == 0 && status_errors == 0 &&
-         clock_errors == 0 && setup_errors == 0 && reset_errors == 0 && property_errors == 0 && stream_errors == 0;
+         clock_errors == 0 && setup_errors == 0 && reset_errors == 0 && property_errors == 0 && stream_errors == 0 &&
+         standard_errors == 0;
 }
 
 Timing scene_timing(const Scene& scene) {
@@ -77,7 +78,8 @@ Bench::Bench(const Scene& scene, Dut& dut)
       rng_(scene.seed),
       content_(scene, timing_),
       reference_(scene, timing_, rng_),
-      checker_(timing_, scene) {
+      checker_(timing_, scene),
+      standard_(timing_, scene) {
   for (int l = 0; l < kLinks; ++l) links_.push_back(std::make_unique<LinkTx>(l, scene, timing_, content_, rng_));
 
   // oscillator phase and power-up release, drawn here so that the plan can count control cycles
@@ -231,6 +233,7 @@ void Bench::plan() {
   for (int64_t f = 0; f < scene_.frames; ++f) checker_.want(f, checked(f));
   checker_.provider = [this](int64_t f) { return expected(f); };
   checker_.stream_line = [this](bool fmt, int) { return background(fmt); };
+  standard_.picture = [this](int64_t f, int row) { return checker_.picture(f, row); };
   checker_.on_frame = [this](int64_t f) {
     int chosen = checker_.chosen(f);
     auto& list = uncertain_[f];
@@ -726,6 +729,7 @@ Result Bench::run() {
     const int64_t next_rise = rising ? k : k + 1;
     if (source == kGenlock && rising) {
       checker_.sample(k, pins_.fill_d & 0xFFFFF, pins_.key_d & 0xFFFFF);
+      standard_.sample(k, pins_.fill_d & 0xFFFFF, pins_.key_d & 0xFFFFF);
       auto st = status_at.find(k);
       if (st != status_at.end())
         for (const StatusCheck* s : st->second)
@@ -780,6 +784,7 @@ Result Bench::run() {
   }
   dut_.finish();
   checker_.close();
+  standard_.close();
   judge_watches();
 
   Result result;
@@ -795,6 +800,7 @@ Result Bench::run() {
   result.reset_errors = reset_errors_;
   result.property_errors = property_errors_;
   result.stream_errors = checker_.stream_errors();
+  result.standard_errors = standard_.errors();
   for (int l = 0; l < kLinks; ++l) result.window_samples[size_t(l)] = links_[size_t(l)]->random_samples();
   return result;
 }

@@ -205,6 +205,11 @@ struct StreamSpan {
   bool reset = false;
 };
 
+// frames whose lines are read from their own codes and checked against SMPTE ST 274 and ST 292
+struct StandardSpan {
+  int64_t first = 0, last = 0;
+};
+
 // releases of one domain's reset counted from the first checked frame
 struct ResetCount {
   std::string domain;
@@ -287,6 +292,7 @@ struct Scene {
   std::vector<Realign> realigns;
   std::vector<std::pair<int64_t, int64_t>> timing_only;
   std::vector<StreamSpan> streams;
+  std::vector<StandardSpan> standards;
   std::optional<int64_t> format_change;
   std::vector<ResetCount> reset_counts;
   std::vector<FirstCycle> first_cycles;
@@ -513,6 +519,9 @@ class Checker {
   void close();
   std::function<ExpectedFrame(int64_t)> provider;
   std::function<void(int64_t)> on_frame;
+  // active row of an expected frame while the frame is being checked, nullptr when the frame
+  // is not held or more than one variant is still open
+  const dve::OutputLine* picture(int64_t frame, int row) const;
   // expected active line of a frame checked from its own timing codes; nullptr leaves the
   // picture to the range check
   std::function<const dve::OutputLine*(bool fmt5994, int line)> stream_line;
@@ -595,6 +604,40 @@ class Checker {
   int stream_errors_ = 0;
 };
 
+// the lines of standard spans, found from their EAVs
+
+class StandardCheck {
+ public:
+  StandardCheck(const Timing& timing, const Scene& scene);
+  void sample(int64_t k, uint32_t fill, uint32_t key);
+  void close();
+  int errors() const { return errors_; }
+  int64_t lines() const { return lines_; }
+  std::function<const dve::OutputLine*(int64_t frame, int row)> picture;
+
+ private:
+  struct Line {
+    int64_t at = 0, frame = 0, previous_at = -1;
+    int number = 0, previous_number = 0, span = -1;
+  };
+  uint32_t word(int64_t k, int channel) const;
+  bool blank(int64_t k) const;
+  void judge(const Line& line);
+  void error(const std::string& text);
+
+  const Timing& timing_;
+  std::vector<StandardSpan> spans_;
+  std::vector<int64_t> seen_;
+  int h_ = 0, total_ = 0, first_ = 0, last_ = 0;
+  std::vector<uint32_t> fill_, key_;
+  std::deque<Line> found_;
+  int64_t last_at_ = -1;
+  int last_number_ = 0;
+  std::optional<int64_t> zero_h_;
+  int64_t lines_ = 0, lines_failed_ = 0, compared_ = 0;
+  int errors_ = 0, printed_ = 0;
+};
+
 // the whole bench
 
 Timing scene_timing(const Scene& scene);
@@ -610,6 +653,7 @@ struct Result {
   int reset_errors = 0;
   int property_errors = 0;
   int stream_errors = 0;
+  int standard_errors = 0;
   std::array<int64_t, kLinks> window_samples{};
   bool pass() const;
 };
@@ -669,6 +713,7 @@ class Bench {
   Reference reference_;
   SpiHost spi_;
   Checker checker_;
+  StandardCheck standard_;
   Pins pins_;
   std::map<int64_t, dve::Config> configs_;
   std::array<std::vector<Down>, kLinks> downs_;

@@ -45,6 +45,14 @@ Checker::Checker(const Timing& timing, const Scene& scene)
   cursor_end_ = line_end(0, 1);
 }
 
+const dve::OutputLine* Checker::picture(int64_t frame, int row) const {
+  auto e = frames_.find(frame);
+  auto live = live_.find(frame);
+  if (e == frames_.end() || live == live_.end() || live->second.size() != 1) return nullptr;
+  const dve::OutputFrame& out = *e->second.variants[size_t(*live->second.begin())];
+  return row >= 0 && row < int(out.lines.size()) ? &out.lines[size_t(row)] : nullptr;
+}
+
 int Checker::chosen(int64_t frame) const {
   auto it = chosen_.find(frame);
   return it == chosen_.end() ? -1 : it->second;

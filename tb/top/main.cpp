@@ -27,10 +27,10 @@ int main(int argc, char** argv) {
                   (long long)r.window_samples[size_t(l)]);
     double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - started).count();
     std::printf("%s: %s, %lld of %lld lines checked, %lld mismatching samples, %d spi, %d status, %d clock, "
-                "%d reset, %d picture, %d stream and %d scene errors, %.0f s\n",
+                "%d reset, %d picture, %d stream, %d standard and %d scene errors, %.0f s\n",
                 scene.name.c_str(), r.pass() ? "PASS" : "FAIL", (long long)r.lines, (long long)r.lines_expected,
                 (long long)r.mismatches, r.spi_errors, r.status_errors, r.clock_errors, r.reset_errors,
-                r.property_errors, r.stream_errors, r.setup_errors, seconds);
+                r.property_errors, r.stream_errors, r.standard_errors, r.setup_errors, seconds);
     return r.pass() ? 0 : 1;
   } catch (const std::exception& e) {
     std::printf("error: %s\n", e.what());

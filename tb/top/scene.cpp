@@ -338,6 +338,9 @@ Scene Scene::load(const std::string& path) {
             throw std::runtime_error("stream mode is blank, loose or reset");
         }
         s.streams.push_back(span);
+      } else if (key == "standard") {
+        need(3);
+        s.standards.push_back({number(f[1]), number(f[2])});
       } else if (key == "format_change") {
         need(2);
         s.format_change = number(f[1]);
@@ -404,6 +407,11 @@ Scene Scene::load(const std::string& path) {
   for (const StreamSpan& span : s.streams)
     if (span.first < s.check_first || span.last >= s.check_last || span.last < span.first)
       throw std::runtime_error(path + ": a stream span must lie inside the checked frames, with a frame after it");
+  for (const StandardSpan& span : s.standards)
+    if (span.first < s.check_first || span.last >= s.check_last || span.last < span.first)
+      throw std::runtime_error(path + ": a standard span must lie inside the checked frames, with a frame after it");
+  if (!s.standards.empty() && s.format_change)
+    throw std::runtime_error(path + ": a standard span takes no format change");
   return s;
 }
 

@@ -654,6 +654,97 @@ int main(int argc, char** argv) {
                 ", no reset " + said(none));
   }
 
+  // A standard span reads a stream laid out here by SMPTE ST 274 and ST 292, with the code
+  // words and CRCs of the model, so the check's own coding is compared with the model's. The
+  // stream passes, and each fault fails: each row sent one line early as the present design
+  // does, a bad CRC word, F set, a skipped line number, a wrong picture sample, a word in a
+  // blanking row and a stream cut short.
+  {
+    Scene s = base_scene();
+    s.frames = 4;
+    s.check_last = 3;
+    s.standards.push_back({1, 2});
+    Timing timing(false, false);
+    const dve::Raster& r = timing.raster;
+    const int h = r.h_total;
+    enum Fault { None, Early, Crc, Field, Number, Picture, Blanking, Cut };
+    std::map<std::pair<int64_t, int>, dve::OutputLine> rows;
+    auto row_of = [&](int64_t frame, int row) -> const dve::OutputLine& {
+      auto it = rows.find({frame, row});
+      if (it != rows.end()) return it->second;
+      dve::OutputLine& line = rows[{frame, row}];
+      for (int x = 0; x < dve::kActive; ++x) {
+        line.y[size_t(x)] = uint16_t(0x100 + (x * 3 + row * 11 + int(frame) * 5) % 700);
+        line.c[size_t(x)] = uint16_t(0x080 + (x * 7 + row * 13) % 800);
+        line.k[size_t(x)] = uint16_t(0x040 + (x + row) % 877);
+      }
+      return line;
+    };
+    auto run_standard = [&](Fault fault) {
+      StandardCheck check(timing, s);
+      check.picture = [&](int64_t frame, int row) { return &row_of(frame, row); };
+      for (int64_t f = 0; f < s.frames; ++f)
+        for (int ln = 1; ln <= r.v_total; ++ln) {
+          // samples 0 to 1919 carry the row of the line whose EAV came before them
+          std::vector<int> words[4];
+          for (auto& w : words) w.assign(size_t(h), 0);
+          for (int x = 0; x < h; ++x) {
+            words[0][size_t(x)] = words[2][size_t(x)] = 0x040;
+            words[1][size_t(x)] = words[3][size_t(x)] = 0x200;
+          }
+          int shown = fault == Early ? ln : ln - 1;
+          if (shown >= r.v_first && shown <= r.v_last) {
+            const dve::OutputLine& row = row_of(f, shown - r.v_first);
+            for (int x = 0; x < dve::kActive; ++x) {
+              words[0][size_t(x)] = row.y[size_t(x)];
+              words[1][size_t(x)] = row.c[size_t(x)];
+              words[2][size_t(x)] = row.k[size_t(x)];
+            }
+          }
+          if (fault == Picture && f == 1 && ln == 21) words[0][500] += 1;
+          if (fault == Blanking && f == 1 && ln == 5) words[0][700] = 0x041;
+          bool v = ln < r.v_first || ln > r.v_last;
+          bool field = fault == Field && f == 1 && ln == 20;
+          int number = fault == Number && f == 1 && ln == 25 ? 26 : ln;
+          std::array<int, 2> ln_words = dve::line_number_words(number);
+          const int eav[6] = {0x3FF, 0, 0, dve::trs_xyz(field, v, true), ln_words[0], ln_words[1]};
+          const int sav[4] = {0x3FF, 0, 0, dve::trs_xyz(false, v, false)};
+          for (auto& w : words) {
+            for (int i = 0; i < 6; ++i) w[size_t(1920 + i)] = eav[i];
+            for (int i = 0; i < 4; ++i) w[size_t(h - 4 + i)] = sav[i];
+            uint32_t crc = 0;
+            for (int x = 0; x < 1926; ++x) crc = dve::crc18_step(crc, w[size_t(x)]);
+            std::array<int, 2> code = dve::crc_words(crc);
+            w[1926] = code[0];
+            w[1927] = code[1];
+          }
+          if (fault == Crc && f == 1 && ln == 30) words[3][1927] ^= 1;
+          for (int x = 0; x < h; ++x) {
+            int64_t k = timing.index(f, ln, x) + int64_t(kDelayLines) * h + kLaunch;
+            bool cut = fault == Cut && k >= timing.index(2, 30, 0) + int64_t(kDelayLines) * h;
+            auto bus = [&](int luma, int chroma) {
+              if (cut) return 0x040u << 10 | 0x200u;
+              return uint32_t(words[luma][size_t(x)]) << 10 | uint32_t(words[chroma][size_t(x)]);
+            };
+            check.sample(k, bus(0, 1), bus(2, 3));
+          }
+        }
+      check.close();
+      return std::make_pair(check.errors(), check.lines());
+    };
+    auto clean = run_standard(None);
+    std::string detail = "clean stream " + std::to_string(clean.second) + " lines, " +
+                         std::to_string(clean.first) + " errors";
+    bool caught = true;
+    const char* names[] = {"", "rows one line early", "CRC", "F", "line number", "picture", "blanking row", "cut"};
+    for (Fault fault : {Early, Crc, Field, Number, Picture, Blanking, Cut}) {
+      int errors = run_standard(fault).first;
+      caught = caught && errors > 0;
+      detail += std::string(", ") + names[fault] + " " + std::to_string(errors);
+    }
+    verdict("standard_span", clean.first == 0 && clean.second == 2 * r.v_total && caught, detail);
+  }
+
   // a property of the expected picture that does not hold fails, and a reset check that
   // the model cannot answer fails
   {
