@@ -135,6 +135,16 @@ misses (``tb/top/known_misses.txt``), so they do not fail the run.
        reached this way. The ``_window`` versions reach it without a
        relock and pass.
      - ``STATUS`` reads 0x007E before frame 4 line 2
+   * - ``standard_no_links_50``, ``standard_no_links_5994``,
+       ``standard_layers_50``, ``standard_layers_5994``
+     - Each picture row leaves the pins one line early against SMPTE ST
+       274 and ST 292. Row 0 follows the SAV of line ``V_FIRST - 1``,
+       whose V is 1, and the SAV of line ``V_LAST``, whose V is 0, is
+       followed by blanking. The EAV, LN and CRC words and the line length
+       are correct. The reference model formats its lines the same way, so
+       the output checker agrees with the design.
+     - line 15 of frame 5: V is 1 and 1920 of the 1920 samples after its
+       SAV are not blanking, and they equal row 0 of the reference picture
 
 Parts not built
 ---------------

@@ -16,6 +16,7 @@ FULL = {"v_total": 1125, "v_first": 42, "v_last": 1121, "header": 10, "setup": 1
 CONTROL, COMMIT, RESETS, STATUS, ID = 0x0001, 0x0002, 0x0003, 0x0004, 0x0000
 REF_PHASE, REF_STATUS, CORE_STATUS = 0x0005, 0x0006, 0x0007
 IMAGE = 0x000B
+BG_Y, BG_CB = 0x0008, 0x0009
 
 # shipping image 0x01, release 1.1
 IMAGE_VALUE = 0x1101
@@ -435,6 +436,7 @@ def cases():
     out += reference_cases()
     out += link_cases()
     out += shadow_cases()
+    out += standard_cases()
 
     # one whole frame of each format, outside continuous integration; the output raster
     # loads at the start of frame 1 and steps onto the loaded raster in its line 1, and
@@ -878,6 +880,35 @@ def shadow_cases():
         for row in range(SHORT["lines"]):
             shown = "visible" if row == y - 4 else "hidden"
             s.add(f"{kind}_{shown} {F0 + 1} 0 0 1919 {row}")
+        out.append(s)
+    return out
+
+
+def standard_cases():
+    out = []
+
+    # every line of two frames read from its own codes against SMPTE ST 274 and ST 292; the
+    # background differs from blanking on the fill bus, so every picture row is told from a
+    # blanking row. Without links the whole picture is the background, with them the layers
+    # give rows of their own
+    for fmt in ("50", "5994"):
+        s = Scene(f"standard_no_links_{fmt}", fmt=fmt, frames=F0 + 3, check=(F0, F0 + 2), seed=41)
+        s.write(0, 9, BG_Y, 0x300)
+        s.write(0, 9, BG_CB, 0x100)
+        s.write(0, 20, COMMIT, 1)
+        run_us = (F0 + 4) * s.frame_samples() * SAMPLE_PS[fmt] / 1e6
+        for link in range(4):
+            s.add(f"clockstop {link} 0 1 0 {run_us:.0f}")
+        s.add(f"standard {F0} {F0 + 1}")
+        out.append(s)
+
+        s = Scene(f"standard_layers_{fmt}", fmt=fmt, frames=F0 + 3, check=(F0, F0 + 2), seed=42)
+        four_layers(s)
+        links(s, (-200, 0, 150, 300))
+        s.write(0, 9, BG_Y, 0x300)
+        s.write(0, 9, BG_CB, 0x100)
+        s.write(0, 20, COMMIT, 1)
+        s.add(f"standard {F0} {F0 + 1}")
         out.append(s)
     return out
 

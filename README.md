@@ -24,7 +24,7 @@ make ci
 on the path, and runs `make ci`. That target runs, one after another, the
 Verilator and Yosys lint of all RTL, the pin check against the Trellis
 package database and its tests, the tests of the flow tools, the unit tests
-of the C++ reference model, the top-level testbench on short frames (67
+of the C++ reference model, the top-level testbench on short frames (71
 scenes and handover cases against the model, with line coverage) with the
 frame setup, pixel lane, output alignment, stepped load and multiplier
 benches and the harness self-checks, the four-state Icarus run, and the planted-fault check
@@ -109,6 +109,10 @@ Met:
 
 Open (reasons in the Known Issues chapter):
 
+- Each picture row leaves the pins one line early against SMPTE ST 274
+  and ST 292, so row 0 follows the SAV of line `V_FIRST - 1`, a blanking
+  line. The four `standard_*` tests fail on it and are listed as known
+  misses.
 - Seed 3 misses link 3 by 0.35 MHz (148.15), over a bit slip select that
   still travels from link 3's shared alignment logic to its far pair.
 - Router1's last phase, where it reroutes the constant nets into the blend
