@@ -24,7 +24,7 @@ make ci
 on the path, and runs `make ci`. That target runs, one after another, the
 Verilator and Yosys lint of all RTL, the pin check against the Trellis
 package database and its tests, the tests of the flow tools, the unit tests
-of the C++ reference model, the top-level testbench on short frames (67
+of the C++ reference model, the top-level testbench on short frames (71
 scenes and handover cases against the model, with line coverage) with the
 frame setup, pixel lane, output alignment, stepped load and multiplier
 benches and the harness self-checks, the four-state Icarus run, and the planted-fault check
