@@ -159,8 +159,9 @@ reference frame starts on the wrong line, mark the raster misaligned. The
 raster then realigns at a reference frame start once a complete measurement
 block has been taken. The master raster loads at the frame start, and the
 pin raster steps onto it at the SAV before line 1 or line 2, so one line in
-vertical blanking is shortened or lengthened and every line keeps its
-timing words. A step of one sample is never made.
+vertical blanking is shortened or lengthened. That line keeps its EAV, LN
+and CRC words and ends with the SAV of the new raster in place of its own
+(specification, section Delay). A step of one sample is never made.
 
 PLL loss of lock
 ----------------

@@ -2,9 +2,9 @@ Delay and Memory Plan
 =====================
 
 Input line ``n`` leaves as output line ``n``, at the same sample position,
-exactly ``5 * H_TOTAL`` samples after reference line ``n``. Four lines of the
-delay let the border and the shadow filter look four lines below the output
-line. The fifth line holds the alignment window of the links, the link
+at the delay of the specification (section Delay), which this chapter
+derives. Four lines of the delay let the border and the shadow filter look
+four lines below the output line. The fifth line holds the alignment window of the links, the link
 latency and the core pipeline between the key line ring and the pins. Each
 border and shadow generator (BSG) holds a key line ring of 26 lines and a
 video store of six lines, 41 block RAMs in all.

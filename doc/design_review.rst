@@ -1122,3 +1122,86 @@ is not built. R20 (depth terms added to the shipping arithmetic) and R21 (a
 layer and its own shadow marked ``never``) hold in the chapter's arithmetic
 as worked above, with no test until the model is written. R22 (the count)
 is the first row above.
+
+Review of the output line convention
+------------------------------------
+
+The change that makes the output follow SMPTE ST 274 and ST 292 (the
+formatter's ``code_line`` and ``code_picture``, the frame start expected at
+pin raster line ``V_LAST - 5``, the model's line format and the testbench
+reference) was worked through against the requirements and the change
+alone. A separate decoder drove ``step_top`` with its own reference and
+checked the V of every EAV and SAV, the line number sequence, V against the
+line number, each line CRC, the active samples against the core raster and
+0H of output line ``n`` against ``ref_h`` of reference line ``n``. It was
+seen to fail on the parent commit (94 active lines wrong, 0H offset ``6 *
+H_TOTAL - 1`` in its index). The cases that held were: the words around
+lines 41 to 43, 1120 to 1122 and 1125 to 2 at both full formats, and 15 to
+17, 36 to 38 and 40 to 2 on the short raster, with every CRC good and the
+four channels equal; 0H exactly ``5 * H_TOTAL`` after the reference; the core
+raster at line ``n - 5``, pair 150 at the first active sample of reference
+line ``n``; the load waits of ``out_timing`` (23,914 and 19,954 clocks at
+full size, which give the specification's 23,952 and 19,992 samples); a
+line-count load; two frames of freewheel and a return 777 samples away; an
+output reset and release; and format changes both ways. ``make
+tb-step-full`` passed all 19,548 positions on the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - The release 1.1 RTL under a reference that follows the corrected
+       interface chapter shows every layer absent (``basic_50``, 84,568
+       mismatching samples a frame), and the changed RTL under the old
+       testbench reference likewise, because each expects the links a line
+       apart. A fallback between an image built from this tree and the
+       release 1.1 golden image would drop every layer, and the documents
+       called the golden image release 1.2 before it existed.
+     - serious
+     - Release 1.2 of the shipping image is built from this tree and closed
+       as release 1.1 was, and becomes the golden image. The specification
+       (section Delay) states where a link line is expected against the
+       reference, and the README states that release 1.2 places the output
+       and expects the links one line later against the reference than
+       release 1.1.
+     - run record *Release 1.2*
+   * - A full load's step from an active line of the old raster sends one
+       line with V = 0 in its EAV and V = 1 in its SAV, and the frame of a
+       step lacks line number 1, or 1 and 2.
+     - minor
+     - Stated in the specification (section Delay) and listed in the known
+       issues. The step keeps its layout.
+     - ``tb-step-test``; reference moved by 20 lines and 1,000 samples in
+       the decoder bench
+   * - The checker accepts the EAV of line 2 as the first code after an
+       output release and rejects an EAV of line 1, while its text still
+       named the EAV of line 1.
+     - minor
+     - The verification chapter and the self-check's name now say what is
+       accepted. The pin raster never restarts ahead of the EAV of line 1.
+     - ``checker_reset_stream`` in ``tb-selftest``
+   * - The delay figure was given in the output chapter, the delay and
+       memory plan and the verification chapter as well as the
+       specification.
+     - minor
+     - The output chapter and the delay and memory plan refer to the
+       specification's section Delay. The verification chapter gives the
+       bench's launch rule, which is how the checker applies it.
+     - none
+   * - The known issue on the line of a 0H also held the assumption about
+       the separator's V, which no test settles.
+     - minor
+     - The assumption is listed as a known issue of its own.
+     - none
+   * - The ``image_register`` row gave the old written value (0xEEFE for
+       0xEDFE), the reset comment of ``out_timing`` and the output chapter
+       gave the old reason for the 1080p59.94 restart point, and the
+       behaviour chapter said every line keeps its timing words at a step.
+     - minor
+     - Fixed in the verification, output and behaviour chapters and in the
+       comment.
+     - none

@@ -170,6 +170,24 @@ Weaknesses and open points
    * - Point
      - Reason
      - Case
+   * - A realignment sends one line that breaks SMPTE ST 292.
+     - The step of a full load keeps the old raster's EAV and line number
+       and ends the line with the new raster's SAV (specification, section
+       Delay). From an active line of the old raster that line has V = 0 in
+       its EAV and V = 1 in its SAV, and the line numbers jump to 2 or 3, so
+       a receiver may count an error there. The step was laid out before
+       the output followed the standard, and no other step has been built.
+     - a reference moved by 20 lines and 1,000 samples on the short raster
+       at 1080p50: EAV of line 22 with V = 0, the new raster's SAV with V =
+       1, then the EAV of line 3
+   * - The sync separator's V is assumed to rise at 0H of line ``V_LAST +
+       1`` and fall at 0H of line ``V_FIRST``.
+     - The interface chapter (Reference timing) states it, and the
+       testbench drives it, but no separator's data was read. A separator
+       whose V changes a line earlier or later makes the output realign one
+       line off against the reference, and every link then arrives a line
+       outside its window.
+     - none; an assumption of the interface budgets
    * - A control reset that falls on a ``REF_PHASE`` write can leave a
        phase that neither value gives.
      - ``rst_ctrl`` is raised asynchronously, and the four flip-flops of

@@ -64,8 +64,8 @@ Reference Alignment
 The output is timed from ``ref_h``, ``ref_v`` and ``ref_f`` (see the
 interface chapter, Reference timing) at the delay of the specification
 (section Delay). 0H of output line ``n``, sample ``H_TOTAL - 192`` of raster
-line ``n - 1``, is launched by the output clock edge exactly ``5 * H_TOTAL``
-clocks after the reference instant ``R`` of reference line ``n``. In the pin
+line ``n - 1``, is launched by the output clock edge that delay after the
+reference instant ``R`` of reference line ``n``. In the pin
 raster ``R`` is expected at sample ``H_TOTAL - 192 + FMT_PIPE`` (2454 at
 1080p50 and 2014 at 1080p59.94).
 
@@ -609,8 +609,8 @@ master raster rests at line 1, sample 0, and the pin raster at line
 words, so the buses carry blanking words at most nine output clocks after
 ``rst`` rises, and the first timing code after the release is the SAV before
 line 1. At 1080p59.94 ``H_TOTAL - LEAD`` would be sample 1896, and the
-release would send the EAV, LN and CRC words of a line whose start was never
-sent. The pin raster is then 32 samples closer to the master than ``LEAD``
+release would send the EAV of line 1 with a CRC over active samples that were
+never sent. The pin raster is then 32 samples closer to the master than ``LEAD``
 until the first full load, which steps it onto the loaded raster. The
 picture is the absent-layer picture until then, so the distance is not seen
 at the pins. Only the phase copies, the ring pointers, the decode of

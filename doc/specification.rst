@@ -713,7 +713,15 @@ The raster line running at the step keeps its EAV, LN and CRC words, which
 the old raster sent, and ends with the new raster's SAV of line 1 or line 2
 in place of its own SAV, so it is the only raster line whose length changes.
 The line that its EAV opens runs on into the active samples of the new line
-and has the same length. The running line of the old raster and line 1 of the new
+and has the same length. That EAV carries the old raster's next line number
+and V, and the SAV carries the V of the new line, which is 1. After a step
+before line 1 the next EAV carries line number 2, and after a step before
+line 2 it carries 3, so the frame of the step lacks line number 1, or 1 and
+2. A step from an active line of the old raster gives one line with V = 0 in
+its EAV and V = 1 in its SAV, which SMPTE ST 292 does not allow, since V
+changes only at an EAV.
+
+The running line of the old raster and line 1 of the new
 raster have the same length ``H_TOTAL``, because a full load is cancelled
 when a format change is under way at its step decision (below), and the
 master raster takes a new format only at its own line start. Let ``s`` be

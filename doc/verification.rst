@@ -304,9 +304,11 @@ not show it fails the run. Up to the reset the lines follow the running raster
 and are checked as in a timing-only frame. From nine output clocks after the
 reset rises until the first timing code after its release, both buses must
 carry black words (0x040 and 0x200). That code must come within one line of
-the release and begin line 1, as the SAV at the end of line ``V_TOTAL`` or as
-the EAV of line 1. Whole lines of the unloaded raster then follow in order,
-each with the background in its active samples. The load ends the line in
+the release and begin raster line 1, as the SAV of line 1 at the end of raster
+line ``V_TOTAL`` or as the EAV of line 2 after the blanking active samples of
+raster line 1. An EAV of line 1 is not accepted, because the pin raster never
+restarts ahead of it. Whole lines of the unloaded raster then follow in
+order, each with the background in its active samples. The load ends the line in
 progress with the step of a full load, in any row of the specification's
 table, and a load that cuts the line fails. Line 1 of the loaded raster must
 start exactly where a frame of the span, or the frame after it, starts at the
@@ -544,7 +546,7 @@ adds.
      - writes that start in the last two control cycles still in reset are
        lost
    * - ``image_register``
-     - ``IMAGE`` reads 0x1201 in traffic, after a write of 0xEEFE, in the
+     - ``IMAGE`` reads 0x1201 in traffic, after a write of 0xEDFE, in the
        first control cycle after ``reset_n`` is released, in a transfer that
        starts while a core reset alone through ``RESETS`` [4] is asserted,
        and two lines later

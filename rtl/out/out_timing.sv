@@ -231,8 +231,8 @@ module out_timing
       step_region <= 1'b0;
 
   // the pin raster restarts LEAD behind the master, except at 1080p59.94, where that
-  // position (sample 1896) would send the EAV, LN and CRC of a line whose start was never
-  // sent. It starts at sample 1928 there, and the full load that follows puts it back
+  // position (sample 1896) would send line 1's EAV with a CRC over active samples that were
+  // never sent. It starts at sample 1928 there, and the full load that follows puts it back
   always_ff @(posedge clk)
     if (rst_counters) begin
       pin_line    <= 11'(V_TOTAL);

@@ -739,7 +739,7 @@ void Checker::reset_step(Stream& st, int64_t k) {
         start = code + 4;
       else
         error("the first word after the release that is not black, at sample " + std::to_string(code) +
-              ", is neither the SAV before line 1 nor the EAV of line 1");
+              ", is neither the SAV before line 1 nor the EAV of line 2 that ends raster line 1");
       if (start < 0) {
         resume(st, st.span.last + 1);
         return;

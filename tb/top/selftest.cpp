@@ -646,7 +646,7 @@ int main(int argc, char** argv) {
                 after_own.result.pass() && !noise.result.pass() &&
                 !second.result.pass() && !layers.result.pass() && !code.result.pass() && !late.result.pass() &&
                 !picture.result.pass() && picture.result.mismatches == 1 && !none.result.pass(),
-            "clean " + said(clean) + ", EAV of line 1 first " + said(eav) + ", load cutting the line " +
+            "clean " + said(clean) + ", EAV of line 2 first " + said(eav) + ", load cutting the line " +
                 said(cut) + ", step before line 1 " + said(before_first) + ", step after the line's own SAV " +
                 said(after_own) + ", a word in reset " + said(noise) + ", line 2 first " + said(second) +
                 ", layers before the load " + said(layers) + ", bad TRS before the load " + said(code) +
