@@ -749,9 +749,9 @@ Resources
 ---------
 
 The image may grow the BSGs and the interpolators by a tenth of each row's
-own shipping figure from ``make units``. The base is release 1.1 (run
-record *Release 1.1*), whose BSG and interpolator rows equal those of
-release 1.0 that the count below was first made with.
+own shipping figure from ``make units``. The base is the shipping release,
+1.2 (run record *Release 1.2*), whose BSG and interpolator rows equal those
+of releases 1.1 and 1.0, with which the count below was first made.
 
 .. list-table:: Growth allowance, LUT4 equivalents
    :header-rows: 1

@@ -14,28 +14,27 @@ their successors up to the commit that carries this chapter:
 
    * - Run
      - Result
-   * - release 1.1, ``make synth``, ``make full`` and ``make pnr-seeds``
-       from a clean clone of ``1643112``
-     - 60,271 LUT4, 174 DP16KD, 140 MULT18X18D, 58,041 flip-flops; every
-       clock met on the committed seed 2 and on seed 1, with every crossing
-       bounded and the bitstream written; seed 3 misses link 3 by 0.35
-       MHz; seed 4 meets every clock after 84.8 minutes of router1; run
-       record *Release 1.1*
-   * - clean-clone ``.ci/run`` on ``1643112``
-     - passed in 33 min 36 s beside five place-and-route runs: 65 of 67
-       short-raster tests with the two listed misses, the stepped load
+   * - release 1.2, ``make synth``, ``make full`` and ``make pnr-seeds``
+       from a clean clone of ``87b173f``
+     - 60,226 LUT4, 174 DP16KD, 140 MULT18X18D, 58,052 flip-flops; every
+       clock met on all four seeds (core 98.17 MHz on the committed seed
+       2), with every crossing bounded and the bitstream written; router1
+       took 29.5 to 57.3 minutes; run record *Release 1.2*
+   * - clean-clone ``.ci/run`` on ``707acd6``
+     - passed in 9 min 25 s on a quiet machine: 69 of 71 short-raster
+       tests with the two listed misses failing as listed, the stepped load
        bench, 95.2% line coverage, the four-state run, and 4 of 4 planted
        faults caught
-   * - ``make tb-full-test``, ``make tb-netlist``, ``make model`` and
-       ``make units`` from a clean clone of ``1643112``
+   * - ``make tb-full-test``, ``make tb-netlist``, ``make model``,
+       ``make units`` and ``make tb-step-full`` from a clean clone of
+       ``461281e``
      - both full frames pass, 1,125 lines each; the netlist smoke run
        passes; four configurations pass and ten fail with the check each
-       must trip; unit figures in run record *Release 1.1*
-   * - ``make tb-step-full`` with ``58c0925``
-     - 19,548 of 19,548 cases pass
-   * - ``make tb-full-test`` and ``make tb-netlist`` on ``0f21282``
-     - ``full_frame_50`` and ``full_frame_5994`` pass, 1125 lines each; the
-       netlist smoke run passes
+       must trip; unit figures in run record *Release 1.2*; 19,548 of
+       19,548 stepped load positions pass
+   * - release 1.1, ``1643112``
+     - every clock met on seeds 2, 1 and 4, seed 3 misses link 3 by 0.35
+       MHz; run record *Release 1.1*
    * - release 1.0, ``e0ad16b``
      - every clock met on seeds 1, 2 and 4 and ``make pnr-seeds`` passed;
        run record *Release 1.0*
@@ -57,13 +56,16 @@ Missed targets
      - Best figure
    * - every clock on every seed of ``make pnr-seeds``
      - Not a target of its own: the targets ask for the committed seed and
-       one of three others, which release 1.1 meets. Seed 3 of release 1.1
-       misses link 3 by 0.35 MHz, over a bit slip select that travels from
-       the alignment's shared logic to link 3's far pair (4.74 ns net).
-       A version that registers every pair's own alignment state at the
-       pair passed ``make tb-test`` but routed link receivers alone at 146
-       to 183 MHz out of context, and was not taken.
-     - 148.15 MHz; run record *Release 1.1*
+       one of three others. Release 1.2 meets every clock on all four
+       seeds, but the link clocks keep the least margin, over the bit slip
+       select and window logic that travel from the alignment's shared
+       logic to a far pair. Seed 3 of release 1.1 missed link 3 by 0.35 MHz
+       over that path (4.74 ns net). A version that registers every pair's
+       own alignment state at the pair passed ``make tb-test`` but routed
+       link receivers alone at 146 to 183 MHz out of context, and was not
+       taken.
+     - 163.83 MHz on link 1 of the committed seed of release 1.2; run
+       record *Release 1.2*
    * - router1 finishes every placement
      - Router1 routes the two constant nets last and, in its last phase,
        keeps rerouting them into the write enables and read addresses of
@@ -75,8 +77,9 @@ Missed targets
        seed that does not finish. Not tried: routing the constant nets
        first, or a region that keeps the delay lines out of the output
        region.
-     - seed 4 of release 1.1 finished router1 in 84.8 minutes, 5 within
-       the limit; run record *Release 1.1*
+     - every seed of release 1.2 finished router1 within 57.3 minutes;
+       seed 4 of release 1.1 took 84.8, 5 within the limit; run records
+       *Release 1.2* and *Release 1.1*
 
 Figures above the customer's estimates
 --------------------------------------
@@ -111,8 +114,8 @@ and memory chapter, Resource estimates.
        about 1,200, and the BSGs take about 4,770 each against 4,500. The
        multipliers' output registers take no LUT and save about 3,400
        flip-flops.
-     - 60,328 (58,115 with the first placement fixes, 54,295 before them,
-       54,221 in release 1.0)
+     - 60,226 in release 1.2 (60,271 in release 1.1, 54,221 in release
+       1.0)
 
 Failing tests
 -------------
@@ -414,7 +417,8 @@ Weaknesses and open points
        alignment logic by its pins and the shared logic by the FIFO, and
        the slip selects and the shared flags reach the far pair through
        logic. In release 1.1 links 1 and 3 route at 148.15 to 208.68 MHz,
-       and seed 3 misses link 3 over such a path. A region for the
+       and seed 3 misses link 3 over such a path. In release 1.2 they route
+       at 163.83 to 218.58 MHz on four seeds. A region for the
        alignment stalled the placer's legalisation on one seed, and the
        version with every pair's state registered at the pair was slower
        out of context, so neither is built.

@@ -37,41 +37,34 @@ CI does not place and route. On this design a seed takes about an hour,
 and up to three and a half in the flow's limits, so place and route is the
 `make full` and `make pnr-seeds` targets, run outside CI.
 
-A clean-clone run of `.ci/run` with an empty `HOME` passed in 33 min 36 s
-on commit `1643112`, while `make full` and `make pnr-seeds` placed five
-designs beside it, so the time is above the twenty minutes that CI aims at
-on a quiet machine. On `d229886`, which changes documents and run records
-only, it passed in 19 min 20 s with nothing beside it. The checks of the
-`1643112` run: lint, the pin check and its 5 tests, 63
-flow-tool tests, 87 model tests, 88 harness self-checks, the five unit
-benches with 326 stepped load cases, 65 of 67 short-raster tests passed
-with the two listed misses, 95.2% line coverage of the RTL, the four-state
-run and 4 of 4 planted faults caught, with synthesis and the pack check
-beside them.
-
-## Other targets
-
-| Target | Action |
-|---|---|
-| `make full` | full-size synthesis, place and route on the committed seed, bitstream, report extraction and placement picture |
-| `make pnr-seeds` | the committed seed and three others side by side, with one summary |
-| `make ooc UNIT=name` | one unit out of context |
-| `make units` | every unit synthesized alone beside the customer's unit estimates |
-| `make model` | the Murphi models of the coefficient handover (needs rumur) |
-| `make tb-full-test` | one full 1080p frame of each format in Verilator |
-| `make tb-step-full` | the stepped load bench at every load position of both formats |
-| `make tb-netlist` | smoke run of the synthesized netlist |
+A clean-clone run of `.ci/run` with an empty `HOME` passed in 9 min 25 s
+on commit `707acd6`, with nothing else running on the machine. Release
+1.1's run on `1643112` took 33 min 36 s while five place-and-route runs
+shared the machine, which is above the twenty minutes that CI aims at. The
+checks of the `707acd6` run: lint, the pin check and its 5 tests, 63
+flow-tool tests, 87 model tests, 93 harness self-checks, the five unit
+benches with 326 stepped load cases, 69 of 71 short-raster tests passed
+with the two listed misses failing as listed, 95.2% line coverage of the
+RTL, the four-state run and 4 of 4 planted faults caught, with synthesis
+and the pack check beside them.
 
 ## Status
 
-Release 1.1 is the tag `v1.1` on commit `1643112`, with its figures in run
-record *Release 1.1*. Its bitstream is the golden image of the multi-boot
-flash, and `constraints/dve.lpf` is frozen from it. Release 1.0 is the tag
-`v1.0` on `e0ad16b`. The figures below are those of release 1.1 unless a
-line names another commit. Commits after `1643112` change no RTL,
-constraint or flow file. Routed figures are those of the named run; they
-vary between runs and machines by up to several percent, so each clock is
-kept well above its target on the committed seed.
+Release 1.2 is the tag `v1.2` on commit `87b173f`, with its figures in run
+record *Release 1.2*. Its bitstream is the golden image of the multi-boot
+flash, and `constraints/dve.lpf` is unchanged from release 1.1, from which
+it is frozen. Release 1.2 makes the output lines follow SMPTE ST 274 and ST
+292. It places the output, and expects each link line, one line later
+against the reference than release 1.1 did, so transform boards timed for
+release 1.1 are a line outside the alignment window of release 1.2 (the
+specification, section Delay, gives the position). Release 1.1 is the tag
+`v1.1` on `1643112` and release 1.0 the tag `v1.0` on `e0ad16b`. The figures
+below are those of release 1.2 unless a line names another commit. Commits
+after `87b173f` change no RTL logic, constraint or flow file (one comment of
+`out_timing` changed). Routed figures are those of the named run; they vary
+between runs and machines by up to several percent, so each clock is kept
+well above its target on the committed seed. No ECO was used, and the tree
+holds no ECO script or patch.
 
 Met:
 
@@ -82,22 +75,27 @@ Met:
   lanes of shadow placement, sort, antialiasing and blend, the output
   formatter with genlocked timing, and the register bus with the `IMAGE`
   register.
-- `make full` from a clean clone of `1643112` writes the bitstream, with
-  every clock met on the committed seed 2: core 103.65 MHz against 74.25,
-  output 208.94 against 148.5, links 183.15 to 208.68 against 148.5 and
-  control 101.71 against 25, no hold violation reported (nextpnr gives no
+- The output buses follow SMPTE ST 274 and ST 292: every line starts at its
+  EAV, and the EAV, line number and SAV in front of a row carry that row's
+  line and V. Four scenes check every output line against the standard
+  apart from the reference model's line format (verification chapter,
+  Standard spans), and the delay from the reference is exactly five lines.
+- `make full` from a clean clone of `87b173f` writes the bitstream, with
+  every clock met on the committed seed 2: core 98.17 MHz against 74.25,
+  output 187.48 against 148.5, links 163.83 to 194.06 against 148.5 and
+  control 113.68 against 25, no hold violation reported (nextpnr gives no
   hold slack), and every crossing within its bound.
 - `make pnr-seeds` from the same clone places, routes and reports every
-  seed and passes: seeds 2, 1 and 4 meet every clock (core 103.65, 80.13
-  and 88.68 MHz), and seed 3 misses link 3 by 0.35 MHz.
+  seed and passes, with every clock met on all four seeds (core 107.04,
+  98.17, 104.29 and 107.26 MHz on seeds 1 to 4).
 - The shadow placement fixes of its first review are built, with a second
   rule that settles the faults of the review of the first fix, and each
   review case is a model test or scene named in the design review.
-- The top-level tests pass (65 of 67 with the two listed handover misses),
-  the stepped load bench passes all 326 cases of CI, line coverage is
-  95.2%, both full 1080p frames match the model, the netlist smoke run and
-  the four-state run pass, and the planted-fault check catches all four
-  rows.
+- The top-level tests pass (69 of 71 with the two listed handover misses),
+  the stepped load bench passes all 326 cases of CI and all 19,548 of
+  `make tb-step-full`, line coverage is 95.2%, both full 1080p frames
+  match the model, the netlist smoke run and the four-state run pass, and
+  the planted-fault check catches all four rows.
 - The coefficient handover is model-checked with two Murphi models
   (`make model`), and every counterexample file is replayed as a test. The
   two that drop link 0's clock fail at the relock, which they expect sooner
@@ -112,14 +110,20 @@ Met:
 
 Open (reasons in the Known Issues chapter):
 
-- Seed 3 misses link 3 by 0.35 MHz (148.15), over a bit slip select that
-  still travels from link 3's shared alignment logic to its far pair.
+- The link clocks keep the least margin (163.83 MHz on link 1 of the
+  committed seed), over bit slip and window logic that still travels from
+  a link's shared alignment logic to its far pair. Seed 3 of release 1.1
+  missed link 3 by 0.35 MHz over such a path.
+- A realignment's step sends one line with V = 0 in its EAV and V = 1 in
+  its SAV when it starts from an active line, which SMPTE ST 292 does not
+  allow, and the sync separator's V is an assumption of the interface
+  chapter.
 - Router1's last phase, where it reroutes the constant nets into the blend
   delay lines, decides whether a seed finishes; the cause is read (run
   record *Router1 congestion on the constant nets*) but not fixed.
 - The second placement rule keeps four faults that its review found (up to
   212 codes at single pixels), with fixes proposed and not built.
-- Resource use is above the customer's estimates: 60,271 LUT4, 174 block
+- Resource use is above the customer's estimates: 60,226 LUT4, 174 block
   RAMs and 140 multipliers against 48,700, 142 and 102. The arithmetic is
   in the delay and memory chapter.
 - The device figures of the interface budgets are assumed, because the

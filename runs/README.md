@@ -18,3 +18,4 @@ the committed files with the make target named in the record.
 | `009-depth-image-prototypes.md` | depth image prototypes synthesized alone, `make units` of the frame setup and register bus, `ecpmulti` flash trial | window pair 218 LUTs, planes 323, engine 228; products moved to the frame setup, BSG additions 220 against 429 |
 | `010-router1-congestion.md` | router2 heat maps and a router1 debug log of the four placements of `9641842`, local drivers for the distributed RAMs' constant inputs, `make pnr-seeds` with them | router1's last phase reroutes the two constant nets into the blend delay lines; local drivers made it worse on seeds 1 to 3 and were removed |
 | `011-release-1.1.md` | `make full` and `make pnr-seeds` from a clean clone of `1643112`, with the release tests | every clock met on seeds 2, 1 and 4 (core 103.65, 80.13, 88.68 MHz), seed 3 misses link 3 by 0.35 MHz, every crossing bounded, bitstream written; release 1.1 |
+| `012-release-1.2.md` | `make full` and `make pnr-seeds` from a clean clone of `87b173f`, with the release tests | output lines follow SMPTE ST 274 and ST 292; every clock met on all four seeds (core 98.17 to 107.26 MHz), every crossing bounded, bitstream written; release 1.2 |
