@@ -197,8 +197,9 @@ lines, and the block rule decides the sample.
 
 At the reference frame start that triggers a load, the position that the
 new raster has at ``R`` is pin raster line ``V_LAST - 5``, sample ``H_TOTAL -
-192 + FMT_PIPE``, which is 0H of output line ``V_LAST - 4``. The counters do not jump there. They keep running, and the
-master raster loads when the new raster reaches the start of output line 1.
+192 + FMT_PIPE``, which is 0H of output line ``V_LAST - 4``. The counters do
+not jump there. They keep running, and the master raster loads when the new
+raster reaches sample 0 of raster line 1.
 The pin raster steps onto the new raster at an SAV of the new raster, as the
 specification gives it (section Delay, Step of a full load), so the step
 falls in horizontal blanking within the vertical blanking of the new raster, and

@@ -672,7 +672,7 @@ than that read. The video store is read at the output column. These figures
 are fixed parameters of the design and do not depend on any setting.
 
 The output raster loads, or realigns, only at a reference frame start, which
-is the H of the first line on which ``ref_v`` is seen high (reference line
+is the H with which ``ref_v`` is first seen high (0H of reference line
 ``V_LAST + 1``). A load needs a block that has completed since the last
 load, the last format change and the last move or return of the reference,
 which restarts the block (Output Formatter and Timing chapter, Measurement
