@@ -565,6 +565,13 @@ adds.
        until the raster loads again at the same delay, the line in progress
        ending with the step of the load, the frame that begins at the load
        exact from the step on, the core and the links untouched
+   * - ``standard_no_links_50`` and ``_5994``
+     - no link clock, ``BG_Y`` 0x300 and ``BG_CB`` 0x100 written and
+       committed: every line of output frames 5 and 6 read from its own EAV
+       and checked against SMPTE ST 274 and ST 292 (Standard spans), with
+       the absent-layer picture in the active rows
+   * - ``standard_layers_50`` and ``_5994``
+     - the same check with four layers on the links
    * - ``delay_power_rise_1`` and ``_2``, ``delay_power_fall_1`` and ``_2``
      - H on a rising or a falling sampling edge with the ``REF_PHASE`` of the
        output chapter's rule written before the first load: the delay is
