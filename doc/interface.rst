@@ -361,9 +361,10 @@ the specification, section Resets.
        [0] are not affected.
    * - control (``reset_n``)
      - Not affected.
-     - ``spi_miso`` and ``status`` are low from the first control clock
-       after ``reset_n`` falls until the release. Every register returns
-       to its reset value except ``REF_PHASE``, which keeps its value.
+     - ``spi_miso`` and ``status`` go low at the first or second control
+       clock edge after ``reset_n`` falls and stay low until the release.
+       Every register returns to its reset value except ``REF_PHASE``,
+       which keeps its value.
        ``REF_STATUS`` and ``CORE_STATUS`` read 0 until their
        handshakes deliver a copy, within a few microseconds. Events during
        the reset are not counted. Held links are released, a core or output

@@ -201,14 +201,6 @@ Weaknesses and open points
      - ``reset_n`` falling within a control clock of the write edge, about
        120 to 160 ns after ``spi_cs_n`` rises; read from ``reg_file``, not
        simulated
-   * - ``spi_miso`` and ``status`` can go low one control clock later than
-       the interface chapter gives.
-     - Both are registered on ``osc_25m`` with a synchronous reset from the
-       asynchronously raised ``rst_ctrl``. When ``reset_n`` falls just
-       before a clock edge, the flip-flop can miss that edge or go
-       metastable, so "the first control clock after ``reset_n`` falls"
-       holds in simulation only.
-     - read from ``spi_slave`` and ``reg_file``, not simulated
    * - A bad line ``n`` still shapes the border and shadow of output line
        ``n - 4``, which can leave the pins after the fault is known.
      - A line's validity is known at its end, after lead line ``n - 4`` has
