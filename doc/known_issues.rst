@@ -20,8 +20,8 @@ their successors up to the commit that carries this chapter:
        clock met on all four seeds (core 98.17 MHz on the committed seed
        2), with every crossing bounded and the bitstream written; router1
        took 29.5 to 57.3 minutes; run record *Release 1.2*
-   * - clean-clone ``.ci/run`` on ``707acd6``
-     - passed in 9 min 25 s on a quiet machine: 69 of 71 short-raster
+   * - clean-clone ``.ci/run`` on ``d48ad58``
+     - passed in 9 min 40 s on a quiet machine: 69 of 71 short-raster
        tests with the two listed misses failing as listed, the stepped load
        bench, 95.2% line coverage, the four-state run, and 4 of 4 planted
        faults caught

@@ -37,11 +37,11 @@ CI does not place and route. On this design a seed takes about an hour,
 and up to three and a half in the flow's limits, so place and route is the
 `make full` and `make pnr-seeds` targets, run outside CI.
 
-A clean-clone run of `.ci/run` with an empty `HOME` passed in 9 min 25 s
-on commit `707acd6`, with nothing else running on the machine. Release
+A clean-clone run of `.ci/run` with an empty `HOME` passed in 9 min 40 s
+on commit `d48ad58`, with nothing else running on the machine. Release
 1.1's run on `1643112` took 33 min 36 s while five place-and-route runs
 shared the machine, which is above the twenty minutes that CI aims at. The
-checks of the `707acd6` run: lint, the pin check and its 5 tests, 63
+checks of the `d48ad58` run: lint, the pin check and its 5 tests, 63
 flow-tool tests, 87 model tests, 93 harness self-checks, the five unit
 benches with 326 stepped load cases, 69 of 71 short-raster tests passed
 with the two listed misses failing as listed, 95.2% line coverage of the
